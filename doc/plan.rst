@@ -1,0 +1,546 @@
+Muon momentum refinement engine
+===============================
+
+The engine refines track candidates for one quadrant of a Level-1 track trigger. It bins the stubs of each
+event into six stub banks, one per tracker layer. For each candidate it predicts phi and z at every layer, keeps
+the best stub of each layer, and runs three refit passes that correct phi0 and curvature from the phi residuals.
+Each pass after the first drops the worst outlier. The engine accepts one candidate every two cycles and returns
+every refined candidate exactly 38 cycles after its input beat.
+
+The block is flat, in ASAP7, clocked by ``clk`` at 891 ps (1.1223 GHz, 28 times the 40.08 MHz bunch-crossing
+clock). It contains about 50,000 placed cells and nine SRAM macros. The ports, packets and registers are given in
+the interface specification (``doc/interface.rst``). This document gives the behaviour, the arithmetic and the
+timing that the reference model, the RTL and the testbench share.
+
+Conventions
+-----------
+
+Cycle numbers count rising edges of ``clk``. "Cycle t" is the clock period in which a value is present at a port
+or on a register output. A value presented at an input port in cycle t is captured by the port register at the
+end of cycle t. Integers are two's complement. ``sat16(x)`` clamps x to the range -32768 to 32767.
+``x >>> n`` is an arithmetic shift right, which rounds toward minus infinity, so ``(x + 2^(n-1)) >>> n`` rounds
+half up.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Work
+   * - Link receiver
+     - ``mrf_link_rx``
+     - 1
+     - port registers, slot grid, beat decode, configuration packet assembly and guard
+   * - Configuration registers
+     - ``mrf_config_regs``
+     - 1
+     - window registers, refit threshold, minimum hits, stub edge window
+   * - Field table
+     - ``mrf_field_table``
+     - 1
+     - 128 x 64 read by eta bin
+   * - Extrapolation
+     - ``mrf_extrap``
+     - 1
+     - predicted phi and z at each layer, phi bin, bank read address
+   * - Stub writer
+     - ``mrf_stub_writer``
+     - 1
+     - binning, edge copies, lane queues, drain, occupancy counts, event framing
+   * - Stub bank
+     - ``mrf_stub_bank``
+     - 6
+     - 128 x 64 two-port SRAM with write mask
+   * - Scoring lane
+     - ``mrf_score_lane``
+     - 12
+     - residuals, window test and score of one stub
+   * - Layer select
+     - ``mrf_layer_select``
+     - 6
+     - best of four stubs of one layer
+   * - Coefficient table
+     - ``mrf_coef_table``
+     - 2
+     - 64 x 256 refit coefficients by hit mask
+   * - Refit pass
+     - ``mrf_refit_pass``
+     - ``N_PASSES``
+     - products, sums, fit residuals, worst outlier, next mask
+   * - Output formatter
+     - ``mrf_out_format``
+     - 1
+     - refined phi0 and curvature, quality, output port registers
+   * - Pass-through
+     - ``mrf_passthru``
+     - 1
+     - two register stages of the 384-bit neighbour bus
+   * - Reset distribution
+     - ``mrf_reset_tree``
+     - 1
+     - reset port register and one register per region
+   * - Clock gate
+     - ``mrf_clock_gate``
+     - many
+     - wrapper of the kit's integrated clock gate
+
+``N_PASSES`` is a parameter of the top module ``mrf_engine`` with the values 2, 3 and 4. The planned value is 3,
+and every cycle number below is given for it. The last section gives the numbers for 2 and 4.
+
+Data formats
+------------
+
+Stub
+~~~~
+
+Each 32-bit lane of ``stub_data`` carries one stub. Lane i is bits ``32i+31`` to ``32i`` and is valid when
+``stub_valid[i]`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:29
+     - layer
+     - tracker layer 0 to 5. A stub with layer 6 or 7 is ignored and is not counted as a drop.
+   * - 28:16
+     - phi
+     - unsigned 13 bits, quadrant-local
+   * - 15:0
+     - z
+     - signed 16 bits
+
+The phi bin of a stub is ``phi >> 8`` (32 bins of 256 units). The bank stores the whole 32-bit word.
+
+Candidate beat
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:62
+     - type
+     - 0 for a candidate
+   * - 61:59
+     - event
+     - event tag, 3 bits
+   * - 58:52
+     - eta
+     - eta bin, 0 to 127, the field-table address
+   * - 51:40
+     - track
+     - track identifier, 12 bits
+   * - 39:27
+     - phi0
+     - unsigned 13 bits
+   * - 26:14
+     - curv
+     - signed 13 bits
+   * - 13:0
+     - z0
+     - signed 14 bits
+
+Configuration beats use the same link and are described in the interface specification.
+
+Refined candidate
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:84
+     - track
+     - copied from the candidate
+   * - 83:81
+     - event
+     - copied from the candidate
+   * - 80:74
+     - eta
+     - copied from the candidate
+   * - 73
+     - no_data
+     - 1 when the candidate's event was not available (see Event framing)
+   * - 72:67
+     - hit_mask
+     - layers with an in-window stub, bit l for layer l
+   * - 66:61
+     - fit_mask
+     - the mask that the last pass fitted with
+   * - 60:45
+     - phi0_fit
+     - ``sat16(phi0 + dphi0)`` of the last pass
+   * - 44:29
+     - curv_fit
+     - ``sat16(curv + dcurv)`` of the last pass
+   * - 28:14
+     - quality
+     - ``min(qmax >> 8, 32767)``, where qmax is the last pass's largest weighted fit residual (0 for an empty mask)
+   * - 13:0
+     - z0
+     - copied from the candidate
+
+Arithmetic
+----------
+
+Extrapolation
+~~~~~~~~~~~~~
+
+The field-table word at address ``eta`` holds six signed 10-bit deflection coefficients, ``k[l]`` in bits
+``10l+9`` to ``10l``. Bits 63 to 60 are not used. For each layer l:
+
+* ``phi_pred[l] = phi0 + ((curv * k[l] + 128) >>> 8)``
+* ``z_pred[l] = z0 + (eta - 64) * RZ[l]``, with the layer constants ``RZ = 8, 12, 16, 22, 28, 36``
+* ``bin[l] = min(max(phi_pred[l], 0), 8191) >> 8``
+
+Both predictions fit in 17 bits and need no saturation (phi_pred lies in -8192 to 16383, z_pred in -10496 to
+10459).
+
+Scoring
+~~~~~~~
+
+A stub s in the bin of layer l gives
+
+* ``dphi = s.phi - phi_pred[l]``, which lies in -16383 to 16383
+* ``dz = sat16(s.z - z_pred[l])``
+* in window when ``|dphi| <= phi_window[l]`` and ``|dz| <= z_window[l]``
+* ``score = |dphi| + (|dz| >> 2)``
+
+Of the valid stubs in window, the one with the lowest score is kept. On a tie the lower slot index wins. If one
+is kept, bit l of the hit mask is 1 and ``r[l]`` is its dphi. Otherwise the bit is 0 and ``r[l]`` is 0.
+
+Refit pass
+~~~~~~~~~~
+
+Pass p reads coefficient table ``(p - 1) mod 2`` at the address given by its mask ``m``. Pass 1 uses the hit mask.
+The 256-bit word holds
+
+* ``cphi[l]``, signed 12 bits, in bits ``12l+11`` to ``12l``
+* ``ccurv[l]``, signed 12 bits, in bits ``72+12l+11`` to ``72+12l``
+* ``w[l]``, unsigned 8 bits, in bits ``144+8l+7`` to ``144+8l``
+* bits 255 to 192 are not used.
+
+The coefficients have 10 fraction bits. For each layer l in m:
+
+* ``pphi[l] = sat16((r[l] * cphi[l] + 512) >>> 10)``
+* ``pcurv[l] = sat16((r[l] * ccurv[l] + 512) >>> 10)``
+
+A layer outside m contributes 0 to both sums:
+
+* ``dphi0 = sat16(sum of pphi[l])``
+* ``dcurv = sat16(sum of pcurv[l])``
+
+The fit residual and the weighted fit residual of each layer l in m are
+
+* ``f[l] = sat16(r[l] - dphi0 - ((k[l] * dcurv + 128) >>> 8))``
+* ``q[l] = |f[l]| * w[l]``
+
+The worst layer is the layer in m with the largest q, the lower index on a tie, and qmax is its q. The next mask
+is m without the worst layer when both of these hold, and m otherwise:
+
+* m has more than ``min_hits`` layers
+* ``qmax >> 8`` is greater than ``refit_threshold``
+
+Every pass fits the residuals r of the scoring stage, so the passes differ only in their masks and tables. The
+residuals are not replaced by fit residuals between passes.
+
+Output
+~~~~~~
+
+The refined candidate takes dphi0, dcurv, m and qmax of the last pass. A candidate with an empty hit mask reads
+word 0 of table 0 and returns ``phi0_fit = phi0``, ``curv_fit = curv``, ``fit_mask = 0`` and ``quality = 0``.
+
+Pipeline and latency
+--------------------
+
+A candidate beat presented in cycle c gives its refined candidate on ``rc_valid`` and ``rc_data`` in cycle
+c + 38. The latency is the same for every candidate. The table below lists each stage by the cycle in which its
+registers hold the candidate. Stages that the stage-balance rule exempts are marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work in the cycle before
+     - Exempt
+   * - ``link_port``
+     - c+1
+     - input port registers
+     - port
+   * - ``link_decode``
+     - c+2
+     - slot grid, type decode, field-table address
+     -
+   * - ``ftable_read``
+     - c+3
+     - field-table read (SRAM output register)
+     - SRAM
+   * - ``ftable_word``
+     - c+4
+     - coefficient word registered, z offsets
+     - SRAM
+   * - ``extrap_product``
+     - c+5
+     - curvature products
+     -
+   * - ``extrap_predict``
+     - c+6
+     - phi and z predictions, phi bins, word-0 bank address
+     -
+   * - ``bank_check``
+     - c+7
+     - occupancy count and event check, word-1 bank address
+     -
+   * - ``score_word0``
+     - c+8
+     - residuals and scores of the two stubs of word 0
+     - SRAM
+   * - ``score_word1``
+     - c+9
+     - residuals and scores of the two stubs of word 1
+     - SRAM
+   * - ``score_best``
+     - c+10
+     - best stub of four per layer
+     -
+   * - ``score_mask``
+     - c+11
+     - hit mask and residuals, pass-1 table address
+     -
+   * - ``refit1_*``
+     - c+12 to c+19
+     - pass 1 (8 stages), next mask drives the table-1 address
+     - first stage: SRAM
+   * - ``refit2_*``
+     - c+20 to c+28
+     - pass 2 (9 stages)
+     - first stage: SRAM
+   * - ``refit3_*``
+     - c+29 to c+36
+     - pass 3 (8 stages)
+     - first stage: SRAM
+   * - ``out_format``
+     - c+37
+     - refined phi0, curvature and quality
+     -
+   * - ``out_port``
+     - c+38
+     - output port registers
+     - port
+
+The fixed points that the model and the testbench rely on are these:
+
+* the field table is read at the end of cycle c+2
+* the occupancy counts and the half's event state are read in cycle c+6
+* stub bank words 0 and 1 are read at the end of cycles c+6 and c+7
+* pass p reads its table at the end of cycle c+R(p), with R = 11, 19 and 28
+* configuration registers are read in cycles c+7 and c+8 (see Configuration)
+* the refined candidate is on the output in cycle c+38.
+
+Pass 3 reads table 0 exactly 17 cycles after pass 1. Every candidate beat lies on the slot grid, so pass 1 reads
+in cycles of one parity and pass 3 in cycles of the other, and two reads of table 0 never fall in one cycle. With
+equal 8-cycle passes the distance would be 16, and pass 3 of one candidate would meet pass 1 of the candidate
+eight slots later. Pass 2 is therefore 9 cycles long.
+
+Candidate link and slot grid
+----------------------------
+
+The link carries one beat per cycle when ``cand_valid`` is 1. Slots are two cycles long. The first beat after
+reset starts the slot grid, whatever its type. Every later beat must come an even number of cycles after that
+first beat. A beat off the grid is rejected. Rejected beats have no effect apart from ``mon_link_error``.
+
+A beat presented in cycle t is rejected, and ``mon_link_error`` is 1 in cycle t+2, when any of these holds:
+
+* it lies off the slot grid
+* its type is 3
+* it is a data beat and no packet is open
+* it is the last data beat of a packet that writes a shared coefficient table, and a candidate beat was accepted
+  in any of the cycles t-2, t-4, ..., t-16 (the shared-table guard)
+
+A header that arrives while a packet is open discards the open packet and raises ``mon_link_error`` in cycle t+2.
+The new header is accepted and opens its own packet. Candidate beats may come between the beats of a packet.
+
+An accepted candidate beat produces exactly one refined candidate. Configuration beats produce none.
+
+Configuration
+-------------
+
+A packet is a header beat followed by its data beats in later slots. It takes effect at its last data beat, in
+cycle b. Its slot holds no candidate and travels down the pipeline empty. The packet writes its target when that
+empty slot reaches the stage that first reads the target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Written at the end of cycle
+     - First read
+   * - field table
+     - b+2
+     - end of c+2
+   * - coefficient table 0
+     - b+11
+     - end of c+11 (pass 1)
+   * - coefficient table 1
+     - b+19
+     - end of c+19 (pass 2)
+   * - configuration register
+     - b+7
+     - cycles c+7 and c+8
+
+A candidate uses the register values of cycles c+7 and c+8, which are equal for every candidate because a
+register write lands only at the end of cycle b+7 of an empty slot. The refit threshold and the minimum hits are
+sampled in cycle c+7 and travel with the candidate. Every candidate ahead of a packet's last beat uses the old
+contents and every candidate behind it uses the new. Configuration therefore takes effect in link order.
+
+A coefficient table that two passes read needs the guard. A candidate up to eight slots ahead of the last beat
+would read the old word in pass 1 and the new word in pass 3. The link receiver therefore drops such a packet, as
+listed above. With three passes only table 0 is shared.
+
+The stub writer's edge window is not read by candidates. A new value takes effect at the next ``stub_sof``: the
+event that starts with ``stub_sof`` in cycle s is binned with the edge-window register value of cycle s+1.
+
+SRAM contents are kept through reset. Their contents after power-up, and after any scan operation, are undefined,
+so the tables must be loaded after the reset that follows either.
+
+Stub writer
+-----------
+
+Event framing
+~~~~~~~~~~~~~
+
+An event's stubs arrive in a window of 504 cycles that starts with ``stub_sof`` in cycle s, with the event number
+on ``stub_event``. Stubs presented in cycles s to s+503 belong to the event, including those of cycle s. Stubs
+outside any window are ignored. A ``stub_sof`` that arrives while a window is open ends that window and starts a
+new one.
+
+Each stub bank has two halves. Event k uses half ``h = k mod 2``. When the ``stub_sof`` of event k is captured
+(at the end of cycle s+1), half h is reset: its 32 occupancy counts are cleared, its event number becomes k and
+its complete bit is cleared. Each half is complete once its window has ended and no stub of it is left in the
+writer. The complete bit of half h is set at the end of the first cycle t in which all of these hold:
+
+* a ``stub_sof`` for half h has been captured since reset
+* its window has ended (cycle t is 505 or more cycles after s, or another ``stub_sof`` was captured after it)
+* no binned request and no queue entry of half h is present in cycle t.
+
+After reset both complete bits are 0, so a window that was already running when reset ended is never used.
+
+Binning and queues
+~~~~~~~~~~~~~~~~~~
+
+A stub presented in cycle u is binned in cycle u+1. The binned requests enter the queues at the end of cycle u+2.
+Each valid stub of layer 0 to 5 gives one request for its own bin of its layer. With offset ``o = phi & 255``
+and edge window e, it gives a second request, the copy, for bin ``bin - 1`` when ``o < e`` and bin is above 0,
+and for bin ``bin + 1`` when ``o > 255 - e`` and bin is below 31. The edge window is 0 to 127, so a stub has at
+most one copy.
+
+Each bank has one queue per input lane, eight in all, each 4 entries deep. An entry holds the 32-bit stub, its
+bin and its half. In cycle u+2 a lane's requests enter the queue of their layer's bank, the stub first and then
+its copy, as long as the queue has room. The room is 4 less the entries held at the start of the cycle. A request
+that does not fit is dropped.
+
+Drain
+~~~~~
+
+In every cycle each bank takes the head of its lowest-numbered non-empty lane queue. The slot is the occupancy
+count of the entry's half and bin, read in that cycle. When the count is 4 the bin is full and the entry is
+dropped. Otherwise the entry is written to slot n = count, the count becomes n+1, and the bank's write port
+writes the stub at the end of the next cycle. Slot n lies in word ``n >> 1``, in bits 31:0 for an even n and
+63:32 for an odd n. The bank address is ``64h + 2 bin + (n >> 1)``.
+
+A bank drains one entry a cycle, so a queue of eight full lanes empties in 32 cycles. A stub that was pushed
+in cycle u+2 can be drained in cycle u+3 at the earliest and written at the end of cycle u+4.
+
+Drops
+~~~~~
+
+``mon_stub_drop[l]`` is 1 in cycle t+1 when layer l drops a request in cycle t, either at the queue input or at
+the drain. Requirement 1 allows exactly these two drops, so no other rule limits the requests of one cycle.
+
+Candidates and events
+~~~~~~~~~~~~~~~~~~~~~
+
+A candidate names its event by its tag and reads half ``h = event mod 2`` of every bank. In cycle c+6 it reads
+the half's event number and complete bit and the occupancy count of its bin in each layer. When the half is
+complete and its event number equals the tag, slots 0 to count-1 of each bin are valid. Otherwise the candidate
+has no data: its hit mask is empty, ``no_data`` is 1, and it still leaves at cycle c+38.
+
+The last write of an event reaches its bank at the end of the cycle in which the complete bit is set, so every
+candidate that sees the bit reads every stub of the event. A new ``stub_sof`` for the same half clears the counts
+at the end of cycle s+1, and its first write reaches the bank at the end of cycle s+4 at the earliest. A candidate
+that still sees the old event reads in cycles up to s+1, before that write.
+
+For an event k whose window ends normally, a candidate of event k presented in cycle c has data exactly when
+cycle c+6 lies after the complete bit is set and before the ``stub_sof`` of event k+2 is captured, that is when
+``c <= s(k+2) - 5``.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is captured by a port register and then by one register per region,
+so the internal reset is active in cycle t exactly when ``rst_n`` was 0 in cycle t-2. Every control register is
+cleared at the end of each cycle in which the internal reset is active: valid bits, queue pointers, occupancy
+half state, the slot grid, the open packet, the guard history, the configuration registers (to their reset
+values), ``rc_valid`` and the monitor outputs. Datapath registers, the occupancy counts and the SRAMs are not
+reset.
+
+A beat or a stub presented in cycle t is accepted only when the internal reset is inactive in cycle t+1, that is
+when ``rst_n`` was 1 in cycle t-1. After ``rst_n`` returns to 1 in cycle r, the first beat and the first stub
+accepted are those of cycle r+1. A candidate accepted in cycle c reaches the output only when the internal reset
+is inactive in every cycle from c+1 to c+37. A reset therefore loses every candidate in flight. The pass-through
+bus is not reset and keeps passing data.
+
+Pass-through bus
+----------------
+
+``pt_out`` in cycle t equals ``pt_in`` of cycle t-2. The two register stages are placed north and south of the
+coefficient column.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. There are 16 chains, stitched by placement from west to east and balanced in length.
+``scan_en`` forces every clock gate open through its test-enable pin and forces every SRAM chip enable off, so a
+shift never writes a table. The capture cycles between shifts can still write an SRAM from the shifted state, so
+the tables are undefined after any scan operation and must be reloaded after the reset that follows it.
+
+Each pipeline stage's registers are clocked through a clock gate (``mrf_clock_gate``), enabled only when the stage
+before holds a candidate or a configuration slot. A gated register keeps its value while its stage is idle, so
+``rc_data`` keeps the last refined candidate while ``rc_valid`` is 0.
+
+Sizes for two and four passes
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_PASSES
+     - Pass lengths
+     - Table reads R(p)
+     - Latency
+   * - 2
+     - 8, 8
+     - 11, 19
+     - 29
+   * - 3
+     - 8, 9, 8
+     - 11, 19, 28
+     - 38
+   * - 4
+     - 8, 9, 8, 8
+     - 11, 19, 28, 36
+     - 46
+
+With four passes table 1 is read by passes 2 and 4, and its packets need the guard too.
