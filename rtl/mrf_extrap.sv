@@ -1,0 +1,156 @@
+// Extrapolation to the six layers
+
+module mrf_extrap (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+
+    input  logic               link_decode_valid,
+    input  logic [2:0]         link_decode_event,
+    input  logic [6:0]         link_decode_eta,
+    input  logic [11:0]        link_decode_track,
+    input  logic [12:0]        link_decode_phi0,
+    input  logic signed [12:0] link_decode_curv,
+    input  logic signed [13:0] link_decode_z0,
+    input  logic [63:0]        ftable_read_data,
+
+    output logic               extrap_predict_valid,
+    output logic [2:0]         extrap_predict_event,
+    output logic signed [15:0] extrap_predict_phi [6],
+    output logic signed [15:0] extrap_predict_z [6],
+    output logic [4:0]         extrap_predict_bin [6],
+    output logic [6:0]         extrap_predict_eta,
+    output logic [11:0]        extrap_predict_track,
+    output logic [12:0]        extrap_predict_phi0,
+    output logic signed [12:0] extrap_predict_curv,
+    output logic signed [13:0] extrap_predict_z0,
+    output logic signed [9:0]  extrap_predict_k [6]
+);
+
+    // Layer radii for z
+    localparam logic [5:0] RZ [6] = '{6'd8, 6'd12, 6'd16, 6'd22, 6'd28, 6'd36};
+
+    // Valid bits
+    logic ftable_read_valid;
+    logic ftable_word_valid;
+    logic extrap_product_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ftable_read_valid    <= 1'b0;
+            ftable_word_valid    <= 1'b0;
+            extrap_product_valid <= 1'b0;
+            extrap_predict_valid <= 1'b0;
+        end else begin
+            ftable_read_valid    <= link_decode_valid;
+            ftable_word_valid    <= ftable_read_valid;
+            extrap_product_valid <= ftable_word_valid;
+            extrap_predict_valid <= extrap_product_valid;
+        end
+    end
+
+    // Form the z offsets beside the table read
+    logic signed [7:0]  eta_offset;
+    logic signed [13:0] z_offset [6];
+
+    assign eta_offset = $signed({1'b0, link_decode_eta}) - 8'sd64;
+
+    always_comb begin
+        for (int layer = 0; layer < 6; layer++)
+            z_offset[layer] = 14'(eta_offset * $signed({1'b0, RZ[layer]}));
+    end
+
+    // Register the table word and the candidate
+    logic               ftable_word_clk;
+    logic signed [9:0]  ftable_word_k [6];
+    logic signed [13:0] ftable_word_z_offset [6];
+    logic [2:0]         ftable_word_event;
+    logic [6:0]         ftable_word_eta;
+    logic [11:0]        ftable_word_track;
+    logic [12:0]        ftable_word_phi0;
+    logic signed [12:0] ftable_word_curv;
+    logic signed [13:0] ftable_word_z0;
+
+    mrf_clock_gate u_ftable_word_gate (
+        .clk       (clk),
+        .enable    (ftable_read_valid),
+        .scan_en   (scan_en),
+        .gated_clk (ftable_word_clk)
+    );
+
+    always_ff @(posedge ftable_word_clk) begin
+        for (int layer = 0; layer < 6; layer++) begin
+            ftable_word_k[layer]        <= ftable_read_data[10 * layer +: 10];
+            ftable_word_z_offset[layer] <= z_offset[layer];
+        end
+        ftable_word_event <= link_decode_event;
+        ftable_word_eta   <= link_decode_eta;
+        ftable_word_track <= link_decode_track;
+        ftable_word_phi0  <= link_decode_phi0;
+        ftable_word_curv  <= link_decode_curv;
+        ftable_word_z0    <= link_decode_z0;
+    end
+
+    // Multiply curvature by each deflection coefficient
+    logic               extrap_product_clk;
+    logic signed [22:0] extrap_product_curv_k [6];
+
+    mrf_clock_gate u_extrap_product_gate (
+        .clk       (clk),
+        .enable    (ftable_word_valid),
+        .scan_en   (scan_en),
+        .gated_clk (extrap_product_clk)
+    );
+
+    always_ff @(posedge extrap_product_clk) begin
+        for (int layer = 0; layer < 6; layer++)
+            extrap_product_curv_k[layer] <= ftable_word_curv * ftable_word_k[layer];
+    end
+
+    // Add the seeds and round. The table word is still held in this cycle
+    // because the next candidate is at least two cycles behind.
+    logic signed [23:0] phi_sum [6];
+    logic signed [15:0] phi_pred [6];
+    logic signed [15:0] z_pred [6];
+    logic [4:0]         phi_bin [6];
+
+    always_comb begin
+        for (int layer = 0; layer < 6; layer++) begin
+            phi_sum[layer]  = $signed({3'b000, ftable_word_phi0, 8'd128}) + 24'(extrap_product_curv_k[layer]);
+            phi_pred[layer] = phi_sum[layer][23:8];
+            z_pred[layer]   = 16'(ftable_word_z0) + 16'(ftable_word_z_offset[layer]);
+
+            if (phi_pred[layer] < 0)
+                phi_bin[layer] = 5'd0;
+            else if (phi_pred[layer] > 16'sd8191)
+                phi_bin[layer] = 5'd31;
+            else
+                phi_bin[layer] = phi_pred[layer][12:8];
+        end
+    end
+
+    logic extrap_predict_clk;
+
+    mrf_clock_gate u_extrap_predict_gate (
+        .clk       (clk),
+        .enable    (extrap_product_valid),
+        .scan_en   (scan_en),
+        .gated_clk (extrap_predict_clk)
+    );
+
+    always_ff @(posedge extrap_predict_clk) begin
+        for (int layer = 0; layer < 6; layer++) begin
+            extrap_predict_phi[layer] <= phi_pred[layer];
+            extrap_predict_z[layer]   <= z_pred[layer];
+            extrap_predict_bin[layer] <= phi_bin[layer];
+            extrap_predict_k[layer]   <= ftable_word_k[layer];
+        end
+        extrap_predict_event <= ftable_word_event;
+        extrap_predict_eta   <= ftable_word_eta;
+        extrap_predict_track <= ftable_word_track;
+        extrap_predict_phi0  <= ftable_word_phi0;
+        extrap_predict_curv  <= ftable_word_curv;
+        extrap_predict_z0    <= ftable_word_z0;
+    end
+
+endmodule
