@@ -1,0 +1,617 @@
+// Refit pass
+
+module mrf_refit_pass #(
+    parameter int STAGES = 8
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+
+    input  logic               in_valid,
+    input  logic [5:0]         in_mask,
+    input  logic signed [15:0] in_residual [6],
+    input  logic signed [9:0]  in_k [6],
+    input  logic [15:0]        in_threshold,
+    input  logic [2:0]         in_min_hits,
+    input  logic               in_no_data,
+    input  logic [5:0]         in_hit_mask,
+    input  logic [191:0]       table_word,
+
+    output logic               out_valid,
+    output logic [5:0]         out_next_mask,
+    output logic [5:0]         out_fit_mask,
+    output logic signed [15:0] out_dphi0,
+    output logic signed [15:0] out_dcurv,
+    output logic [23:0]        out_qmax,
+    output logic signed [15:0] out_residual [6],
+    output logic signed [9:0]  out_k [6],
+    output logic [15:0]        out_threshold,
+    output logic [2:0]         out_min_hits,
+    output logic               out_no_data,
+    output logic [5:0]         out_hit_mask
+);
+
+    // Radix-4 Booth digit as {negative, double, single}
+    function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+        logic single;
+        logic double;
+        logic negative;
+        single = bits[1] ^ bits[0];
+        double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        negative = bits[2] & ~(bits[1] & bits[0]);
+        return {negative, double, single};
+    endfunction
+
+    // Add three rows in carry-save form
+    let csa_sum(a, b, c) = a ^ b ^ c;
+    let csa_carry(a, b, c) = ((a & b) | (a & c) | (b & c)) << 1;
+
+    // Clamp to the signed 16-bit range
+    function automatic logic [15:0] saturate(input logic [19:0] value);
+        if (value[19:15] == {5{value[19]}}) begin
+            return value[15:0];
+        end
+        return value[19] ? 16'h8000 : 16'h7fff;
+    endfunction
+
+    // Position of layer pair (low, high) in the comparison vector
+    function automatic int pair_index(input int low, input int high);
+        return low * (11 - low) / 2 + high - low - 1;
+    endfunction
+
+    // Stage valid bits
+    logic s1_valid;
+    logic s2_valid;
+    logic s3_valid;
+    logic s4_valid;
+    logic s5_valid;
+    logic s6_valid;
+    logic s7_valid;
+    logic s8_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
+            s5_valid <= 1'b0;
+            s6_valid <= 1'b0;
+            s7_valid <= 1'b0;
+            s8_valid <= 1'b0;
+        end else begin
+            s1_valid <= in_valid;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            s4_valid <= s3_valid;
+            s5_valid <= s4_valid;
+            s6_valid <= s5_valid;
+            s7_valid <= s6_valid;
+            s8_valid <= s7_valid;
+        end
+    end
+
+    // Stage clocks
+    logic s1_clk;
+    logic s2_clk;
+    logic s3_clk;
+    logic s4_clk;
+    logic s5_clk;
+    logic s6_clk;
+    logic s7_clk;
+    logic s8_clk;
+
+    mrf_clock_gate s1_gate (.clk(clk), .enable(in_valid), .scan_en(scan_en), .gated_clk(s1_clk));
+    mrf_clock_gate s2_gate (.clk(clk), .enable(s1_valid), .scan_en(scan_en), .gated_clk(s2_clk));
+    mrf_clock_gate s3_gate (.clk(clk), .enable(s2_valid), .scan_en(scan_en), .gated_clk(s3_clk));
+    mrf_clock_gate s4_gate (.clk(clk), .enable(s3_valid), .scan_en(scan_en), .gated_clk(s4_clk));
+    mrf_clock_gate s5_gate (.clk(clk), .enable(s4_valid), .scan_en(scan_en), .gated_clk(s5_clk));
+    mrf_clock_gate s6_gate (.clk(clk), .enable(s5_valid), .scan_en(scan_en), .gated_clk(s6_clk));
+    mrf_clock_gate s7_gate (.clk(clk), .enable(s6_valid), .scan_en(scan_en), .gated_clk(s7_clk));
+    mrf_clock_gate s8_gate (.clk(clk), .enable(s7_valid), .scan_en(scan_en), .gated_clk(s8_clk));
+
+    // Candidate context, held for a whole slot in the odd stages.
+    // A stage register here keeps its value for two cycles because candidates are at least one slot apart,
+    // so the even stages read the context of the stage before them.
+    logic signed [15:0] s1_residual [6];
+    logic signed [9:0]  s1_k [6];
+    logic [5:0]         s1_mask;
+    logic [15:0]        s1_threshold;
+    logic [2:0]         s1_min_hits;
+    logic               s1_no_data;
+    logic [5:0]         s1_hit_mask;
+
+    logic signed [15:0] s3_residual [6];
+    logic signed [9:0]  s3_k [6];
+    logic [5:0]         s3_mask;
+    logic [15:0]        s3_threshold;
+    logic [2:0]         s3_min_hits;
+    logic               s3_no_data;
+    logic [5:0]         s3_hit_mask;
+
+    logic signed [15:0] s5_residual [6];
+    logic signed [9:0]  s5_k [6];
+    logic [5:0]         s5_mask;
+    logic [15:0]        s5_threshold;
+    logic [2:0]         s5_min_hits;
+    logic               s5_no_data;
+    logic [5:0]         s5_hit_mask;
+
+    logic signed [15:0] s7_residual [6];
+    logic signed [9:0]  s7_k [6];
+    logic [5:0]         s7_mask;
+    logic [15:0]        s7_threshold;
+    logic [2:0]         s7_min_hits;
+    logic               s7_no_data;
+    logic [5:0]         s7_hit_mask;
+
+    always_ff @(posedge s1_clk) begin
+        s1_residual <= in_residual;
+        s1_k <= in_k;
+        s1_mask <= in_mask;
+        s1_threshold <= in_threshold;
+        s1_min_hits <= in_min_hits;
+        s1_no_data <= in_no_data;
+        s1_hit_mask <= in_hit_mask;
+    end
+
+    always_ff @(posedge s3_clk) begin
+        s3_residual <= s1_residual;
+        s3_k <= s1_k;
+        s3_mask <= s1_mask;
+        s3_threshold <= s1_threshold;
+        s3_min_hits <= s1_min_hits;
+        s3_no_data <= s1_no_data;
+        s3_hit_mask <= s1_hit_mask;
+    end
+
+    always_ff @(posedge s5_clk) begin
+        s5_residual <= s3_residual;
+        s5_k <= s3_k;
+        s5_mask <= s3_mask;
+        s5_threshold <= s3_threshold;
+        s5_min_hits <= s3_min_hits;
+        s5_no_data <= s3_no_data;
+        s5_hit_mask <= s3_hit_mask;
+    end
+
+    always_ff @(posedge s7_clk) begin
+        s7_residual <= s5_residual;
+        s7_k <= s5_k;
+        s7_mask <= s5_mask;
+        s7_threshold <= s5_threshold;
+        s7_min_hits <= s5_min_hits;
+        s7_no_data <= s5_no_data;
+        s7_hit_mask <= s5_hit_mask;
+    end
+
+    // Table word registered as read
+    logic [11:0] s2_coef [12];
+    logic [7:0]  s2_weight [6];
+
+    always_ff @(posedge s2_clk) begin
+        for (int index = 0; index < 12; index++) begin
+            s2_coef[index] <= table_word[12 * index +: 12];
+        end
+        for (int layer = 0; layer < 6; layer++) begin
+            s2_weight[layer] <= table_word[144 + 8 * layer +: 8];
+        end
+    end
+
+    // Coefficient products up to carry-save form.
+    // Products 0 to 5 are the phi0 terms of layers 0 to 5, products 6 to 11 the curvature terms.
+    // The rounding constant 512 shares a row with the Booth negation bits, and only bits 27:10 are kept
+    // together with the carry out of the low ten bits.
+    logic [17:0] product_sum [12];
+    logic [17:0] product_carry [12];
+    logic        product_low_carry [12];
+
+    always_comb begin
+        for (int product = 0; product < 12; product++) begin
+            logic [12:0] coef_bits;
+            logic [15:0] residual;
+            logic [17:0] single;
+            logic [17:0] double;
+            logic [27:0] rows [7];
+            logic [27:0] sum_a;
+            logic [27:0] carry_a;
+            logic [27:0] sum_b;
+            logic [27:0] carry_b;
+            logic [27:0] sum_c;
+            logic [27:0] carry_c;
+            logic [27:0] sum_d;
+            logic [27:0] carry_d;
+            logic [27:0] sum_e;
+            logic [27:0] carry_e;
+
+            coef_bits = {s2_coef[product], 1'b0};
+            residual = s1_residual[product % 6];
+            single = {{2{residual[15]}}, residual};
+            double = {residual[15], residual, 1'b0};
+
+            // Build partial products, zero outside the mask
+            rows[6] = 28'd512;
+            for (int digit = 0; digit < 6; digit++) begin
+                logic [2:0]  select;
+                logic [17:0] partial;
+                select = booth_digit(coef_bits[2 * digit +: 3]) & {3{s1_mask[product % 6]}};
+                partial = ({18{select[0]}} & single) | ({18{select[1]}} & double);
+                partial = partial ^ {18{select[2]}};
+                rows[digit] = {{10{partial[17]}}, partial} << (2 * digit);
+                rows[6][2 * digit] = select[2];
+            end
+
+            // Reduce seven rows to two
+            sum_a = csa_sum(rows[0], rows[1], rows[2]);
+            carry_a = csa_carry(rows[0], rows[1], rows[2]);
+            sum_b = csa_sum(rows[3], rows[4], rows[5]);
+            carry_b = csa_carry(rows[3], rows[4], rows[5]);
+            sum_c = csa_sum(sum_a, carry_a, rows[6]);
+            carry_c = csa_carry(sum_a, carry_a, rows[6]);
+            sum_d = csa_sum(sum_b, carry_b, sum_c);
+            carry_d = csa_carry(sum_b, carry_b, sum_c);
+            sum_e = csa_sum(sum_d, carry_d, carry_c);
+            carry_e = csa_carry(sum_d, carry_d, carry_c);
+
+            product_sum[product] = sum_e[27:10];
+            product_carry[product] = carry_e[27:10];
+            product_low_carry[product] = 11'(sum_e[9:0]) + 11'(carry_e[9:0]) >= 11'd1024;
+        end
+    end
+
+    logic [17:0] s3_product_sum [12];
+    logic [17:0] s3_product_carry [12];
+    logic        s3_product_low_carry [12];
+
+    always_ff @(posedge s3_clk) begin
+        s3_product_sum <= product_sum;
+        s3_product_carry <= product_carry;
+        s3_product_low_carry <= product_low_carry;
+    end
+
+    // Saturated products and the two sums in carry-save form
+    logic [18:0] phi_sum;
+    logic [18:0] phi_carry;
+    logic [18:0] curv_sum;
+    logic [18:0] curv_carry;
+
+    always_comb begin
+        logic [18:0] terms [12];
+        logic [18:0] sum_a;
+        logic [18:0] carry_a;
+        logic [18:0] sum_b;
+        logic [18:0] carry_b;
+        logic [18:0] sum_c;
+        logic [18:0] carry_c;
+
+        for (int product = 0; product < 12; product++) begin
+            logic [17:0] value;
+            logic [15:0] rounded;
+            value = s3_product_sum[product] + s3_product_carry[product] + 18'(s3_product_low_carry[product]);
+            rounded = saturate({{2{value[17]}}, value});
+            terms[product] = {{3{rounded[15]}}, rounded};
+        end
+
+        // Reduce the phi0 terms
+        sum_a = csa_sum(terms[0], terms[1], terms[2]);
+        carry_a = csa_carry(terms[0], terms[1], terms[2]);
+        sum_b = csa_sum(terms[3], terms[4], terms[5]);
+        carry_b = csa_carry(terms[3], terms[4], terms[5]);
+        sum_c = csa_sum(sum_a, carry_a, sum_b);
+        carry_c = csa_carry(sum_a, carry_a, sum_b);
+        phi_sum = csa_sum(sum_c, carry_c, carry_b);
+        phi_carry = csa_carry(sum_c, carry_c, carry_b);
+
+        // Reduce the curvature terms
+        sum_a = csa_sum(terms[6], terms[7], terms[8]);
+        carry_a = csa_carry(terms[6], terms[7], terms[8]);
+        sum_b = csa_sum(terms[9], terms[10], terms[11]);
+        carry_b = csa_carry(terms[9], terms[10], terms[11]);
+        sum_c = csa_sum(sum_a, carry_a, sum_b);
+        carry_c = csa_carry(sum_a, carry_a, sum_b);
+        curv_sum = csa_sum(sum_c, carry_c, carry_b);
+        curv_carry = csa_carry(sum_c, carry_c, carry_b);
+    end
+
+    logic [18:0] s4_phi_sum;
+    logic [18:0] s4_phi_carry;
+    logic [18:0] s4_curv_sum;
+    logic [18:0] s4_curv_carry;
+    logic [7:0]  s4_weight [6];
+
+    always_ff @(posedge s4_clk) begin
+        s4_phi_sum <= phi_sum;
+        s4_phi_carry <= phi_carry;
+        s4_curv_sum <= curv_sum;
+        s4_curv_carry <= curv_carry;
+        s4_weight <= s2_weight;
+    end
+
+    // Fitted phi0 and curvature changes
+    logic [15:0] dphi0;
+    logic [15:0] dcurv;
+
+    always_comb begin
+        logic [18:0] phi_total;
+        logic [18:0] curv_total;
+        phi_total = s4_phi_sum + s4_phi_carry;
+        curv_total = s4_curv_sum + s4_curv_carry;
+        dphi0 = saturate({phi_total[18], phi_total});
+        dcurv = saturate({curv_total[18], curv_total});
+    end
+
+    // Negated curvature deflection of each layer, -k * dcurv, in carry-save form
+    logic [26:0] deflection_sum [6];
+    logic [26:0] deflection_carry [6];
+
+    always_comb begin
+        logic [17:0] single;
+        logic [17:0] double;
+        single = {{2{dcurv[15]}}, dcurv};
+        double = {dcurv[15], dcurv, 1'b0};
+
+        for (int layer = 0; layer < 6; layer++) begin
+            logic [10:0] k_bits;
+            logic [26:0] rows [6];
+            logic [26:0] sum_a;
+            logic [26:0] carry_a;
+            logic [26:0] sum_b;
+            logic [26:0] carry_b;
+            logic [26:0] sum_c;
+            logic [26:0] carry_c;
+
+            k_bits = {s3_k[layer], 1'b0};
+
+            // Build negated partial products
+            rows[5] = 27'd0;
+            for (int digit = 0; digit < 5; digit++) begin
+                logic [2:0]  select;
+                logic        negative;
+                logic [17:0] partial;
+                select = booth_digit(k_bits[2 * digit +: 3]);
+                negative = (select[0] | select[1]) & ~select[2];
+                partial = ({18{select[0]}} & single) | ({18{select[1]}} & double);
+                partial = partial ^ {18{negative}};
+                rows[digit] = {{9{partial[17]}}, partial} << (2 * digit);
+                rows[5][2 * digit] = negative;
+            end
+
+            // Reduce six rows to two
+            sum_a = csa_sum(rows[0], rows[1], rows[2]);
+            carry_a = csa_carry(rows[0], rows[1], rows[2]);
+            sum_b = csa_sum(rows[3], rows[4], rows[5]);
+            carry_b = csa_carry(rows[3], rows[4], rows[5]);
+            sum_c = csa_sum(sum_a, carry_a, sum_b);
+            carry_c = csa_carry(sum_a, carry_a, sum_b);
+            deflection_sum[layer] = csa_sum(sum_c, carry_c, carry_b);
+            deflection_carry[layer] = csa_carry(sum_c, carry_c, carry_b);
+        end
+    end
+
+    logic [15:0] s5_dphi0;
+    logic [15:0] s5_dcurv;
+    logic [26:0] s5_deflection_sum [6];
+    logic [26:0] s5_deflection_carry [6];
+
+    always_ff @(posedge s5_clk) begin
+        s5_dphi0 <= dphi0;
+        s5_dcurv <= dcurv;
+        s5_deflection_sum <= deflection_sum;
+        s5_deflection_carry <= deflection_carry;
+    end
+
+    // Fit residuals, split into magnitude and sign.
+    // With x = 256 * (r - dphi0) - k * dcurv + 127, the fit residual is x >>> 8,
+    // which equals r - dphi0 - ((k * dcurv + 128) >>> 8).
+    logic [14:0] fit_magnitude [6];
+    logic        fit_negative [6];
+
+    always_comb begin
+        logic [26:0] dphi0_row;
+        dphi0_row = {~{{3{s5_dphi0[15]}}, s5_dphi0}, 8'h00};
+
+        for (int layer = 0; layer < 6; layer++) begin
+            logic [26:0] residual_row;
+            logic [26:0] sum_a;
+            logic [26:0] carry_a;
+            logic [26:0] sum_b;
+            logic [26:0] carry_b;
+            logic [26:0] sum_c;
+            logic [26:0] carry_c;
+            logic [18:0] shifted;
+            logic [15:0] fit;
+
+            residual_row = {{3{s5_residual[layer][15]}}, s5_residual[layer], 8'h7f};
+
+            // Add the residual, -dphi0 and the rounding terms
+            sum_a = csa_sum(s5_deflection_sum[layer], s5_deflection_carry[layer], residual_row);
+            carry_a = csa_carry(s5_deflection_sum[layer], s5_deflection_carry[layer], residual_row);
+            sum_b = csa_sum(sum_a, carry_a, dphi0_row);
+            carry_b = csa_carry(sum_a, carry_a, dphi0_row);
+            sum_c = csa_sum(sum_b, carry_b, 27'd256);
+            carry_c = csa_carry(sum_b, carry_b, 27'd256);
+
+            shifted = 19'((sum_c + carry_c) >> 8);
+            fit = saturate({shifted[18], shifted});
+            fit_negative[layer] = fit[15];
+            fit_magnitude[layer] = fit[14:0] ^ {15{fit[15]}};
+        end
+    end
+
+    logic [14:0] s6_fit_magnitude [6];
+    logic        s6_fit_negative [6];
+    logic [7:0]  s6_weight [6];
+
+    always_ff @(posedge s6_clk) begin
+        s6_fit_magnitude <= fit_magnitude;
+        s6_fit_negative <= fit_negative;
+        s6_weight <= s4_weight;
+    end
+
+    // Weighted fit residuals, |f| * w = (f ^ sign) * w + sign * w
+    logic [22:0] weighted [6];
+
+    always_comb begin
+        for (int layer = 0; layer < 6; layer++) begin
+            logic [22:0] correction;
+            correction = s6_fit_negative[layer] ? 23'(s6_weight[layer]) : 23'd0;
+            weighted[layer] = 23'(s6_fit_magnitude[layer]) * 23'(s6_weight[layer]) + correction;
+        end
+    end
+
+    logic [22:0] s7_weighted [6];
+    logic [15:0] s7_dphi0;
+    logic [15:0] s7_dcurv;
+
+    always_ff @(posedge s7_clk) begin
+        s7_weighted <= weighted;
+        s7_dphi0 <= s5_dphi0;
+        s7_dcurv <= s5_dcurv;
+    end
+
+    // Compare every pair of layers and each layer against the threshold
+    logic [14:0] greater_equal;
+    logic [5:0]  over_threshold;
+
+    always_comb begin
+        for (int low = 0; low < 5; low++) begin
+            for (int high = low + 1; high < 6; high++) begin
+                greater_equal[pair_index(low, high)] = s7_weighted[low] >= s7_weighted[high];
+            end
+        end
+        for (int layer = 0; layer < 6; layer++) begin
+            over_threshold[layer] = {1'b0, s7_weighted[layer][22:8]} > s7_threshold;
+        end
+    end
+
+    // Worst layer, qmax and next mask from the comparisons
+    logic [14:0] select_greater_equal;
+    logic [5:0]  select_over_threshold;
+    logic [22:0] select_weighted [6];
+    logic [5:0]  next_mask;
+    logic [22:0] qmax;
+
+    always_comb begin
+        logic [5:0] worst;
+        logic [2:0] hits;
+        logic       drop;
+
+        for (int layer = 0; layer < 6; layer++) begin
+            worst[layer] = s7_mask[layer];
+            for (int other = 0; other < 6; other++) begin
+                if (other < layer) begin
+                    worst[layer] = worst[layer] & (~s7_mask[other] | ~select_greater_equal[pair_index(other, layer)]);
+                end else if (other > layer) begin
+                    worst[layer] = worst[layer] & (~s7_mask[other] | select_greater_equal[pair_index(layer, other)]);
+                end
+            end
+        end
+
+        qmax = 23'd0;
+        for (int layer = 0; layer < 6; layer++) begin
+            qmax = qmax | (select_weighted[layer] & {23{worst[layer]}});
+        end
+
+        hits = 3'd0;
+        for (int layer = 0; layer < 6; layer++) begin
+            hits = hits + 3'(s7_mask[layer]);
+        end
+
+        drop = (hits > s7_min_hits) & (|(worst & select_over_threshold));
+        next_mask = s7_mask & ~(worst & {6{drop}});
+    end
+
+    // Last stages
+    if (STAGES == 8) begin : tail
+        logic [5:0]  s8_next_mask;
+        logic [22:0] s8_qmax;
+
+        assign select_greater_equal = greater_equal;
+        assign select_over_threshold = over_threshold;
+        assign select_weighted = s7_weighted;
+
+        always_ff @(posedge s8_clk) begin
+            s8_next_mask <= next_mask;
+            s8_qmax <= qmax;
+        end
+
+        assign out_valid = s8_valid;
+        assign out_next_mask = s8_next_mask;
+        assign out_qmax = {1'b0, s8_qmax};
+        assign out_fit_mask = s7_mask;
+        assign out_dphi0 = s7_dphi0;
+        assign out_dcurv = s7_dcurv;
+        assign out_residual = s7_residual;
+        assign out_k = s7_k;
+        assign out_threshold = s7_threshold;
+        assign out_min_hits = s7_min_hits;
+        assign out_no_data = s7_no_data;
+        assign out_hit_mask = s7_hit_mask;
+    end else begin : tail
+        // The ninth stage registers the comparisons before the selection
+        logic               s9_valid;
+        logic               s9_clk;
+        logic [14:0]        s8_greater_equal;
+        logic [5:0]         s8_over_threshold;
+        logic [22:0]        s8_weighted [6];
+        logic [5:0]         s9_next_mask;
+        logic [22:0]        s9_qmax;
+        logic [15:0]        s9_dphi0;
+        logic [15:0]        s9_dcurv;
+        logic signed [15:0] s9_residual [6];
+        logic signed [9:0]  s9_k [6];
+        logic [5:0]         s9_mask;
+        logic [15:0]        s9_threshold;
+        logic [2:0]         s9_min_hits;
+        logic               s9_no_data;
+        logic [5:0]         s9_hit_mask;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                s9_valid <= 1'b0;
+            end else begin
+                s9_valid <= s8_valid;
+            end
+        end
+
+        mrf_clock_gate s9_gate (.clk(clk), .enable(s8_valid), .scan_en(scan_en), .gated_clk(s9_clk));
+
+        always_ff @(posedge s8_clk) begin
+            s8_greater_equal <= greater_equal;
+            s8_over_threshold <= over_threshold;
+            s8_weighted <= s7_weighted;
+        end
+
+        assign select_greater_equal = s8_greater_equal;
+        assign select_over_threshold = s8_over_threshold;
+        assign select_weighted = s8_weighted;
+
+        always_ff @(posedge s9_clk) begin
+            s9_next_mask <= next_mask;
+            s9_qmax <= qmax;
+            s9_dphi0 <= s7_dphi0;
+            s9_dcurv <= s7_dcurv;
+            s9_residual <= s7_residual;
+            s9_k <= s7_k;
+            s9_mask <= s7_mask;
+            s9_threshold <= s7_threshold;
+            s9_min_hits <= s7_min_hits;
+            s9_no_data <= s7_no_data;
+            s9_hit_mask <= s7_hit_mask;
+        end
+
+        assign out_valid = s9_valid;
+        assign out_next_mask = s9_next_mask;
+        assign out_qmax = {1'b0, s9_qmax};
+        assign out_fit_mask = s9_mask;
+        assign out_dphi0 = s9_dphi0;
+        assign out_dcurv = s9_dcurv;
+        assign out_residual = s9_residual;
+        assign out_k = s9_k;
+        assign out_threshold = s9_threshold;
+        assign out_min_hits = s9_min_hits;
+        assign out_no_data = s9_no_data;
+        assign out_hit_mask = s9_hit_mask;
+    end
+
+endmodule
