@@ -120,12 +120,10 @@ module mrf_context_delay #(
     // every two cycles and stands for two stages of the table. It is named
     // after the first of the two.
 
-    // Sample the refit settings and shift the coefficients to score_mask
+    // Shift the coefficients to score_mask
     logic               score_word0_clk;
     context_t           score_word0_context;
     logic signed [9:0]  score_word0_k [6];
-    logic [15:0]        score_word0_threshold;
-    logic [2:0]         score_word0_min_hits;
 
     mrf_clock_gate u_score_word0_gate (
         .clk       (clk),
@@ -135,12 +133,13 @@ module mrf_context_delay #(
     );
 
     always_ff @(posedge score_word0_clk) begin
-        score_word0_context   <= extrap_predict_context;
-        score_word0_k         <= extrap_predict_k;
-        score_word0_threshold <= config_refit_threshold;
-        score_word0_min_hits  <= config_min_hits;
+        score_word0_context <= extrap_predict_context;
+        score_word0_k       <= extrap_predict_k;
     end
 
+    // Sample the refit settings in c+9, which saves a register stage. A
+    // register write lands at the end of b+7 of an empty slot, so the value
+    // of c+9 always equals the value of c+7 and c+8.
     logic               score_best_clk;
     context_t           score_best_context;
     logic signed [9:0]  score_best_k [6];
@@ -157,8 +156,8 @@ module mrf_context_delay #(
     always_ff @(posedge score_best_clk) begin
         score_best_context   <= score_word0_context;
         score_best_k         <= score_word0_k;
-        score_best_threshold <= score_word0_threshold;
-        score_best_min_hits  <= score_word0_min_hits;
+        score_best_threshold <= config_refit_threshold;
+        score_best_min_hits  <= config_min_hits;
     end
 
     assign refit_k         = score_best_k;
