@@ -27,12 +27,15 @@ module mrf_stub_writer (
     localparam int LANES = 8;
     localparam int LAYERS = 6;
     localparam int DEPTH = 4;
-    localparam int ENTRY_BITS = 35;
+    localparam int ENTRY_BITS = 32;
     localparam logic [8:0] WINDOW_AFTER_SOF = 9'd503;
 
+    // An entry keeps the direction of a copy rather than its bin, and the drain restores
+    // the bin from the stub phi. This saves three flops in each of the 192 entries.
     typedef struct packed {
         logic        half;
-        logic [4:0]  bin;
+        logic        down;
+        logic        up;
         logic [28:0] stub;
     } stub_entry_t;
 
@@ -85,7 +88,7 @@ module mrf_stub_writer (
     // Bin each lane
     logic [5:0] bin_request [LANES];
     logic       bin_copy [LANES];
-    logic [4:0] bin_copy_bin [LANES];
+    logic       bin_down [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : binning
         logic [2:0] layer;
@@ -105,14 +108,14 @@ module mrf_stub_writer (
 
         assign bin_request[lane]  = taken ? 6'(6'd1 << layer) : 6'd0;
         assign bin_copy[lane]     = copy_down | copy_up;
-        assign bin_copy_bin[lane] = copy_down ? bin - 5'd1 : bin + 5'd1;
+        assign bin_down[lane]     = copy_down;
     end
 
     // Register the binned requests
     logic [5:0]  stub_binned_request [LANES];
     logic        stub_binned_copy [LANES];
     logic [28:0] stub_binned_stub [LANES];
-    logic [4:0]  stub_binned_copy_bin [LANES];
+    logic        stub_binned_down [LANES];
     logic        stub_binned_half;
     logic        binned_clk;
 
@@ -138,7 +141,7 @@ module mrf_stub_writer (
     always_ff @(posedge binned_clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             stub_binned_stub[lane]     <= stub_port_data[32*lane +: 29];
-            stub_binned_copy_bin[lane] <= bin_copy_bin[lane];
+            stub_binned_down[lane]     <= bin_down[lane];
         end
         stub_binned_half <= bin_half;
     end
@@ -225,8 +228,9 @@ module mrf_stub_writer (
             assign lane_drop[lane] = (stub_push & full) | (copy_push & three_held);
             assign copy_position   = stub_queue_write + 2'd1;
 
-            assign stub_entry = '{half: stub_binned_half, bin: stub_binned_stub[lane][28:24], stub: stub_binned_stub[lane]};
-            assign copy_entry = '{half: stub_binned_half, bin: stub_binned_copy_bin[lane], stub: stub_binned_stub[lane]};
+            assign stub_entry = '{half: stub_binned_half, down: 1'b0, up: 1'b0, stub: stub_binned_stub[lane]};
+            assign copy_entry = '{half: stub_binned_half, down: stub_binned_down[lane], up: ~stub_binned_down[lane],
+                                  stub: stub_binned_stub[lane]};
 
             // Store the admitted entries
             always_ff @(posedge queue_clk) begin
@@ -293,14 +297,16 @@ module mrf_stub_writer (
             end
         end
 
-        // Read the occupancy of the drained bin
+        // Restore the bin and read its occupancy
         logic [1:0][31:0][2:0] stub_count;
-        logic [2:0] drain_slot;
-        logic       drain_valid;
-        logic       drain_write;
+        logic [4:0]            drained_bin;
+        logic [2:0]            drain_slot;
+        logic                  drain_valid;
+        logic                  drain_write;
 
+        assign drained_bin = drained.stub[28:24] + {{4{drained.down}}, drained.down | drained.up};
         assign drain_valid = |lane_held;
-        assign drain_slot  = stub_count[drained.half][drained.bin];
+        assign drain_slot  = stub_count[drained.half][drained_bin];
         assign drain_write = drain_valid & ~drain_slot[2];
 
         assign bank_draining[layer] = drain_valid;
@@ -312,7 +318,7 @@ module mrf_stub_writer (
                 for (int bin = 0; bin < 32; bin++) begin
                     if (sof_capture && stub_port_event[0] == 1'(half)) begin
                         stub_count[half][bin] <= '0;
-                    end else if (drain_write && drained.half == 1'(half) && drained.bin == 5'(bin)) begin
+                    end else if (drain_write && drained.half == 1'(half) && drained_bin == 5'(bin)) begin
                         stub_count[half][bin] <= drain_slot + 3'd1;
                     end
                 end
@@ -334,7 +340,7 @@ module mrf_stub_writer (
         end
 
         always_ff @(posedge write_clk) begin
-            stub_write_address <= {drained.half, drained.bin, drain_slot[1]};
+            stub_write_address <= {drained.half, drained_bin, drain_slot[1]};
             stub_write_odd     <= drain_slot[0];
             stub_write_stub    <= drained.stub;
         end
