@@ -88,10 +88,15 @@ module mrf_out_format (
                             format_z0};
     end
 
-    // Output port registers, which hold while no candidate leaves
+    // Output port registers, which hold while no candidate leaves. The load
+    // is blocked during reset because rc_valid is cleared then, and rc_data
+    // must not change without it.
     logic        out_port_clk;
+    logic        out_port_load;
     logic        out_port_valid;
     logic [95:0] out_port_data;
+
+    assign out_port_load = out_format_valid & rst_n;
 
     always_ff @(posedge clk) begin
         if (!rst_n)
@@ -102,7 +107,7 @@ module mrf_out_format (
 
     mrf_clock_gate u_out_port_gate (
         .clk       (clk),
-        .enable    (out_format_valid),
+        .enable    (out_port_load),
         .scan_en   (scan_en),
         .gated_clk (out_port_clk)
     );
