@@ -91,9 +91,12 @@ module mrf_extrap (
         ftable_word_z0    <= link_decode_z0;
     end
 
-    // Multiply curvature by each deflection coefficient
+    // Multiply curvature by the low and high halves of each coefficient.
+    // The halves are added in the next cycle, because the whole 13 x 10
+    // product and its carry chain do not fit in one cycle.
     logic               extrap_product_clk;
-    logic signed [22:0] extrap_product_curv_k [6];
+    logic signed [17:0] extrap_product_low [6];
+    logic signed [17:0] extrap_product_high [6];
 
     mrf_clock_gate u_extrap_product_gate (
         .clk       (clk),
@@ -103,12 +106,15 @@ module mrf_extrap (
     );
 
     always_ff @(posedge extrap_product_clk) begin
-        for (int layer = 0; layer < 6; layer++)
-            extrap_product_curv_k[layer] <= ftable_word_curv * ftable_word_k[layer];
+        for (int layer = 0; layer < 6; layer++) begin
+            extrap_product_low[layer]  <= ftable_word_curv * $signed({1'b0, ftable_word_k[layer][4:0]});
+            extrap_product_high[layer] <= ftable_word_curv * $signed(ftable_word_k[layer][9:5]);
+        end
     end
 
-    // Add the seeds and round. The table word is still held in this cycle
-    // because the next candidate is at least two cycles behind.
+    // Add the seed and the rounding constant to the two partial products.
+    // The table word is still held in this cycle because the next candidate
+    // is at least two cycles behind.
     logic signed [23:0] phi_sum [6];
     logic signed [15:0] phi_pred [6];
     logic signed [15:0] z_pred [6];
@@ -116,7 +122,9 @@ module mrf_extrap (
 
     always_comb begin
         for (int layer = 0; layer < 6; layer++) begin
-            phi_sum[layer]  = $signed({3'b000, ftable_word_phi0, 8'd128}) + 24'(extrap_product_curv_k[layer]);
+            phi_sum[layer]  = $signed({3'b000, ftable_word_phi0, 8'd128})
+                            + 24'(extrap_product_low[layer])
+                            + (24'(extrap_product_high[layer]) <<< 5);
             phi_pred[layer] = phi_sum[layer][23:8];
             z_pred[layer]   = 16'(ftable_word_z0) + 16'(ftable_word_z_offset[layer]);
 
