@@ -28,7 +28,7 @@ module mrf_extrap (
 );
 
     // Layer radii for z
-    localparam logic [5:0] RZ [6] = '{6'd8, 6'd12, 6'd16, 6'd22, 6'd28, 6'd36};
+    localparam logic signed [6:0] RZ [6] = '{7'sd8, 7'sd12, 7'sd16, 7'sd22, 7'sd28, 7'sd36};
 
     // Valid bits
     logic ftable_read_valid;
@@ -53,11 +53,11 @@ module mrf_extrap (
     logic signed [7:0]  eta_offset;
     logic signed [13:0] z_offset [6];
 
-    assign eta_offset = $signed({1'b0, link_decode_eta}) - 8'sd64;
+    assign eta_offset = signed'({1'b0, link_decode_eta}) - 8'sd64;
 
     always_comb begin
         for (int layer = 0; layer < 6; layer++)
-            z_offset[layer] = 14'(eta_offset * $signed({1'b0, RZ[layer]}));
+            z_offset[layer] = 14'(eta_offset * RZ[layer]);
     end
 
     // Register the table word and the candidate
@@ -107,8 +107,8 @@ module mrf_extrap (
 
     always_ff @(posedge extrap_product_clk) begin
         for (int layer = 0; layer < 6; layer++) begin
-            extrap_product_low[layer]  <= ftable_word_curv * $signed({1'b0, ftable_word_k[layer][4:0]});
-            extrap_product_high[layer] <= ftable_word_curv * $signed(ftable_word_k[layer][9:5]);
+            extrap_product_low[layer]  <= ftable_word_curv * signed'({1'b0, ftable_word_k[layer][4:0]});
+            extrap_product_high[layer] <= ftable_word_curv * signed'(ftable_word_k[layer][9:5]);
         end
     end
 
@@ -122,7 +122,7 @@ module mrf_extrap (
 
     always_comb begin
         for (int layer = 0; layer < 6; layer++) begin
-            phi_sum[layer]  = $signed({3'b000, ftable_word_phi0, 8'd128})
+            phi_sum[layer]  = signed'({3'b000, ftable_word_phi0, 8'd128})
                             + 24'(extrap_product_low[layer])
                             + (24'(extrap_product_high[layer]) <<< 5);
             phi_pred[layer] = phi_sum[layer][23:8];

@@ -34,7 +34,7 @@ module mrf_out_format (
     logic signed [15:0] curv_fit;
     logic [14:0]        quality;
 
-    assign phi0_sum = $signed({5'b00000, format_phi0}) + 18'(refit_dphi0);
+    assign phi0_sum = signed'({5'b00000, format_phi0}) + 18'(refit_dphi0);
     assign curv_sum = 17'(format_curv) + 17'(refit_dcurv);
 
     always_comb begin
