@@ -116,8 +116,8 @@ module mrf_context_delay #(
         end
     end
 
-    // Each register below holds a candidate for one slot, so it loads once
-    // every two cycles and stands for two stages of the table. It is named
+    // Each register below holds a candidate for a whole slot, so it loads
+    // once every two cycles and covers two pipeline stages. It is named
     // after the first of the two.
 
     // Shift the coefficients to score_mask
