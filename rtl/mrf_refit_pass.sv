@@ -200,11 +200,16 @@ module mrf_refit_pass #(
 
     // Coefficient products up to carry-save form.
     // Products 0 to 5 are the phi0 terms of layers 0 to 5, products 6 to 11 the curvature terms.
-    // The rounding constant 512 shares a row with the Booth negation bits, and only bits 27:10 are kept
-    // together with the carry out of the low ten bits.
-    logic [17:0] product_sum [12];
-    logic [17:0] product_carry [12];
-    logic        product_low_carry [12];
+    // Each partial product has its sign bit inverted instead of being sign-extended, and the constant row
+    // carries -(2^17 + 2^19 + ... + 2^27) for that, the rounding constant 512 and the Booth negation bits.
+    // The low LOW_WIDTH bits are added here, so that the result bits from 10 up to LOW_WIDTH - 1, the carry
+    // out of them and the two rows above them are registered.
+    localparam logic [27:0] PRODUCT_CONSTANT = 28'h5560200;
+    localparam int LOW_WIDTH = 12;
+
+    logic [27-LOW_WIDTH:0] product_sum [12];
+    logic [27-LOW_WIDTH:0] product_carry [12];
+    logic [LOW_WIDTH-10:0] product_low [12];
 
     always_comb begin
         for (int product = 0; product < 12; product++) begin
@@ -230,14 +235,14 @@ module mrf_refit_pass #(
             double = {residual[15], residual, 1'b0};
 
             // Build partial products, zero outside the mask
-            rows[6] = 28'd512;
+            rows[6] = PRODUCT_CONSTANT;
             for (int digit = 0; digit < 6; digit++) begin
                 logic [2:0]  select;
                 logic [17:0] partial;
                 select = booth_digit(coef_bits[2 * digit +: 3]) & {3{s1_mask[product % 6]}};
                 partial = ({18{select[0]}} & single) | ({18{select[1]}} & double);
                 partial = partial ^ {18{select[2]}};
-                rows[digit] = {{10{partial[17]}}, partial} << (2 * digit);
+                rows[digit] = {10'd0, ~partial[17], partial[16:0]} << (2 * digit);
                 rows[6][2 * digit] = select[2];
             end
 
@@ -253,20 +258,20 @@ module mrf_refit_pass #(
             sum_e = csa_sum(sum_d, carry_d, carry_c);
             carry_e = csa_carry(sum_d, carry_d, carry_c);
 
-            product_sum[product] = sum_e[27:10];
-            product_carry[product] = carry_e[27:10];
-            product_low_carry[product] = 11'(sum_e[9:0]) + 11'(carry_e[9:0]) >= 11'd1024;
+            product_sum[product] = sum_e[27:LOW_WIDTH];
+            product_carry[product] = carry_e[27:LOW_WIDTH];
+            product_low[product] = (LOW_WIDTH - 9)'(((LOW_WIDTH + 1)'(sum_e[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(carry_e[LOW_WIDTH-1:0])) >> 10);
         end
     end
 
-    logic [17:0] s3_product_sum [12];
-    logic [17:0] s3_product_carry [12];
-    logic        s3_product_low_carry [12];
+    logic [27-LOW_WIDTH:0] s3_product_sum [12];
+    logic [27-LOW_WIDTH:0] s3_product_carry [12];
+    logic [LOW_WIDTH-10:0] s3_product_low [12];
 
     always_ff @(posedge s3_clk) begin
         s3_product_sum <= product_sum;
         s3_product_carry <= product_carry;
-        s3_product_low_carry <= product_low_carry;
+        s3_product_low <= product_low;
     end
 
     // Saturated products and the two sums in carry-save form
@@ -285,10 +290,10 @@ module mrf_refit_pass #(
         logic [18:0] carry_c;
 
         for (int product = 0; product < 12; product++) begin
-            logic [17:0] value;
-            logic [15:0] rounded;
-            value = s3_product_sum[product] + s3_product_carry[product] + 18'(s3_product_low_carry[product]);
-            rounded = saturate({{2{value[17]}}, value});
+            logic [27-LOW_WIDTH:0] high;
+            logic [15:0]           rounded;
+            high = s3_product_sum[product] + s3_product_carry[product] + (28 - LOW_WIDTH)'(s3_product_low[product][LOW_WIDTH-10]);
+            rounded = saturate({{2{high[27-LOW_WIDTH]}}, high, s3_product_low[product][LOW_WIDTH-11:0]});
             terms[product] = {{3{rounded[15]}}, rounded};
         end
 
@@ -340,7 +345,10 @@ module mrf_refit_pass #(
         dcurv = saturate({curv_total[18], curv_total});
     end
 
-    // Negated curvature deflection of each layer, -k * dcurv, in carry-save form
+    // Negated curvature deflection of each layer, -k * dcurv, in carry-save form.
+    // The partial products are not sign-extended, as in the coefficient products.
+    localparam logic [26:0] DEFLECTION_CONSTANT = 27'h5560000;
+
     logic [26:0] deflection_sum [6];
     logic [26:0] deflection_carry [6];
 
@@ -363,7 +371,7 @@ module mrf_refit_pass #(
             k_bits = {s3_k[layer], 1'b0};
 
             // Build negated partial products
-            rows[5] = 27'd0;
+            rows[5] = DEFLECTION_CONSTANT;
             for (int digit = 0; digit < 5; digit++) begin
                 logic [2:0]  select;
                 logic        negative;
@@ -372,7 +380,7 @@ module mrf_refit_pass #(
                 negative = (select[0] | select[1]) & ~select[2];
                 partial = ({18{select[0]}} & single) | ({18{select[1]}} & double);
                 partial = partial ^ {18{negative}};
-                rows[digit] = {{9{partial[17]}}, partial} << (2 * digit);
+                rows[digit] = {9'd0, ~partial[17], partial[16:0]} << (2 * digit);
                 rows[5][2 * digit] = negative;
             end
 
@@ -448,14 +456,50 @@ module mrf_refit_pass #(
         s6_weight <= s4_weight;
     end
 
-    // Weighted fit residuals, |f| * w = (f ^ sign) * w + sign * w
+    // Weighted fit residuals, |f| * w = (f ^ sign) * w + sign * w, as an AND array of eight rows and
+    // the correction row
     logic [22:0] weighted [6];
 
     always_comb begin
         for (int layer = 0; layer < 6; layer++) begin
-            logic [22:0] correction;
-            correction = s6_fit_negative[layer] ? 23'(s6_weight[layer]) : 23'd0;
-            weighted[layer] = 23'(s6_fit_magnitude[layer]) * 23'(s6_weight[layer]) + correction;
+            logic [22:0] rows [9];
+            logic [22:0] sum_a;
+            logic [22:0] carry_a;
+            logic [22:0] sum_b;
+            logic [22:0] carry_b;
+            logic [22:0] sum_c;
+            logic [22:0] carry_c;
+            logic [22:0] sum_d;
+            logic [22:0] carry_d;
+            logic [22:0] sum_e;
+            logic [22:0] carry_e;
+            logic [22:0] sum_f;
+            logic [22:0] carry_f;
+            logic [22:0] sum_g;
+            logic [22:0] carry_g;
+
+            for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                rows[bit_index] = 23'(s6_fit_magnitude[layer] & {15{s6_weight[layer][bit_index]}}) << bit_index;
+            end
+            rows[8] = 23'(s6_weight[layer] & {8{s6_fit_negative[layer]}});
+
+            // Reduce nine rows to two
+            sum_a = csa_sum(rows[0], rows[1], rows[2]);
+            carry_a = csa_carry(rows[0], rows[1], rows[2]);
+            sum_b = csa_sum(rows[3], rows[4], rows[5]);
+            carry_b = csa_carry(rows[3], rows[4], rows[5]);
+            sum_c = csa_sum(rows[6], rows[7], rows[8]);
+            carry_c = csa_carry(rows[6], rows[7], rows[8]);
+            sum_d = csa_sum(sum_a, carry_a, sum_b);
+            carry_d = csa_carry(sum_a, carry_a, sum_b);
+            sum_e = csa_sum(carry_b, sum_c, carry_c);
+            carry_e = csa_carry(carry_b, sum_c, carry_c);
+            sum_f = csa_sum(sum_d, carry_d, sum_e);
+            carry_f = csa_carry(sum_d, carry_d, sum_e);
+            sum_g = csa_sum(sum_f, carry_f, carry_e);
+            carry_g = csa_carry(sum_f, carry_f, carry_e);
+
+            weighted[layer] = sum_g + carry_g;
         end
     end
 
