@@ -5,12 +5,22 @@ module mrf_layer_select (
     input  logic               mask_clk,
 
     input  logic [3:0]         slot_hit,
-    input  logic [12:0]        slot_score [4],
+    input  logic [11:0]        slot_dphi_magnitude [4],
+    input  logic [9:0]         slot_dz_quarter [4],
     input  logic signed [15:0] slot_dphi [4],
 
     output logic               score_mask_hit,
     output logic signed [15:0] score_mask_residual
 );
+
+    // Score each slot
+    logic [12:0] slot_score [4];
+
+    always_comb begin
+        for (int slot = 0; slot < 4; slot++) begin
+            slot_score[slot] = {1'b0, slot_dphi_magnitude[slot]} + {3'b000, slot_dz_quarter[slot]};
+        end
+    end
 
     // Keep the better stub of each word
     logic               score_best_hit [2];

@@ -158,10 +158,12 @@ module mrf_road (
 
     // Score both stubs of a word against the same prediction
     logic               score_word0_hit [LAYERS][2];
-    logic [12:0]        score_word0_score [LAYERS][2];
+    logic [11:0]        score_word0_dphi_magnitude [LAYERS][2];
+    logic [9:0]         score_word0_dz_quarter [LAYERS][2];
     logic signed [15:0] score_word0_dphi [LAYERS][2];
     logic               score_word1_hit [LAYERS][2];
-    logic [12:0]        score_word1_score [LAYERS][2];
+    logic [11:0]        score_word1_dphi_magnitude [LAYERS][2];
+    logic [9:0]         score_word1_dz_quarter [LAYERS][2];
     logic signed [15:0] score_word1_dphi [LAYERS][2];
     logic               score_word1_no_data;
 
@@ -189,7 +191,8 @@ module mrf_road (
 
         // Word 0 is on the bank output in the first cycle of the slot, word 1 in the second
         logic               lane_hit [2];
-        logic [12:0]        lane_score [2];
+        logic [11:0]        lane_dphi_magnitude [2];
+        logic [9:0]         lane_dz_quarter [2];
         logic signed [15:0] lane_dphi [2];
 
         for (genvar lane = 0; lane < 2; lane++) begin : lane_score_unit
@@ -198,28 +201,31 @@ module mrf_road (
             assign lane_slot_valid = bank_check_valid ? bank_check_slots[layer][lane] : bank_check_slots[layer][2+lane];
 
             mrf_score_lane u_lane (
-                .stub       (read_data[32*lane +: 29]),
-                .slot_valid (lane_slot_valid),
-                .phi_pred   (bank_check_phi[layer]),
-                .z_pred     (bank_check_z[layer]),
-                .phi_window (phi_window[layer]),
-                .z_window   (z_window[layer]),
-                .hit        (lane_hit[lane]),
-                .score      (lane_score[lane]),
-                .dphi       (lane_dphi[lane])
+                .stub           (read_data[32*lane +: 29]),
+                .slot_valid     (lane_slot_valid),
+                .phi_pred       (bank_check_phi[layer]),
+                .z_pred         (bank_check_z[layer]),
+                .phi_window     (phi_window[layer]),
+                .z_window       (z_window[layer]),
+                .hit            (lane_hit[lane]),
+                .dphi_magnitude (lane_dphi_magnitude[lane]),
+                .dz_quarter     (lane_dz_quarter[lane]),
+                .dphi           (lane_dphi[lane])
             );
         end
 
         always_ff @(posedge word0_clk) begin
-            score_word0_hit[layer]   <= lane_hit;
-            score_word0_score[layer] <= lane_score;
-            score_word0_dphi[layer]  <= lane_dphi;
+            score_word0_hit[layer]            <= lane_hit;
+            score_word0_dphi_magnitude[layer] <= lane_dphi_magnitude;
+            score_word0_dz_quarter[layer]     <= lane_dz_quarter;
+            score_word0_dphi[layer]           <= lane_dphi;
         end
 
         always_ff @(posedge word1_clk) begin
-            score_word1_hit[layer]   <= lane_hit;
-            score_word1_score[layer] <= lane_score;
-            score_word1_dphi[layer]  <= lane_dphi;
+            score_word1_hit[layer]            <= lane_hit;
+            score_word1_dphi_magnitude[layer] <= lane_dphi_magnitude;
+            score_word1_dz_quarter[layer]     <= lane_dz_quarter;
+            score_word1_dphi[layer]           <= lane_dphi;
         end
 
         // Select the best of the four slots
@@ -231,8 +237,10 @@ module mrf_road (
             .mask_clk            (mask_clk),
             .slot_hit            ({score_word1_hit[layer][1], score_word1_hit[layer][0],
                                    score_word0_hit[layer][1], score_word0_hit[layer][0]}),
-            .slot_score          ('{score_word0_score[layer][0], score_word0_score[layer][1],
-                                    score_word1_score[layer][0], score_word1_score[layer][1]}),
+            .slot_dphi_magnitude ('{score_word0_dphi_magnitude[layer][0], score_word0_dphi_magnitude[layer][1],
+                                    score_word1_dphi_magnitude[layer][0], score_word1_dphi_magnitude[layer][1]}),
+            .slot_dz_quarter     ('{score_word0_dz_quarter[layer][0], score_word0_dz_quarter[layer][1],
+                                    score_word1_dz_quarter[layer][0], score_word1_dz_quarter[layer][1]}),
             .slot_dphi           ('{score_word0_dphi[layer][0], score_word0_dphi[layer][1],
                                     score_word1_dphi[layer][0], score_word1_dphi[layer][1]}),
             .score_mask_hit      (score_mask_hit),

@@ -8,7 +8,8 @@ module mrf_score_lane (
     input  logic [11:0]        phi_window,
     input  logic [11:0]        z_window,
     output logic               hit,
-    output logic [12:0]        score,
+    output logic [11:0]        dphi_magnitude,
+    output logic [9:0]         dz_quarter,
     output logic signed [15:0] dphi
 );
 
@@ -43,8 +44,10 @@ module mrf_score_lane (
     assign z_inside   = z_magnitude <= {5'b00000, z_window};
     assign hit        = slot_valid & phi_inside & z_inside;
 
-    // Score in 13 bits, which holds every in-window stub
-    assign score = {1'b0, phi_magnitude[11:0]} + {3'b000, z_magnitude[11:2]};
-    assign dphi  = phi_ahead[15:0];
+    // Pass on the score terms of an in-window stub. The sum is formed in the next stage
+    // to keep a second carry chain out of the cycle that starts with the bank read.
+    assign dphi_magnitude = phi_magnitude[11:0];
+    assign dz_quarter     = z_magnitude[11:2];
+    assign dphi           = phi_ahead[15:0];
 
 endmodule

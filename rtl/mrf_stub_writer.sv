@@ -197,10 +197,12 @@ module mrf_stub_writer (
         logic [LANES-1:0] lane_drop;
         logic [1:0]       lane_pending [LANES];
         stub_entry_t      lane_head [LANES];
+        logic [4:0]       lane_bin [LANES];
 
         for (genvar lane = 0; lane < LANES; lane++) begin : queue
             stub_entry_t [DEPTH-1:0] stub_queue_entry;
             logic [DEPTH-1:0] stub_queue_valid;
+            logic             stub_queue_held;
             logic [1:0]       stub_queue_read;
             logic [1:0]       stub_queue_write;
 
@@ -262,10 +264,12 @@ module mrf_stub_writer (
             always_ff @(posedge clk) begin
                 if (!rst_n) begin
                     stub_queue_valid <= '0;
+                    stub_queue_held  <= 1'b0;
                     stub_queue_read  <= '0;
                     stub_queue_write <= '0;
                 end else begin
                     stub_queue_valid <= valid_next;
+                    stub_queue_held  <= |valid_next;
                     stub_queue_read  <= stub_queue_read + 2'(lane_pop[lane]);
                     stub_queue_write <= stub_queue_write + 2'(accept_stub) + 2'(accept_copy);
                 end
@@ -281,8 +285,13 @@ module mrf_stub_writer (
                 end
             end
 
-            assign lane_held[lane] = |stub_queue_valid;
-            assign lane_head[lane] = stub_queue_entry[stub_queue_read];
+            // Restore the bin of the head before the lane is chosen
+            stub_entry_t head;
+
+            assign head            = stub_queue_entry[stub_queue_read];
+            assign lane_held[lane] = stub_queue_held;
+            assign lane_head[lane] = head;
+            assign lane_bin[lane]  = head.stub[28:24] + {{4{head.down}}, head.down | head.up};
         end
 
         // Drain the lowest-numbered lane that holds an entry
@@ -290,21 +299,23 @@ module mrf_stub_writer (
 
         assign lane_pop = lane_held & (~lane_held + 8'd1);
 
+        logic [4:0]  drained_bin;
+
         always_comb begin
-            drained = '0;
+            drained     = '0;
+            drained_bin = '0;
             for (int lane = 0; lane < LANES; lane++) begin
-                drained = drained | ({ENTRY_BITS{lane_pop[lane]}} & lane_head[lane]);
+                drained     = drained | ({ENTRY_BITS{lane_pop[lane]}} & lane_head[lane]);
+                drained_bin = drained_bin | ({5{lane_pop[lane]}} & lane_bin[lane]);
             end
         end
 
-        // Restore the bin and read its occupancy
+        // Read the occupancy of the drained bin
         logic [1:0][31:0][2:0] stub_count;
-        logic [4:0]            drained_bin;
         logic [2:0]            drain_slot;
         logic                  drain_valid;
         logic                  drain_write;
 
-        assign drained_bin = drained.stub[28:24] + {{4{drained.down}}, drained.down | drained.up};
         assign drain_valid = |lane_held;
         assign drain_slot  = stub_count[drained.half][drained_bin];
         assign drain_write = drain_valid & ~drain_slot[2];
@@ -312,14 +323,15 @@ module mrf_stub_writer (
         assign bank_draining[layer] = drain_valid;
         assign layer_drop[layer]    = (|lane_drop) | (drain_valid & drain_slot[2]);
 
-        // Clear a half at its sof ahead of any increment
+        // Clear a half at its sof ahead of any increment. Each count increments and stops at 4
+        // by itself, which keeps the occupancy read out of the update path.
         always_ff @(posedge count_clk) begin
             for (int half = 0; half < 2; half++) begin
                 for (int bin = 0; bin < 32; bin++) begin
                     if (sof_capture && stub_port_event[0] == 1'(half)) begin
                         stub_count[half][bin] <= '0;
-                    end else if (drain_write && drained.half == 1'(half) && drained_bin == 5'(bin)) begin
-                        stub_count[half][bin] <= drain_slot + 3'd1;
+                    end else if (drain_valid && drained.half == 1'(half) && drained_bin == 5'(bin) && !stub_count[half][bin][2]) begin
+                        stub_count[half][bin] <= stub_count[half][bin] + 3'd1;
                     end
                 end
             end
