@@ -14,7 +14,7 @@ module mrf_coef_table (
     logic       chip_enable;
     logic [5:0] address;
 
-    // Bits 255:192 of a word are written but never used by a pass
+    // Leave bits 255:192 of the word unread because no pass uses them
     /* verilator lint_off UNUSEDSIGNAL */
     logic [255:0] read_word;
     /* verilator lint_on UNUSEDSIGNAL */

@@ -29,7 +29,7 @@ module mrf_refit_chain #(
     output logic [5:0]         refit_hit_mask
 );
 
-    // Outputs of each pass
+    // Collect the outputs of each pass
     logic               pass_valid [1:N_PASSES];
     logic [5:0]         pass_next_mask [1:N_PASSES];
     logic [5:0]         pass_fit_mask [1:N_PASSES];
@@ -43,7 +43,7 @@ module mrf_refit_chain #(
     logic               pass_no_data [1:N_PASSES];
     logic [5:0]         pass_hit_mask [1:N_PASSES];
 
-    // Table reads, passes 1 and 3 on table 0, passes 2 and 4 on table 1
+    // Route the reads of passes 1 and 3 to table 0 and of passes 2 and 4 to table 1
     logic [1:0] table0_read;
     logic [5:0] table0_address [2];
     logic [1:0] table1_read;
@@ -70,7 +70,7 @@ module mrf_refit_chain #(
         assign table1_address[1] = 6'd0;
     end
 
-    // Coefficient tables
+    // Place the coefficient tables
     logic [191:0] table0_word;
     logic [191:0] table1_word;
 
@@ -96,7 +96,7 @@ module mrf_refit_chain #(
         .read_data     (table1_word)
     );
 
-    // Pass 1 fits the hit mask of the scoring stage
+    // Fit the hit mask of the scoring stage in pass 1
     mrf_refit_pass #(
         .STAGES (8)
     ) refit1 (
@@ -126,7 +126,7 @@ module mrf_refit_chain #(
         .out_hit_mask  (pass_hit_mask[1])
     );
 
-    // Pass 2 takes nine cycles when pass 3 follows, so that passes 1 and 3 read table 0 in cycles of
+    // Give pass 2 nine cycles when pass 3 follows, so that passes 1 and 3 read table 0 in cycles of
     // opposite parity.
     mrf_refit_pass #(
         .STAGES (N_PASSES >= 3 ? 9 : 8)
@@ -219,7 +219,7 @@ module mrf_refit_chain #(
         );
     end
 
-    // Result of the last pass
+    // Return the result of the last pass
     assign refit_valid = pass_valid[N_PASSES];
     assign refit_fit_mask = pass_fit_mask[N_PASSES];
     assign refit_dphi0 = pass_dphi0[N_PASSES];

@@ -31,7 +31,7 @@ module mrf_refit_pass #(
     output logic [5:0]         out_hit_mask
 );
 
-    // Radix-4 Booth digit as {negative, double, single}
+    // Recode three multiplier bits into a Booth digit {negative, double, single}
     function automatic logic [2:0] booth_digit(input logic [2:0] bits);
         logic single;
         logic double;
@@ -54,12 +54,12 @@ module mrf_refit_pass #(
         return value[19] ? 16'h8000 : 16'h7fff;
     endfunction
 
-    // Position of layer pair (low, high) in the comparison vector
+    // Index a layer pair (low, high) in the comparison vector
     function automatic int pair_index(input int low, input int high);
         return low * (11 - low) / 2 + high - low - 1;
     endfunction
 
-    // Stage valid bits
+    // Shift the stage valid bits
     logic s1_valid;
     logic s2_valid;
     logic s3_valid;
@@ -91,7 +91,7 @@ module mrf_refit_pass #(
         end
     end
 
-    // Stage clocks
+    // Gate each stage clock
     logic s1_clk;
     logic s2_clk;
     logic s3_clk;
@@ -110,9 +110,8 @@ module mrf_refit_pass #(
     mrf_clock_gate s7_gate (.clk(clk), .enable(s6_valid), .scan_en(scan_en), .gated_clk(s7_clk));
     mrf_clock_gate s8_gate (.clk(clk), .enable(s7_valid), .scan_en(scan_en), .gated_clk(s8_clk));
 
-    // Candidate context, held for a whole slot in the odd stages.
-    // A stage register here keeps its value for two cycles because candidates are at least one slot apart,
-    // so the even stages read the context of the stage before them.
+    // Hold the candidate context in the odd stages only. Such a register keeps its value for two cycles
+    // because candidates are at least one slot apart, and the even stages read the one before them.
     logic signed [15:0] s1_residual [6];
     logic signed [9:0]  s1_k [6];
     logic [5:0]         s1_mask;
@@ -185,7 +184,7 @@ module mrf_refit_pass #(
         s7_hit_mask <= s5_hit_mask;
     end
 
-    // Table word registered as read
+    // Register the table word as read
     logic [11:0] s2_coef [12];
     logic [7:0]  s2_weight [6];
 
@@ -198,12 +197,11 @@ module mrf_refit_pass #(
         end
     end
 
-    // Coefficient products up to carry-save form.
-    // Products 0 to 5 are the phi0 terms of layers 0 to 5, products 6 to 11 the curvature terms.
-    // Each partial product has its sign bit inverted instead of being sign-extended, and the constant row
-    // carries -(2^17 + 2^19 + ... + 2^27) for that, the rounding constant 512 and the Booth negation bits.
-    // The low LOW_WIDTH bits are added here, so that the result bits from 10 up to LOW_WIDTH - 1, the carry
-    // out of them and the two rows above them are registered.
+    // Form the coefficient products in carry-save form.
+    // Products 0 to 5 are the phi0 terms of layers 0 to 5 and products 6 to 11 the curvature terms. The
+    // partial products are not sign-extended. Their sign bits are inverted instead, and the constant row
+    // holds the correction -(2^17 + 2^19 + ... + 2^27) with the rounding constant 512 and the Booth
+    // negation bits. The low LOW_WIDTH bits are added in this stage to shorten the adder of the next one.
     localparam logic [27:0] PRODUCT_CONSTANT = 28'h5560200;
     localparam int LOW_WIDTH = 12;
 
@@ -274,7 +272,7 @@ module mrf_refit_pass #(
         s3_product_low <= product_low;
     end
 
-    // Saturated products and the two sums in carry-save form
+    // Saturate the products and reduce both sums to carry-save form
     logic [18:0] phi_sum;
     logic [18:0] phi_carry;
     logic [18:0] curv_sum;
@@ -332,7 +330,7 @@ module mrf_refit_pass #(
         s4_weight <= s2_weight;
     end
 
-    // Fitted phi0 and curvature changes
+    // Add up dphi0 and dcurv
     logic [15:0] dphi0;
     logic [15:0] dcurv;
 
@@ -345,8 +343,8 @@ module mrf_refit_pass #(
         dcurv = saturate({curv_total[18], curv_total});
     end
 
-    // Negated curvature deflection of each layer, -k * dcurv, in carry-save form.
-    // The partial products are not sign-extended, as in the coefficient products.
+    // Form -k * dcurv for each layer in carry-save form.
+    // The partial products skip sign extension in the same way as the coefficient products.
     localparam logic [26:0] DEFLECTION_CONSTANT = 27'h5560000;
 
     logic [26:0] deflection_sum [6];
@@ -408,9 +406,9 @@ module mrf_refit_pass #(
         s5_deflection_carry <= deflection_carry;
     end
 
-    // Fit residuals, split into magnitude and sign.
-    // With x = 256 * (r - dphi0) - k * dcurv + 127, the fit residual is x >>> 8,
-    // which equals r - dphi0 - ((k * dcurv + 128) >>> 8).
+    // Subtract dphi0 and the deflection from each residual.
+    // With x = 256 * (r - dphi0) - k * dcurv + 127, x >>> 8 equals r - dphi0 - ((k * dcurv + 128) >>> 8),
+    // so one carry-propagate add gives the fit residual.
     logic [14:0] fit_magnitude [6];
     logic        fit_negative [6];
 
@@ -456,8 +454,8 @@ module mrf_refit_pass #(
         s6_weight <= s4_weight;
     end
 
-    // Weighted fit residuals, |f| * w = (f ^ sign) * w + sign * w, as an AND array of eight rows and
-    // the correction row
+    // Weight the fit residuals.
+    // |f| * w is formed as (f ^ sign) * w + sign * w, an AND array of eight rows and a correction row.
     logic [22:0] weighted [6];
 
     always_comb begin
@@ -513,66 +511,65 @@ module mrf_refit_pass #(
         s7_dcurv <= s5_dcurv;
     end
 
-    // Compare every pair of layers and each layer against the threshold
-    logic [14:0] greater_equal;
-    logic [5:0]  over_threshold;
+    // Compare each layer against the threshold
+    logic [5:0] over_threshold;
 
     always_comb begin
-        for (int low = 0; low < 5; low++) begin
-            for (int high = low + 1; high < 6; high++) begin
-                greater_equal[pair_index(low, high)] = s7_weighted[low] >= s7_weighted[high];
-            end
-        end
         for (int layer = 0; layer < 6; layer++) begin
             over_threshold[layer] = {1'b0, s7_weighted[layer][22:8]} > s7_threshold;
         end
     end
 
-    // Worst layer, qmax and next mask from the comparisons
-    logic [14:0] select_greater_equal;
-    logic [5:0]  select_over_threshold;
-    logic [22:0] select_weighted [6];
-    logic [5:0]  next_mask;
-    logic [22:0] qmax;
+    // Allow a drop only from a mask of more than min_hits layers
+    logic drop_allowed;
 
     always_comb begin
-        logic [5:0] worst;
         logic [2:0] hits;
-        logic       drop;
-
-        for (int layer = 0; layer < 6; layer++) begin
-            worst[layer] = s7_mask[layer];
-            for (int other = 0; other < 6; other++) begin
-                if (other < layer) begin
-                    worst[layer] = worst[layer] & (~s7_mask[other] | ~select_greater_equal[pair_index(other, layer)]);
-                end else if (other > layer) begin
-                    worst[layer] = worst[layer] & (~s7_mask[other] | select_greater_equal[pair_index(layer, other)]);
-                end
-            end
-        end
-
-        qmax = 23'd0;
-        for (int layer = 0; layer < 6; layer++) begin
-            qmax = qmax | (select_weighted[layer] & {23{worst[layer]}});
-        end
-
         hits = 3'd0;
         for (int layer = 0; layer < 6; layer++) begin
             hits = hits + 3'(s7_mask[layer]);
         end
-
-        drop = (hits > s7_min_hits) & (|(worst & select_over_threshold));
-        next_mask = s7_mask & ~(worst & {6{drop}});
+        drop_allowed = hits > s7_min_hits;
     end
 
-    // Last stages
+    logic [5:0]  next_mask;
+    logic [22:0] qmax;
+
     if (STAGES == 8) begin : tail
         logic [5:0]  s8_next_mask;
         logic [22:0] s8_qmax;
 
-        assign select_greater_equal = greater_equal;
-        assign select_over_threshold = over_threshold;
-        assign select_weighted = s7_weighted;
+        // Find the worst layer from every pairwise comparison
+        always_comb begin
+            logic [14:0] greater_equal;
+            logic [5:0]  worst;
+            logic        drop;
+
+            for (int low = 0; low < 5; low++) begin
+                for (int high = low + 1; high < 6; high++) begin
+                    greater_equal[pair_index(low, high)] = s7_weighted[low] >= s7_weighted[high];
+                end
+            end
+
+            for (int layer = 0; layer < 6; layer++) begin
+                worst[layer] = s7_mask[layer];
+                for (int other = 0; other < 6; other++) begin
+                    if (other < layer) begin
+                        worst[layer] = worst[layer] & (~s7_mask[other] | ~greater_equal[pair_index(other, layer)]);
+                    end else if (other > layer) begin
+                        worst[layer] = worst[layer] & (~s7_mask[other] | greater_equal[pair_index(layer, other)]);
+                    end
+                end
+            end
+
+            qmax = 23'd0;
+            for (int layer = 0; layer < 6; layer++) begin
+                qmax = qmax | (s7_weighted[layer] & {23{worst[layer]}});
+            end
+
+            drop = drop_allowed & (|(worst & over_threshold));
+            next_mask = s7_mask & ~(worst & {6{drop}});
+        end
 
         always_ff @(posedge s8_clk) begin
             s8_next_mask <= next_mask;
@@ -592,12 +589,19 @@ module mrf_refit_pass #(
         assign out_no_data = s7_no_data;
         assign out_hit_mask = s7_hit_mask;
     end else begin : tail
-        // The ninth stage registers the comparisons before the selection
+        // Find the worst layer by a tournament of five comparisons, two levels before the s8 registers
+        // and one after them. An entry is {in mask, over threshold, layer one-hot, q}. The right entry
+        // wins only with a strictly larger q, so a tie keeps the lower layer.
+        function automatic logic [30:0] contend(input logic [30:0] left, input logic [30:0] right);
+            logic right_wins;
+            right_wins = right[30] & (~left[30] | (right[22:0] > left[22:0]));
+            return right_wins ? right : left;
+        endfunction
+
         logic               s9_valid;
         logic               s9_clk;
-        logic [14:0]        s8_greater_equal;
-        logic [5:0]         s8_over_threshold;
-        logic [22:0]        s8_weighted [6];
+        logic [30:0]        s8_leader;
+        logic [30:0]        s8_last;
         logic [5:0]         s9_next_mask;
         logic [22:0]        s9_qmax;
         logic [15:0]        s9_dphi0;
@@ -620,15 +624,35 @@ module mrf_refit_pass #(
 
         mrf_clock_gate s9_gate (.clk(clk), .enable(s8_valid), .scan_en(scan_en), .gated_clk(s9_clk));
 
-        always_ff @(posedge s8_clk) begin
-            s8_greater_equal <= greater_equal;
-            s8_over_threshold <= over_threshold;
-            s8_weighted <= s7_weighted;
+        // Run the first two tournament levels
+        logic [30:0] leader;
+        logic [30:0] last;
+
+        always_comb begin
+            logic [30:0] entries [6];
+            for (int layer = 0; layer < 6; layer++) begin
+                entries[layer] = {s7_mask[layer], over_threshold[layer], 6'(1 << layer), s7_weighted[layer]};
+            end
+            leader = contend(contend(entries[0], entries[1]), contend(entries[2], entries[3]));
+            last = contend(entries[4], entries[5]);
         end
 
-        assign select_greater_equal = s8_greater_equal;
-        assign select_over_threshold = s8_over_threshold;
-        assign select_weighted = s8_weighted;
+        always_ff @(posedge s8_clk) begin
+            s8_leader <= leader;
+            s8_last <= last;
+        end
+
+        // Run the last level and apply the drop rule
+        always_comb begin
+            logic [30:0] winner;
+            logic [5:0]  worst;
+            logic        drop;
+            winner = contend(s8_leader, s8_last);
+            worst = winner[28:23] & {6{winner[30]}};
+            qmax = winner[22:0] & {23{winner[30]}};
+            drop = drop_allowed & winner[30] & winner[29];
+            next_mask = s7_mask & ~(worst & {6{drop}});
+        end
 
         always_ff @(posedge s9_clk) begin
             s9_next_mask <= next_mask;
