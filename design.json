@@ -31,8 +31,21 @@
     "files": ["tb/mrf_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_slot",
+      "+test=reset_window",
+      "+test=config_order",
+      "+test=shared_guard",
+      "+test=event_edge",
+      "+test=stub_burst",
+      "+test=full_bins",
+      "+test=edge_copies",
+      "+test=saturation",
+      "+test=link_errors",
+      "+test=random_mix"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mrf_model.py",
