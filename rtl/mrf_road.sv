@@ -189,7 +189,7 @@ module mrf_road (
             .read_data     (read_data)
         );
 
-        // Word 0 is on the bank output in the first cycle of the slot, word 1 in the second
+        // Use slots 0 and 1 while word 0 is on the bank output and slots 2 and 3 after it
         logic               lane_hit [2];
         logic [11:0]        lane_dphi_magnitude [2];
         logic [9:0]         lane_dz_quarter [2];

@@ -323,6 +323,11 @@ module mrf_stub_writer (
         assign bank_draining[layer] = drain_valid;
         assign layer_drop[layer]    = (|lane_drop) | (drain_valid & drain_slot[2]);
 
+        // Decode the drained bin
+        logic [1:0][31:0] drain_target;
+
+        assign drain_target = drain_valid ? 64'(1) << {drained.half, drained_bin} : '0;
+
         // Clear a half at its sof ahead of any increment. Each count increments and stops at 4
         // by itself, which keeps the occupancy read out of the update path.
         always_ff @(posedge count_clk) begin
@@ -330,7 +335,7 @@ module mrf_stub_writer (
                 for (int bin = 0; bin < 32; bin++) begin
                     if (sof_capture && stub_port_event[0] == 1'(half)) begin
                         stub_count[half][bin] <= '0;
-                    end else if (drain_valid && drained.half == 1'(half) && drained_bin == 5'(bin) && !stub_count[half][bin][2]) begin
+                    end else if (drain_target[half][bin] && !stub_count[half][bin][2]) begin
                         stub_count[half][bin] <= stub_count[half][bin] + 3'd1;
                     end
                 end
