@@ -36,8 +36,8 @@ module mrf_refit_chain #(
     logic signed [15:0] pass_dphi0 [1:N_PASSES];
     logic signed [15:0] pass_dcurv [1:N_PASSES];
     logic [23:0]        pass_qmax [1:N_PASSES];
-    logic signed [15:0] pass_residual [1:N_PASSES][6];
-    logic signed [9:0]  pass_k [1:N_PASSES][6];
+    logic [5:0][15:0]   pass_residual [1:N_PASSES];
+    logic [5:0][9:0]    pass_k [1:N_PASSES];
     logic [15:0]        pass_threshold [1:N_PASSES];
     logic [2:0]         pass_min_hits [1:N_PASSES];
     logic               pass_no_data [1:N_PASSES];
@@ -96,6 +96,17 @@ module mrf_refit_chain #(
         .read_data     (table1_word)
     );
 
+    // Pack the residuals and deflection coefficients of the candidate
+    logic [5:0][15:0] first_residual;
+    logic [5:0][9:0]  first_k;
+
+    always_comb begin
+        for (int layer = 0; layer < 6; layer++) begin
+            first_residual[layer] = score_mask_residual[layer];
+            first_k[layer] = refit_k[layer];
+        end
+    end
+
     // Fit the hit mask of the scoring stage in pass 1
     mrf_refit_pass #(
         .STAGES (8)
@@ -105,8 +116,8 @@ module mrf_refit_chain #(
         .scan_en       (scan_en),
         .in_valid      (score_mask_valid),
         .in_mask       (score_mask_hits),
-        .in_residual   (score_mask_residual),
-        .in_k          (refit_k),
+        .in_residual   (first_residual),
+        .in_k          (first_k),
         .in_threshold  (refit_threshold),
         .in_min_hits   (refit_min_hits),
         .in_no_data    (score_mask_no_data),

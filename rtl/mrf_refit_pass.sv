@@ -9,8 +9,8 @@ module mrf_refit_pass #(
 
     input  logic               in_valid,
     input  logic [5:0]         in_mask,
-    input  logic signed [15:0] in_residual [6],
-    input  logic signed [9:0]  in_k [6],
+    input  logic [5:0][15:0]   in_residual,
+    input  logic [5:0][9:0]    in_k,
     input  logic [15:0]        in_threshold,
     input  logic [2:0]         in_min_hits,
     input  logic               in_no_data,
@@ -23,8 +23,8 @@ module mrf_refit_pass #(
     output logic signed [15:0] out_dphi0,
     output logic signed [15:0] out_dcurv,
     output logic [23:0]        out_qmax,
-    output logic signed [15:0] out_residual [6],
-    output logic signed [9:0]  out_k [6],
+    output logic [5:0][15:0]   out_residual,
+    output logic [5:0][9:0]    out_k,
     output logic [15:0]        out_threshold,
     output logic [2:0]         out_min_hits,
     output logic               out_no_data,
@@ -41,10 +41,6 @@ module mrf_refit_pass #(
         negative = bits[2] & ~(bits[1] & bits[0]);
         return {negative, double, single};
     endfunction
-
-    // Add three rows in carry-save form
-    let csa_sum(a, b, c) = a ^ b ^ c;
-    let csa_carry(a, b, c) = ((a & b) | (a & c) | (b & c)) << 1;
 
     // Clamp to the signed 16-bit range
     function automatic logic [15:0] saturate(input logic [19:0] value);
@@ -145,8 +141,10 @@ module mrf_refit_pass #(
     logic [5:0]         s7_hit_mask;
 
     always_ff @(posedge s1_clk) begin
-        s1_residual <= in_residual;
-        s1_k <= in_k;
+        for (int layer = 0; layer < 6; layer++) begin
+            s1_residual[layer] <= in_residual[layer];
+            s1_k[layer] <= in_k[layer];
+        end
         s1_mask <= in_mask;
         s1_threshold <= in_threshold;
         s1_min_hits <= in_min_hits;
@@ -155,8 +153,10 @@ module mrf_refit_pass #(
     end
 
     always_ff @(posedge s3_clk) begin
-        s3_residual <= s1_residual;
-        s3_k <= s1_k;
+        for (int layer = 0; layer < 6; layer++) begin
+            s3_residual[layer] <= s1_residual[layer];
+            s3_k[layer] <= s1_k[layer];
+        end
         s3_mask <= s1_mask;
         s3_threshold <= s1_threshold;
         s3_min_hits <= s1_min_hits;
@@ -165,8 +165,10 @@ module mrf_refit_pass #(
     end
 
     always_ff @(posedge s5_clk) begin
-        s5_residual <= s3_residual;
-        s5_k <= s3_k;
+        for (int layer = 0; layer < 6; layer++) begin
+            s5_residual[layer] <= s3_residual[layer];
+            s5_k[layer] <= s3_k[layer];
+        end
         s5_mask <= s3_mask;
         s5_threshold <= s3_threshold;
         s5_min_hits <= s3_min_hits;
@@ -175,8 +177,10 @@ module mrf_refit_pass #(
     end
 
     always_ff @(posedge s7_clk) begin
-        s7_residual <= s5_residual;
-        s7_k <= s5_k;
+        for (int layer = 0; layer < 6; layer++) begin
+            s7_residual[layer] <= s5_residual[layer];
+            s7_k[layer] <= s5_k[layer];
+        end
         s7_mask <= s5_mask;
         s7_threshold <= s5_threshold;
         s7_min_hits <= s5_min_hits;
@@ -245,16 +249,16 @@ module mrf_refit_pass #(
             end
 
             // Reduce seven rows to two
-            sum_a = csa_sum(rows[0], rows[1], rows[2]);
-            carry_a = csa_carry(rows[0], rows[1], rows[2]);
-            sum_b = csa_sum(rows[3], rows[4], rows[5]);
-            carry_b = csa_carry(rows[3], rows[4], rows[5]);
-            sum_c = csa_sum(sum_a, carry_a, rows[6]);
-            carry_c = csa_carry(sum_a, carry_a, rows[6]);
-            sum_d = csa_sum(sum_b, carry_b, sum_c);
-            carry_d = csa_carry(sum_b, carry_b, sum_c);
-            sum_e = csa_sum(sum_d, carry_d, carry_c);
-            carry_e = csa_carry(sum_d, carry_d, carry_c);
+            sum_a = rows[0] ^ rows[1] ^ rows[2];
+            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+            sum_b = rows[3] ^ rows[4] ^ rows[5];
+            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+            sum_c = sum_a ^ carry_a ^ rows[6];
+            carry_c = ((sum_a & carry_a) | (sum_a & rows[6]) | (carry_a & rows[6])) << 1;
+            sum_d = sum_b ^ carry_b ^ sum_c;
+            carry_d = ((sum_b & carry_b) | (sum_b & sum_c) | (carry_b & sum_c)) << 1;
+            sum_e = sum_d ^ carry_d ^ carry_c;
+            carry_e = ((sum_d & carry_d) | (sum_d & carry_c) | (carry_d & carry_c)) << 1;
 
             product_sum[product] = sum_e[27:LOW_WIDTH];
             product_carry[product] = carry_e[27:LOW_WIDTH];
@@ -267,9 +271,11 @@ module mrf_refit_pass #(
     logic [LOW_WIDTH-10:0] s3_product_low [12];
 
     always_ff @(posedge s3_clk) begin
-        s3_product_sum <= product_sum;
-        s3_product_carry <= product_carry;
-        s3_product_low <= product_low;
+        for (int product = 0; product < 12; product++) begin
+            s3_product_sum[product] <= product_sum[product];
+            s3_product_carry[product] <= product_carry[product];
+            s3_product_low[product] <= product_low[product];
+        end
     end
 
     // Saturate the products and reduce both sums to carry-save form
@@ -296,24 +302,24 @@ module mrf_refit_pass #(
         end
 
         // Reduce the phi0 terms
-        sum_a = csa_sum(terms[0], terms[1], terms[2]);
-        carry_a = csa_carry(terms[0], terms[1], terms[2]);
-        sum_b = csa_sum(terms[3], terms[4], terms[5]);
-        carry_b = csa_carry(terms[3], terms[4], terms[5]);
-        sum_c = csa_sum(sum_a, carry_a, sum_b);
-        carry_c = csa_carry(sum_a, carry_a, sum_b);
-        phi_sum = csa_sum(sum_c, carry_c, carry_b);
-        phi_carry = csa_carry(sum_c, carry_c, carry_b);
+        sum_a = terms[0] ^ terms[1] ^ terms[2];
+        carry_a = ((terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2])) << 1;
+        sum_b = terms[3] ^ terms[4] ^ terms[5];
+        carry_b = ((terms[3] & terms[4]) | (terms[3] & terms[5]) | (terms[4] & terms[5])) << 1;
+        sum_c = sum_a ^ carry_a ^ sum_b;
+        carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+        phi_sum = sum_c ^ carry_c ^ carry_b;
+        phi_carry = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
 
         // Reduce the curvature terms
-        sum_a = csa_sum(terms[6], terms[7], terms[8]);
-        carry_a = csa_carry(terms[6], terms[7], terms[8]);
-        sum_b = csa_sum(terms[9], terms[10], terms[11]);
-        carry_b = csa_carry(terms[9], terms[10], terms[11]);
-        sum_c = csa_sum(sum_a, carry_a, sum_b);
-        carry_c = csa_carry(sum_a, carry_a, sum_b);
-        curv_sum = csa_sum(sum_c, carry_c, carry_b);
-        curv_carry = csa_carry(sum_c, carry_c, carry_b);
+        sum_a = terms[6] ^ terms[7] ^ terms[8];
+        carry_a = ((terms[6] & terms[7]) | (terms[6] & terms[8]) | (terms[7] & terms[8])) << 1;
+        sum_b = terms[9] ^ terms[10] ^ terms[11];
+        carry_b = ((terms[9] & terms[10]) | (terms[9] & terms[11]) | (terms[10] & terms[11])) << 1;
+        sum_c = sum_a ^ carry_a ^ sum_b;
+        carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+        curv_sum = sum_c ^ carry_c ^ carry_b;
+        curv_carry = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
     end
 
     logic [18:0] s4_phi_sum;
@@ -327,7 +333,9 @@ module mrf_refit_pass #(
         s4_phi_carry <= phi_carry;
         s4_curv_sum <= curv_sum;
         s4_curv_carry <= curv_carry;
-        s4_weight <= s2_weight;
+        for (int layer = 0; layer < 6; layer++) begin
+            s4_weight[layer] <= s2_weight[layer];
+        end
     end
 
     // Add up dphi0 and dcurv
@@ -383,14 +391,14 @@ module mrf_refit_pass #(
             end
 
             // Reduce six rows to two
-            sum_a = csa_sum(rows[0], rows[1], rows[2]);
-            carry_a = csa_carry(rows[0], rows[1], rows[2]);
-            sum_b = csa_sum(rows[3], rows[4], rows[5]);
-            carry_b = csa_carry(rows[3], rows[4], rows[5]);
-            sum_c = csa_sum(sum_a, carry_a, sum_b);
-            carry_c = csa_carry(sum_a, carry_a, sum_b);
-            deflection_sum[layer] = csa_sum(sum_c, carry_c, carry_b);
-            deflection_carry[layer] = csa_carry(sum_c, carry_c, carry_b);
+            sum_a = rows[0] ^ rows[1] ^ rows[2];
+            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+            sum_b = rows[3] ^ rows[4] ^ rows[5];
+            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+            sum_c = sum_a ^ carry_a ^ sum_b;
+            carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+            deflection_sum[layer] = sum_c ^ carry_c ^ carry_b;
+            deflection_carry[layer] = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
         end
     end
 
@@ -402,8 +410,10 @@ module mrf_refit_pass #(
     always_ff @(posedge s5_clk) begin
         s5_dphi0 <= dphi0;
         s5_dcurv <= dcurv;
-        s5_deflection_sum <= deflection_sum;
-        s5_deflection_carry <= deflection_carry;
+        for (int layer = 0; layer < 6; layer++) begin
+            s5_deflection_sum[layer] <= deflection_sum[layer];
+            s5_deflection_carry[layer] <= deflection_carry[layer];
+        end
     end
 
     // Subtract dphi0 and the deflection from each residual.
@@ -417,6 +427,8 @@ module mrf_refit_pass #(
         dphi0_row = {~{{3{s5_dphi0[15]}}, s5_dphi0}, 8'h00};
 
         for (int layer = 0; layer < 6; layer++) begin
+            logic [26:0] deflection_sum_row;
+            logic [26:0] deflection_carry_row;
             logic [26:0] residual_row;
             logic [26:0] sum_a;
             logic [26:0] carry_a;
@@ -427,15 +439,17 @@ module mrf_refit_pass #(
             logic [18:0] shifted;
             logic [15:0] fit;
 
+            deflection_sum_row = s5_deflection_sum[layer];
+            deflection_carry_row = s5_deflection_carry[layer];
             residual_row = {{3{s5_residual[layer][15]}}, s5_residual[layer], 8'h7f};
 
             // Add the residual, -dphi0 and the rounding terms
-            sum_a = csa_sum(s5_deflection_sum[layer], s5_deflection_carry[layer], residual_row);
-            carry_a = csa_carry(s5_deflection_sum[layer], s5_deflection_carry[layer], residual_row);
-            sum_b = csa_sum(sum_a, carry_a, dphi0_row);
-            carry_b = csa_carry(sum_a, carry_a, dphi0_row);
-            sum_c = csa_sum(sum_b, carry_b, 27'd256);
-            carry_c = csa_carry(sum_b, carry_b, 27'd256);
+            sum_a = deflection_sum_row ^ deflection_carry_row ^ residual_row;
+            carry_a = ((deflection_sum_row & deflection_carry_row) | (deflection_sum_row & residual_row) | (deflection_carry_row & residual_row)) << 1;
+            sum_b = sum_a ^ carry_a ^ dphi0_row;
+            carry_b = ((sum_a & carry_a) | (sum_a & dphi0_row) | (carry_a & dphi0_row)) << 1;
+            sum_c = sum_b ^ carry_b ^ 27'd256;
+            carry_c = ((sum_b & carry_b) | (sum_b & 27'd256) | (carry_b & 27'd256)) << 1;
 
             shifted = 19'((sum_c + carry_c) >> 8);
             fit = saturate({shifted[18], shifted});
@@ -449,9 +463,11 @@ module mrf_refit_pass #(
     logic [7:0]  s6_weight [6];
 
     always_ff @(posedge s6_clk) begin
-        s6_fit_magnitude <= fit_magnitude;
-        s6_fit_negative <= fit_negative;
-        s6_weight <= s4_weight;
+        for (int layer = 0; layer < 6; layer++) begin
+            s6_fit_magnitude[layer] <= fit_magnitude[layer];
+            s6_fit_negative[layer] <= fit_negative[layer];
+            s6_weight[layer] <= s4_weight[layer];
+        end
     end
 
     // Weight the fit residuals.
@@ -482,20 +498,20 @@ module mrf_refit_pass #(
             rows[8] = 23'(s6_weight[layer] & {8{s6_fit_negative[layer]}});
 
             // Reduce nine rows to two
-            sum_a = csa_sum(rows[0], rows[1], rows[2]);
-            carry_a = csa_carry(rows[0], rows[1], rows[2]);
-            sum_b = csa_sum(rows[3], rows[4], rows[5]);
-            carry_b = csa_carry(rows[3], rows[4], rows[5]);
-            sum_c = csa_sum(rows[6], rows[7], rows[8]);
-            carry_c = csa_carry(rows[6], rows[7], rows[8]);
-            sum_d = csa_sum(sum_a, carry_a, sum_b);
-            carry_d = csa_carry(sum_a, carry_a, sum_b);
-            sum_e = csa_sum(carry_b, sum_c, carry_c);
-            carry_e = csa_carry(carry_b, sum_c, carry_c);
-            sum_f = csa_sum(sum_d, carry_d, sum_e);
-            carry_f = csa_carry(sum_d, carry_d, sum_e);
-            sum_g = csa_sum(sum_f, carry_f, carry_e);
-            carry_g = csa_carry(sum_f, carry_f, carry_e);
+            sum_a = rows[0] ^ rows[1] ^ rows[2];
+            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+            sum_b = rows[3] ^ rows[4] ^ rows[5];
+            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+            sum_c = rows[6] ^ rows[7] ^ rows[8];
+            carry_c = ((rows[6] & rows[7]) | (rows[6] & rows[8]) | (rows[7] & rows[8])) << 1;
+            sum_d = sum_a ^ carry_a ^ sum_b;
+            carry_d = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+            sum_e = carry_b ^ sum_c ^ carry_c;
+            carry_e = ((carry_b & sum_c) | (carry_b & carry_c) | (sum_c & carry_c)) << 1;
+            sum_f = sum_d ^ carry_d ^ sum_e;
+            carry_f = ((sum_d & carry_d) | (sum_d & sum_e) | (carry_d & sum_e)) << 1;
+            sum_g = sum_f ^ carry_f ^ carry_e;
+            carry_g = ((sum_f & carry_f) | (sum_f & carry_e) | (carry_f & carry_e)) << 1;
 
             weighted[layer] = sum_g + carry_g;
         end
@@ -506,7 +522,9 @@ module mrf_refit_pass #(
     logic [15:0] s7_dcurv;
 
     always_ff @(posedge s7_clk) begin
-        s7_weighted <= weighted;
+        for (int layer = 0; layer < 6; layer++) begin
+            s7_weighted[layer] <= weighted[layer];
+        end
         s7_dphi0 <= s5_dphi0;
         s7_dcurv <= s5_dcurv;
     end
@@ -546,8 +564,10 @@ module mrf_refit_pass #(
             logic        drop;
 
             for (int low = 0; low < 5; low++) begin
-                for (int high = low + 1; high < 6; high++) begin
-                    greater_equal[pair_index(low, high)] = s7_weighted[low] >= s7_weighted[high];
+                for (int high = 1; high < 6; high++) begin
+                    if (high > low) begin
+                        greater_equal[pair_index(low, high)] = s7_weighted[low] >= s7_weighted[high];
+                    end
                 end
             end
 
@@ -582,8 +602,12 @@ module mrf_refit_pass #(
         assign out_fit_mask = s7_mask;
         assign out_dphi0 = s7_dphi0;
         assign out_dcurv = s7_dcurv;
-        assign out_residual = s7_residual;
-        assign out_k = s7_k;
+        always_comb begin
+            for (int layer = 0; layer < 6; layer++) begin
+                out_residual[layer] = s7_residual[layer];
+                out_k[layer] = s7_k[layer];
+            end
+        end
         assign out_threshold = s7_threshold;
         assign out_min_hits = s7_min_hits;
         assign out_no_data = s7_no_data;
@@ -659,8 +683,10 @@ module mrf_refit_pass #(
             s9_qmax <= qmax;
             s9_dphi0 <= s7_dphi0;
             s9_dcurv <= s7_dcurv;
-            s9_residual <= s7_residual;
-            s9_k <= s7_k;
+            for (int layer = 0; layer < 6; layer++) begin
+                s9_residual[layer] <= s7_residual[layer];
+                s9_k[layer] <= s7_k[layer];
+            end
             s9_mask <= s7_mask;
             s9_threshold <= s7_threshold;
             s9_min_hits <= s7_min_hits;
@@ -674,8 +700,12 @@ module mrf_refit_pass #(
         assign out_fit_mask = s9_mask;
         assign out_dphi0 = s9_dphi0;
         assign out_dcurv = s9_dcurv;
-        assign out_residual = s9_residual;
-        assign out_k = s9_k;
+        always_comb begin
+            for (int layer = 0; layer < 6; layer++) begin
+                out_residual[layer] = s9_residual[layer];
+                out_k[layer] = s9_k[layer];
+            end
+        end
         assign out_threshold = s9_threshold;
         assign out_min_hits = s9_min_hits;
         assign out_no_data = s9_no_data;
