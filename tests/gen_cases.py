@@ -257,6 +257,7 @@ class Case:
         self.needed = {FIELD_TABLE: set(), COEF_TABLE_0: set(), COEF_TABLE_1: set()}
         self.traffic_start = None
         self.end = None
+        self.epochs = None
 
     # Tracks and stubs
 
@@ -512,6 +513,16 @@ def check_intent(case, trace):
         extra = sorted(errors - case.rejected_beats)
         missing = sorted(case.rejected_beats - errors)
         problems.append(f"rejected beats differ: unplanned {extra}, missing {missing}")
+
+    # Expect one result per track between two writes, as link order requires
+    if case.epochs is not None:
+        seen = {}
+        for source, _, data in trace.results:
+            beat = case.stimulus.link[source]
+            epoch = sum(1 for cycle in case.epochs if cycle < source)
+            key = (beat >> 40 & 0xFFF, beat >> 59, epoch)
+            if seen.setdefault(key, data) != data:
+                problems.append(f"candidate of cycle {source}: result differs from its track's before it")
 
     for text, test in case.observations:
         if not any(test(data) for _, _, data in trace.results):
@@ -1444,6 +1455,7 @@ def shared_guard(case):
             case.beat(cycle, data_beat(payload))
 
     cycle = a + 230
+    epochs = []
     fill(cycle, cycle + 20)
     cycle += 22
     case.needed[COEF_TABLE_0].add(mask)
@@ -1459,6 +1471,8 @@ def shared_guard(case):
         candidate(ahead, (track, mask), number=5 if distance == 4 else 1)
         if distance <= 8:
             case.rejected(last_beat)
+        else:
+            epochs.append(last_beat)
         fill(cycle, last_beat + 12)
         for behind in (last_beat + 2, last_beat + 6):
             case.stimulus.link.pop(behind, None)
@@ -1473,6 +1487,7 @@ def shared_guard(case):
     packet(last_beat, COEF_TABLE_0, mask, value, slots)
     case.beat(last_beat - 3, candidate_beat(1, track))
     case.rejected(last_beat - 3)
+    epochs.append(last_beat)
     case.expect(last_beat - 3, output=False)
     fill(cycle, last_beat + 10)
     cycle = last_beat + 12
@@ -1489,11 +1504,13 @@ def shared_guard(case):
         last_beat = cycle + 2 * beats + 2
         slots = [last_beat - 2 * index for index in range(beats + 1, 1, -1)]
         packet(last_beat, table, address, value, slots)
+        epochs.append(last_beat)
         candidate(last_beat - 2, (track, mask))
         fill(cycle, last_beat + 20)
         cycle = last_beat + 22
     case.expectations = [item for item in case.expectations if item[0] < last_beat - 2]
     case.end = cycle + LATENCY + 8
+    case.epochs = epochs
 
 
 def config_order(case):
@@ -1505,6 +1522,7 @@ def config_order(case):
     case.realistic_event(a, 1, tracks, noise=6, length=150)
     case.event(a + 200, 2)
     cycle = a + 230
+    epochs = []
 
     # Surround each last beat
     def around(last_beat, chosen):
@@ -1520,11 +1538,13 @@ def config_order(case):
 
     # Write coefficient table 1
     cycle = case.write_register(cycle, REFIT_THRESHOLD, 65535) + 2
+    epochs.append(cycle - 2)
     fill(cycle, cycle + 50)
     cycle += 52
     for mask in (0b111111, 0b011111, 0b111110):
         value = case.contents.coef(COEF_TABLE_1, rng.randrange(64))
         last = case.write_coef(cycle, COEF_TABLE_1, mask, value, spacing=2)
+        epochs.append(last)
         around(last, tracks)
         fill(cycle, last + 10)
         cycle = last + 12
@@ -1533,6 +1553,7 @@ def config_order(case):
     for eta in etas[:2]:
         deflections = [rng.randint(-400, 400) for _ in ALL_LAYERS]
         last = case.write_field(cycle, eta, deflections, spacing=3)
+        epochs.append(last)
         around(last, [track for track in tracks if track.eta == eta] or tracks)
         fill(cycle, last + 10)
         cycle = last + 12
@@ -1543,14 +1564,17 @@ def config_order(case):
                            (REFIT_THRESHOLD, 0xFFFF_0003), (MIN_HITS, 0xFFFF_FFF9), (PHI_WINDOW + 1, 4095),
                            (MIN_HITS, 4)):
         last = case.write_register(cycle, address, value, spacing=2)
+        epochs.append(last)
         around(last, tracks)
         fill(cycle, last + 10)
         cycle = last + 12
 
     # Let every pass drop a layer
     cycle = case.write_register(cycle, MIN_HITS, 1) + 2
+    epochs.append(cycle - 2)
     for threshold in (0, 2, 6, 20):
         cycle = case.write_register(cycle, REFIT_THRESHOLD, threshold) + 2
+        epochs.append(cycle - 2)
         fill(cycle, cycle + 80)
         cycle += 82
 
@@ -1561,6 +1585,7 @@ def config_order(case):
         fill(cycle, last + 6)
         cycle = last + 8
     case.end = cycle + LATENCY + 8
+    case.epochs = epochs
     for cycle in case.candidates():
         case.expect(cycle, no_data=False)
 
