@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each finding below came with a
+failing case, and the plan was changed for each. The last column names the test or run that covers the fix. A
+run that has not been made yet is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Candidates A, B, C in cycles 0, 2 and 4, the last beat of a table-0 packet in cycle 6. Pass 1 reads
+       table 0 in cycle c+11 and pass 3 in c+28, so A reads the old word in pass 1 and the new word in pass 3.
+     - high
+     - The table is written when the empty slot of the last beat reaches pass 1's read stage. A packet that
+       writes a shared table is dropped, with ``mon_link_error``, when a candidate was accepted in the eight
+       slots before its last beat.
+     - testbench run ``table_guard`` (packets inside and outside the guard, against the model)
+   * - R2
+     - A lone reset while the sender is at event 5 leaves the block's event count at 0; a reset released at
+       cycle 200 of a window bins 304 cycles of stubs as a whole event; a candidate of event k just before
+       ``stub_sof`` of event k+2 reads counts that were just cleared, with no flag.
+     - high
+     - ``stub_event`` names the event; each half keeps its event number and a complete bit; the candidate's tag
+       is checked in cycle c+6; a miss gives an empty hit mask and ``no_data`` at the fixed latency.
+     - testbench runs ``reset_window`` (resets at cycles 0, 200 and 503 of a window) and ``event_edge``
+       (candidates from sof(k+2)-12 to sof(k+2)+2)
+   * - R3
+     - The sender keeps its own even cycles, and reset ends so that every beat lands off the block's grid. All
+       beats are rejected until the next reset.
+     - high
+     - The first beat after reset starts the slot grid.
+     - testbench run ``reset_traffic`` (reset released on both parities, a beat in the first accepted cycle)
+   * - R4
+     - Eight layer-3 stubs in eight empty bins, with a limit of two requests a cycle, lose six stubs, which the
+       requirements do not allow.
+     - high
+     - One 4-entry queue per input lane in each bank, drained in lane order, with the full-bin test at the
+       drain. Only a full bin or a full queue drops.
+     - testbench run ``stub_burst`` (eight same-layer stubs, a layer-sorted event, full bins and queues)
+   * - R5
+     - The six stub banks draw about 5 W/mm2 over 17 x 100.8 um. One source point per bump at a 50 um pitch
+       gives about 4.3% of drop there.
+     - high
+     - Each bump is modelled by the points under its 16 um pad on the M9 straps, with a bump of each rail over
+       the stub-bank wall and over the coefficient column.
+     - open: sign-off IR drop on the routed block
+   * - R6
+     - The kit's SRAM Liberty charges 1.345 pJ a clock edge, so SRAM power reads about 60 mW against 13.5 mW.
+     - high
+     - The flow and the sign-off configuration use run-time copies of the SRAM Liberty files with internal
+       power removed. The limits add 1.5 mW to each macro.
+     - open: sign-off power on the routed block (macro power about 13.5 mW)
+   * - R7
+     - ``scan_en`` holds the SRAM enables off only while it is high, so a capture cycle can write a random word.
+     - medium
+     - The tables are undefined after any scan operation and are reloaded after the reset that follows it.
+       Every SRAM enable is gated off by ``scan_en``.
+     - open: scan shift simulation, which checks that no SRAM enable is active in any shift cycle
+   * - R8
+     - Passes 1 and 3 placed beside table 0 reach 66% local density against a 42% core average.
+     - medium
+     - Three bands of about 43 um: pass 1 south, pass 3 in the middle, pass 2 north.
+     - density of each band after global placement (``runs/``)
+   * - R9
+     - Mirroring the west bank column put 630 pins into the 0.28 um gap between the columns; the coefficient
+       column was narrower than its table.
+     - medium
+     - West bank column R0, east bank column MY, field table and coefficient tables MY, the gap blocked, the
+       coefficient column 37 um wide.
+     - CI floorplan check (macro orientation and pin sides), then global route
+   * - R10
+     - Three passes synthesize about 49,500 cells, and hold buffers, port buffers and the clock tree add about
+       12,000, so the placed count would be near 62,000.
+     - medium
+     - N_PASSES is chosen from synthesized counts at 2, 3 and 4 passes and the growth to placed cells measured
+       at 3 passes, and checked again after the clock tree and hold repair.
+     - synthesis and placement counts in ``runs/``

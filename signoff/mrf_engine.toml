@@ -1,0 +1,48 @@
+# Sign-off configuration of the engine
+
+include = "signoff/mrf_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mrf_engine/1_synth.v"
+odb = "build/mrf_engine/6_final.odb"
+gds = "build/mrf_engine/6_final.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/mrf_engine.func.sdc"]
+
+# Scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrf_engine.shift.sdc"]
+
+# Stub banks
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/mrf_engine/sram/fakeregfile_128x64.lib" }
+model = ["rtl/sram/fakeregfile_128x64.sv"]
+
+# Field table
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "build/mrf_engine/sram/fakeram7_128x64.lib" }
+model = ["rtl/sram/fakeram7_128x64.sv"]
+
+# Coefficient tables
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "build/mrf_engine/sram/fakeram7_64x256.lib" }
+model = ["rtl/sram/fakeram7_64x256.sv"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
