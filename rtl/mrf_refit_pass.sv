@@ -624,8 +624,8 @@ module mrf_refit_pass #(
 
         logic               s9_valid;
         logic               s9_clk;
-        logic [30:0]        s8_leader;
-        logic [30:0]        s8_last;
+        logic [30:0]        s8_winner_low;
+        logic [30:0]        s8_winner_high;
         logic [5:0]         s9_next_mask;
         logic [22:0]        s9_qmax;
         logic [15:0]        s9_dphi0;
@@ -649,21 +649,21 @@ module mrf_refit_pass #(
         mrf_clock_gate s9_gate (.clk(clk), .enable(s8_valid), .scan_en(scan_en), .gated_clk(s9_clk));
 
         // Run the first two tournament levels
-        logic [30:0] leader;
-        logic [30:0] last;
+        logic [30:0] winner_low;
+        logic [30:0] winner_high;
 
         always_comb begin
             logic [30:0] entries [6];
             for (int layer = 0; layer < 6; layer++) begin
                 entries[layer] = {s7_mask[layer], over_threshold[layer], 6'(1 << layer), s7_weighted[layer]};
             end
-            leader = contend(contend(entries[0], entries[1]), contend(entries[2], entries[3]));
-            last = contend(entries[4], entries[5]);
+            winner_low = contend(contend(entries[0], entries[1]), contend(entries[2], entries[3]));
+            winner_high = contend(entries[4], entries[5]);
         end
 
         always_ff @(posedge s8_clk) begin
-            s8_leader <= leader;
-            s8_last <= last;
+            s8_winner_low <= winner_low;
+            s8_winner_high <= winner_high;
         end
 
         // Run the last level and apply the drop rule
@@ -671,7 +671,7 @@ module mrf_refit_pass #(
             logic [30:0] winner;
             logic [5:0]  worst;
             logic        drop;
-            winner = contend(s8_leader, s8_last);
+            winner = contend(s8_winner_low, s8_winner_high);
             worst = winner[28:23] & {6{winner[30]}};
             qmax = winner[22:0] & {23{winner[30]}};
             drop = drop_allowed & winner[30] & winner[29];
