@@ -41,7 +41,7 @@ run that has not been made yet is marked as open.
      - Eight layer-3 stubs in eight empty bins, with a limit of two requests a cycle, lose six stubs, which the
        requirements do not allow.
      - high
-     - One 4-entry queue per input lane in each bank, drained in lane order, with the full-bin test at the
+     - One 2-entry queue per input lane in each bank, drained in lane order, with the full-bin test at the
        drain. Only a full bin or a full queue drops.
      - testbench run ``stub_burst`` (eight same-layer stubs, a layer-sorted event, full bins and queues)
    * - R5

@@ -446,9 +446,9 @@ and edge window e, it gives a second request, the copy, for bin ``bin - 1`` when
 and for bin ``bin + 1`` when ``o > 255 - e`` and bin is below 31. The edge window is 0 to 127, so a stub has at
 most one copy.
 
-Each bank has one queue per input lane, eight in all, each 4 entries deep. An entry holds the 32-bit stub, its
+Each bank has one queue per input lane, eight in all, each 2 entries deep. An entry holds the 32-bit stub, its
 bin and its half. In cycle u+2 a lane's requests enter the queue of their layer's bank, the stub first and then
-its copy, as long as the queue has room. The room is 4 less the entries held at the start of the cycle. A request
+its copy, as long as the queue has room. The room is 2 less the entries held at the start of the cycle. A request
 that does not fit is dropped.
 
 Drain
@@ -460,7 +460,7 @@ dropped. Otherwise the entry is written to slot n = count, the count becomes n+1
 writes the stub at the end of the next cycle. Slot n lies in word ``n >> 1``, in bits 31:0 for an even n and
 63:32 for an odd n. The bank address is ``64h + 2 bin + (n >> 1)``.
 
-A bank drains one entry a cycle, so a queue of eight full lanes empties in 32 cycles. A stub that was pushed
+A bank drains one entry a cycle, so a bank whose eight lane queues are full empties in 16 cycles. A stub that was pushed
 in cycle u+2 can be drained in cycle u+3 at the earliest and written at the end of cycle u+4.
 
 Drops

@@ -391,7 +391,7 @@ def test_edge_window_write_takes_effect_at_next_event():
     bench.sof(edge_beat + 6, 0)
     bench.stub(edge_beat + 6, 0, stub(0, 532))
     bench.sof(edge_beat + 7, 1)
-    bench.stub(edge_beat + 7, 0, stub(0, 532))
+    bench.stub(edge_beat + 7, 1, stub(0, 532))
     bench.beat(edge_beat + 530, candidate(event=0, phi0=400))
     bench.beat(edge_beat + 532, candidate(event=1, phi0=400))
     bench.run(edge_beat + 580)
@@ -528,10 +528,11 @@ def test_stub_drops():
     for lane in range(5, 8):
         bench.stub(40, lane, stub(7, 1100))
 
-    # a stub and its copy every cycle on one lane overflow the queue in cycle 64
+    # a stub and its copy every cycle on one lane fill the queue, so both requests of cycle 63
+    # and the copy of cycle 64 are dropped
     for index, cycle in enumerate(range(60, 63)):
         bench.stub(cycle, 0, stub(2, 256 * (4 * index + 5)))
     bench.run(100)
 
     assert [(cycle, bench.outputs[cycle]["mon_stub_drop"]) for cycle in bench.output_cycles("mon_stub_drop")] == [
-        (48, 0b000010), (65, 0b000100)]
+        (48, 0b000010), (64, 0b000100), (65, 0b000100)]
