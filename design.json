@@ -31,7 +31,7 @@
     "files": ["tb/mrf_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 5,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=reset_slot",

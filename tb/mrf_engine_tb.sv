@@ -155,6 +155,8 @@ module mrf_engine_tb;
         cycles = 0;
         while ($fgets(line, file) != 0) begin
             line_number++;
+            if (line_number == 1 && line[0] == "#")
+                $write("run %s: %s", test_name, line.substr(2, line.len() - 1));
             if (line.len() < 2 || line[0] == "#")
                 continue;
             count = -1;

@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import random
+import re
 import sys
 import time
 
@@ -13,11 +14,17 @@ sys.path.insert(0, str(ROOT))
 from model.mrf_model import Engine  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+TOP = ROOT / "rtl" / "mrf_engine.sv"
 
-N_PASSES = 3
-LATENCY = 38
+# Pass count, latency and the tables that two passes read, set by set_passes
+LATENCIES = {2: 29, 3: 38, 4: 46}
+N_PASSES = None
+LATENCY = None
+SHARED_TABLES = None
+
 WINDOW = 504
 LANES = 8
+QUEUE_DEPTH = 2
 LAYERS = 6
 BINS = 32
 RZ = (8, 12, 16, 22, 28, 36)
@@ -39,10 +46,28 @@ REFIT_THRESHOLD = 16
 MIN_HITS = 17
 EDGE_WINDOW = 18
 
+FULL_MASK = 0b111111
+
 # Refined candidate fields
 NO_DATA_BIT = 73
 HIT_MASK_LOW = 67
 FIT_MASK_LOW = 61
+
+
+def set_passes(passes):
+    global N_PASSES, LATENCY, SHARED_TABLES
+    N_PASSES = passes
+    LATENCY = LATENCIES[passes]
+    readers = [(number - 1) % 2 for number in range(1, passes + 1)]
+    SHARED_TABLES = tuple(COEF_TABLE_0 + table for table in (0, 1) if readers.count(table) > 1)
+
+
+def default_passes():
+    # Read the parameter declaration of the top
+    found = re.search(r"parameter\s+int\s+N_PASSES\s*=\s*(\d+)", TOP.read_text())
+    if not found:
+        raise SystemExit(f"no default of N_PASSES found in {TOP.relative_to(ROOT)}")
+    return int(found.group(1))
 
 
 def clamp(value, low, high):
@@ -254,6 +279,8 @@ class Case:
         self.strict_errors = True
         self.drop_rules = []
         self.observations = []
+        self.changes = []
+        self.blocked = set()
         self.needed = {FIELD_TABLE: set(), COEF_TABLE_0: set(), COEF_TABLE_1: set()}
         self.traffic_start = None
         self.end = None
@@ -336,10 +363,15 @@ class Case:
     def stream(self, first, last, choose):
         cycle = self.link.slot(first)
         while cycle <= last:
-            choice = choose(cycle)
+            choice = None if cycle in self.blocked else choose(cycle)
             if choice is not None:
                 self.candidate(cycle, *choice)
             cycle = self.link.slot(cycle + 2)
+
+    def guard(self, last_beat, table):
+        # Keep candidates out of the guard of a shared-table packet
+        if table in SHARED_TABLES:
+            self.blocked.update(range(last_beat - 16, last_beat - 1))
 
     def write_register(self, cycle, address, value, spacing=1):
         return self.link.packet(cycle, REGISTER, address, value, spacing)[1]
@@ -373,8 +405,8 @@ class Case:
     def observe(self, text, test):
         self.observations.append((text, test))
 
-    def drops(self, first, last, layers=0x3F, present=True):
-        self.drop_rules.append((first, last, layers, present))
+    def drops(self, first, last, layers=0x3F, present=True, every=False):
+        self.drop_rules.append((first, last, layers, present, every))
 
 
 class Trace:
@@ -394,6 +426,8 @@ class Trace:
 
 def simulate(stimulus, length):
     engine = Engine(n_passes=N_PASSES)
+    if engine.latency != LATENCY:
+        raise SystemExit(f"the model gives a latency of {engine.latency} for {N_PASSES} passes, not {LATENCY}")
     outputs = [engine.step(stimulus.inputs(cycle)) for cycle in range(length)]
     return Trace(outputs, list(engine.results))
 
@@ -446,7 +480,8 @@ def build(run, fields, masks_0, masks_1):
         last = first
         while last + 1 in stimulus.low:
             last += 1
-        lost = {cycle for cycle, beat in stimulus.link.items() if beat >> 62 == 0 and first - 35 <= cycle <= last + 1}
+        lost = {cycle for cycle, beat in stimulus.link.items()
+                if beat >> 62 == 0 and first + 3 - LATENCY <= cycle <= last + 1}
         case.expectations = [item for item in case.expectations if item[0] not in lost]
         for cycle in sorted(lost):
             case.expect(cycle, output=False)
@@ -466,18 +501,21 @@ def tables_needed(stimulus, case, trace):
     for beat in stimulus.link.values():
         if beat >> 62 == 0:
             fields.add(beat >> 52 & 0x7F)
-    masks_0 = {0} | case.needed[COEF_TABLE_0]
-    masks_1 = {0} | case.needed[COEF_TABLE_1]
+    masks = {COEF_TABLE_0: {0} | case.needed[COEF_TABLE_0], COEF_TABLE_1: {0} | case.needed[COEF_TABLE_1]}
+
+    # Add every mask that pass p can hold: k of the dropped layers gone, k < p, the rest dropped later
     for _, _, data in trace.results:
         hit = data >> HIT_MASK_LOW & 0x3F
         fit = data >> FIT_MASK_LOW & 0x3F
-        masks_0 |= {hit, fit}
-        dropped = mask_bits(hit & ~fit)
-        if len(dropped) < 2:
-            masks_1 |= {hit, fit}
-        else:
-            masks_1 |= {hit & ~(1 << layer) for layer in dropped}
-    return fields, masks_0, masks_1
+        dropped = hit & ~fit
+        for mask in range(64):
+            if mask & ~hit or fit & ~mask:
+                continue
+            gone = popcount(dropped & ~mask)
+            for number in range(1, N_PASSES + 1):
+                if gone < number and popcount(dropped) - gone <= N_PASSES - number:
+                    masks[COEF_TABLE_0 + (number - 1) % 2].add(mask)
+    return fields, masks[COEF_TABLE_0], masks[COEF_TABLE_1]
 
 
 def relative(trace, t0):
@@ -524,21 +562,37 @@ def check_intent(case, trace):
             if seen.setdefault(key, data) != data:
                 problems.append(f"candidate of cycle {source}: result differs from its track's before it")
 
+    # Expect each listed write to change its track's result
+    for cycle, identifier, number in case.changes:
+        sequence = []
+        for source, _, data in trace.results:
+            beat = case.stimulus.link[source]
+            if (beat >> 40 & 0xFFF, beat >> 59) == (identifier, number):
+                sequence.append((source, data))
+        before = [data for source, data in sequence if source < cycle]
+        after = [data for source, data in sequence if source > cycle]
+        if not before or not after or before[-1] == after[0]:
+            problems.append(f"the write of cycle {cycle} does not change the result of track {identifier}")
+
     for text, test in case.observations:
         if not any(test(data) for _, _, data in trace.results):
             problems.append(f"no result shows {text}")
 
     drops = trace.drop_cycles()
-    for first, last, layers, present in case.drop_rules:
-        seen = any(drops.get(cycle, 0) & layers for cycle in range(first + 1, last + 2))
+    for first, last, layers, present, every in case.drop_rules:
+        found = [bool(drops.get(cycle, 0) & layers) for cycle in range(first + 1, last + 2)]
+        seen = all(found) if every else any(found)
         if seen != present:
-            problems.append(f"drops of layers {layers:#04x} in cycles {first} to {last}: {seen}, intended {present}")
+            scope = "every cycle" if every else "cycles"
+            problems.append(f"drops of layers {layers:#04x} in {scope} {first} to {last}: {seen}, "
+                            f"intended {present}")
     return problems
 
 
 def write_vectors(path, run, stimulus, case, length, trace):
     lines = [
-        f"# Vectors of run {run.name}, generated by tests/gen_cases.py from model/mrf_model.py",
+        f"# Vectors of run {run.name} for N_PASSES = {N_PASSES}, generated by tests/gen_cases.py from "
+        f"model/mrf_model.py",
         f"T {length} {int(run.junk)}",
     ]
     if case.traffic_start is not None:
@@ -574,7 +628,7 @@ def write_vectors(path, run, stimulus, case, length, trace):
     path.write_text("\n".join(lines) + "\n")
 
 
-def generate(run):
+def generate(run, folder):
     started = time.time()
     print(f"run {run.name}: discovery with full tables", flush=True)
     stimulus, case, length = build(run, set(range(128)), set(range(64)), set(range(64)))
@@ -601,7 +655,7 @@ def generate(run):
             print(f"run {run.name}: {problem}")
         raise SystemExit(f"run {run.name}: {len(problems)} problems")
 
-    path = CASES / f"{run.name}.vec"
+    path = folder / f"{run.name}.vec"
     write_vectors(path, run, final_stimulus, final_case, final_length, trace)
     accepted = len(trace.results)
     no_data = sum(data >> NO_DATA_BIT & 1 for _, _, data in trace.results)
@@ -745,8 +799,8 @@ def reset_slot(case):
     case.stream(accept_c + 2, ending + 200, odd)
 
     # Expect data where no reset intervened
-    for first, last in ((starts[1] + 16, reset_a - 36), (starts[3] + 16, starts[4] - 5),
-                        (starts[5] + 16, reset_c - 36), (ending + 16, ending + 200)):
+    for first, last in ((starts[1] + 16, reset_a + 2 - LATENCY), (starts[3] + 16, starts[4] - 5),
+                        (starts[5] + 16, reset_c + 2 - LATENCY), (ending + 16, ending + 200)):
         for cycle in range(first, last + 1):
             beat = case.stimulus.link.get(cycle)
             if beat is not None and beat >> 62 == 0:
@@ -959,19 +1013,22 @@ def stub_burst(case):
     aims[a] += more
 
     # Send a layer-sorted event
+    # Each burst fills every lane queue of the bank, and the next burst comes exactly when the bank has
+    # drained them, so the event arrives at the full rate that the queues take without a drop.
     b = starts[2]
     aims[b] = []
+    drain = LANES * QUEUE_DEPTH
     for layer in ALL_LAYERS:
         offsets = [rng.sample(range(4, 252), 2) for _ in range(BINS)]
-        for burst in range(2):
-            for step in range(4):
-                cycle = b + 4 + 76 * layer + 36 * burst + step
-                for lane in range(LANES):
-                    bin_index = step * LANES + lane
-                    phi = bin_phi(bin_index, offsets[bin_index][burst])
-                    z = rng.randint(-300, 300)
-                    case.stub(cycle, stub_word(layer, phi, z), lane)
-                    aims[b].append((phi, z))
+        for index in range(2 * BINS // LANES):
+            copy, group = divmod(index, BINS // LANES)
+            cycle = b + 4 + 76 * layer + drain * (index // QUEUE_DEPTH) + index % QUEUE_DEPTH
+            for lane in range(LANES):
+                bin_index = group * LANES + lane
+                phi = bin_phi(bin_index, offsets[bin_index][copy])
+                z = rng.randint(-300, 300)
+                case.stub(cycle, stub_word(layer, phi, z), lane)
+                aims[b].append((phi, z))
 
     # Cover stale slots with single stubs
     c = starts[3]
@@ -1073,19 +1130,23 @@ def full_bins(case):
                 reads[a].append((phi, 0))
     case.drops(b - 6, b + 10, layers=0x20)
 
-    # Bring every lane queue to three entries
-    # Each round advances every queue pointer by five, and four rounds start from each position.
+    # Overflow every lane queue in turn
+    # A stub and its copy fill the queue, both requests of the next cycle find no room, and of the third
+    # cycle only the stub fits. Three entries a round move every queue pointer to the other position.
     def queue_round(start, steps=LANES, drops=True):
         for step in range(steps):
+            first = start + 8 * step
             for cycle_index in range(3):
-                cycle = start + 8 * step + cycle_index
                 for lane in range(LANES):
                     layer = (lane + step) % LANES
                     bin_index = (4 * lane + cycle_index) % 30
-                    case.stub(cycle, stub_word(layer, bin_phi(bin_index, 250), rng.randint(-200, 200)), lane)
-        for layer in ALL_LAYERS:
+                    word = stub_word(layer, bin_phi(bin_index, 250), rng.randint(-200, 200))
+                    case.stub(first + cycle_index, word, lane)
             if drops:
-                case.drops(start, start + 8 * steps, layers=1 << layer)
+                for layer in ALL_LAYERS:
+                    case.drops(first + 2, first + 2, layers=1 << layer, present=False)
+                    case.drops(first + 3, first + 4, layers=1 << layer, every=True)
+                    case.drops(first + 5, first + 9, layers=1 << layer, present=False)
 
     queue_round(c + 20)
     for index, number in enumerate((7, 0, 1)):
@@ -1201,20 +1262,22 @@ def saturation_tables(contents):
     contents.fields[100] = [200, 300, 300, 100, 100, 50]
 
     # Set full-scale and half-step coefficients
+    # Both tables hold the five-hit words, so the last pass reads them whichever table it uses.
+    contents.coefs[(COEF_TABLE_0, FULL_MASK)] = ([2047] * 6, [-2048] * 6, [255] * 6)
     for mask in range(64):
-        if popcount(mask) == 6:
-            contents.coefs[(COEF_TABLE_0, mask)] = ([2047] * 6, [-2048] * 6, [255] * 6)
-        if popcount(mask) == 5:
-            contents.coefs[(COEF_TABLE_0, mask)] = ([-2048] * 6, [-2048] * 6, [255] * 6)
-        if popcount(mask) <= 2:
-            for table in (COEF_TABLE_0, COEF_TABLE_1):
+        for table in (COEF_TABLE_0, COEF_TABLE_1):
+            if popcount(mask) == 5:
+                contents.coefs[(table, mask)] = ([-2048] * 6, [-2048] * 6, [255] * 6)
+            if popcount(mask) <= 2:
                 contents.coefs[(table, mask)] = ([512] * 6, [-512] * 6, [255] * 6)
 
     # Weight layers 1 and 2 equally
+    # Zero weights after the drop keep later passes from dropping again.
     contents.coefs[(COEF_TABLE_0, 0b001111)] = ([2047, 1024, 1024, -2048, 1, 1], [0, 100, -100, 0, 0, 0],
                                                 [0, 255, 255, 0, 0, 0])
     for mask in (0b001101, 0b001011):
-        contents.coefs[(COEF_TABLE_1, mask)] = ([700] * 6, [-300] * 6, [0] * 6)
+        for table in (COEF_TABLE_0, COEF_TABLE_1):
+            contents.coefs[(table, mask)] = ([700] * 6, [-300] * 6, [0] * 6)
 
 
 def saturation(case):
@@ -1371,6 +1434,7 @@ def link_errors(case):
         if index == 5:
             reject(cycle + 1, header_beat(FIELD_TABLE, etas[1]))
         cycle += 4
+    case.guard(cycle - 4, COEF_TABLE_1)
 
     # Send an off-grid header
     reject(base + 121, header_beat(REGISTER, Z_WINDOW + 1))
@@ -1429,20 +1493,36 @@ def guarded_tracks(case, start, number):
     return planned
 
 
+def probe_word(case, table, heavy):
+    # Weights of 255 make a pass drop its worst layer, and weights of 0 keep its mask.
+    cphi, ccurv, _ = case.contents.coef(table, case.rng.randrange(64))
+    return coef_word((cphi, ccurv, [255 if heavy else 0] * LAYERS), case.rng.getrandbits(64))
+
+
+def shared_guard_tables(contents):
+    # Keep the full mask through every pass until a probe word lands
+    for table in (COEF_TABLE_0, COEF_TABLE_1):
+        cphi, ccurv, _ = contents.coef(table, FULL_MASK)
+        contents.coefs[(table, FULL_MASK)] = (cphi, ccurv, [0] * LAYERS)
+
+
 def shared_guard(case):
     rng = case.rng
     t0 = case.t0
-    case.write_register(t0, MIN_HITS, 7)
+    cycle = case.write_register(t0, MIN_HITS, 0)
+    case.write_register(cycle + 2, REFIT_THRESHOLD, 0)
     a = t0 + 10
     planned = guarded_tracks(case, a, 1)
     case.event(a + 200, 2)
     track, mask = planned[0]
+    if mask != FULL_MASK:
+        raise ValueError("the probed track must hit every layer")
 
     def candidate(cycle, choice=None, number=1):
         chosen_track, chosen_mask = choice or rng.choice(planned)
         case.beat(cycle, candidate_beat(number, chosen_track))
         if number == 1:
-            case.expect(cycle, hit_mask=chosen_mask, fit_mask=chosen_mask)
+            case.expect(cycle, hit_mask=chosen_mask)
 
     def fill(first, last):
         for cycle in range(first, last + 1, 2):
@@ -1458,48 +1538,55 @@ def shared_guard(case):
     epochs = []
     fill(cycle, cycle + 20)
     cycle += 22
-    case.needed[COEF_TABLE_0].add(mask)
 
-    # Guard one to nine slots ahead
-    for distance in range(1, 10):
+    # Probe both coefficient tables
+    # Every probe word flips the full-mask word between heavy and light, so an applied write changes
+    # the probed track's result whichever pass reads the table, and a dropped one changes nothing.
+    heavy = {COEF_TABLE_0: False, COEF_TABLE_1: False}
+    for table in (COEF_TABLE_0, COEF_TABLE_1):
+        case.needed[table].add(mask)
+
+        # Place a candidate one to nine slots ahead
+        for distance in range(1, 10):
+            last_beat = cycle + 20
+            ahead = last_beat - 2 * distance
+            slots = [last_beat - 2 * index for index in range(10, 0, -1) if last_beat - 2 * index != ahead]
+            slots = slots[-8:]
+            packet(last_beat, table, mask, probe_word(case, table, not heavy[table]), slots)
+            candidate(ahead, (track, mask), number=5 if distance == 4 else 1)
+            if table in SHARED_TABLES and distance <= 8:
+                case.rejected(last_beat)
+            else:
+                epochs.append(last_beat)
+                case.changes.append((last_beat, track.identifier, 1))
+                heavy[table] = not heavy[table]
+            fill(cycle, last_beat + 12)
+            for behind in (last_beat + 2, last_beat + 6):
+                case.stimulus.link.pop(behind, None)
+                case.expectations = [item for item in case.expectations if item[0] != behind]
+                candidate(behind, (track, mask))
+            cycle = last_beat + 14
+
+        # Put an off-grid candidate in the guard
         last_beat = cycle + 20
-        ahead = last_beat - 2 * distance
-        slots = [last_beat - 2 * index for index in range(10, 0, -1) if last_beat - 2 * index != ahead]
-        slots = slots[-8:]
-        value = coef_word(case.contents.coef(COEF_TABLE_0, rng.randrange(64)), rng.getrandbits(64))
-        packet(last_beat, COEF_TABLE_0, mask, value, slots)
-        candidate(ahead, (track, mask), number=5 if distance == 4 else 1)
-        if distance <= 8:
-            case.rejected(last_beat)
-        else:
-            epochs.append(last_beat)
-        fill(cycle, last_beat + 12)
-        for behind in (last_beat + 2, last_beat + 6):
-            case.stimulus.link.pop(behind, None)
-            case.expectations = [item for item in case.expectations if item[0] != behind]
-            candidate(behind, (track, mask))
-        cycle = last_beat + 14
-
-    # Put an off-grid candidate in the guard
-    last_beat = cycle + 20
-    slots = [last_beat - 2 * index for index in range(8, 0, -1)]
-    value = coef_word(case.contents.coef(COEF_TABLE_0, 7), rng.getrandbits(64))
-    packet(last_beat, COEF_TABLE_0, mask, value, slots)
-    case.beat(last_beat - 3, candidate_beat(1, track))
-    case.rejected(last_beat - 3)
-    epochs.append(last_beat)
-    case.expect(last_beat - 3, output=False)
-    fill(cycle, last_beat + 10)
-    cycle = last_beat + 12
+        slots = [last_beat - 2 * index for index in range(8, 0, -1)]
+        packet(last_beat, table, mask, probe_word(case, table, not heavy[table]), slots)
+        heavy[table] = not heavy[table]
+        case.beat(last_beat - 3, candidate_beat(1, track))
+        case.rejected(last_beat - 3)
+        epochs.append(last_beat)
+        case.changes.append((last_beat, track.identifier, 1))
+        case.expect(last_beat - 3, output=False)
+        fill(cycle, last_beat + 10)
+        cycle = last_beat + 12
+        if heavy[table]:
+            raise ValueError(f"table {table - COEF_TABLE_0} is left heavy for the next probe")
 
     # Write unguarded targets
     for table, address, value in (
-        (COEF_TABLE_1, mask, coef_word(case.contents.coef(COEF_TABLE_1, 5), 0)),
         (FIELD_TABLE, 40, field_word([rng.randint(-300, 300) for _ in ALL_LAYERS])),
         (REGISTER, PHI_WINDOW + 1, 200),
     ):
-        if table == COEF_TABLE_1:
-            case.needed[COEF_TABLE_1].add(address)
         beats = DATA_BEATS[table]
         last_beat = cycle + 2 * beats + 2
         slots = [last_beat - 2 * index for index in range(beats + 1, 1, -1)]
@@ -1536,18 +1623,22 @@ def config_order(case):
     fill(cycle, cycle + 40)
     cycle += 42
 
-    # Write coefficient table 1
+    # Write the coefficient tables
+    # A packet to a table that two passes read sends its beats back to back, which keeps candidates out
+    # of its guard slots. The candidate just before its header is 18 cycles ahead of the last beat.
     cycle = case.write_register(cycle, REFIT_THRESHOLD, 65535) + 2
     epochs.append(cycle - 2)
     fill(cycle, cycle + 50)
     cycle += 52
-    for mask in (0b111111, 0b011111, 0b111110):
-        value = case.contents.coef(COEF_TABLE_1, rng.randrange(64))
-        last = case.write_coef(cycle, COEF_TABLE_1, mask, value, spacing=2)
-        epochs.append(last)
-        around(last, tracks)
-        fill(cycle, last + 10)
-        cycle = last + 12
+    for table in (COEF_TABLE_1, COEF_TABLE_0):
+        spacing = 1 if table in SHARED_TABLES else 2
+        for mask in (0b111111, 0b011111, 0b111110):
+            value = case.contents.coef(table, rng.randrange(64))
+            last = case.write_coef(cycle, table, mask, value, spacing=spacing)
+            epochs.append(last)
+            around(last, tracks)
+            fill(cycle, last + 10)
+            cycle = last + 12
 
     # Write the field table
     for eta in etas[:2]:
@@ -1661,7 +1752,7 @@ RUNS = [
     Run("reset_slot", reset_slot, 2),
     Run("reset_window", reset_window, 3),
     Run("config_order", config_order, 4),
-    Run("shared_guard", shared_guard, 5),
+    Run("shared_guard", shared_guard, 5, tables=shared_guard_tables),
     Run("event_edge", event_edge, 6),
     Run("stub_burst", stub_burst, 7),
     Run("full_bins", full_bins, 8),
@@ -1675,15 +1766,30 @@ RUNS = [
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--passes", type=int, choices=sorted(LATENCIES),
+                        help="N_PASSES of the design (default: the default of rtl/mrf_engine.sv)")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder of the vector files")
     arguments = parser.parse_args()
     names = [run.name for run in RUNS]
     for name in arguments.runs:
         if name not in names:
             raise SystemExit(f"unknown run {name}; runs are {', '.join(names)}")
-    CASES.mkdir(parents=True, exist_ok=True)
+
+    # Take the pass count
+    if arguments.passes is None:
+        set_passes(default_passes())
+        origin = f"the default of {TOP.relative_to(ROOT)}"
+    else:
+        set_passes(arguments.passes)
+        origin = "--passes"
+    shared = ", ".join(f"table {table - COEF_TABLE_0}" for table in SHARED_TABLES) or "none"
+    print(f"N_PASSES = {N_PASSES} ({origin}): latency {LATENCY} cycles, shared coefficient tables: {shared}",
+          flush=True)
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
     for run in RUNS:
         if not arguments.runs or run.name in arguments.runs:
-            generate(run)
+            generate(run, arguments.out)
 
 
 if __name__ == "__main__":
