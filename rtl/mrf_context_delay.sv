@@ -42,13 +42,13 @@ module mrf_context_delay #(
     context_t extrap_predict_context;
     context_t tail_context;
 
-    assign extrap_predict_context = '{
-        event_tag: extrap_predict_event,
-        eta:       extrap_predict_eta,
-        track:     extrap_predict_track,
-        phi0:      extrap_predict_phi0,
-        curv:      extrap_predict_curv,
-        z0:        extrap_predict_z0
+    assign extrap_predict_context = {
+        extrap_predict_event,
+        extrap_predict_eta,
+        extrap_predict_track,
+        extrap_predict_phi0,
+        extrap_predict_curv,
+        extrap_predict_z0
     };
 
     // Valid bits from bank_check to refit2_s6
@@ -134,7 +134,9 @@ module mrf_context_delay #(
 
     always_ff @(posedge score_word0_clk) begin
         score_word0_context <= extrap_predict_context;
-        score_word0_k       <= extrap_predict_k;
+        for (int layer = 0; layer < 6; layer++) begin
+            score_word0_k[layer] <= extrap_predict_k[layer];
+        end
     end
 
     // Sample the refit settings in c+9, which saves a register stage. A
@@ -155,7 +157,9 @@ module mrf_context_delay #(
 
     always_ff @(posedge score_best_clk) begin
         score_best_context   <= score_word0_context;
-        score_best_k         <= score_word0_k;
+        for (int layer = 0; layer < 6; layer++) begin
+            score_best_k[layer] <= score_word0_k[layer];
+        end
         score_best_threshold <= config_refit_threshold;
         score_best_min_hits  <= config_min_hits;
     end

@@ -27,8 +27,8 @@ module mrf_extrap (
     output logic signed [9:0]  extrap_predict_k [6]
 );
 
-    // Layer radii for z
-    localparam logic signed [6:0] RZ [6] = '{7'sd8, 7'sd12, 7'sd16, 7'sd22, 7'sd28, 7'sd36};
+    // Layer radii for z, seven bits each with layer 0 lowest
+    localparam logic [41:0] RZ = {7'd36, 7'd28, 7'd22, 7'd16, 7'd12, 7'd8};
 
     // Valid bits
     logic ftable_read_valid;
@@ -57,7 +57,7 @@ module mrf_extrap (
 
     always_comb begin
         for (int layer = 0; layer < 6; layer++)
-            z_offset[layer] = 14'(eta_offset * RZ[layer]);
+            z_offset[layer] = 14'(eta_offset * signed'(RZ[7*layer +: 7]));
     end
 
     // Register the table word and the candidate
