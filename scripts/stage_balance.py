@@ -33,13 +33,13 @@ STAGES = [
     ("score_mask", "c+11", ""),
 ]
 
-# Each pass spends its first stage on the table address and its second on
-# registering the word, like the field table
+# Refit passes
+# The first stage of a pass holds the candidate while its table is read.
 PASS_LENGTHS = [8, 9, 8]
 cycle = 12
 for number, length in enumerate(PASS_LENGTHS, start=1):
     for step in range(1, length + 1):
-        STAGES.append(("refit%d_s%d" % (number, step), "c+%d" % cycle, SRAM if step <= 2 else ""))
+        STAGES.append(("refit%d_s%d" % (number, step), "c+%d" % cycle, SRAM if step == 1 else ""))
         cycle += 1
 
 STAGES += [
@@ -60,18 +60,18 @@ STAGE_NAMES = [stage for stage, _, _ in STAGES]
 # Register names to stages
 # The RTL names a register <stage>_<signal>, which the first row reads. Synthesis
 # names some registers after the port or wire they drive instead, and the
-# rows below it place those by the RTL register they come from.
+# rows below it place those by the RTL register they come from. Review these
+# rows whenever the RTL moves such a register, because a stale row still matches.
 STAGE_PREFIX = "|".join(sorted(STAGE_NAMES, key=len, reverse=True))
 REGISTERS = [
     (r"(^|\.)(?P<stage>%s)[_\[][^.]*$" % STAGE_PREFIX, "{stage}"),
     (r"^u_refit_chain\.(pass\d\.)?refit(?P<number>\d)\.(tail\.)?s(?P<step>\d)_", "refit{number}_s{step}"),
-    (r"^u_refit_chain\.refit1\.out_(valid|next_mask)[_\[]", "refit1_s8"),
-    (r"^u_refit_chain\.refit1\.out_(fit_mask|dphi0|dcurv|residual|k|threshold|min_hits|no_data|hit_mask)[_\[]",
-     "refit1_s7"),
+    (r"^u_refit_chain\.refit1\.out_(valid|next_mask|dphi0|dcurv)[_\[]", "refit1_s8"),
+    (r"^u_refit_chain\.refit1\.out_(fit_mask|residual|k|threshold|min_hits|no_data|hit_mask)[_\[]", "refit1_s7"),
     (r"^u_refit_chain\.pass3\.refit3\.in_", "refit2_s9"),
     (r"^refit_(k|threshold|min_hits)[_\[]", "score_best"),
-    (r"^refit_(fit_mask|dphi0|dcurv|no_data|hit_mask)[_\[]", "refit3_s7"),
-    (r"^refit_valid_reg$", "refit3_s8"),
+    (r"^refit_(fit_mask|no_data|hit_mask)[_\[]", "refit3_s7"),
+    (r"^refit_(valid|dphi0|dcurv)[_\[]", "refit3_s8"),
     (r"^format_", "refit3_s8"),
     (r"^rc_(valid|data)[_\[]", "out_port"),
     (r"^(config_|edge_window\[)", "bank_check"),
