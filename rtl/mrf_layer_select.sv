@@ -7,10 +7,10 @@ module mrf_layer_select (
     input  logic [3:0]         slot_hit,
     input  logic [11:0]        slot_dphi_magnitude [4],
     input  logic [9:0]         slot_dz_quarter [4],
-    input  logic signed [15:0] slot_dphi [4],
+    input  logic signed [12:0] slot_dphi [4],
 
     output logic               score_mask_hit,
-    output logic signed [15:0] score_mask_residual
+    output logic signed [12:0] score_mask_residual
 );
 
     // Score each slot
@@ -25,7 +25,7 @@ module mrf_layer_select (
     // Keep the better stub of each word
     logic               score_best_hit [2];
     logic [12:0]        score_best_score [2];
-    logic signed [15:0] score_best_dphi [2];
+    logic signed [12:0] score_best_dphi [2];
 
     for (genvar word = 0; word < 2; word++) begin : word_pair
         logic even_wins;
@@ -48,7 +48,7 @@ module mrf_layer_select (
 
     always_ff @(posedge mask_clk) begin
         score_mask_hit      <= score_best_hit[0] | score_best_hit[1];
-        score_mask_residual <= ({16{word0_wins}} & score_best_dphi[0]) | ({16{word1_wins}} & score_best_dphi[1]);
+        score_mask_residual <= ({13{word0_wins}} & score_best_dphi[0]) | ({13{word1_wins}} & score_best_dphi[1]);
     end
 
 endmodule

@@ -150,23 +150,15 @@ module mrf_road (
     always_ff @(posedge check_clk) begin
         bank_check_no_data <= ~data_ready;
         bank_check_half    <= candidate_half;
-        bank_check_bin     <= extrap_predict_bin;
-        bank_check_phi     <= extrap_predict_phi;
-        bank_check_z       <= extrap_predict_z;
-        bank_check_slots   <= slot_ready;
+        for (int layer = 0; layer < LAYERS; layer++) begin
+            bank_check_bin[layer]   <= extrap_predict_bin[layer];
+            bank_check_phi[layer]   <= extrap_predict_phi[layer];
+            bank_check_z[layer]     <= extrap_predict_z[layer];
+            bank_check_slots[layer] <= slot_ready[layer];
+        end
     end
 
-    // Score both stubs of a word against the same prediction
-    logic               score_word0_hit [LAYERS][2];
-    logic [11:0]        score_word0_dphi_magnitude [LAYERS][2];
-    logic [9:0]         score_word0_dz_quarter [LAYERS][2];
-    logic signed [15:0] score_word0_dphi [LAYERS][2];
-    logic               score_word1_hit [LAYERS][2];
-    logic [11:0]        score_word1_dphi_magnitude [LAYERS][2];
-    logic [9:0]         score_word1_dz_quarter [LAYERS][2];
-    logic signed [15:0] score_word1_dphi [LAYERS][2];
-    logic               score_word1_no_data;
-
+    // Read, score and select each layer
     for (genvar layer = 0; layer < LAYERS; layer++) begin : layer_road
         // The layer fields of the stored stubs are never read back
         /* verilator lint_off UNUSEDSIGNAL */
@@ -193,7 +185,7 @@ module mrf_road (
         logic               lane_hit [2];
         logic [11:0]        lane_dphi_magnitude [2];
         logic [9:0]         lane_dz_quarter [2];
-        logic signed [15:0] lane_dphi [2];
+        logic signed [12:0] lane_dphi [2];
 
         for (genvar lane = 0; lane < 2; lane++) begin : lane_score_unit
             logic lane_slot_valid;
@@ -214,44 +206,72 @@ module mrf_road (
             );
         end
 
+        // Score both stubs of a word against the same prediction. The residual is kept
+        // in 13 bits, which hold every in-window dphi.
+        logic               score_word0_hit [2];
+        logic [11:0]        score_word0_dphi_magnitude [2];
+        logic [9:0]         score_word0_dz_quarter [2];
+        logic signed [12:0] score_word0_dphi [2];
+        logic               score_word1_hit [2];
+        logic [11:0]        score_word1_dphi_magnitude [2];
+        logic [9:0]         score_word1_dz_quarter [2];
+        logic signed [12:0] score_word1_dphi [2];
+
         always_ff @(posedge word0_clk) begin
-            score_word0_hit[layer]            <= lane_hit;
-            score_word0_dphi_magnitude[layer] <= lane_dphi_magnitude;
-            score_word0_dz_quarter[layer]     <= lane_dz_quarter;
-            score_word0_dphi[layer]           <= lane_dphi;
+            for (int lane = 0; lane < 2; lane++) begin
+                score_word0_hit[lane]            <= lane_hit[lane];
+                score_word0_dphi_magnitude[lane] <= lane_dphi_magnitude[lane];
+                score_word0_dz_quarter[lane]     <= lane_dz_quarter[lane];
+                score_word0_dphi[lane]           <= lane_dphi[lane];
+            end
         end
 
         always_ff @(posedge word1_clk) begin
-            score_word1_hit[layer]            <= lane_hit;
-            score_word1_dphi_magnitude[layer] <= lane_dphi_magnitude;
-            score_word1_dz_quarter[layer]     <= lane_dz_quarter;
-            score_word1_dphi[layer]           <= lane_dphi;
+            for (int lane = 0; lane < 2; lane++) begin
+                score_word1_hit[lane]            <= lane_hit[lane];
+                score_word1_dphi_magnitude[lane] <= lane_dphi_magnitude[lane];
+                score_word1_dz_quarter[lane]     <= lane_dz_quarter[lane];
+                score_word1_dphi[lane]           <= lane_dphi[lane];
+            end
         end
 
         // Select the best of the four slots
         logic               score_mask_hit;
-        logic signed [15:0] layer_residual;
+        logic signed [12:0] score_mask_dphi;
+        logic [11:0]        slot_dphi_magnitude [4];
+        logic [9:0]         slot_dz_quarter [4];
+        logic signed [12:0] slot_dphi [4];
+
+        assign slot_dphi_magnitude[0] = score_word0_dphi_magnitude[0];
+        assign slot_dphi_magnitude[1] = score_word0_dphi_magnitude[1];
+        assign slot_dphi_magnitude[2] = score_word1_dphi_magnitude[0];
+        assign slot_dphi_magnitude[3] = score_word1_dphi_magnitude[1];
+        assign slot_dz_quarter[0]     = score_word0_dz_quarter[0];
+        assign slot_dz_quarter[1]     = score_word0_dz_quarter[1];
+        assign slot_dz_quarter[2]     = score_word1_dz_quarter[0];
+        assign slot_dz_quarter[3]     = score_word1_dz_quarter[1];
+        assign slot_dphi[0]           = score_word0_dphi[0];
+        assign slot_dphi[1]           = score_word0_dphi[1];
+        assign slot_dphi[2]           = score_word1_dphi[0];
+        assign slot_dphi[3]           = score_word1_dphi[1];
 
         mrf_layer_select u_select (
             .best_clk            (best_clk),
             .mask_clk            (mask_clk),
-            .slot_hit            ({score_word1_hit[layer][1], score_word1_hit[layer][0],
-                                   score_word0_hit[layer][1], score_word0_hit[layer][0]}),
-            .slot_dphi_magnitude ('{score_word0_dphi_magnitude[layer][0], score_word0_dphi_magnitude[layer][1],
-                                    score_word1_dphi_magnitude[layer][0], score_word1_dphi_magnitude[layer][1]}),
-            .slot_dz_quarter     ('{score_word0_dz_quarter[layer][0], score_word0_dz_quarter[layer][1],
-                                    score_word1_dz_quarter[layer][0], score_word1_dz_quarter[layer][1]}),
-            .slot_dphi           ('{score_word0_dphi[layer][0], score_word0_dphi[layer][1],
-                                    score_word1_dphi[layer][0], score_word1_dphi[layer][1]}),
+            .slot_hit            ({score_word1_hit[1], score_word1_hit[0], score_word0_hit[1], score_word0_hit[0]}),
+            .slot_dphi_magnitude (slot_dphi_magnitude),
+            .slot_dz_quarter     (slot_dz_quarter),
+            .slot_dphi           (slot_dphi),
             .score_mask_hit      (score_mask_hit),
-            .score_mask_residual (layer_residual)
+            .score_mask_residual (score_mask_dphi)
         );
 
         assign score_mask_hits[layer]     = score_mask_hit;
-        assign score_mask_residual[layer] = layer_residual;
+        assign score_mask_residual[layer] = 16'(score_mask_dphi);
     end
 
     // Carry the no-data flag to the mask stage
+    logic score_word1_no_data;
     logic score_best_no_data;
 
     always_ff @(posedge word1_clk) begin

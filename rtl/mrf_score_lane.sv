@@ -10,7 +10,7 @@ module mrf_score_lane (
     output logic               hit,
     output logic [11:0]        dphi_magnitude,
     output logic [9:0]         dz_quarter,
-    output logic signed [15:0] dphi
+    output logic signed [12:0] dphi
 );
 
     // Form both differences in 17 bits
@@ -48,6 +48,6 @@ module mrf_score_lane (
     // to keep a second carry chain out of the cycle that starts with the bank read.
     assign dphi_magnitude = phi_magnitude[11:0];
     assign dz_quarter     = z_magnitude[11:2];
-    assign dphi           = phi_ahead[15:0];
+    assign dphi           = phi_ahead[12:0];
 
 endmodule

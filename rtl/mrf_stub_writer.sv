@@ -26,16 +26,15 @@ module mrf_stub_writer (
 
     localparam int LANES = 8;
     localparam int LAYERS = 6;
-    localparam int DEPTH = 4;
-    localparam int ENTRY_BITS = 32;
+    localparam int ENTRY_BITS = 31;
     localparam logic [8:0] WINDOW_AFTER_SOF = 9'd503;
 
-    // An entry keeps the direction of a copy rather than its bin, and the drain restores
-    // the bin from the stub phi. This saves three flops in each of the 192 entries.
+    // An entry marks a copy rather than keeping its bin, and the drain restores the bin
+    // from the stub phi. The edge window is below 128, so a copy goes up exactly when
+    // phi bit 7 is set and the direction needs no flop of its own.
     typedef struct packed {
         logic        half;
-        logic        down;
-        logic        up;
+        logic        copy;
         logic [28:0] stub;
     } stub_entry_t;
 
@@ -88,7 +87,6 @@ module mrf_stub_writer (
     // Bin each lane
     logic [5:0] bin_request [LANES];
     logic       bin_copy [LANES];
-    logic       bin_down [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : binning
         logic [2:0] layer;
@@ -106,16 +104,14 @@ module mrf_stub_writer (
         assign copy_down = (offset < {1'b0, bin_edge}) & (bin != 5'd0);
         assign copy_up   = (offset > 8'd255 - {1'b0, bin_edge}) & (bin != 5'd31);
 
-        assign bin_request[lane]  = taken ? 6'(6'd1 << layer) : 6'd0;
-        assign bin_copy[lane]     = copy_down | copy_up;
-        assign bin_down[lane]     = copy_down;
+        assign bin_request[lane] = taken ? 6'(6'd1 << layer) : 6'd0;
+        assign bin_copy[lane]    = copy_down | copy_up;
     end
 
     // Register the binned requests
     logic [5:0]  stub_binned_request [LANES];
     logic        stub_binned_copy [LANES];
     logic [28:0] stub_binned_stub [LANES];
-    logic        stub_binned_down [LANES];
     logic        stub_binned_half;
     logic        binned_clk;
 
@@ -140,8 +136,7 @@ module mrf_stub_writer (
 
     always_ff @(posedge binned_clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
-            stub_binned_stub[lane]     <= stub_port_data[32*lane +: 29];
-            stub_binned_down[lane]     <= bin_down[lane];
+            stub_binned_stub[lane] <= stub_port_data[32*lane +: 29];
         end
         stub_binned_half <= bin_half;
     end
@@ -160,18 +155,16 @@ module mrf_stub_writer (
     assign binned_pending[0] = binned_any & ~stub_binned_half;
     assign binned_pending[1] = binned_any & stub_binned_half;
 
-    // Gate the queue entries, counts and write data
-    logic       queue_clk;
+    // Clear the counts of a half at its sof
+    logic [1:0] half_clear;
+
+    assign half_clear[0] = sof_capture & ~stub_port_event[0];
+    assign half_clear[1] = sof_capture & stub_port_event[0];
+
+    // Gate the counts and write data
     logic       count_clk;
     logic       write_clk;
     logic [5:0] bank_draining;
-
-    mrf_clock_gate u_queue_gate (
-        .clk       (clk),
-        .enable    (binned_any),
-        .scan_en   (scan_en),
-        .gated_clk (queue_clk)
-    );
 
     mrf_clock_gate u_count_gate (
         .clk       (clk),
@@ -189,117 +182,113 @@ module mrf_stub_writer (
 
     // Queue, drain and count each bank
     logic [5:0] layer_drop;
-    logic [1:0] bank_pending [LAYERS];
+    logic [LAYERS-1:0] bank_pending [2];
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : bank
         logic [LANES-1:0] lane_held;
         logic [LANES-1:0] lane_pop;
         logic [LANES-1:0] lane_drop;
-        logic [1:0]       lane_pending [LANES];
+        logic [LANES-1:0] lane_pending [2];
         stub_entry_t      lane_head [LANES];
         logic [4:0]       lane_bin [LANES];
 
-        for (genvar lane = 0; lane < LANES; lane++) begin : queue
-            stub_entry_t [DEPTH-1:0] stub_queue_entry;
-            logic [DEPTH-1:0] stub_queue_valid;
-            logic             stub_queue_held;
-            logic [1:0]       stub_queue_read;
-            logic [1:0]       stub_queue_write;
+        for (genvar lane = 0; lane < LANES; lane++) begin : lane_queue
+            logic [1:0] stub_queue_valid;
+            logic       stub_queue_held;
+            logic       stub_queue_read;
 
             // Admit the stub and then its copy against the room at the start of the cycle
-            logic        stub_push;
-            logic        copy_push;
-            logic        full;
-            logic        three_held;
-            logic        accept_stub;
-            logic        accept_copy;
-            logic [1:0]  copy_position;
-            stub_entry_t stub_entry;
-            stub_entry_t copy_entry;
+            logic       stub_push;
+            logic       copy_push;
+            logic       full;
+            logic       accept_stub;
+            logic       accept_copy;
+            logic       stub_position;
+            logic [1:0] load_stub;
+            logic [1:0] load_copy;
 
-            assign stub_push  = stub_binned_request[lane][layer];
-            assign copy_push  = stub_push & stub_binned_copy[lane];
-            assign full       = &stub_queue_valid;
-            assign three_held = (stub_queue_valid[0] & stub_queue_valid[1] & stub_queue_valid[2])
-                              | (stub_queue_valid[0] & stub_queue_valid[1] & stub_queue_valid[3])
-                              | (stub_queue_valid[0] & stub_queue_valid[2] & stub_queue_valid[3])
-                              | (stub_queue_valid[1] & stub_queue_valid[2] & stub_queue_valid[3]);
-
+            assign stub_push       = stub_binned_request[lane][layer];
+            assign copy_push       = stub_push & stub_binned_copy[lane];
+            assign full            = &stub_queue_valid;
             assign accept_stub     = stub_push & ~full;
-            assign accept_copy     = copy_push & ~three_held;
-            assign lane_drop[lane] = (stub_push & full) | (copy_push & three_held);
-            assign copy_position   = stub_queue_write + 2'd1;
+            assign accept_copy     = copy_push & ~stub_queue_held;
+            assign lane_drop[lane] = (stub_push & full) | (copy_push & stub_queue_held);
 
-            assign stub_entry = '{half: stub_binned_half, down: 1'b0, up: 1'b0, stub: stub_binned_stub[lane]};
-            assign copy_entry = '{half: stub_binned_half, down: stub_binned_down[lane], up: ~stub_binned_down[lane],
-                                  stub: stub_binned_stub[lane]};
+            // Place the stub behind a held entry and the copy behind its stub
+            assign stub_position = stub_queue_read ^ stub_queue_held;
+            assign load_stub[0]  = accept_stub & ~stub_position;
+            assign load_stub[1]  = accept_stub & stub_position;
+            assign load_copy[0]  = accept_copy & stub_queue_read;
+            assign load_copy[1]  = accept_copy & ~stub_queue_read;
 
-            // Store the admitted entries
-            always_ff @(posedge queue_clk) begin
-                for (int position = 0; position < DEPTH; position++) begin
-                    if (accept_stub && stub_queue_write == 2'(position)) begin
-                        stub_queue_entry[position] <= stub_entry;
-                    end else if (accept_copy && copy_position == 2'(position)) begin
-                        stub_queue_entry[position] <= copy_entry;
-                    end
-                end
+            // Load each entry through its own gate rather than a hold multiplexer
+            logic        entry0_clk;
+            logic        entry1_clk;
+            stub_entry_t stub_queue_entry0;
+            stub_entry_t stub_queue_entry1;
+
+            mrf_clock_gate u_entry0_gate (
+                .clk       (clk),
+                .enable    (load_stub[0] | load_copy[0]),
+                .scan_en   (scan_en),
+                .gated_clk (entry0_clk)
+            );
+
+            mrf_clock_gate u_entry1_gate (
+                .clk       (clk),
+                .enable    (load_stub[1] | load_copy[1]),
+                .scan_en   (scan_en),
+                .gated_clk (entry1_clk)
+            );
+
+            always_ff @(posedge entry0_clk) begin
+                stub_queue_entry0 <= {stub_binned_half, load_copy[0], stub_binned_stub[lane]};
             end
 
-            // Update the pointers and valid bits
-            logic [DEPTH-1:0] valid_next;
-
-            always_comb begin
-                valid_next = stub_queue_valid;
-                if (lane_pop[lane]) begin
-                    valid_next[stub_queue_read] = 1'b0;
-                end
-                if (accept_stub) begin
-                    valid_next[stub_queue_write] = 1'b1;
-                end
-                if (accept_copy) begin
-                    valid_next[copy_position] = 1'b1;
-                end
+            always_ff @(posedge entry1_clk) begin
+                stub_queue_entry1 <= {stub_binned_half, load_copy[1], stub_binned_stub[lane]};
             end
+
+            // Update the valid bits and the read pointer
+            logic [1:0] valid_next;
+
+            assign valid_next[0] = (stub_queue_valid[0] & ~(lane_pop[lane] & ~stub_queue_read)) | load_stub[0] | load_copy[0];
+            assign valid_next[1] = (stub_queue_valid[1] & ~(lane_pop[lane] & stub_queue_read)) | load_stub[1] | load_copy[1];
 
             always_ff @(posedge clk) begin
                 if (!rst_n) begin
                     stub_queue_valid <= '0;
                     stub_queue_held  <= 1'b0;
-                    stub_queue_read  <= '0;
-                    stub_queue_write <= '0;
+                    stub_queue_read  <= 1'b0;
                 end else begin
                     stub_queue_valid <= valid_next;
                     stub_queue_held  <= |valid_next;
-                    stub_queue_read  <= stub_queue_read + 2'(lane_pop[lane]);
-                    stub_queue_write <= stub_queue_write + 2'(accept_stub) + 2'(accept_copy);
+                    stub_queue_read  <= stub_queue_read ^ lane_pop[lane];
                 end
             end
 
-            // Offer the head to the drain and report held halves
-            always_comb begin
-                lane_pending[lane] = 2'b00;
-                for (int position = 0; position < DEPTH; position++) begin
-                    if (stub_queue_valid[position]) begin
-                        lane_pending[lane][stub_queue_entry[position].half] = 1'b1;
-                    end
-                end
-            end
+            // Report the halves still held
+            assign lane_pending[0][lane] = (stub_queue_valid[0] & ~stub_queue_entry0.half)
+                                         | (stub_queue_valid[1] & ~stub_queue_entry1.half);
+            assign lane_pending[1][lane] = (stub_queue_valid[0] & stub_queue_entry0.half)
+                                         | (stub_queue_valid[1] & stub_queue_entry1.half);
 
             // Restore the bin of the head before the lane is chosen
             stub_entry_t head;
+            logic [4:0]  head_step;
 
-            assign head            = stub_queue_entry[stub_queue_read];
+            assign head            = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
+            assign head_step       = {{4{head.copy & ~head.stub[23]}}, head.copy};
             assign lane_held[lane] = stub_queue_held;
             assign lane_head[lane] = head;
-            assign lane_bin[lane]  = head.stub[28:24] + {{4{head.down}}, head.down | head.up};
+            assign lane_bin[lane]  = head.stub[28:24] + head_step;
         end
 
         // Drain the lowest-numbered lane that holds an entry
         stub_entry_t drained;
+        logic [4:0]  drained_bin;
 
         assign lane_pop = lane_held & (~lane_held + 8'd1);
-
-        logic [4:0]  drained_bin;
 
         always_comb begin
             drained     = '0;
@@ -311,34 +300,38 @@ module mrf_stub_writer (
         end
 
         // Read the occupancy of the drained bin
-        logic [1:0][31:0][2:0] stub_count;
-        logic [2:0]            drain_slot;
-        logic                  drain_valid;
-        logic                  drain_write;
+        logic [63:0][2:0] count_array;
+        logic [2:0]       drain_slot;
+        logic             drain_valid;
+        logic             drain_write;
 
         assign drain_valid = |lane_held;
-        assign drain_slot  = stub_count[drained.half][drained_bin];
+        assign drain_slot  = count_array[{drained.half, drained_bin}];
         assign drain_write = drain_valid & ~drain_slot[2];
 
         assign bank_draining[layer] = drain_valid;
         assign layer_drop[layer]    = (|lane_drop) | (drain_valid & drain_slot[2]);
 
         // Decode the drained bin
-        logic [1:0][31:0] drain_target;
+        logic [63:0] drain_target;
 
         assign drain_target = drain_valid ? 64'(1) << {drained.half, drained_bin} : '0;
 
         // Clear a half at its sof ahead of any increment. Each count increments and stops at 4
         // by itself, which keeps the occupancy read out of the update path.
-        always_ff @(posedge count_clk) begin
-            for (int half = 0; half < 2; half++) begin
-                for (int bin = 0; bin < 32; bin++) begin
-                    if (sof_capture && stub_port_event[0] == 1'(half)) begin
-                        stub_count[half][bin] <= '0;
-                    end else if (drain_target[half][bin] && !stub_count[half][bin][2]) begin
-                        stub_count[half][bin] <= stub_count[half][bin] + 3'd1;
+        for (genvar half = 0; half < 2; half++) begin : half_count
+            for (genvar bin = 0; bin < 32; bin++) begin : bin_count
+                logic [2:0] stub_count;
+
+                always_ff @(posedge count_clk) begin
+                    if (half_clear[half]) begin
+                        stub_count <= '0;
+                    end else if (drain_target[32*half+bin] && !stub_count[2]) begin
+                        stub_count <= stub_count + 3'd1;
                     end
                 end
+
+                assign count_array[32*half+bin] = stub_count;
             end
         end
 
@@ -368,15 +361,11 @@ module mrf_stub_writer (
         assign write_stub[layer]    = {3'(layer), stub_write_stub};
 
         // Collect the halves still held in this bank
-        always_comb begin
-            bank_pending[layer] = 2'b00;
-            for (int lane = 0; lane < LANES; lane++) begin
-                bank_pending[layer] = bank_pending[layer] | lane_pending[lane];
-            end
-        end
+        assign bank_pending[0][layer] = |lane_pending[0];
+        assign bank_pending[1][layer] = |lane_pending[1];
 
         // Read the occupancy of the candidate bin
-        assign count_value[layer] = stub_count[count_half][count_bin[layer]];
+        assign count_value[layer] = count_array[{count_half, count_bin[layer]}];
     end
 
     // Register the drops
@@ -398,12 +387,7 @@ module mrf_stub_writer (
 
         assign window_ended = ~((stub_window_remaining != 9'd0) & (stub_window_half == 1'(half)));
 
-        always_comb begin
-            pending = binned_pending[half];
-            for (int layer = 0; layer < LAYERS; layer++) begin
-                pending = pending | bank_pending[layer][half];
-            end
-        end
+        assign pending = binned_pending[half] | (|bank_pending[half]);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
