@@ -652,7 +652,7 @@ def generate(run, folder):
     problems += check_intent(final_case, trace)
     if problems:
         for problem in problems[:20]:
-            print(f"run {run.name}: {problem}")
+            print(f"run {run.name}: {problem}", flush=True)
         raise SystemExit(f"run {run.name}: {len(problems)} problems")
 
     path = folder / f"{run.name}.vec"
@@ -1345,6 +1345,21 @@ def saturation(case):
         for word in case.aimed_stubs(track, layers=range(4), offsets=offsets):
             case.stub(b + 30 + index, word)
 
+    # Nearly tie every layer
+    # Eta 0 deflects every layer alike, so equal residuals give equal fit residuals, and a small spread
+    # leaves the worst layer of each pass to a few units. Four tracks share a bin, apart in z, and their
+    # stubs stay clear of the bin edges.
+    near = []
+    for bin_index in (*range(8), *range(28, 32)):
+        for z0 in (-6000, -2000, 2000, 6000):
+            common = rng.choice((-1, 1)) * rng.randint(40, 100)
+            track = straight_track(case, bin_phi(bin_index, 128), z0=z0, eta=0)
+            offsets = [(common + rng.randint(-12, 12), rng.randint(-20, 20)) for _ in ALL_LAYERS]
+            words = case.aimed_stubs(track, offsets=offsets)
+            if len(words) == LAYERS:
+                near.append(track)
+                case.scatter(words, b + 50, b + 250)
+
     def pick(group, number):
         return lambda _cycle: (rng.choice(group), number)
 
@@ -1368,6 +1383,14 @@ def saturation(case):
     for beat_cycle in case.candidates(first, cycle + 120):
         case.expect(beat_cycle, hit_mask=0b001111, fit_mask=0b001101)
     cycle += 122
+
+    # Drop from near ties
+    for threshold in (0, 30):
+        cycle = case.write_register(cycle, REFIT_THRESHOLD, threshold) + 2
+        case.stream(cycle, cycle + 2 * len(near), lambda beat: (near[(beat - cycle) // 2 % len(near)], 1))
+        for beat_cycle in case.candidates(cycle, cycle + 2 * len(near)):
+            case.expect(beat_cycle, hit_mask=FULL_MASK)
+        cycle += 2 * len(near) + 2
 
     # Close the windows
     for layer in ALL_LAYERS:
@@ -1611,6 +1634,15 @@ def config_order(case):
     cycle = a + 230
     epochs = []
 
+    # Add tracks with wide residuals
+    # Their weighted fit residuals reach the upper product bits and lie close together, so the worst
+    # layer and the drop of each pass turn on small differences.
+    spread = [case.track(rng.choice(etas)) for _ in range(12)]
+    words = []
+    for track in spread:
+        words += case.aimed_stubs(track, phi_spread=150, z_spread=250)
+    case.scatter(words, a, a + 150)
+
     # Surround each last beat
     def around(last_beat, chosen):
         for offset in (-6, -4, -2, 2, 4, 6):
@@ -1663,10 +1695,10 @@ def config_order(case):
     # Let every pass drop a layer
     cycle = case.write_register(cycle, MIN_HITS, 1) + 2
     epochs.append(cycle - 2)
-    for threshold in (0, 2, 6, 20):
+    for threshold in (0, 2, 6, 20, 50, 100):
         cycle = case.write_register(cycle, REFIT_THRESHOLD, threshold) + 2
         epochs.append(cycle - 2)
-        fill(cycle, cycle + 80)
+        case.stream(cycle, cycle + 80, lambda _cycle: (rng.choice(tracks + spread), 1))
         cycle += 82
 
     # Write unused addresses
