@@ -42,12 +42,20 @@ module mrf_refit_pass #(
         return {negative, double, single};
     endfunction
 
-    // Clamp to the signed 16-bit range
-    function automatic logic [15:0] saturate(input logic [19:0] value);
-        if (value[19:15] == {5{value[19]}}) begin
+    // Add three rows in carry-save form, sum in [0] and carry in [1]
+    function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+        logic [1:0][31:0] result;
+        result[0] = a ^ b ^ c;
+        result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+        return result;
+    endfunction
+
+    // Clamp a 19-bit value to the signed 16-bit range
+    function automatic logic [15:0] saturate(input logic [18:0] value);
+        if (value[18:15] == {4{value[18]}}) begin
             return value[15:0];
         end
-        return value[19] ? 16'h8000 : 16'h7fff;
+        return value[18] ? 16'h8000 : 16'h7fff;
     endfunction
 
     // Index a layer pair (low, high) in the comparison vector
@@ -87,21 +95,30 @@ module mrf_refit_pass #(
         end
     end
 
-    // Gate each stage clock
+    // Gate each stage clock.
+    // The shared multipliers and adders take one half of the candidate in each cycle of its slot, and the
+    // registers behind them load in both cycles. Stages s2, s4 and s5 therefore have a second gate that
+    // stays open for the whole slot.
     logic s1_clk;
     logic s2_clk;
+    logic s2_slot_clk;
     logic s3_clk;
     logic s4_clk;
+    logic s4_slot_clk;
     logic s5_clk;
+    logic s5_slot_clk;
     logic s6_clk;
     logic s7_clk;
     logic s8_clk;
 
     mrf_clock_gate s1_gate (.clk(clk), .enable(in_valid), .scan_en(scan_en), .gated_clk(s1_clk));
     mrf_clock_gate s2_gate (.clk(clk), .enable(s1_valid), .scan_en(scan_en), .gated_clk(s2_clk));
+    mrf_clock_gate s2_slot_gate (.clk(clk), .enable(s1_valid | s2_valid), .scan_en(scan_en), .gated_clk(s2_slot_clk));
     mrf_clock_gate s3_gate (.clk(clk), .enable(s2_valid), .scan_en(scan_en), .gated_clk(s3_clk));
     mrf_clock_gate s4_gate (.clk(clk), .enable(s3_valid), .scan_en(scan_en), .gated_clk(s4_clk));
+    mrf_clock_gate s4_slot_gate (.clk(clk), .enable(s3_valid | s4_valid), .scan_en(scan_en), .gated_clk(s4_slot_clk));
     mrf_clock_gate s5_gate (.clk(clk), .enable(s4_valid), .scan_en(scan_en), .gated_clk(s5_clk));
+    mrf_clock_gate s5_slot_gate (.clk(clk), .enable(s4_valid | s5_valid), .scan_en(scan_en), .gated_clk(s5_slot_clk));
     mrf_clock_gate s6_gate (.clk(clk), .enable(s5_valid), .scan_en(scan_en), .gated_clk(s6_clk));
     mrf_clock_gate s7_gate (.clk(clk), .enable(s6_valid), .scan_en(scan_en), .gated_clk(s7_clk));
     mrf_clock_gate s8_gate (.clk(clk), .enable(s7_valid), .scan_en(scan_en), .gated_clk(s8_clk));
@@ -188,196 +205,192 @@ module mrf_refit_pass #(
         s7_hit_mask <= s5_hit_mask;
     end
 
-    // Register the table word as read
-    logic [11:0] s2_coef [12];
+    // Keep the phi0 coefficients and the weights of the table word
+    logic [11:0] s2_phi_coef [6];
     logic [7:0]  s2_weight [6];
 
     always_ff @(posedge s2_clk) begin
-        for (int index = 0; index < 12; index++) begin
-            s2_coef[index] <= table_word[12 * index +: 12];
-        end
         for (int layer = 0; layer < 6; layer++) begin
+            s2_phi_coef[layer] <= table_word[12 * layer +: 12];
             s2_weight[layer] <= table_word[144 + 8 * layer +: 8];
         end
     end
 
-    // Form the coefficient products in carry-save form.
-    // Products 0 to 5 are the phi0 terms of layers 0 to 5 and products 6 to 11 the curvature terms. The
-    // partial products are not sign-extended. Their sign bits are inverted instead, and the constant row
-    // holds the correction -(2^17 + 2^19 + ... + 2^27) with the rounding constant 512 and the Booth
-    // negation bits. The low LOW_WIDTH bits are added in this stage to shorten the adder of the next one.
-    localparam logic [27:0] PRODUCT_CONSTANT = 28'h5560200;
-    localparam int LOW_WIDTH = 12;
-
-    logic [27-LOW_WIDTH:0] product_sum [12];
-    logic [27-LOW_WIDTH:0] product_carry [12];
-    logic [LOW_WIDTH-10:0] product_low [12];
+    // Recode each residual into eight Booth digits, zero outside the mask
+    logic [2:0] residual_digit [6][8];
 
     always_comb begin
-        for (int product = 0; product < 12; product++) begin
-            logic [12:0] coef_bits;
-            logic [15:0] residual;
-            logic [17:0] single;
-            logic [17:0] double;
-            logic [27:0] rows [7];
-            logic [27:0] sum_a;
-            logic [27:0] carry_a;
-            logic [27:0] sum_b;
-            logic [27:0] carry_b;
-            logic [27:0] sum_c;
-            logic [27:0] carry_c;
-            logic [27:0] sum_d;
-            logic [27:0] carry_d;
-            logic [27:0] sum_e;
-            logic [27:0] carry_e;
-
-            coef_bits = {s2_coef[product], 1'b0};
-            residual = s1_residual[product % 6];
-            single = {{2{residual[15]}}, residual};
-            double = {residual[15], residual, 1'b0};
-
-            // Build partial products, zero outside the mask
-            rows[6] = PRODUCT_CONSTANT;
-            for (int digit = 0; digit < 6; digit++) begin
-                logic [2:0]  select;
-                logic [17:0] partial;
-                select = booth_digit(coef_bits[2 * digit +: 3]) & {3{s1_mask[product % 6]}};
-                partial = ({18{select[0]}} & single) | ({18{select[1]}} & double);
-                partial = partial ^ {18{select[2]}};
-                rows[digit] = {10'd0, ~partial[17], partial[16:0]} << (2 * digit);
-                rows[6][2 * digit] = select[2];
+        for (int layer = 0; layer < 6; layer++) begin
+            logic [16:0] bits;
+            bits = {s1_residual[layer], 1'b0};
+            for (int digit = 0; digit < 8; digit++) begin
+                residual_digit[layer][digit] = booth_digit(bits[2 * digit +: 3]) & {3{s1_mask[layer]}};
             end
-
-            // Reduce seven rows to two
-            sum_a = rows[0] ^ rows[1] ^ rows[2];
-            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-            sum_b = rows[3] ^ rows[4] ^ rows[5];
-            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-            sum_c = sum_a ^ carry_a ^ rows[6];
-            carry_c = ((sum_a & carry_a) | (sum_a & rows[6]) | (carry_a & rows[6])) << 1;
-            sum_d = sum_b ^ carry_b ^ sum_c;
-            carry_d = ((sum_b & carry_b) | (sum_b & sum_c) | (carry_b & sum_c)) << 1;
-            sum_e = sum_d ^ carry_d ^ carry_c;
-            carry_e = ((sum_d & carry_d) | (sum_d & carry_c) | (carry_d & carry_c)) << 1;
-
-            product_sum[product] = sum_e[27:LOW_WIDTH];
-            product_carry[product] = carry_e[27:LOW_WIDTH];
-            product_low[product] = (LOW_WIDTH - 9)'(((LOW_WIDTH + 1)'(sum_e[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(carry_e[LOW_WIDTH-1:0])) >> 10);
         end
     end
 
-    logic [27-LOW_WIDTH:0] s3_product_sum [12];
-    logic [27-LOW_WIDTH:0] s3_product_carry [12];
-    logic [LOW_WIDTH-10:0] s3_product_low [12];
+    // Multiply each residual by its coefficient in carry-save form.
+    // The curvature products are formed from the table output in the first cycle of the slot and the phi0
+    // products from s2 in the second, because dcurv is needed a cycle before dphi0. The partial products
+    // are not sign-extended. Their sign bits are inverted, the constant row holds -(2^13 * 21845) + 512,
+    // and each negation bit sits in the free low bits of the next row.
+    localparam logic [28:0] PRODUCT_CONSTANT = 29'h15556200;
+
+    logic [18:0] product_high [8];
+    logic [4:0]  product_low [6];
+
+    always_comb begin
+        logic [31:0] high_rows [12];
+
+        for (int layer = 0; layer < 6; layer++) begin
+            logic [11:0]      coef;
+            logic [13:0]      single;
+            logic [13:0]      double;
+            logic [31:0]      rows [9];
+            logic [1:0][31:0] level_a;
+            logic [1:0][31:0] level_b;
+            logic [1:0][31:0] level_c;
+            logic [1:0][31:0] level_d;
+            logic [1:0][31:0] level_e;
+            logic [1:0][31:0] level_f;
+            logic [1:0][31:0] level_g;
+            logic [9:0]       generate_bits;
+            logic [9:1]       propagate_bits;
+
+            coef = s2_valid ? s2_phi_coef[layer] : table_word[72 + 12 * layer +: 12];
+            single = {{2{coef[11]}}, coef};
+            double = {coef[11], coef, 1'b0};
+
+            // Build the partial products
+            for (int digit = 0; digit < 8; digit++) begin
+                logic [2:0]  select;
+                logic [13:0] partial;
+                select = residual_digit[layer][digit];
+                partial = ({14{select[0]}} & single) | ({14{select[1]}} & double);
+                partial = partial ^ {14{select[2]}};
+                rows[digit] = 32'({~partial[13], partial[12:0]}) << (2 * digit);
+            end
+            for (int digit = 0; digit < 7; digit++) begin
+                rows[digit + 1][2 * digit] = residual_digit[layer][digit][2];
+            end
+            rows[0][14] = residual_digit[layer][7][2];
+            rows[8] = 32'(PRODUCT_CONSTANT);
+
+            // Reduce nine rows to two
+            level_a = compress(rows[0], rows[1], rows[2]);
+            level_b = compress(rows[3], rows[4], rows[5]);
+            level_c = compress(rows[6], rows[7], rows[8]);
+            level_d = compress(level_a[0], level_a[1], level_b[0]);
+            level_e = compress(level_b[1], level_c[0], level_c[1]);
+            level_f = compress(level_d[0], level_d[1], level_e[0]);
+            level_g = compress(level_f[0], level_f[1], level_e[1]);
+
+            // Reduce the ten fraction bits to carry lookahead groups of 4, 4 and 2 bits
+            high_rows[2 * layer] = 32'(level_g[0][28:10]);
+            high_rows[2 * layer + 1] = 32'(level_g[1][28:10]);
+            generate_bits = level_g[0][9:0] & level_g[1][9:0];
+            propagate_bits = level_g[0][9:1] | level_g[1][9:1];
+            product_low[layer][0] = generate_bits[3] | (propagate_bits[3] & generate_bits[2])
+                                  | (&propagate_bits[3:2] & generate_bits[1]) | (&propagate_bits[3:1] & generate_bits[0]);
+            product_low[layer][1] = generate_bits[7] | (propagate_bits[7] & generate_bits[6])
+                                  | (&propagate_bits[7:6] & generate_bits[5]) | (&propagate_bits[7:5] & generate_bits[4]);
+            product_low[layer][2] = &propagate_bits[7:4];
+            product_low[layer][3] = generate_bits[9] | (propagate_bits[9] & generate_bits[8]);
+            product_low[layer][4] = &propagate_bits[9:8];
+        end
+
+        // Fold the twelve high rows into eight
+        for (int group = 0; group < 4; group++) begin
+            logic [1:0][31:0] folded;
+            folded = compress(high_rows[3 * group], high_rows[3 * group + 1], high_rows[3 * group + 2]);
+            product_high[2 * group] = folded[0][18:0];
+            product_high[2 * group + 1] = folded[1][18:0];
+        end
+    end
+
+    logic [18:0] s2_product_high [8];
+    logic [4:0]  s2_product_low [6];
+
+    always_ff @(posedge s2_slot_clk) begin
+        for (int row = 0; row < 8; row++) begin
+            s2_product_high[row] <= product_high[row];
+        end
+        for (int layer = 0; layer < 6; layer++) begin
+            s2_product_low[layer] <= product_low[layer];
+        end
+    end
+
+    // Sum the six products of the half, dcurv in the first cycle and dphi0 in the second.
+    // A residual from the scoring stage lies within +-16383, so a rounded product stays within +-32766 and
+    // is summed without saturation. The rounding carry of each product fills a free bit of a carry row.
+    logic [15:0] product_total;
+
+    always_comb begin
+        logic [5:0]       low_carry;
+        logic [31:0]      rows [8];
+        logic [1:0][31:0] level_a;
+        logic [1:0][31:0] level_b;
+        logic [1:0][31:0] level_c;
+        logic [1:0][31:0] level_d;
+        logic [1:0][31:0] level_e;
+        logic [1:0][31:0] level_f;
+        logic [18:0]      total;
+
+        for (int layer = 0; layer < 6; layer++) begin
+            logic [4:0] groups;
+            groups = s2_product_low[layer];
+            low_carry[layer] = groups[3] | (groups[4] & (groups[1] | (groups[2] & groups[0])));
+        end
+        for (int row = 0; row < 8; row++) begin
+            rows[row] = 32'(s2_product_high[row]);
+        end
+
+        // Reduce eight rows to two
+        level_a = compress(rows[0], rows[1], rows[2]);
+        level_b = compress(rows[3], rows[4], rows[5]);
+        level_c = compress(level_a[0], level_a[1] | 32'(low_carry[0]), level_b[0]);
+        level_d = compress(level_b[1] | 32'(low_carry[1]), rows[6], rows[7] | 32'(low_carry[2]));
+        level_e = compress(level_c[0], level_c[1] | 32'(low_carry[3]), level_d[0]);
+        level_f = compress(level_e[0], level_e[1] | 32'(low_carry[5]), level_d[1] | 32'(low_carry[4]));
+
+        total = 19'(level_f[0] + level_f[1]);
+        product_total = saturate(total);
+    end
+
+    logic [15:0] s3_dcurv;
 
     always_ff @(posedge s3_clk) begin
-        for (int product = 0; product < 12; product++) begin
-            s3_product_sum[product] <= product_sum[product];
-            s3_product_carry[product] <= product_carry[product];
-            s3_product_low[product] <= product_low[product];
-        end
+        s3_dcurv <= product_total;
     end
 
-    // Saturate the products and reduce both sums to carry-save form
-    logic [18:0] phi_sum;
-    logic [18:0] phi_carry;
-    logic [18:0] curv_sum;
-    logic [18:0] curv_carry;
-
-    always_comb begin
-        logic [18:0] terms [12];
-        logic [18:0] sum_a;
-        logic [18:0] carry_a;
-        logic [18:0] sum_b;
-        logic [18:0] carry_b;
-        logic [18:0] sum_c;
-        logic [18:0] carry_c;
-
-        for (int product = 0; product < 12; product++) begin
-            logic [27-LOW_WIDTH:0] high;
-            logic [15:0]           rounded;
-            high = s3_product_sum[product] + s3_product_carry[product] + (28 - LOW_WIDTH)'(s3_product_low[product][LOW_WIDTH-10]);
-            rounded = saturate({{2{high[27-LOW_WIDTH]}}, high, s3_product_low[product][LOW_WIDTH-11:0]});
-            terms[product] = {{3{rounded[15]}}, rounded};
-        end
-
-        // Reduce the phi0 terms
-        sum_a = terms[0] ^ terms[1] ^ terms[2];
-        carry_a = ((terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2])) << 1;
-        sum_b = terms[3] ^ terms[4] ^ terms[5];
-        carry_b = ((terms[3] & terms[4]) | (terms[3] & terms[5]) | (terms[4] & terms[5])) << 1;
-        sum_c = sum_a ^ carry_a ^ sum_b;
-        carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-        phi_sum = sum_c ^ carry_c ^ carry_b;
-        phi_carry = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
-
-        // Reduce the curvature terms
-        sum_a = terms[6] ^ terms[7] ^ terms[8];
-        carry_a = ((terms[6] & terms[7]) | (terms[6] & terms[8]) | (terms[7] & terms[8])) << 1;
-        sum_b = terms[9] ^ terms[10] ^ terms[11];
-        carry_b = ((terms[9] & terms[10]) | (terms[9] & terms[11]) | (terms[10] & terms[11])) << 1;
-        sum_c = sum_a ^ carry_a ^ sum_b;
-        carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-        curv_sum = sum_c ^ carry_c ^ carry_b;
-        curv_carry = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
-    end
-
-    logic [18:0] s4_phi_sum;
-    logic [18:0] s4_phi_carry;
-    logic [18:0] s4_curv_sum;
-    logic [18:0] s4_curv_carry;
-    logic [7:0]  s4_weight [6];
-
-    always_ff @(posedge s4_clk) begin
-        s4_phi_sum <= phi_sum;
-        s4_phi_carry <= phi_carry;
-        s4_curv_sum <= curv_sum;
-        s4_curv_carry <= curv_carry;
-        for (int layer = 0; layer < 6; layer++) begin
-            s4_weight[layer] <= s2_weight[layer];
-        end
-    end
-
-    // Add up dphi0 and dcurv
-    logic [15:0] dphi0;
-    logic [15:0] dcurv;
-
-    always_comb begin
-        logic [18:0] phi_total;
-        logic [18:0] curv_total;
-        phi_total = s4_phi_sum + s4_phi_carry;
-        curv_total = s4_curv_sum + s4_curv_carry;
-        dphi0 = saturate({phi_total[18], phi_total});
-        dcurv = saturate({curv_total[18], curv_total});
-    end
-
-    // Form -k * dcurv for each layer in carry-save form.
-    // The partial products skip sign extension in the same way as the coefficient products.
+    // Form 256 * r + 127 - k * dcurv in carry-save form, layers 0 to 2 and then 3 to 5.
+    // The constant row also carries the 256 that completes the negation of dphi0 in the next stage.
     localparam logic [26:0] DEFLECTION_CONSTANT = 27'h5560000;
 
-    logic [26:0] deflection_sum [6];
-    logic [26:0] deflection_carry [6];
+    logic [26:0] deflection_sum [3];
+    logic [26:0] deflection_carry [3];
 
     always_comb begin
         logic [17:0] single;
         logic [17:0] double;
-        single = {{2{dcurv[15]}}, dcurv};
-        double = {dcurv[15], dcurv, 1'b0};
+        single = {{2{s3_dcurv[15]}}, s3_dcurv};
+        double = {s3_dcurv[15], s3_dcurv, 1'b0};
 
-        for (int layer = 0; layer < 6; layer++) begin
-            logic [10:0] k_bits;
-            logic [26:0] rows [6];
-            logic [26:0] sum_a;
-            logic [26:0] carry_a;
-            logic [26:0] sum_b;
-            logic [26:0] carry_b;
-            logic [26:0] sum_c;
-            logic [26:0] carry_c;
+        for (int slot = 0; slot < 3; slot++) begin
+            logic [10:0]      k_bits;
+            logic [15:0]      residual;
+            logic [31:0]      rows [7];
+            logic [1:0][31:0] level_a;
+            logic [1:0][31:0] level_b;
+            logic [1:0][31:0] level_c;
+            logic [1:0][31:0] level_d;
+            logic [1:0][31:0] level_e;
 
-            k_bits = {s3_k[layer], 1'b0};
+            k_bits = {s4_valid ? s3_k[slot + 3] : s3_k[slot], 1'b0};
+            residual = s4_valid ? s3_residual[slot + 3] : s3_residual[slot];
 
-            // Build negated partial products
-            rows[5] = DEFLECTION_CONSTANT;
+            // Build the negated partial products and the fixed rows
+            rows[5] = 32'(DEFLECTION_CONSTANT);
             for (int digit = 0; digit < 5; digit++) begin
                 logic [2:0]  select;
                 logic        negative;
@@ -386,155 +399,150 @@ module mrf_refit_pass #(
                 negative = (select[0] | select[1]) & ~select[2];
                 partial = ({18{select[0]}} & single) | ({18{select[1]}} & double);
                 partial = partial ^ {18{negative}};
-                rows[digit] = {9'd0, ~partial[17], partial[16:0]} << (2 * digit);
-                rows[5][2 * digit] = negative;
+                rows[digit] = 32'({~partial[17], partial[16:0]}) << (2 * digit);
+                if (digit < 4) begin
+                    rows[5][2 * digit] = negative;
+                end else begin
+                    rows[5][9:8] = {negative, ~negative};
+                end
             end
+            rows[6] = 32'({{3{residual[15]}}, residual, 8'h7f});
 
-            // Reduce six rows to two
-            sum_a = rows[0] ^ rows[1] ^ rows[2];
-            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-            sum_b = rows[3] ^ rows[4] ^ rows[5];
-            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-            sum_c = sum_a ^ carry_a ^ sum_b;
-            carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-            deflection_sum[layer] = sum_c ^ carry_c ^ carry_b;
-            deflection_carry[layer] = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
+            // Reduce seven rows to two
+            level_a = compress(rows[5], rows[6], rows[0]);
+            level_b = compress(rows[1], rows[2], rows[3]);
+            level_c = compress(level_a[0], level_a[1], level_b[0]);
+            level_d = compress(level_b[1], rows[4], level_c[0]);
+            level_e = compress(level_d[0], level_d[1], level_c[1]);
+
+            deflection_sum[slot] = level_e[0][26:0];
+            deflection_carry[slot] = level_e[1][26:0];
+        end
+    end
+
+    logic [26:0] s4_deflection_sum [3];
+    logic [26:0] s4_deflection_carry [3];
+    logic [15:0] s4_dphi0;
+    logic [7:0]  s4_weight [6];
+
+    always_ff @(posedge s4_slot_clk) begin
+        for (int slot = 0; slot < 3; slot++) begin
+            s4_deflection_sum[slot] <= deflection_sum[slot];
+            s4_deflection_carry[slot] <= deflection_carry[slot];
+        end
+    end
+
+    always_ff @(posedge s4_clk) begin
+        s4_dphi0 <= product_total;
+        for (int layer = 0; layer < 6; layer++) begin
+            s4_weight[layer] <= s2_weight[layer];
+        end
+    end
+
+    // Subtract dphi0 for the fit residuals of the half.
+    // With x = 256 * (r - dphi0) - k * dcurv + 127, x >>> 8 equals r - dphi0 - ((k * dcurv + 128) >>> 8),
+    // so one carry-propagate add gives the fit residual.
+    logic [14:0] fit_magnitude [3];
+    logic        fit_negative [3];
+
+    always_comb begin
+        logic [31:0] dphi0_row;
+        dphi0_row = 32'({~{{3{s4_dphi0[15]}}, s4_dphi0}, 8'h00});
+
+        for (int slot = 0; slot < 3; slot++) begin
+            logic [1:0][31:0] level_a;
+            logic [18:0]      shifted;
+            logic [15:0]      fit;
+
+            level_a = compress(32'(s4_deflection_sum[slot]), 32'(s4_deflection_carry[slot]), dphi0_row);
+            shifted = 19'((level_a[0] + level_a[1]) >> 8);
+            fit = saturate(shifted);
+            fit_negative[slot] = fit[15];
+            fit_magnitude[slot] = fit[14:0] ^ {15{fit[15]}};
+        end
+    end
+
+    // Pick the weights of the half in step with its fit residuals
+    logic [14:0] s5_fit_magnitude [3];
+    logic        s5_fit_negative [3];
+    logic [7:0]  s5_weight [3];
+
+    always_ff @(posedge s5_slot_clk) begin
+        for (int slot = 0; slot < 3; slot++) begin
+            s5_fit_magnitude[slot] <= fit_magnitude[slot];
+            s5_fit_negative[slot] <= fit_negative[slot];
+            s5_weight[slot] <= s5_valid ? s4_weight[slot + 3] : s4_weight[slot];
         end
     end
 
     logic [15:0] s5_dphi0;
     logic [15:0] s5_dcurv;
-    logic [26:0] s5_deflection_sum [6];
-    logic [26:0] s5_deflection_carry [6];
 
     always_ff @(posedge s5_clk) begin
-        s5_dphi0 <= dphi0;
-        s5_dcurv <= dcurv;
-        for (int layer = 0; layer < 6; layer++) begin
-            s5_deflection_sum[layer] <= deflection_sum[layer];
-            s5_deflection_carry[layer] <= deflection_carry[layer];
-        end
+        s5_dphi0 <= s4_dphi0;
+        s5_dcurv <= s3_dcurv;
     end
 
-    // Subtract dphi0 and the deflection from each residual.
-    // With x = 256 * (r - dphi0) - k * dcurv + 127, x >>> 8 equals r - dphi0 - ((k * dcurv + 128) >>> 8),
-    // so one carry-propagate add gives the fit residual.
-    logic [14:0] fit_magnitude [6];
-    logic        fit_negative [6];
-
-    always_comb begin
-        logic [26:0] dphi0_row;
-        dphi0_row = {~{{3{s5_dphi0[15]}}, s5_dphi0}, 8'h00};
-
-        for (int layer = 0; layer < 6; layer++) begin
-            logic [26:0] deflection_sum_row;
-            logic [26:0] deflection_carry_row;
-            logic [26:0] residual_row;
-            logic [26:0] sum_a;
-            logic [26:0] carry_a;
-            logic [26:0] sum_b;
-            logic [26:0] carry_b;
-            logic [26:0] sum_c;
-            logic [26:0] carry_c;
-            logic [18:0] shifted;
-            logic [15:0] fit;
-
-            deflection_sum_row = s5_deflection_sum[layer];
-            deflection_carry_row = s5_deflection_carry[layer];
-            residual_row = {{3{s5_residual[layer][15]}}, s5_residual[layer], 8'h7f};
-
-            // Add the residual, -dphi0 and the rounding terms
-            sum_a = deflection_sum_row ^ deflection_carry_row ^ residual_row;
-            carry_a = ((deflection_sum_row & deflection_carry_row) | (deflection_sum_row & residual_row) | (deflection_carry_row & residual_row)) << 1;
-            sum_b = sum_a ^ carry_a ^ dphi0_row;
-            carry_b = ((sum_a & carry_a) | (sum_a & dphi0_row) | (carry_a & dphi0_row)) << 1;
-            sum_c = sum_b ^ carry_b ^ 27'd256;
-            carry_c = ((sum_b & carry_b) | (sum_b & 27'd256) | (carry_b & 27'd256)) << 1;
-
-            shifted = 19'((sum_c + carry_c) >> 8);
-            fit = saturate({shifted[18], shifted});
-            fit_negative[layer] = fit[15];
-            fit_magnitude[layer] = fit[14:0] ^ {15{fit[15]}};
-        end
-    end
-
-    logic [14:0] s6_fit_magnitude [6];
-    logic        s6_fit_negative [6];
-    logic [7:0]  s6_weight [6];
-
-    always_ff @(posedge s6_clk) begin
-        for (int layer = 0; layer < 6; layer++) begin
-            s6_fit_magnitude[layer] <= fit_magnitude[layer];
-            s6_fit_negative[layer] <= fit_negative[layer];
-            s6_weight[layer] <= s4_weight[layer];
-        end
-    end
-
-    // Weight the fit residuals.
+    // Weight the fit residuals of the half.
     // |f| * w is formed as (f ^ sign) * w + sign * w, an AND array of eight rows and a correction row.
-    logic [22:0] weighted [6];
+    logic [22:0] weighted [3];
 
     always_comb begin
-        for (int layer = 0; layer < 6; layer++) begin
-            logic [22:0] rows [9];
-            logic [22:0] sum_a;
-            logic [22:0] carry_a;
-            logic [22:0] sum_b;
-            logic [22:0] carry_b;
-            logic [22:0] sum_c;
-            logic [22:0] carry_c;
-            logic [22:0] sum_d;
-            logic [22:0] carry_d;
-            logic [22:0] sum_e;
-            logic [22:0] carry_e;
-            logic [22:0] sum_f;
-            logic [22:0] carry_f;
-            logic [22:0] sum_g;
-            logic [22:0] carry_g;
+        for (int slot = 0; slot < 3; slot++) begin
+            logic [31:0]      rows [9];
+            logic [1:0][31:0] level_a;
+            logic [1:0][31:0] level_b;
+            logic [1:0][31:0] level_c;
+            logic [1:0][31:0] level_d;
+            logic [1:0][31:0] level_e;
+            logic [1:0][31:0] level_f;
+            logic [1:0][31:0] level_g;
 
             for (int bit_index = 0; bit_index < 8; bit_index++) begin
-                rows[bit_index] = 23'(s6_fit_magnitude[layer] & {15{s6_weight[layer][bit_index]}}) << bit_index;
+                rows[bit_index] = 32'(s5_fit_magnitude[slot] & {15{s5_weight[slot][bit_index]}}) << bit_index;
             end
-            rows[8] = 23'(s6_weight[layer] & {8{s6_fit_negative[layer]}});
+            rows[8] = 32'(s5_weight[slot] & {8{s5_fit_negative[slot]}});
 
             // Reduce nine rows to two
-            sum_a = rows[0] ^ rows[1] ^ rows[2];
-            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-            sum_b = rows[3] ^ rows[4] ^ rows[5];
-            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-            sum_c = rows[6] ^ rows[7] ^ rows[8];
-            carry_c = ((rows[6] & rows[7]) | (rows[6] & rows[8]) | (rows[7] & rows[8])) << 1;
-            sum_d = sum_a ^ carry_a ^ sum_b;
-            carry_d = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-            sum_e = carry_b ^ sum_c ^ carry_c;
-            carry_e = ((carry_b & sum_c) | (carry_b & carry_c) | (sum_c & carry_c)) << 1;
-            sum_f = sum_d ^ carry_d ^ sum_e;
-            carry_f = ((sum_d & carry_d) | (sum_d & sum_e) | (carry_d & sum_e)) << 1;
-            sum_g = sum_f ^ carry_f ^ carry_e;
-            carry_g = ((sum_f & carry_f) | (sum_f & carry_e) | (carry_f & carry_e)) << 1;
+            level_a = compress(rows[0], rows[1], rows[2]);
+            level_b = compress(rows[3], rows[4], rows[5]);
+            level_c = compress(rows[6], rows[7], rows[8]);
+            level_d = compress(level_a[0], level_a[1], level_b[0]);
+            level_e = compress(level_b[1], level_c[0], level_c[1]);
+            level_f = compress(level_d[0], level_d[1], level_e[0]);
+            level_g = compress(level_f[0], level_f[1], level_e[1]);
 
-            weighted[layer] = sum_g + carry_g;
+            weighted[slot] = 23'(level_g[0] + level_g[1]);
         end
     end
 
-    logic [22:0] s7_weighted [6];
+    logic [22:0] s6_weighted [3];
+
+    always_ff @(posedge s6_clk) begin
+        for (int slot = 0; slot < 3; slot++) begin
+            s6_weighted[slot] <= weighted[slot];
+        end
+    end
+
+    logic [22:0] s7_weighted [3];
     logic [15:0] s7_dphi0;
     logic [15:0] s7_dcurv;
 
     always_ff @(posedge s7_clk) begin
-        for (int layer = 0; layer < 6; layer++) begin
-            s7_weighted[layer] <= weighted[layer];
+        for (int slot = 0; slot < 3; slot++) begin
+            s7_weighted[slot] <= weighted[slot];
         end
         s7_dphi0 <= s5_dphi0;
         s7_dcurv <= s5_dcurv;
     end
 
-    // Compare each layer against the threshold
-    logic [5:0] over_threshold;
+    // Line up the six layers for the worst-layer search
+    logic [22:0] layer_weighted [6];
 
     always_comb begin
-        for (int layer = 0; layer < 6; layer++) begin
-            over_threshold[layer] = {1'b0, s7_weighted[layer][22:8]} > s7_threshold;
+        for (int slot = 0; slot < 3; slot++) begin
+            layer_weighted[slot] = s6_weighted[slot];
+            layer_weighted[slot + 3] = s7_weighted[slot];
         end
     end
 
@@ -560,13 +568,18 @@ module mrf_refit_pass #(
         // Find the worst layer from every pairwise comparison
         always_comb begin
             logic [14:0] greater_equal;
+            logic [5:0]  over_threshold;
             logic [5:0]  worst;
             logic        drop;
+
+            for (int layer = 0; layer < 6; layer++) begin
+                over_threshold[layer] = {1'b0, layer_weighted[layer][22:8]} > s7_threshold;
+            end
 
             for (int low = 0; low < 5; low++) begin
                 for (int high = 1; high < 6; high++) begin
                     if (high > low) begin
-                        greater_equal[pair_index(low, high)] = s7_weighted[low] >= s7_weighted[high];
+                        greater_equal[pair_index(low, high)] = layer_weighted[low] >= layer_weighted[high];
                     end
                 end
             end
@@ -584,7 +597,7 @@ module mrf_refit_pass #(
 
             qmax = 23'd0;
             for (int layer = 0; layer < 6; layer++) begin
-                qmax = qmax | (s7_weighted[layer] & {23{worst[layer]}});
+                qmax = qmax | (layer_weighted[layer] & {23{worst[layer]}});
             end
 
             drop = drop_allowed & (|(worst & over_threshold));
@@ -614,22 +627,22 @@ module mrf_refit_pass #(
         assign out_hit_mask = s7_hit_mask;
     end else begin : tail
         // Find the worst layer by a tournament of five comparisons, two levels before the s8 registers
-        // and one after them. An entry is {in mask, over threshold, layer one-hot, q}. The right entry
-        // wins only with a strictly larger q, so a tie keeps the lower layer.
-        function automatic logic [30:0] contend(input logic [30:0] left, input logic [30:0] right);
+        // and one after them, followed by the threshold test of the winner. An entry is {in mask, layer
+        // one-hot, q}. The right entry wins only with a strictly larger q, so a tie keeps the lower layer.
+        function automatic logic [29:0] contend(input logic [29:0] left, input logic [29:0] right);
             logic right_wins;
-            right_wins = right[30] & (~left[30] | (right[22:0] > left[22:0]));
+            right_wins = right[29] & (~left[29] | (right[22:0] > left[22:0]));
             return right_wins ? right : left;
         endfunction
 
         logic               s9_valid;
         logic               s9_clk;
-        logic [30:0]        s8_winner_low;
-        logic [30:0]        s8_winner_high;
+        logic [29:0]        s8_winner_low;
+        logic [29:0]        s8_winner_high;
         logic [5:0]         s9_next_mask;
-        logic [22:0]        s9_qmax;
         logic [15:0]        s9_dphi0;
         logic [15:0]        s9_dcurv;
+        logic [22:0]        s9_qmax;
         logic signed [15:0] s9_residual [6];
         logic signed [9:0]  s9_k [6];
         logic [5:0]         s9_mask;
@@ -648,17 +661,17 @@ module mrf_refit_pass #(
 
         mrf_clock_gate s9_gate (.clk(clk), .enable(s8_valid), .scan_en(scan_en), .gated_clk(s9_clk));
 
-        // Run the first two tournament levels
-        logic [30:0] winner_low;
-        logic [30:0] winner_high;
+        // Run the first two tournament levels on layers 0 to 2 and on layers 3 to 5
+        logic [29:0] winner_low;
+        logic [29:0] winner_high;
 
         always_comb begin
-            logic [30:0] entries [6];
+            logic [29:0] entries [6];
             for (int layer = 0; layer < 6; layer++) begin
-                entries[layer] = {s7_mask[layer], over_threshold[layer], 6'(1 << layer), s7_weighted[layer]};
+                entries[layer] = {s7_mask[layer], 6'(1 << layer), layer_weighted[layer]};
             end
-            winner_low = contend(contend(entries[0], entries[1]), contend(entries[2], entries[3]));
-            winner_high = contend(entries[4], entries[5]);
+            winner_low = contend(contend(entries[0], entries[1]), entries[2]);
+            winner_high = contend(contend(entries[3], entries[4]), entries[5]);
         end
 
         always_ff @(posedge s8_clk) begin
@@ -668,13 +681,13 @@ module mrf_refit_pass #(
 
         // Run the last level and apply the drop rule
         always_comb begin
-            logic [30:0] winner;
+            logic [29:0] winner;
             logic [5:0]  worst;
             logic        drop;
             winner = contend(s8_winner_low, s8_winner_high);
-            worst = winner[28:23] & {6{winner[30]}};
-            qmax = winner[22:0] & {23{winner[30]}};
-            drop = drop_allowed & winner[30] & winner[29];
+            worst = winner[28:23] & {6{winner[29]}};
+            qmax = winner[22:0] & {23{winner[29]}};
+            drop = drop_allowed & winner[29] & ({1'b0, winner[22:8]} > s7_threshold);
             next_mask = s7_mask & ~(worst & {6{drop}});
         end
 
