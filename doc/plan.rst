@@ -236,6 +236,10 @@ The coefficients have 10 fraction bits. For each layer l in m:
 * ``pphi[l] = sat16((r[l] * cphi[l] + 512) >>> 10)``
 * ``pcurv[l] = sat16((r[l] * ccurv[l] + 512) >>> 10)``
 
+A residual lies in -16383 to 16383, and an in-window residual in -4095 to 4095, so no rounded product exceeds
+32766 in magnitude and the product saturation never acts. The RTL sums the rounded products directly, which
+gives the same result for every residual that scoring can produce.
+
 A layer outside m contributes 0 to both sums:
 
 * ``dphi0 = sat16(sum of pphi[l])``
