@@ -293,16 +293,29 @@ def check_macros(facts, results):
 def check_keepouts(facts, banks, results):
     halo = float(facts.settings["macro_halo"])
     keepouts = [(macro["name"], macro["box"].grown(halo)) for macro in facts.macros]
-    problems = []
+    problems = [] if halo > 0 else ["flow setting macro_halo is %s" % facts.settings["macro_halo"]]
     for row_name, row_box in facts.rows:
         for macro_name, keepout in keepouts:
             if row_box.overlaps(keepout):
                 problems.append("row %s enters the keep-out of %s" % (row_name, macro_name))
+    # Cells are held to the keep-outs once they sit in rows
+    # Global placement leaves cells off the rows, and legalization moves them
+    # out of the keep-outs, because the rows are cut there.
+    rows_at = {}
+    for _, row_box in facts.rows:
+        rows_at.setdefault(round(row_box.y0, 3), []).append(row_box)
     placed = [cell for cell in facts.cells if cell["status"] in PLACED]
-    for cell in placed:
-        for macro_name, keepout in keepouts:
-            if cell["box"].overlaps(keepout):
-                problems.append("cell %s lies in the keep-out of %s" % (cell["name"], macro_name))
+    off_rows = [cell for cell in placed
+                if not any(row.contains(cell["box"]) for row in rows_at.get(round(cell["box"].y0, 3), []))]
+    if off_rows:
+        cell_detail = "%d of %d placed cells not yet in rows, so only the rows are checked" % (len(off_rows),
+                                                                                              len(placed))
+    else:
+        cell_detail = "%d placed cells clear" % len(placed)
+        for cell in placed:
+            for macro_name, keepout in keepouts:
+                if cell["box"].overlaps(keepout):
+                    problems.append("cell %s lies in the keep-out of %s" % (cell["name"], macro_name))
 
     # The gap between the bank columns
     gap_detail = "bank columns abut"
@@ -316,8 +329,8 @@ def check_keepouts(facts, banks, results):
             if not any(kind == "hard" and box.contains(gap) for kind, box in facts.blockages):
                 problems.append("no hard blockage covers the gap %s between the bank columns" % gap)
             gap_detail = "the %.3f um gap between the bank columns is blocked" % gap.width
-    results.judge("keep-outs", problems, "%.3f um round %d macros, %d rows and %d placed cells clear, %s"
-                  % (halo, len(keepouts), len(facts.rows), len(placed), gap_detail))
+    results.judge("keep-outs", problems, "%.3f um round %d macros, %d rows clear, %s, %s"
+                  % (halo, len(keepouts), len(facts.rows), cell_detail, gap_detail))
 
 
 def side_of(box, die):

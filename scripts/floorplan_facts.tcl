@@ -129,11 +129,11 @@ dict for {layer count} $layers {
 proc scan_source {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
-      return "none -"
+      return {none -}
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return "port [$bterm getName]"
+        return [list port [$bterm getName]]
       }
     }
     set driver ""
@@ -143,11 +143,11 @@ proc scan_source {net} {
       }
     }
     if {$driver eq ""} {
-      return "none -"
+      return {none -}
     }
     set inst [$driver getInst]
     if {![is_repeater $inst]} {
-      return "[expr {[info exists ::is_flop([$inst getName])] ? "flop" : "cell"}] [$inst getName]"
+      return [list [expr {[info exists ::is_flop([$inst getName])] ? "flop" : "cell"}] [$inst getName]]
     }
     set net "NULL"
     foreach iterm [$inst getITerms] {
@@ -156,7 +156,7 @@ proc scan_source {net} {
       }
     }
   }
-  return "loop -"
+  return {loop -}
 }
 
 # Flops and the source of each scan input
@@ -175,13 +175,11 @@ foreach inst $flops {
     emit flop [$inst getName] [[$inst getMaster] getName] none -
     continue
   }
-  set net [$scan_in getNet]
-  set output [$inst findITerm QN]
-  if {$output ne "NULL" && $net ne "NULL" && [$output getNet] eq $net} {
-    emit flop [$inst getName] [[$inst getMaster] getName] self -
-  } else {
-    emit flop [$inst getName] [[$inst getMaster] getName] {*}[scan_source $net]
+  set source [scan_source [$scan_in getNet]]
+  if {[lindex $source 0] eq "flop" && [lindex $source 1] eq [$inst getName]} {
+    set source {self -}
   }
+  emit flop [$inst getName] [[$inst getMaster] getName] {*}$source
 }
 foreach bterm [ports_matching scan_out*] {
   emit scan_out [$bterm getName] {*}[scan_source [$bterm getNet]]
