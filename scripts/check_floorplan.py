@@ -173,8 +173,7 @@ def collect_facts(database, out, openroad, threads):
     environment = dict(os.environ, FACTS_DB=database, FACTS_OUT=out)
     command = [openroad, "-no_init", "-exit", "-threads", str(threads),
                os.path.join(ROOT, "scripts", "floorplan_facts.tcl")]
-    print("check_floorplan: running %s on %s" % (" ".join(command[:-1]), os.path.relpath(database, ROOT)),
-          flush=True)
+    print("check_floorplan: reading %s with floorplan_facts.tcl" % os.path.relpath(database, ROOT), flush=True)
     log = out + ".log"
     with open(log, "w") as log_handle:
         try:
