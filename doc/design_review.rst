@@ -21,7 +21,10 @@ run that has not been made yet is marked as open.
      - The table is written when the empty slot of the last beat reaches pass 1's read stage. A packet that
        writes a shared table is dropped, with ``mon_link_error``, when a candidate was accepted in the eight
        slots before its last beat.
-     - testbench run ``table_guard`` (packets inside and outside the guard, against the model)
+     - testbench run ``shared_guard``. With the two passes that the block is built with, no table is read by
+       two passes and no packet is dropped; the run then checks link order at the same distances. The guard
+       itself is covered by the three- and four-pass vector sets, which are generated and checked against the
+       model but not run on the RTL in CI.
    * - R2
      - A lone reset while the sender is at event 5 leaves the block's event count at 0; a reset released at
        cycle 200 of a window bins 304 cycles of stubs as a whole event; a candidate of event k just before
@@ -36,14 +39,14 @@ run that has not been made yet is marked as open.
        beats are rejected until the next reset.
      - high
      - The first beat after reset starts the slot grid.
-     - testbench run ``reset_traffic`` (reset released on both parities, a beat in the first accepted cycle)
+     - testbench run ``reset_slot`` (reset released on both parities, a beat in the first accepted cycle)
    * - R4
      - Eight layer-3 stubs in eight empty bins, with a limit of two requests a cycle, lose six stubs, which the
        requirements do not allow.
      - high
      - One 2-entry queue per input lane in each bank, drained in lane order, with the full-bin test at the
        drain. Only a full bin or a full queue drops.
-     - testbench run ``stub_burst`` (eight same-layer stubs, a layer-sorted event, full bins and queues)
+     - testbench runs ``stub_burst`` (eight same-layer stubs, a layer-sorted event) and ``full_bins`` (full bins and queues)
    * - R5
      - The six stub banks draw about 5 W/mm2 over 17 x 100.8 um. One source point per bump at a 50 um pitch
        gives about 4.3% of drop there.
@@ -81,4 +84,5 @@ run that has not been made yet is marked as open.
      - medium
      - N_PASSES is chosen from synthesized counts at 2, 3 and 4 passes and the growth to placed cells measured
        at 3 passes, and checked again after the clock tree and hold repair.
-     - synthesis and placement counts in ``runs/``
+     - synthesis at 2, 3 and 4 passes and the placed growth, in the plan's section on size and pass count and
+       in ``runs/``: two passes are chosen. The check after the clock tree is open.

@@ -5,7 +5,8 @@ The engine refines track candidates for one quadrant of a Level-1 track trigger.
 event into six stub banks, one per tracker layer. For each candidate it predicts phi and z at every layer, keeps
 the best stub of each layer, and runs three refit passes that correct phi0 and curvature from the phi residuals.
 Each pass after the first drops the worst outlier. The engine accepts one candidate every two cycles and returns
-every refined candidate exactly 38 cycles after its input beat.
+every refined candidate a fixed number of cycles after its input beat: 29 cycles with the two refit passes that
+the block is built with.
 
 The block is flat, in ASAP7, clocked by ``clk`` at 891 ps (1.1223 GHz, 28 times the 40.08 MHz bunch-crossing
 clock). It contains about 50,000 placed cells and nine SRAM macros. The ports, packets and registers are given in
@@ -88,8 +89,9 @@ Units
      - many
      - wrapper of the kit's integrated clock gate
 
-``N_PASSES`` is a parameter of the top module ``mrf_engine`` with the values 2, 3 and 4. The planned value is 3,
-and every cycle number below is given for it. The last section gives the numbers for 2 and 4.
+``N_PASSES`` is a parameter of the top module ``mrf_engine`` with the values 2, 3 and 4. The planned value was 3,
+and every cycle number below is given for it. The block is built with 2, chosen by the size rule in the section
+on size and pass count. The last section gives the cycle numbers for 2 and 4.
 
 Data formats
 ------------
@@ -524,8 +526,50 @@ Each pipeline stage's registers are clocked through a clock gate (``mrf_clock_ga
 before holds a candidate or a configuration slot. A gated register keeps its value while its stage is idle, so
 ``rc_data`` keeps the last refined candidate while ``rc_valid`` is 0.
 
-Sizes for two and four passes
------------------------------
+Size and pass count
+-------------------
+
+The pass count is the setting that moves the size most. The requirements plan about 50,000 placed cells and
+accept two to four passes after trial synthesis, and the pass count is the one whose placed count comes nearest
+50,000. The table gives the synthesized counts of the same RTL at each pass count (commit ``156c708``, the
+flow's own synthesis, SS, LVT flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_PASSES
+     - Cells
+     - Flops
+     - Area with macros (um2)
+     - Placed cells, estimated
+   * - 2
+     - 62,801
+     - 12,731
+     - 13,990
+     - 76,000
+   * - 3
+     - 75,789
+     - 14,653
+     - 15,717
+     - 91,700
+   * - 4
+     - 88,731
+     - 16,322
+     - 17,421
+     - 107,400
+
+Global placement of an earlier three-pass netlist grew 73,435 synthesized cells to 88,951 (21%), and the estimates
+apply that growth. Two passes come nearest 50,000, so ``N_PASSES`` is 2 and the latency is 29 cycles. With two
+passes each coefficient table is read by one pass only, so no packet needs the shared-table guard, and the link
+receiver never drops a packet for it. The count is checked again after the clock tree and hold repair.
+
+Before this choice the block was cut where the architecture allows it. Each refit pass shares its multipliers
+between the two cycles of a slot, because a stage holds a candidate at most every other cycle (a three-pass chain
+went from 66,254 to 38,187 cells). Each lane queue is two entries deep with a clock gate per entry (the road unit
+went from 49,801 to 26,877 cells).
+
+Cycle numbers for two and four passes
+-------------------------------------
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 // Muon momentum refinement engine
 
 module mrf_engine #(
-    parameter int N_PASSES = 3
+    parameter int N_PASSES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,
