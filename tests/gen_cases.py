@@ -1345,16 +1345,17 @@ def saturation(case):
         for word in case.aimed_stubs(track, layers=range(4), offsets=offsets):
             case.stub(b + 30 + index, word)
 
-    # Nearly tie every layer
-    # Eta 0 deflects every layer alike, so equal residuals give equal fit residuals, and a small spread
-    # leaves the worst layer of each pass to a few units. Four tracks share a bin, apart in z, and their
-    # stubs stay clear of the bin edges.
+    # Tie every layer exactly or nearly
+    # Eta 0 deflects every layer alike, so equal residuals give equal fit residuals, where a unit more in
+    # any layer above the lowest moves the worst layer. A small spread leaves it to a few units. Four
+    # tracks share a bin, apart in z, and their stubs stay clear of the bin edges.
     near = []
     for bin_index in (*range(8), *range(28, 32)):
         for z0 in (-6000, -2000, 2000, 6000):
             common = rng.choice((-1, 1)) * rng.randint(40, 100)
+            spread = 0 if z0 < 0 else 12
             track = straight_track(case, bin_phi(bin_index, 128), z0=z0, eta=0)
-            offsets = [(common + rng.randint(-12, 12), rng.randint(-20, 20)) for _ in ALL_LAYERS]
+            offsets = [(common + rng.randint(-spread, spread), rng.randint(-20, 20)) for _ in ALL_LAYERS]
             words = case.aimed_stubs(track, offsets=offsets)
             if len(words) == LAYERS:
                 near.append(track)
