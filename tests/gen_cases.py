@@ -1261,6 +1261,12 @@ def saturation_tables(contents):
     contents.fields[64] = [128, -128, 129, -129, 1, 0]
     contents.fields[100] = [200, 300, 300, 100, 100, 50]
 
+    # Deflect every layer alike
+    # A deflection of -478 has a radix-4 digit of -2 at every even position and 136 at every odd one,
+    # which 511 never has.
+    contents.fields[2] = [-478] * 6
+    contents.fields[3] = [136] * 6
+
     # Set full-scale and half-step coefficients
     # Both tables hold the five-hit words, so the last pass reads them whichever table it uses.
     contents.coefs[(COEF_TABLE_0, FULL_MASK)] = ([2047] * 6, [-2048] * 6, [255] * 6)
@@ -1346,15 +1352,15 @@ def saturation(case):
             case.stub(b + 30 + index, word)
 
     # Tie every layer exactly or nearly
-    # Eta 0 deflects every layer alike, so equal residuals give equal fit residuals, where a unit more in
-    # any layer above the lowest moves the worst layer. A small spread leaves it to a few units. Four
-    # tracks share a bin, apart in z, and their stubs stay clear of the bin edges.
+    # Etas 0, 2 and 3 deflect every layer alike, so equal residuals give equal fit residuals, where a unit
+    # more in any layer above the lowest moves the worst layer. A small spread leaves it to a few units.
+    # Four tracks share a bin, apart in z, and their stubs stay clear of the bin edges.
     near = []
     for bin_index in (*range(8), *range(28, 32)):
         for z0 in (-6000, -2000, 2000, 6000):
             common = rng.choice((-1, 1)) * rng.randint(40, 100)
-            spread = 0 if z0 < 0 else 12
-            track = straight_track(case, bin_phi(bin_index, 128), z0=z0, eta=0)
+            spread = 0 if len(near) // 3 % 2 == 0 else 12
+            track = straight_track(case, bin_phi(bin_index, 128), z0=z0, eta=(0, 2, 3)[len(near) % 3])
             offsets = [(common + rng.randint(-spread, spread), rng.randint(-20, 20)) for _ in ALL_LAYERS]
             words = case.aimed_stubs(track, offsets=offsets)
             if len(words) == LAYERS:
