@@ -1,0 +1,33 @@
+# mrf_engine
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/mrf_engine.toml
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+include scripts/checks.mk
+
+.PHONY: ci test-model check-cases test-rtl early sram-views
+
+sram-views: $(FLOW_OUT)/sram/done
+
+# Model tests
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# Committed vectors equal the generator's output
+check-cases:
+	$(PYTHON) tests/gen_cases.py --out build/cases
+	diff -r --exclude=README* tests/cases build/cases
+	@echo "check-cases: the committed vectors match tests/gen_cases.py"
+
+# Testbench, coverage and mutants on the RTL
+test-rtl: sram-views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+# Constraints and taps on the placed database
+early: $(FLOW_OUT)/3_1_place_global.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_1_place_global.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Everything that continuous integration runs
+ci: test-model check-cases test-rtl ci-place early check-floorplan check-floorplan-broken

@@ -1,0 +1,98 @@
+# Physical design flow of mrf_engine
+
+FLOW_DESIGN := mrf_engine
+FLOW_DIR := flow/$(FLOW_DESIGN)
+FLOW_OUT := build/$(FLOW_DESIGN)
+DESIGN_JSON ?= design.json
+N_PASSES ?= 2
+FLOW_THREADS := 8
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+FLOW_STAMP := tclsh flow/lib/stamp.tcl
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) \
+  constraints/$(FLOW_DESIGN).func.sdc constraints/$(FLOW_DESIGN).shift.sdc
+
+export DESIGN_JSON N_PASSES
+
+# Run one tool step with a log and a wall-clock time
+# $(1) stage name, $(2) command
+define flow_run
+	@mkdir -p $(FLOW_OUT)/logs
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	$(2) > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_OUT)/logs/$(1).log; echo "flow: $(1) FAILED, log $(FLOW_OUT)/logs/$(1).log"; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds" >> $(FLOW_OUT)/logs/times.txt; \
+	echo "flow: $(1) done in $$seconds s"
+endef
+
+.PHONY: synth floorplan place-global clone place ci-place clone-list flow-clean FORCE
+FORCE:
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+place-global: $(FLOW_OUT)/3_1_place_global.odb
+clone: $(FLOW_OUT)/3_2_clone.odb
+place: $(FLOW_OUT)/3_3_place.odb
+
+# Synthesis, floorplan and global placement, failing on any check
+ci-place: place-global
+	@cat $(FLOW_OUT)/logs/times.txt
+
+# Cell libraries, unpacked at run time
+$(FLOW_OUT)/lib/done:
+	@mkdir -p $(FLOW_OUT)/lib
+	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][STF]_nldm_2*.lib*; do \
+	  case $$lib in *.gz) gunzip -c $$lib > $(FLOW_OUT)/lib/$$(basename $$lib .gz) ;; \
+	                *) cp $$lib $(FLOW_OUT)/lib/ ;; esac; \
+	done
+	@touch $@
+
+# SRAM views without internal power
+$(FLOW_OUT)/sram/stamp: FORCE
+	@$(FLOW_STAMP) $@ scripts/sram_views.py
+$(FLOW_OUT)/sram/done: $(FLOW_OUT)/sram/stamp
+	$(PYTHON) scripts/sram_views.py --out $(FLOW_OUT)/sram
+	@touch $@
+
+# Synthesis
+$(FLOW_OUT)/1_synth.stamp: $(FLOW_OUT)/sram/done FORCE
+	@$(FLOW_STAMP) $@ $(DESIGN_JSON) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/synth.tcl \
+	  $(wildcard $(FLOW_OUT)/sram/*.lib) N_PASSES=$(N_PASSES)
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.stamp $(FLOW_OUT)/lib/done
+	$(call flow_run,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+# Floorplan, scan flops, taps and power grid
+$(FLOW_OUT)/2_floorplan.stamp: $(FLOW_OUT)/1_synth.v FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/power.tcl $(FLOW_OUT)/1_synth.v
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.stamp
+	$(call flow_run,2_floorplan,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/floorplan.tcl)
+
+# Timing-driven global placement
+$(FLOW_OUT)/3_1_place_global.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/place_global.tcl $(FLOW_OUT)/2_floorplan.odb
+$(FLOW_OUT)/3_1_place_global.odb: $(FLOW_OUT)/3_1_place_global.stamp
+	$(call flow_run,3_1_place_global,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/place_global.tcl)
+
+# Register cloning from placed timing
+$(FLOW_OUT)/3_2_clone.stamp: $(FLOW_OUT)/3_1_place_global.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/clone.tcl scripts/clone_registers.tcl scripts/clone_registers.py \
+	  $(FLOW_OUT)/3_1_place_global.odb
+$(FLOW_OUT)/3_2_clone.odb: $(FLOW_OUT)/3_2_clone.stamp
+	$(call flow_run,3_2_clone,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/clone.tcl)
+
+# Repair and detailed placement
+$(FLOW_OUT)/3_3_place.stamp: $(FLOW_OUT)/3_2_clone.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_OUT)/3_2_clone.odb
+$(FLOW_OUT)/3_3_place.odb: $(FLOW_OUT)/3_3_place.stamp
+	$(call flow_run,3_3_place,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/place.tcl)
+
+# Keep a copy of the clone list with a run record
+clone-list: $(FLOW_OUT)/3_2_clone.odb
+	@test -n "$(RUN)" || { echo "clone-list: give RUN=name"; exit 1; }
+	cp $(FLOW_OUT)/clones.csv runs/$(RUN).clones.csv
+
+flow-clean:
+	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/logs $(FLOW_OUT)/synth

@@ -1,0 +1,102 @@
+# mrf_engine synthesis
+
+yosys -import
+source [file join [file dirname [info script]] setup.tcl]
+package require json
+
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "$root/design.json"}]
+if {![file exists $design_json]} {
+  error "synth: $design_json does not exist"
+}
+set handle [open $design_json]
+set description [json::json2dict [read $handle]]
+close $handle
+if {![dict exists $description files] || [llength [dict get $description files]] == 0} {
+  error "synth: $design_json lists no RTL files"
+}
+set top [dict get $description top]
+set rtl_files {}
+foreach source [dict get $description files] {
+  lappend rtl_files [file join $root $source]
+}
+set include_args {}
+if {[dict exists $description inc] && [dict get $description inc] ne "null"} {
+  foreach directory [dict get $description inc] {
+    lappend include_args -I [file join $root $directory]
+  }
+}
+
+# Read cells and macros as black boxes
+set all_libs [concat $libs($setup_corner) $sram_libs]
+foreach lib $all_libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# Elaborate
+# The SRAM macros are kept as black boxes, so a behavioural model that
+# shares their name is never synthesized.
+set slang_args [list -D SYNTHESIS --compat=vcs --ignore-assertions --top $top -G N_PASSES=$n_passes -j $thread_count]
+foreach macro $sram_macros {
+  lappend slang_args --blackboxed-module $macro
+}
+read_slang {*}$slang_args {*}$include_args {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $top
+
+# Keep one reset register per region
+# Their inputs are equal, so opt_merge would fold them into one flop that
+# drives the whole die.
+setattr -set keep 1 {t:$dff} w:*u_reset_tree.* %ci1 %i
+
+# Map to generic gates
+# No adder map and no ABC inside synth, so that the delay script below sees
+# the whole arithmetic.
+synth -top $top -flatten -booth -noabc -run :fine
+opt -purge
+synth -top $top -noabc -run fine:check
+
+# Name registers after their outputs
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt_clean -purge
+
+# Map flops to LVT
+dfflibmap -liberty $flop_lib {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+opt
+
+# Map logic for delay
+# ABC's own delay script with the clock as target mapped this design in a
+# fifth of the time of the deeper &if scripts, to fewer cells and a shorter
+# estimated path.
+setundef -zero
+set constraint_file $build_dir/synth/abc.constr
+file mkdir [file dirname $constraint_file]
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $abc_driver"
+puts $handle "set_load $abc_load_ff"
+close $handle
+set abc_args [list -D $clock_period_ps -constr $constraint_file]
+foreach lib $libs($setup_corner) {
+  lappend abc_args -liberty $lib
+}
+foreach cell $dont_use {
+  lappend abc_args -dont_use $cell
+}
+abc {*}$abc_args
+
+# Clean up and tie constants
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$port_buffer
+check -assert -mapped
+
+# Report
+set stat_args {}
+foreach lib $all_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $build_dir/synth/stat.rpt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v.tmp
+file rename -force $build_dir/1_synth.v.tmp $build_dir/1_synth.v
