@@ -526,6 +526,64 @@ Each pipeline stage's registers are clocked through a clock gate (``mrf_clock_ga
 before holds a candidate or a configuration slot. A gated register keeps its value while its stage is idle, so
 ``rc_data`` keeps the last refined candidate while ``rc_valid`` is 0.
 
+Floorplan
+---------
+
+Data flows from west to east and the pass-through bus crosses the middle from north to south. The flow script
+``flow/mrf_engine/floorplan.tcl`` places every macro and region by query, so the layout below follows the netlist.
+
+The outline is a rectangle 1.5 times as wide as it is tall. Its core holds the synthesized standard cells, counted
+with their scan flops, and the nine macros at 54% utilization. A margin of four rows (1.08 um) lies round the
+core. With two passes the cells take 9,662 um2 and the macros 5,159 um2, so the core is 27,483 um2 and the die
+205.74 x 137.16 um. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Contents
+   * - west edge
+     - stub and link port registers, stub writer and lane queues
+   * - from 18% of the core width
+     - stub-bank wall: layers 0, 2, 4 in a west column (R0, pins west toward the writer), layers 1, 3, 5 in an
+       east column (MY, pins east toward the scoring lanes), the 1.04 um gap between the columns blocked
+   * - north edge, between the wall and the coefficient column
+     - field table (MY, pins east toward the extrapolation)
+   * - from 41% of the core width
+     - coefficient column, 37 um wide: table 1 above table 0, both MY with pins east, centred on the middle of the
+       core; pass-through stage 1 in the channel north of it and stage 2 in the channel south of it
+   * - east of the coefficient column
+     - refit passes in horizontal bands of equal height (pass 1 south beside table 0, pass 2 north beside
+       table 1), output formatter and output port registers at the east edge
+
+Each macro has a halo of 1.89 um, which makes the coefficient column 37 um wide and keeps rows from ending closer
+than that to a macro. Taps sit every 25 um in alternate rows and at both ends of every row, so every cell lies
+within 30 um of a tap. The macros' M4 pins are on the 48 nm track grid.
+
+The pins of ``stub_*``, ``cand_*``, ``rst_n``, ``scan_en``, ``scan_in`` and ``mon_*`` are on the west edge, with
+``clk`` in its middle. ``rc_*`` and ``scan_out`` are on the east edge. West and east pins use M4 and M6. The
+``pt_in`` and ``pt_out`` pins are spread over x = 75 to 125 um on M5 and M7, on the north and south edges.
+Signals are routed on M1 to M7.
+
+Power grid
+----------
+
+The rows take M1 and M2 followpin rails, which reach the M9 straps through via stacks. M8 (horizontal) and M9
+(vertical) carry a mesh of 1.6 um straps at a 10.8 um pitch. The SRAMs' M4 supply pins reach the M8 straps through
+a macro grid. M3 to M7 carry no supply strap, so their tracks stay free for signals. The supply enters through
+bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
+its 16 um pad. A bump of each rail sits over the stub-bank wall and over the coefficient column. The drop limit is
+3% per rail. The bump map and the drop analysis come with the routed block.
+
+Clocking
+--------
+
+``clk`` is the only clock, at 891 ps in functional mode and 10 ns in scan shift. It enters at the middle of the
+west edge. Each pipeline stage is clocked through a clock gate, and each entry of a lane queue has a gate of its
+own. The tree is built once, with the SRAM clock pins on the register tree and the tree wires estimated with M5's
+resistance. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the port
+registers within 30 ps of the mean arrival. The tree has not been built yet.
+
 Size and pass count
 -------------------
 
