@@ -52,6 +52,11 @@ setattr -set keep 1 {t:$dff} w:*u_reset_tree.* %ci1 %i
 # No adder map and no ABC inside synth, so that the delay script below sees
 # the whole arithmetic.
 synth -top $top -flatten -booth -noabc -run :fine
+
+# Map carry chains to Kogge-Stone prefix trees
+# ABC keeps the structure it is given, and the default carry chains came out as
+# ripple chains of MAJ cells 14 deep in the bank-read and refit stages.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -purge
 synth -top $top -noabc -run fine:check
 
@@ -65,9 +70,8 @@ dfflibmap -liberty $flop_lib {*}[concat {*}[lmap cell $dont_use {list -dont_use 
 opt
 
 # Map logic for delay
-# ABC's own delay script with the clock as target mapped this design in a
-# fifth of the time of the deeper &if scripts, to fewer cells and a shorter
-# estimated path.
+# The deep speed script of the flow scripts cut about 100 ps from the worst
+# unplaced register path against ABC's own delay script, for 12% more cells.
 setundef -zero
 set constraint_file $build_dir/synth/abc.constr
 file mkdir [file dirname $constraint_file]
@@ -75,7 +79,7 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-set abc_args [list -D $clock_period_ps -constr $constraint_file]
+set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period_ps -constr $constraint_file]
 foreach lib $libs($setup_corner) {
   lappend abc_args -liberty $lib
 }
