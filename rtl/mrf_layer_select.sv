@@ -5,50 +5,81 @@ module mrf_layer_select (
     input  logic               mask_clk,
 
     input  logic [3:0]         slot_hit,
-    input  logic [11:0]        slot_dphi_magnitude [4],
-    input  logic [9:0]         slot_dz_quarter [4],
     input  logic signed [12:0] slot_dphi [4],
+    input  logic signed [12:0] slot_dz [4],
 
     output logic               score_mask_hit,
     output logic signed [12:0] score_mask_residual
 );
 
     // Score each slot
+    // The magnitudes are taken as ones' complements and the missing units are added
+    // as two one-bit terms, so the score needs one carry-save layer and one adder.
     logic [12:0] slot_score [4];
 
-    always_comb begin
+    for (genvar slot = 0; slot < 4; slot++) begin : slot_score_unit
+        logic        phi_negative;
+        logic        z_negative;
+        logic [11:0] phi_flipped;
+        logic [11:0] z_flipped;
+        logic        z_carry;
+
+        assign phi_negative     = slot_dphi[slot][12];
+        assign z_negative       = slot_dz[slot][12];
+        assign phi_flipped      = slot_dphi[slot][11:0] ^ {12{phi_negative}};
+        assign z_flipped        = slot_dz[slot][11:0] ^ {12{z_negative}};
+        assign z_carry          = z_negative & z_flipped[1] & z_flipped[0];
+        assign slot_score[slot] = 13'(phi_flipped) + 13'(z_flipped[11:2]) + 13'(phi_negative) + 13'(z_carry);
+    end
+
+    // Register the scores of all four slots
+    logic [3:0]         score_best_hit;
+    logic [12:0]        score_best_score [4];
+    logic signed [12:0] score_best_dphi [4];
+
+    always_ff @(posedge best_clk) begin
+        score_best_hit <= slot_hit;
         for (int slot = 0; slot < 4; slot++) begin
-            slot_score[slot] = {1'b0, slot_dphi_magnitude[slot]} + {3'b000, slot_dz_quarter[slot]};
+            score_best_score[slot] <= slot_score[slot];
+            score_best_dphi[slot]  <= slot_dphi[slot];
         end
     end
 
-    // Keep the better stub of each word
-    logic               score_best_hit [2];
-    logic [12:0]        score_best_score [2];
-    logic signed [12:0] score_best_dphi [2];
+    // Rank every pair of slots once
+    logic keep_0_over_1;
+    logic keep_0_over_2;
+    logic keep_0_over_3;
+    logic keep_1_over_2;
+    logic keep_1_over_3;
+    logic keep_2_over_3;
 
-    for (genvar word = 0; word < 2; word++) begin : word_pair
-        logic even_wins;
+    assign keep_0_over_1 = score_best_score[0] <= score_best_score[1];
+    assign keep_0_over_2 = score_best_score[0] <= score_best_score[2];
+    assign keep_0_over_3 = score_best_score[0] <= score_best_score[3];
+    assign keep_1_over_2 = score_best_score[1] <= score_best_score[2];
+    assign keep_1_over_3 = score_best_score[1] <= score_best_score[3];
+    assign keep_2_over_3 = score_best_score[2] <= score_best_score[3];
 
-        assign even_wins = slot_hit[2*word] & (~slot_hit[2*word+1] | (slot_score[2*word] <= slot_score[2*word+1]));
+    // Keep the lowest score, the lower slot on a tie
+    logic [3:0]  slot_wins;
+    logic [12:0] winner_dphi;
 
-        always_ff @(posedge best_clk) begin
-            score_best_hit[word]   <= slot_hit[2*word] | slot_hit[2*word+1];
-            score_best_score[word] <= even_wins ? slot_score[2*word] : slot_score[2*word+1];
-            score_best_dphi[word]  <= even_wins ? slot_dphi[2*word] : slot_dphi[2*word+1];
+    assign slot_wins[0] = score_best_hit[0] & (~score_best_hit[1] | keep_0_over_1) & (~score_best_hit[2] | keep_0_over_2) & (~score_best_hit[3] | keep_0_over_3);
+    assign slot_wins[1] = score_best_hit[1] & (~score_best_hit[0] | ~keep_0_over_1) & (~score_best_hit[2] | keep_1_over_2) & (~score_best_hit[3] | keep_1_over_3);
+    assign slot_wins[2] = score_best_hit[2] & (~score_best_hit[0] | ~keep_0_over_2) & (~score_best_hit[1] | ~keep_1_over_2) & (~score_best_hit[3] | keep_2_over_3);
+    assign slot_wins[3] = score_best_hit[3] & (~score_best_hit[0] | ~keep_0_over_3) & (~score_best_hit[1] | ~keep_1_over_3) & (~score_best_hit[2] | ~keep_2_over_3);
+
+    // Zero the residual without a hit
+    always_comb begin
+        winner_dphi = '0;
+        for (int slot = 0; slot < 4; slot++) begin
+            winner_dphi = winner_dphi | ({13{slot_wins[slot]}} & score_best_dphi[slot]);
         end
     end
-
-    // Keep the better word, word 0 on a tie, and zero the residual without a hit
-    logic word0_wins;
-    logic word1_wins;
-
-    assign word0_wins = score_best_hit[0] & (~score_best_hit[1] | (score_best_score[0] <= score_best_score[1]));
-    assign word1_wins = score_best_hit[1] & ~word0_wins;
 
     always_ff @(posedge mask_clk) begin
-        score_mask_hit      <= score_best_hit[0] | score_best_hit[1];
-        score_mask_residual <= ({13{word0_wins}} & score_best_dphi[0]) | ({13{word1_wins}} & score_best_dphi[1]);
+        score_mask_hit      <= |score_best_hit;
+        score_mask_residual <= winner_dphi;
     end
 
 endmodule

@@ -139,22 +139,50 @@ module mrf_road (
         end
     end
 
+    // Bound each window around the prediction
+    // The windows are sampled here in cycle c+6, a cycle before the scoring needs them.
+    // A window write lands at the end of cycle b+7 of an empty slot, never at the end
+    // of a candidate's cycle c+6, so the value equals that of cycles c+7 and c+8.
+    // The 17-bit bounds hold every 16-bit prediction, and dz needs no saturation
+    // because a 12-bit window lies far below the saturation point.
+    logic signed [16:0] phi_low [LAYERS];
+    logic signed [16:0] phi_high [LAYERS];
+    logic signed [16:0] z_low [LAYERS];
+    logic signed [16:0] z_high [LAYERS];
+
+    always_comb begin
+        for (int layer = 0; layer < LAYERS; layer++) begin
+            phi_low[layer]  = 17'(extrap_predict_phi[layer]) - 17'(phi_window[layer]);
+            phi_high[layer] = 17'(extrap_predict_phi[layer]) + 17'(phi_window[layer]);
+            z_low[layer]    = 17'(extrap_predict_z[layer]) - 17'(z_window[layer]);
+            z_high[layer]   = 17'(extrap_predict_z[layer]) + 17'(z_window[layer]);
+        end
+    end
+
     // Register the bank check stage
     logic                bank_check_no_data;
     logic                bank_check_half;
     logic [4:0]          bank_check_bin [LAYERS];
-    logic signed [15:0]  bank_check_phi [LAYERS];
-    logic signed [15:0]  bank_check_z [LAYERS];
+    logic [12:0]         bank_check_phi [LAYERS];
+    logic [12:0]         bank_check_z [LAYERS];
+    logic signed [16:0]  bank_check_phi_low [LAYERS];
+    logic signed [16:0]  bank_check_phi_high [LAYERS];
+    logic signed [16:0]  bank_check_z_low [LAYERS];
+    logic signed [16:0]  bank_check_z_high [LAYERS];
     logic [3:0]          bank_check_slots [LAYERS];
 
     always_ff @(posedge check_clk) begin
         bank_check_no_data <= ~data_ready;
         bank_check_half    <= candidate_half;
         for (int layer = 0; layer < LAYERS; layer++) begin
-            bank_check_bin[layer]   <= extrap_predict_bin[layer];
-            bank_check_phi[layer]   <= extrap_predict_phi[layer];
-            bank_check_z[layer]     <= extrap_predict_z[layer];
-            bank_check_slots[layer] <= slot_ready[layer];
+            bank_check_bin[layer]      <= extrap_predict_bin[layer];
+            bank_check_phi[layer]      <= extrap_predict_phi[layer][12:0];
+            bank_check_z[layer]        <= extrap_predict_z[layer][12:0];
+            bank_check_phi_low[layer]  <= phi_low[layer];
+            bank_check_phi_high[layer] <= phi_high[layer];
+            bank_check_z_low[layer]    <= z_low[layer];
+            bank_check_z_high[layer]   <= z_high[layer];
+            bank_check_slots[layer]    <= slot_ready[layer];
         end
     end
 
@@ -183,9 +211,8 @@ module mrf_road (
 
         // Use slots 0 and 1 while word 0 is on the bank output and slots 2 and 3 after it
         logic               lane_hit [2];
-        logic [11:0]        lane_dphi_magnitude [2];
-        logic [9:0]         lane_dz_quarter [2];
         logic signed [12:0] lane_dphi [2];
+        logic signed [12:0] lane_dz [2];
 
         for (genvar lane = 0; lane < 2; lane++) begin : lane_score_unit
             logic lane_slot_valid;
@@ -193,75 +220,67 @@ module mrf_road (
             assign lane_slot_valid = bank_check_valid ? bank_check_slots[layer][lane] : bank_check_slots[layer][2+lane];
 
             mrf_score_lane u_lane (
-                .stub           (read_data[32*lane +: 29]),
-                .slot_valid     (lane_slot_valid),
-                .phi_pred       (bank_check_phi[layer]),
-                .z_pred         (bank_check_z[layer]),
-                .phi_window     (phi_window[layer]),
-                .z_window       (z_window[layer]),
-                .hit            (lane_hit[lane]),
-                .dphi_magnitude (lane_dphi_magnitude[lane]),
-                .dz_quarter     (lane_dz_quarter[lane]),
-                .dphi           (lane_dphi[lane])
+                .stub       (read_data[32*lane +: 29]),
+                .slot_valid (lane_slot_valid),
+                .phi_low    (bank_check_phi_low[layer]),
+                .phi_high   (bank_check_phi_high[layer]),
+                .z_low      (bank_check_z_low[layer]),
+                .z_high     (bank_check_z_high[layer]),
+                .phi_pred   (bank_check_phi[layer]),
+                .z_pred     (bank_check_z[layer]),
+                .hit        (lane_hit[lane]),
+                .dphi       (lane_dphi[lane]),
+                .dz         (lane_dz[lane])
             );
         end
 
-        // Score both stubs of a word against the same prediction. The residual is kept
-        // in 13 bits, which hold every in-window dphi.
+        // Register the window test and the residuals of each word
+        // The scores are formed in the next stage, so this cycle holds only the
+        // bank read and one compare.
         logic               score_word0_hit [2];
-        logic [11:0]        score_word0_dphi_magnitude [2];
-        logic [9:0]         score_word0_dz_quarter [2];
         logic signed [12:0] score_word0_dphi [2];
+        logic signed [12:0] score_word0_dz [2];
         logic               score_word1_hit [2];
-        logic [11:0]        score_word1_dphi_magnitude [2];
-        logic [9:0]         score_word1_dz_quarter [2];
         logic signed [12:0] score_word1_dphi [2];
+        logic signed [12:0] score_word1_dz [2];
 
         always_ff @(posedge word0_clk) begin
             for (int lane = 0; lane < 2; lane++) begin
-                score_word0_hit[lane]            <= lane_hit[lane];
-                score_word0_dphi_magnitude[lane] <= lane_dphi_magnitude[lane];
-                score_word0_dz_quarter[lane]     <= lane_dz_quarter[lane];
-                score_word0_dphi[lane]           <= lane_dphi[lane];
+                score_word0_hit[lane]  <= lane_hit[lane];
+                score_word0_dphi[lane] <= lane_dphi[lane];
+                score_word0_dz[lane]   <= lane_dz[lane];
             end
         end
 
         always_ff @(posedge word1_clk) begin
             for (int lane = 0; lane < 2; lane++) begin
-                score_word1_hit[lane]            <= lane_hit[lane];
-                score_word1_dphi_magnitude[lane] <= lane_dphi_magnitude[lane];
-                score_word1_dz_quarter[lane]     <= lane_dz_quarter[lane];
-                score_word1_dphi[lane]           <= lane_dphi[lane];
+                score_word1_hit[lane]  <= lane_hit[lane];
+                score_word1_dphi[lane] <= lane_dphi[lane];
+                score_word1_dz[lane]   <= lane_dz[lane];
             end
         end
 
         // Select the best of the four slots
         logic               score_mask_hit;
         logic signed [12:0] score_mask_dphi;
-        logic [11:0]        slot_dphi_magnitude [4];
-        logic [9:0]         slot_dz_quarter [4];
         logic signed [12:0] slot_dphi [4];
+        logic signed [12:0] slot_dz [4];
 
-        assign slot_dphi_magnitude[0] = score_word0_dphi_magnitude[0];
-        assign slot_dphi_magnitude[1] = score_word0_dphi_magnitude[1];
-        assign slot_dphi_magnitude[2] = score_word1_dphi_magnitude[0];
-        assign slot_dphi_magnitude[3] = score_word1_dphi_magnitude[1];
-        assign slot_dz_quarter[0]     = score_word0_dz_quarter[0];
-        assign slot_dz_quarter[1]     = score_word0_dz_quarter[1];
-        assign slot_dz_quarter[2]     = score_word1_dz_quarter[0];
-        assign slot_dz_quarter[3]     = score_word1_dz_quarter[1];
-        assign slot_dphi[0]           = score_word0_dphi[0];
-        assign slot_dphi[1]           = score_word0_dphi[1];
-        assign slot_dphi[2]           = score_word1_dphi[0];
-        assign slot_dphi[3]           = score_word1_dphi[1];
+        assign slot_dphi[0] = score_word0_dphi[0];
+        assign slot_dphi[1] = score_word0_dphi[1];
+        assign slot_dphi[2] = score_word1_dphi[0];
+        assign slot_dphi[3] = score_word1_dphi[1];
+        assign slot_dz[0]   = score_word0_dz[0];
+        assign slot_dz[1]   = score_word0_dz[1];
+        assign slot_dz[2]   = score_word1_dz[0];
+        assign slot_dz[3]   = score_word1_dz[1];
 
         mrf_layer_select u_select (
             .best_clk            (best_clk),
             .mask_clk            (mask_clk),
             .slot_hit            ({score_word1_hit[1], score_word1_hit[0], score_word0_hit[1], score_word0_hit[0]}),
-            .slot_dphi_magnitude (slot_dphi_magnitude),
-            .slot_dz_quarter     (slot_dz_quarter),
             .slot_dphi           (slot_dphi),
+            .slot_dz             (slot_dz),
             .score_mask_hit      (score_mask_hit),
             .score_mask_residual (score_mask_dphi)
         );
