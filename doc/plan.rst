@@ -352,7 +352,7 @@ The fixed points that the model and the testbench rely on are these:
 * the occupancy counts and the half's event state are read in cycle c+6
 * stub bank words 0 and 1 are read at the end of cycles c+6 and c+7
 * pass p reads its table at the end of cycle c+R(p), with R = 11, 19 and 28
-* configuration registers are read in cycles c+7 and c+8 (see Configuration)
+* configuration registers are read in cycles c+6 to c+9 (see Configuration)
 * the refined candidate is on the output in cycle c+38.
 
 Pass 3 reads table 0 exactly 17 cycles after pass 1. Every candidate beat lies on the slot grid, so pass 1 reads
@@ -404,11 +404,11 @@ empty slot reaches the stage that first reads the target:
      - end of c+19 (pass 2)
    * - configuration register
      - b+7
-     - cycles c+7 and c+8
+     - cycles c+6 to c+9
 
-A candidate uses the register values of cycles c+7 and c+8, which are equal for every candidate because a
+A candidate uses the register values of cycles c+6 to c+9, which are equal for every candidate because a
 register write lands only at the end of cycle b+7 of an empty slot. The refit threshold and the minimum hits are
-sampled in cycle c+7 and travel with the candidate. Every candidate ahead of a packet's last beat uses the old
+sampled in cycle c+9 and travel with the candidate. Every candidate ahead of a packet's last beat uses the old
 contents and every candidate behind it uses the new. Configuration therefore takes effect in link order.
 
 A coefficient table that two passes read needs the guard. A candidate up to eight slots ahead of the last beat
