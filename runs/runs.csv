@@ -5,3 +5,8 @@ r03_sweep_n2,156c708,synthesis,,,,,,13990,62801,pass-count sweep: two passes
 r03_sweep_n3,156c708,synthesis,,,,,,15717,75789,pass-count sweep: three passes
 r03_sweep_n4,156c708,synthesis,,,,,,17421,88731,pass-count sweep: four passes
 r04_place_global_n2,a921af1,global placement,-1892,-155028,-12,,,10682,72484,two passes; timing-driven global placement before repair; worst path is an unrepaired slew into a stub-bank read enable
+r05_abc_mapping,1958a53,synthesis,,,,,,22521,129171,ABC's own delay script against the deep &if script (158108 cells); area with macros
+r06_power_grid,ba1a90a,floorplan,,,,,,,,M8 in a grid of its own (PDN-0179) and a four-row core margin for the outer rails (PSM-0038)
+r07_place_global_time,156c708,global placement,-1719,,,,,,,three passes; routability-driven mode dropped: 517 s of placement against about 710 s
+r09_clone_first,14dba0d,placement,-2131,-39162,-17,,,10810,73226,76 registers cloned into 156 copies; scan_en left unbuffered under case analysis
+r09_clone_second,99dfda9,placement,-127,-55266,-17,,,11852,83552,port buffers and scan_en free in the flow; 212 registers cloned into 384 copies

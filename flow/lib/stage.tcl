@@ -46,8 +46,8 @@ proc setup_timing {} {
 
   # Give M8 and M9 the extraction rules' resistance
   # The platform leaves them at zero, which stops any drop analysis.
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 
   # Estimate clock wires on M5
   # The platform's clock estimate of 51 ohm/um is almost three times M5's.
@@ -55,12 +55,19 @@ proc setup_timing {} {
 
   set_dont_use $dont_use
   read_constraints $func_sdc
+
+  # Leave scan_en free
+  # Repair leaves a constant net alone, so under case analysis the scan enable
+  # would stay one unbuffered net to every scan flop. The sign-off modes hold
+  # it by case analysis.
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Load the database of an earlier stage
 proc load_stage {odb} {
-  global build_dir
+  global build_dir signal_layers
   read_db $build_dir/$odb
+  set_routing_layers -signal [join $signal_layers -]
   read_timing_views
   setup_timing
 }
@@ -108,25 +115,22 @@ proc corner_slack {corner min_max} {
   return [list $worst $total]
 }
 
-# Write the database and a timing excerpt
-proc save_stage {name} {
+# Write a stage's figures and a timing excerpt
+proc stage_report {name} {
   global build_dir setup_corner hold_corner
-  write_db $build_dir/$name.odb
-
   set report $build_dir/$name.rpt
   lassign [corner_slack $setup_corner max] wns tns
   lassign [corner_slack $hold_corner min] hold_wns hold_tns
   set counts [cell_counts]
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set core_area [expr {[$core dx] * [$core dy] * 1e-6}]
   set macro_area 0.0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set macro_area [expr {$macro_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] * 1e-6}]
     }
   }
-  set utilization [expr {([dict get $counts area] + $macro_area) / $core_area}]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] * 1e-6}]
 
   set handle [open $report w]
   puts $handle "stage $name"
@@ -140,13 +144,23 @@ proc save_stage {name} {
   puts $handle "macros [dict get $counts macros]"
   puts $handle [format "slvt_share %.3f" [expr {double([dict get $counts slvt]) / max(1, [dict get $counts cells])}]]
   puts $handle [format "cell_area_um2 %.1f" [dict get $counts area]]
-  puts $handle [format "core_area_um2 %.1f" $core_area]
-  puts $handle [format "utilization %.3f" $utilization]
+  puts $handle [format "macro_area_um2 %.1f" $macro_area]
+  if {$core_area > 0} {
+    puts $handle [format "core_area_um2 %.1f" $core_area]
+    puts $handle [format "utilization %.3f" [expr {([dict get $counts area] + $macro_area) / $core_area}]]
+  }
   puts $handle "seconds [expr {[clock seconds] - $::stage_start}]"
   close $handle
 
   report_checks -path_delay max -scenes $setup_corner -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $report
   report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end -digits 1 >> $report
-  puts [exec head -15 $report]
+  puts [exec head -16 $report]
+}
+
+# Write the database and its report
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  stage_report $name
 }

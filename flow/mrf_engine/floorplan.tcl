@@ -13,6 +13,10 @@ link_design $design
 setup_timing
 stage_mark loaded
 
+# Report the synthesized netlist
+# Its timing is ideal: no wires, and ABC's own buffers still in place.
+stage_report 1_synth
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -61,6 +65,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] -site $site
 source $tracks_tcl
+set_routing_layers -signal [join $signal_layers -]
 
 # Place a macro on the manufacturing grid, with its M4 pins on tracks
 # Every macro has its signal pins on M4 at a 48 nm pitch from its origin,
@@ -227,10 +232,18 @@ place_pin_row [concat [ports_matching rc_*] [ports_matching scan_out*]] east \
 source $root/flow/mrf_engine/power.tcl
 stage_mark "power grid"
 
-# Check the floorplan
+# Check the macros and the grid
+# Port buffers come after this check, because they sit off the rows until
+# global placement.
 check_macros
-check_supply_pins
 check_supply_grid
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+global_connect
+
+# Check supplies and constraints
+check_supply_pins
 check_constraints
 stage_mark checked
 
