@@ -10,3 +10,4 @@ r06_power_grid,ba1a90a,floorplan,,,,,,,,M8 in a grid of its own (PDN-0179) and a
 r07_place_global_time,156c708,global placement,-1719,,,,,,,three passes; routability-driven mode dropped: 517 s of placement against about 710 s
 r09_clone_first,14dba0d,placement,-2131,-39162,-17,,,10810,73226,76 registers cloned into 156 copies; scan_en left unbuffered under case analysis
 r09_clone_second,99dfda9,placement,-127,-55266,-17,,,11852,83552,port buffers and scan_en free in the flow; 212 registers cloned into 384 copies
+r10_place,336b04b,placement,-71,-2460,-14,,,12159,81967,two passes with Kogge-Stone mapping and the shorter bank-read cycle; scan_en held low for setup repair; SLVT 10.0%; utilization 57.8%

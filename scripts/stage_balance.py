@@ -34,8 +34,11 @@ STAGES = [
 ]
 
 # Refit passes
-# The first stage of a pass holds the candidate while its table is read.
-PASS_LENGTHS = [8, 9, 8]
+# The first stage of a pass holds the candidate while its table is read. Pass 2
+# is one stage longer when a pass 3 follows it.
+PASS_COUNT = int(os.environ.get("N_PASSES", "2"))
+PASS_LENGTHS = {2: [8, 8], 3: [8, 9, 8], 4: [8, 9, 8, 8]}[PASS_COUNT]
+LAST_PASS = PASS_COUNT
 cycle = 12
 for number, length in enumerate(PASS_LENGTHS, start=1):
     for step in range(1, length + 1):
@@ -43,8 +46,8 @@ for number, length in enumerate(PASS_LENGTHS, start=1):
         cycle += 1
 
 STAGES += [
-    ("out_format", "c+37", ""),
-    ("out_port", "c+38", PORT),
+    ("out_format", "c+%d" % cycle, ""),
+    ("out_port", "c+%d" % (cycle + 1), PORT),
     ("stub_port", "u+1", PORT),
     ("stub_binned", "u+2", ""),
     ("stub_queue", "u+3", ""),
@@ -70,9 +73,19 @@ REGISTERS = [
     (r"^u_refit_chain\.refit1\.out_(fit_mask|residual|k|threshold|min_hits|no_data|hit_mask)[_\[]", "refit1_s7"),
     (r"^u_refit_chain\.pass3\.refit3\.in_", "refit2_s9"),
     (r"^refit_(k|threshold|min_hits)[_\[]", "score_best"),
-    (r"^refit_(fit_mask|no_data|hit_mask)[_\[]", "refit3_s7"),
-    (r"^refit_(valid|dphi0|dcurv)[_\[]", "refit3_s8"),
-    (r"^format_", "refit3_s8"),
+    (r"^refit_(fit_mask|no_data|hit_mask)[_\[]", "refit%d_s7" % LAST_PASS),
+    (r"^refit_(valid|dphi0|dcurv)[_\[]", "refit%d_s8" % LAST_PASS),
+    (r"^format_", "refit%d_s8" % LAST_PASS),
+    (r"^refit_qmax\[", "refit%d_s8" % LAST_PASS),
+    (r"^u_refit_chain\.pass_next_mask\[", "refit1_s8"),
+    (r"^u_refit_chain\.pass_(fit_mask|threshold|min_hits)\[", "refit1_s7"),
+    (r"^u_road\.candidate_half_reg", "extrap_predict"),
+    (r"^u_link_rx\.(beat_type|header_target|header_address)\[", "link_port"),
+    (r"^phi_window\[", "bank_check"),
+    (r"\.u_writer\.binning\[\d+\]\.(bin|layer|offset)\[", "stub_port"),
+    (r"\.u_writer\.bank\[\d+\]\.count_array\[", "stub_count"),
+    (r"^u_road\.half_event\[", "stub_count"),
+    (r"\.u_bank\.u_sram\.write_data\[", "stub_write"),
     (r"^rc_(valid|data)[_\[]", "out_port"),
     (r"^(config_|edge_window\[)", "bank_check"),
     (r"\.u_lane\.(phi_pred|z_pred|phi_window|z_window)\[", "bank_check"),
@@ -320,10 +333,7 @@ def main():
         args.spef = os.path.abspath(args.spef)
     args.db = os.path.abspath(args.db)
 
-    passes = int(os.environ.get("N_PASSES", "3"))
-    if passes != len(PASS_LENGTHS):
-        raise CheckError("the stage table is written for %d refit passes, N_PASSES is %d"
-                         % (len(PASS_LENGTHS), passes))
+    print("stage_balance: stage table for %d refit passes" % PASS_COUNT)
 
     os.makedirs(args.out, exist_ok=True)
     dump = args.dump
