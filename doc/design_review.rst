@@ -70,14 +70,16 @@ run that has not been made yet is marked as open.
      - Passes 1 and 3 placed beside table 0 reach 66% local density against a 42% core average.
      - medium
      - Three bands of about 43 um: pass 1 south, pass 3 in the middle, pass 2 north.
-     - density of each band after global placement (``runs/``)
+     - band densities after detailed placement in run r10 (``runs/r10_place.rst``): with two passes there are
+       two bands, at 49.2% and 51.4% against 57.8% for the core. Global route is open.
    * - R9
      - Mirroring the west bank column put 630 pins into the 0.28 um gap between the columns; the coefficient
        column was narrower than its table.
      - medium
      - West bank column R0, east bank column MY, field table and coefficient tables MY, the gap blocked, the
        coefficient column 37 um wide.
-     - CI floorplan check (macro orientation and pin sides), then global route
+     - CI floorplan check (macro orientation and pin sides), which is also run on a database with a macro
+       turned to R0 and fails there. Global route is open.
    * - R10
      - Three passes synthesize about 49,500 cells, and hold buffers, port buffers and the clock tree add about
        12,000, so the placed count would be near 62,000.

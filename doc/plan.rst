@@ -534,8 +534,9 @@ Data flows from west to east and the pass-through bus crosses the middle from no
 
 The outline is a rectangle 1.5 times as wide as it is tall. Its core holds the synthesized standard cells, counted
 with their scan flops, and the nine macros at 54% utilization. A margin of four rows (1.08 um) lies round the
-core. With two passes the cells take 9,662 um2 and the macros 5,159 um2, so the core is 27,483 um2 and the die
-205.74 x 137.16 um. The outline is fixed at RTL freeze.
+core. With two passes and the current synthesis (run r10) the cells take 10,983 um2 and the macros 5,159 um2, so
+the core is 29,948 um2 and the die 214.65 x 143.10 um. The outline follows the netlist until RTL freeze, when it
+is fixed.
 
 .. list-table::
    :header-rows: 1
