@@ -57,7 +57,7 @@ buffers, at commit ``99dfda9``. Both changes moved the figures, so the rows belo
      - 443, 116, 625
 
 After cloning, no datapath register drives more than 32 inputs, and the three left above are the reset
-registers. Cloning puts each copy at the centre of its group, which costs slack until repair (WNS -181 ps before
+registers. Cloning then put each copy at the centre of its group (run r11 moved it halfway to the original), which cost slack until repair (WNS -181 ps before
 cloning, -559 ps after it, -127 ps after repair). The worst paths now end at the scoring registers behind the
 stub-bank reads (``score_word0_hit``), an SRAM read of 240 ps followed by carry logic, which the RTL of that
 cycle is to shorten.

@@ -11,3 +11,4 @@ r07_place_global_time,156c708,global placement,-1719,,,,,,,three passes; routabi
 r09_clone_first,14dba0d,placement,-2131,-39162,-17,,,10810,73226,76 registers cloned into 156 copies; scan_en left unbuffered under case analysis
 r09_clone_second,99dfda9,placement,-127,-55266,-17,,,11852,83552,port buffers and scan_en free in the flow; 212 registers cloned into 384 copies
 r10_place,336b04b,placement,-71,-2460,-14,,,12159,81967,two passes with Kogge-Stone mapping and the shorter bank-read cycle; scan_en held low for setup repair; SLVT 10.0%; utilization 57.8%
+r11_clone_placement,336b04b,placement,-44,-1138,-17,,,12063,82786,register copies placed halfway between the original and their loads (centre of the loads: -59 ps / -1929 ps); SLVT 9.7%; utilization 57.5%

@@ -25,6 +25,10 @@ def read_dump(path):
     return registers
 
 
+def centroid(group):
+    return (sum(leaf["x"] for leaf in group) / len(group), sum(leaf["y"] for leaf in group) / len(group))
+
+
 def split_by_location(leaves, groups):
     """Split leaves into the given number of groups of near-equal weight by recursive bisection."""
     if groups == 1:
@@ -98,11 +102,9 @@ def main():
                 groups = split_by_location(register["leaves"], copies[name])
 
             # Keep the group nearest the original with the original
-            def distance(group):
-                cx = sum(leaf["x"] for leaf in group) / len(group)
-                cy = sum(leaf["y"] for leaf in group) / len(group)
-                return math.hypot(cx - register["x"], cy - register["y"])
-            home = min(range(len(groups)), key=lambda index: distance(groups[index]))
+            centres = [centroid(group) for group in groups]
+            home = min(range(len(groups)), key=lambda index: math.hypot(
+                centres[index][0] - register["x"], centres[index][1] - register["y"]))
 
             drivers = []
             clone_number = 0
@@ -113,9 +115,13 @@ def main():
                     clone_number += 1
                     driver = "%s_clone%d" % (name, clone_number)
                 drivers.append(driver)
-                cx = sum(leaf["x"] for leaf in group) / len(group)
-                cy = sum(leaf["y"] for leaf in group) / len(group)
-                plan_file.write("group\t%s\t%d\t%s\t%.0f\t%.0f\n" % (name, index, driver, cx, cy))
+
+                # Place a copy halfway between the original and its group
+                # At the centre of its loads, a copy's data input wire grew to
+                # the whole distance and set the worst path after repair.
+                x = (centres[index][0] + register["x"]) / 2
+                y = (centres[index][1] + register["y"]) / 2
+                plan_file.write("group\t%s\t%d\t%s\t%.0f\t%.0f\n" % (name, index, driver, x, y))
                 for leaf in group:
                     plan_file.write("member\t%s\t%d\t%s\t%s\t%d\n"
                                     % (name, index, leaf["kind"], leaf["name"], leaf["parity"]))

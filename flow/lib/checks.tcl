@@ -39,7 +39,9 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       stage_fail "macro $name lies outside the core"
     }
-    # M4 tracks are 48 nm apart from 12 nm; the pins sit 60 nm above a multiple of 48 nm.
+    # Check the M4 pins against the tracks
+    # The pins sit 60 nm above the origin and the tracks 12 nm above each
+    # multiple of 48 nm, so the origin must lie on a multiple of 48 nm.
     if {$y % 48 != 0} {
       stage_fail "macro $name has its M4 pins off track (y = $y)"
     }

@@ -41,7 +41,7 @@ proc read_physical_views {} {
 
 # Set wire parasitics, dont-use cells and the functional constraints
 proc setup_timing {} {
-  global rc_tcl wire_rc_layer_clock dont_use func_sdc
+  global rc_tcl wire_rc_layer_clock dont_use func_sdc scan_enable_port
   source $rc_tcl
 
   # Give M8 and M9 the extraction rules' resistance
@@ -60,7 +60,7 @@ proc setup_timing {} {
   # Repair leaves a constant net alone, so under case analysis the scan enable
   # would stay one unbuffered net to every scan flop. The sign-off modes hold
   # it by case analysis.
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports $scan_enable_port]
 }
 
 # Load the database of an earlier stage

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # List the registers above the fanout limit with their placed slack
 file mkdir $build_dir/clone
-clone_dump $build_dir/clone/registers.tsv $clone_fanout_limit rst_n
+clone_dump $build_dir/clone/registers.tsv $clone_fanout_limit $reset_port
 
 # Split their loads by location
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -21,7 +21,7 @@ clone_apply $build_dir/clone/plan.tsv
 global_connect
 
 # Check that no datapath register is left above the limit
-clone_dump $build_dir/clone/remaining.tsv $clone_fanout_limit rst_n
+clone_dump $build_dir/clone/remaining.tsv $clone_fanout_limit $reset_port
 set handle [open $build_dir/clone/remaining.tsv]
 set remaining [regexp -all -line {^register\t\S+\t\S+\tdatapath\t} [read $handle]]
 close $handle

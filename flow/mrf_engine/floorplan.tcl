@@ -158,7 +158,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Swap in scan flops
-swap_scan_flops scan_en
+swap_scan_flops $scan_enable_port
 stage_mark "macros, taps and scan flops"
 
 # Guide a group of instances into a region

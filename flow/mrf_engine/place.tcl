@@ -14,7 +14,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Hold scan_en low again for setup repair
 # The scan enable is left free so that repair buffers its net. In the
 # functional mode its paths are not timed, so setup repair must not chase them.
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 # Repair setup at the slow corner

@@ -6,11 +6,11 @@ set build_dir $root/build/$design
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set thread_count 8
 
-# Clock and modes
-set clock_port clk
+# Clock, ports and constraints
 set clock_period_ps 891
+set reset_port rst_n
+set scan_enable_port scan_en
 set func_sdc $root/constraints/$design.func.sdc
-set shift_sdc $root/constraints/$design.shift.sdc
 
 # Corners
 # SS times setup, FF hold; TT is kept for power and reports.
@@ -65,7 +65,6 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # Synthesis
 set n_passes [expr {[info exists ::env(N_PASSES)] ? $::env(N_PASSES) : 2}]
