@@ -59,7 +59,7 @@ $(FLOW_OUT)/sram/done: $(FLOW_OUT)/sram/stamp
 
 # Synthesis
 $(FLOW_OUT)/1_synth.stamp: $(FLOW_OUT)/sram/done FORCE
-	@$(FLOW_STAMP) $@ $(DESIGN_JSON) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_speed.script \
+	@$(FLOW_STAMP) $@ $(DESIGN_JSON) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/synth.tcl $(FLOW_HOME)/scripts/abc_speed.script \
 	  $(wildcard $(FLOW_OUT)/sram/*.lib) N_PASSES=$(N_PASSES)
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.stamp $(FLOW_OUT)/lib/done
 	$(call flow_run,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)

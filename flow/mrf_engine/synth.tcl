@@ -70,9 +70,9 @@ dfflibmap -liberty $flop_lib {*}[concat {*}[lmap cell $dont_use {list -dont_use 
 opt
 
 # Map logic for delay
-# The deep speed script (the one OpenROAD-flow-scripts uses, kept here as
-# abc_speed.script) cut about 100 ps from the worst unplaced register path
-# against ABC's own delay script, for 12% more cells.
+# The deep speed script of OpenROAD-flow-scripts, read where it is installed,
+# cut about 100 ps from the worst unplaced register path against ABC's own
+# delay script, for 12% more cells.
 setundef -zero
 set constraint_file $build_dir/synth/abc.constr
 file mkdir [file dirname $constraint_file]
@@ -80,7 +80,7 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-set abc_args [list -script $root/flow/mrf_engine/abc_speed.script -D $clock_period_ps -constr $constraint_file]
+set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period_ps -constr $constraint_file]
 foreach lib $libs($setup_corner) {
   lappend abc_args -liberty $lib
 }
