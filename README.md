@@ -25,14 +25,14 @@ full sign-off run have not been made, so every layout target below is open.
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | `156c708`, runs/r03_pass_count.rst |
 | Coverage, lines and branches | 90% | 99.7%, 98.5% | `2c574b1`, `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `2c574b1`, `signoff --only mutants` |
-| Setup at SS, 891 ps, placed | WNS 0 (trial aim: -45 ps) | -71 ps, TNS -2.46 ns | `336b04b`, run r10 |
+| Setup at SS, 891 ps, placed | WNS 0 (trial aim: -45 ps) | -44 ps, TNS -1.14 ns | `87b32f7`, run r11 |
 | Hold at FF | WNS 0 | not measured after a clock tree | open |
 | SLVT share | at most 28% | 10.0% placed | `336b04b`, run r10 |
 | Utilization at the floorplan | 54% | 53.9% (57.8% placed) | `336b04b`, run r10 |
 | Outline aspect ratio | 1.5 | 1.500 (die 214.65 x 143.10 um) | `336b04b`, run r10 |
 | Stage balance | every stage within 20% of the period of the slowest | 3 of 38 stages under the floor | `336b04b`, run r10 |
-| Datapath registers above 32 sinks | none, clones listed | 215 cloned at placement, list in runs/ | `336b04b`, run r10 |
-| Placed cells | about 50,000 | 81,967 | `336b04b`, run r10 |
+| Datapath registers above 32 sinks | none, clones listed | 215 cloned at placement, list in runs/ (run r11: 212 into 381 copies) | `336b04b`, run r10 |
+| Placed cells | about 50,000 | 82,786 | `87b32f7`, run r11 |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
