@@ -70,9 +70,10 @@ dfflibmap -liberty $flop_lib {*}[concat {*}[lmap cell $dont_use {list -dont_use 
 opt
 
 # Map logic for delay
-# The deep speed script of OpenROAD-flow-scripts, read where it is installed,
-# cut about 100 ps from the worst unplaced register path against ABC's own
-# delay script, for 12% more cells.
+# Two rounds of restructuring and mapping, as in the deep speed script of
+# OpenROAD-flow-scripts, which runs five. The unplaced register paths met the
+# clock with two rounds and missed by 52 ps with five, and mapping took 120 s
+# instead of 228 s of the time CI waits for.
 setundef -zero
 set constraint_file $build_dir/synth/abc.constr
 file mkdir [file dirname $constraint_file]
@@ -80,7 +81,12 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
-set abc_args [list -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period_ps -constr $constraint_file]
+set script_file $build_dir/synth/abc_speed.script
+set round {&st &syn2 {&if -g -K 6} &synch2 &nf}
+set handle [open $script_file w]
+puts $handle [join [concat {{&get -n} &st &dch &nf} $round $round {&put {buffer -c} topo {stime -c} {upsize -c} {dnsize -c}}] \n]
+close $handle
+set abc_args [list -script $script_file -D $clock_period_ps -constr $constraint_file]
 foreach lib $libs($setup_corner) {
   lappend abc_args -liberty $lib
 }
