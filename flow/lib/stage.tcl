@@ -117,8 +117,11 @@ proc corner_slack {corner min_max} {
 
 # Write a stage's figures and a timing excerpt
 proc stage_report {name} {
-  global build_dir setup_corner hold_corner
+  global build_dir setup_corner hold_corner scan_enable_port
   set report $build_dir/$name.rpt
+
+  # Time the functional mode, with scan_en held low as sign-off holds it
+  set_case_analysis 0 [get_ports $scan_enable_port]
   lassign [corner_slack $setup_corner max] wns tns
   lassign [corner_slack $hold_corner min] hold_wns hold_tns
   set counts [cell_counts]
@@ -155,6 +158,7 @@ proc stage_report {name} {
   report_checks -path_delay max -scenes $setup_corner -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $report
   report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end -digits 1 >> $report
+  unset_case_analysis [get_ports $scan_enable_port]
   puts [exec head -16 $report]
 }
 
