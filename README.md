@@ -25,14 +25,14 @@ full sign-off run have not been made, so every layout target below is open.
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | `156c708`, runs/r03_pass_count.rst |
 | Coverage, lines and branches | 90% | 99.7%, 98.5% | `2c574b1`, `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `2c574b1`, `signoff --only mutants` |
-| Setup at SS, 891 ps, placed | WNS 0 (trial aim: -45 ps) | -44 ps, TNS -1.14 ns | `87b32f7`, run r11 |
+| Setup at SS, 891 ps, placed | WNS 0 (trial aim: -45 ps) | -24 ps, TNS -0.11 ns; hold at FF -14 ps with ideal clocks and no hold repair | `562b0c1`, run r12 |
 | Hold at FF | WNS 0 | not measured after a clock tree | open |
-| SLVT share | at most 28% | 10.0% placed | `336b04b`, run r10 |
+| SLVT share | at most 28% | 13.0% placed | `562b0c1`, run r12 |
 | Utilization at the floorplan | 54% | 53.9% (57.8% placed) | `336b04b`, run r10 |
 | Outline aspect ratio | 1.5 | 1.500 (die 214.65 x 143.10 um) | `336b04b`, run r10 |
 | Stage balance | every stage within 20% of the period of the slowest | 3 of 38 stages under the floor | `336b04b`, run r10 |
-| Datapath registers above 32 sinks | none, clones listed | 215 cloned at placement, list in runs/ (run r11: 212 into 381 copies) | `336b04b`, run r10 |
-| Placed cells | about 50,000 | 82,786 | `87b32f7`, run r11 |
+| Datapath registers above 32 sinks | none, clones listed | 215 cloned at placement, list in runs/ (run r12: 196 into 354 copies) | `336b04b`, run r10 |
+| Placed cells | about 50,000 | 82,464 | `562b0c1`, run r12 |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -49,7 +49,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 `.ci/run` installs pytest and runs it. It runs the model's tests, checks that the committed vectors equal the
 generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and scan check, which is also shown
-failing on a database with a macro turned the wrong way. It takes about 33 minutes on this machine.
+failing on a database with a macro turned the wrong way. It took about 33 minutes on this machine before the flow was shortened (run r12 measured `make ci-place` at 758 s).
 
 ## Building
 
