@@ -1,8 +1,8 @@
 Pass count from trial synthesis
 ===============================
 
-The first full synthesis, with three refit passes and four-entry lane queues, gave 99,299 cells, about twice the
-planned 50,000. Synthesis of each unit alone showed where the cells were: the refit chain (24 multipliers a pass)
+The first synthesis of the full RTL, with three refit passes and four-entry lane queues, gave 158,108 cells (run
+r05), about three times the planned 50,000. Synthesis of each unit alone showed where the cells were: the refit chain (24 multipliers a pass)
 and the stub writer's 48 lane queues.
 
 Two changes followed before the pass count was chosen. Each refit pass now shares its multipliers between the two

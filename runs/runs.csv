@@ -1,5 +1,5 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-r01_synth_first,4ff355a,synthesis,,,,,,17130,99299,first full synthesis with three passes and four-entry queues (area with macros)
+r01_synth_first,4ff355a,synthesis,,,,,,25335,158108,first synthesis of the full RTL with three passes and four-entry queues (area with macros; see r05)
 r02_floorplan_3pass,05e9f59,floorplan,-10525,,,,,20805,145244,three passes before sharing; unbuffered fanout of 730 on extrap_predict_event
 r03_sweep_n2,156c708,synthesis,,,,,,13990,62801,pass-count sweep: two passes
 r03_sweep_n3,156c708,synthesis,,,,,,15717,75789,pass-count sweep: three passes
