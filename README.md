@@ -49,7 +49,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 `.ci/run` installs pytest and runs it. It runs the model's tests, checks that the committed vectors equal the
 generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database, and the floorplan and scan check, which is also shown
-failing on a database with a macro turned the wrong way. It took about 33 minutes on this machine before the flow was shortened (run r12 measured `make ci-place` at 758 s).
+failing on a database with a macro turned the wrong way. The flow part took 11 minutes from a fresh clone at commit `92b5eff`, and the checks on the RTL about 8 more.
 
 ## Building
 
