@@ -37,6 +37,8 @@ STAGES = [
 # The first stage of a pass holds the candidate while its table is read. Pass 2
 # is one stage longer when a pass 3 follows it.
 PASS_COUNT = int(os.environ.get("N_PASSES", "2"))
+if PASS_COUNT not in (2, 3, 4):
+    sys.exit("stage_balance: FAILED: N_PASSES is %d, the stage table knows 2 to 4 passes" % PASS_COUNT)
 PASS_LENGTHS = {2: [8, 8], 3: [8, 9, 8], 4: [8, 9, 8, 8]}[PASS_COUNT]
 LAST_PASS = PASS_COUNT
 cycle = 12
