@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started. Each finding below came with a
-failing case, and the plan was changed for each. The last column names the test or run that covers the fix. A
+The plan was reviewed against the requirements before design work started, and again once the RTL was written
+(R11). Each finding below came with a failing case, and the plan was changed for each. The last column names the test or run that covers the fix. A
 run that has not been made yet is marked as open.
 
 .. list-table::
@@ -88,3 +88,14 @@ run that has not been made yet is marked as open.
        at 3 passes, and checked again after the clock tree and hold repair.
      - synthesis at 2, 3 and 4 passes and the placed growth, in the plan's section on size and pass count and
        in ``runs/``: two passes are chosen. The check after the clock tree is open.
+   * - R11
+     - Candidates of event k at one every two cycles over the 504 cycles after its window. The drain took the
+       lowest non-empty lane, so under steady stub traffic new entries of low lanes kept an old entry of a high
+       lane waiting, the event was not complete for an unbounded time, and its first candidates had no data.
+     - high
+     - The drain serves a head of the ended half first, which completes the event at most 18 cycles after its
+       window. At the full rate at least 243 of the 252 candidates have data. Data for all 252 would need 17
+       cycles of stubs held back (about 4,400 flops) and is not provided.
+     - testbench run ``event_edge``: five full-rate events with stub bursts over the window ends lost 2, 16, 8, 17
+       and 35 candidates before the change and 2, 4, 3, 8 and 4 after; four probes read slot 0 around the
+       completion, one at the 18-cycle bound. Model test ``test_ended_window_drains_first``.

@@ -262,7 +262,12 @@ Where requests meet
    * - two requests of one lane in one cycle
      - stub first, then copy; each enters only if the lane queue has room at the start of the cycle
    * - several lane queues of one bank non-empty
-     - the lowest-numbered lane drains first, one entry a cycle
+     - one entry a cycle: the lowest-numbered lane whose head is of the other half than the last ``stub_sof``,
+       else the lowest-numbered non-empty lane
+   * - window end and candidates of its event
+     - the complete bit is set at the end of cycle T, at most 18 cycles after the window ends; a candidate of event
+       k in cycle c has data when ``T - 5 <= c <= s(k+2) - 5`` (design plan, Candidates and events), so at the
+       full rate at least 243 of the 252 candidates that follow the window have data
    * - entry drained into a full bin
      - dropped at the drain, ``mon_stub_drop`` of its layer in the next cycle
    * - ``stub_sof`` during an open window

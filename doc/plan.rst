@@ -460,14 +460,26 @@ that does not fit is dropped.
 Drain
 ~~~~~
 
-In every cycle each bank takes the head of its lowest-numbered non-empty lane queue. The slot is the occupancy
-count of the entry's half and bin, read in that cycle. When the count is 4 the bin is full and the entry is
-dropped. Otherwise the entry is written to slot n = count, the count becomes n+1, and the bank's write port
-writes the stub at the end of the next cycle. Slot n lies in word ``n >> 1``, in bits 31:0 for an even n and
-63:32 for an odd n. The bank address is ``64h + 2 bin + (n >> 1)``.
+In every cycle each bank takes the head of one lane queue. A head whose half differs from the half of the last
+captured ``stub_sof`` belongs to an ended window and goes first. The bank takes the lowest-numbered lane with such
+a head, and otherwise the lowest-numbered non-empty lane. After reset the half of the last ``stub_sof`` counts as
+0. The slot is the occupancy count of the entry's half and bin, read in that cycle. When the count is 4 the bin is
+full and the entry is dropped. Otherwise the entry is written to slot n = count, the count becomes n+1, and the
+bank's write port writes the stub at the end of the next cycle. Slot n lies in word ``n >> 1``, in bits 31:0 for
+an even n and 63:32 for an odd n. The bank address is ``64h + 2 bin + (n >> 1)``.
 
-A bank drains one entry a cycle, so a bank whose eight lane queues are full empties in 16 cycles. A stub that was pushed
-in cycle u+2 can be drained in cycle u+3 at the earliest and written at the end of cycle u+4.
+A bank drains one entry a cycle, so a bank whose eight lane queues are full empties in 16 cycles. A stub that was
+pushed in cycle u+2 can be drained in cycle u+3 at the earliest and written at the end of cycle u+4.
+
+The order bounds the time that an ended window takes to drain. Let e be the first cycle after the window of event
+k, which is s+504 for a window that runs its full length, or the cycle of the ``stub_sof`` that ends it. The last
+stub of the event is presented in cycle e-1 and pushed at the end of cycle e+1, so in cycle e+2 each bank holds at
+most 16 entries of event k and no request of it is left before the queues. From cycle e+2 an entry of the next
+event is either behind the entries of event k in its own lane or at the head of a lane of the last ``stub_sof``'s
+half, so the bank drains an entry of event k in every cycle until none is left. The last one is drained in cycle
+e+17 at the latest and written at the end of cycle e+18, and the complete bit of its half is set at the end of
+that cycle. The bound needs the ``stub_sof`` of event k+2 to come in cycle e+17 or later, which every window of
+17 cycles or more gives.
 
 Drops
 ~~~~~
@@ -479,18 +491,29 @@ Candidates and events
 ~~~~~~~~~~~~~~~~~~~~~
 
 A candidate names its event by its tag and reads half ``h = event mod 2`` of every bank. In cycle c+6 it reads
-the half's event number and complete bit and the occupancy count of its bin in each layer. When the half is
-complete and its event number equals the tag, slots 0 to count-1 of each bin are valid. Otherwise the candidate
-has no data: its hit mask is empty, ``no_data`` is 1, and it still leaves at cycle c+38.
+the half's event number and complete bit and the occupancy count of its bin in each layer, and word 0 of the bin
+is read at the end of the same cycle. When the half is complete and its event number equals the tag, slots 0 to
+count-1 of each bin are valid. Otherwise the candidate has no data: its hit mask is empty, ``no_data`` is 1, and
+it still leaves at cycle c+38.
 
 The last write of an event reaches its bank at the end of the cycle in which the complete bit is set, so every
 candidate that sees the bit reads every stub of the event. A new ``stub_sof`` for the same half clears the counts
 at the end of cycle s+1, and its first write reaches the bank at the end of cycle s+4 at the earliest. A candidate
 that still sees the old event reads in cycles up to s+1, before that write.
 
-For an event k whose window ends normally, a candidate of event k presented in cycle c has data exactly when
-cycle c+6 lies after the complete bit is set and before the ``stub_sof`` of event k+2 is captured, that is when
-``c <= s(k+2) - 5``.
+Let T be the cycle at the end of which the complete bit of event k is set. It lies between e+1 and e+18 (see
+Drain), and it is e+3 at most when every request of event k is drained by cycle e+2. A candidate of event k
+presented in cycle c has data exactly when ``T - 5 <= c <= s(k+2) - 5``, where s(k+2) is the cycle of the
+``stub_sof`` of event k+2.
+
+At the full rate the candidates of event k take the 252 slots of the 504 cycles after its window, from c = e or
+c = e+1, and the next window runs its full length, so s(k+2) = e+504. The candidates from c = e+13 to c = e+499
+have data for any stub traffic. The earlier ones have data from c = T-5 on, and the last two slots (c = e+500
+and e+502, or e+501 and e+503) never have data, because the half is cleared for event k+2 before they read it.
+At least 243 of the 252 candidates therefore have data (244 when the slots start at e+1), and 250 when every
+request of event k is drained by cycle e+2. Data for all 252 would need the half to stay readable for 504 cycles
+after T. The reuse by event k+2 would then wait 17 cycles, and the stubs of those cycles would have to be held
+back, 17 words of 256 bits or about 4,400 flops, which the block does not have.
 
 Reset
 -----

@@ -239,21 +239,23 @@ class StubWriter:
         # measure room before the drain
         rooms = [[QUEUE_DEPTH - len(queue) for queue in bank_queues] for bank_queues in self.queues]
 
-        # drain one entry per bank
+        # Drain one entry per bank. A head of the other half than the last stub_sof goes first, which bounds
+        # the drain of an ended window.
+        window_half = self.window[1] if self.window is not None else 0
         writes = []
         for bank, bank_queues in enumerate(self.queues):
-            for queue in bank_queues:
-                if not queue:
-                    continue
-                stub, phi_bin, half = queue.popleft()
-                self.queued[half] -= 1
-                count = self.counts[bank][half][phi_bin]
-                if count >= SLOTS:
-                    drops |= 1 << bank
-                else:
-                    self.counts[bank][half][phi_bin] = count + 1
-                    writes.append((bank, 64 * half + 2 * phi_bin + (count >> 1), count & 1, stub))
-                break
+            held = [queue for queue in bank_queues if queue]
+            if not held:
+                continue
+            ended = [queue for queue in held if queue[0][2] != window_half]
+            stub, phi_bin, half = (ended or held)[0].popleft()
+            self.queued[half] -= 1
+            count = self.counts[bank][half][phi_bin]
+            if count >= SLOTS:
+                drops |= 1 << bank
+            else:
+                self.counts[bank][half][phi_bin] = count + 1
+                writes.append((bank, 64 * half + 2 * phi_bin + (count >> 1), count & 1, stub))
         self.writes = writes
 
         # push binned requests

@@ -186,6 +186,7 @@ module mrf_stub_writer (
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : bank
         logic [LANES-1:0] lane_held;
+        logic [LANES-1:0] lane_ended;
         logic [LANES-1:0] lane_pop;
         logic [LANES-1:0] lane_drop;
         logic [LANES-1:0] lane_pending [2];
@@ -277,18 +278,23 @@ module mrf_stub_writer (
             stub_entry_t head;
             logic [4:0]  head_step;
 
-            assign head            = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
-            assign head_step       = {{4{head.copy & ~head.stub[23]}}, head.copy};
-            assign lane_held[lane] = stub_queue_held;
-            assign lane_head[lane] = head;
-            assign lane_bin[lane]  = head.stub[28:24] + head_step;
+            assign head             = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
+            assign head_step        = {{4{head.copy & ~head.stub[23]}}, head.copy};
+            assign lane_held[lane]  = stub_queue_held;
+            assign lane_ended[lane] = stub_queue_held & (head.half ^ stub_window_half);
+            assign lane_head[lane]  = head;
+            assign lane_bin[lane]   = head.stub[28:24] + head_step;
         end
 
-        // Drain the lowest-numbered lane that holds an entry
-        stub_entry_t drained;
-        logic [4:0]  drained_bin;
+        // Drain the ended half first
+        // A head of the other half than the last stub_sof is taken before the lowest held lane. The
+        // entries of an ended window then drain within the 16 cycles that the full queues take.
+        stub_entry_t      drained;
+        logic [4:0]       drained_bin;
+        logic [LANES-1:0] lane_ready;
 
-        assign lane_pop = lane_held & (~lane_held + 8'd1);
+        assign lane_ready = (|lane_ended) ? lane_ended : lane_held;
+        assign lane_pop   = lane_ready & (~lane_ready + 8'd1);
 
         always_comb begin
             drained     = '0;

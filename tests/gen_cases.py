@@ -285,6 +285,7 @@ class Case:
         self.traffic_start = None
         self.end = None
         self.epochs = None
+        self.schedules = []
 
     # Tracks and stubs
 
@@ -664,6 +665,21 @@ def generate(run, folder):
     print(f"run {run.name}: {final_length} cycles, {accepted} results ({no_data} without data), "
           f"{len(trace.error_beats())} rejected beats, drop cycles per layer {per_layer}, "
           f"{path.stat().st_size // 1024} kB, {time.time() - started:.1f} s", flush=True)
+    for line in schedule_report(final_case, trace):
+        print(f"run {run.name}: {line}", flush=True)
+
+
+def schedule_report(case, trace):
+    # Count the candidates of each full-rate schedule that found no data
+    results = trace.result_map()
+    lines = []
+    for number, window_end, first, last in case.schedules:
+        flags = [results[cycle] >> NO_DATA_BIT & 1 for cycle in case.candidates(first, last)]
+        lead = next((index for index, flag in enumerate(flags) if not flag), len(flags))
+        tail = next((index for index, flag in enumerate(reversed(flags)) if not flag), len(flags))
+        lines.append(f"event {number % 8} served from window end + {first - window_end}: {len(flags)} candidates, "
+                     f"{sum(flags)} without data ({lead} at the start, {tail} at the end)")
+    return lines
 
 
 # Scenarios
@@ -958,6 +974,120 @@ def event_edge(case):
             return straight_track(case, bin_phi(rng.choice(bins), 250 + rng.randint(-3, 9))), number
         case.stream(start + 16, start + 38, pick)
     case.event(g + 50 * LAYERS * LANES, (number + 1) % 8)
+
+    # Follow the last write of an event, then serve events at the full rate
+    cycle, number = completion_probes(case, g + 50 * LAYERS * LANES + 100, number + 2)
+    full_rate(case, cycle, number)
+
+
+def completion_probes(case, start, number):
+    # Each probe writes the last request of event k into slot 0 of a bin whose word 0 still holds a stub
+    # of event k-2. The old stub scores and the new one lies outside the z window, so a candidate that
+    # took the old word for event k would show a hit.
+    rng = case.rng
+    length = 60
+    for probe, (backlog, shift) in enumerate(((False, 0), (False, 1), (True, 0), (True, 1))):
+        layer = rng.randrange(LAYERS)
+        target = 5 + 8 * probe
+        centre = bin_phi(target, 128)
+        track = straight_track(case, centre)
+        windows = [start, start + length, start + 2 * length, start + 3 * length + shift]
+        for index, window in enumerate(windows):
+            case.event(window, number + index)
+        end = windows[3]
+
+        # Leave a scoring stub of event k-2 in slot 0
+        case.stub(windows[0] + 10, stub_word(layer, centre + 3, 0))
+        old_reads = case.candidates()
+        case.stream(windows[1] + 20, windows[1] + 40, lambda _cycle: (track, number))
+        for cycle in set(case.candidates()) - set(old_reads):
+            case.expect(cycle, no_data=False, hit_mask=1 << layer)
+
+        # Send the last request of event k
+        # The backlog fills every lane queue of the bank with a stub and its copy in the last window cycle.
+        # The copy of lane 7 is the target's slot 0 and drains last, in cycle e+17 after the window end e, while
+        # stubs of event k+1 arrive on the lower lanes behind the old entries.
+        if backlog:
+            pairs = rng.sample([bin_index for bin_index in range(0, BINS - 1, 2) if bin_index != target - 1], 7)
+            for lane, bin_index in enumerate(pairs):
+                case.stub(end - 1, stub_word(layer, bin_phi(bin_index, rng.randint(248, 254)), 0), lane)
+            case.stub(end - 1, stub_word(layer, bin_phi(target - 1, 250), 3000), 7)
+            for cycle in range(end, end + 6):
+                for lane in range(7):
+                    phi = bin_phi(rng.randrange(BINS), rng.randint(20, 235))
+                    case.stub(cycle, stub_word(layer, phi, 0), lane)
+            complete = end + 18
+        else:
+            case.stub(end - 1, stub_word(layer, centre - 5, 3000))
+            complete = end + 3
+
+        # Read the target around the completion
+        old_reads = case.candidates()
+        case.stream(end - 12, end + 30, lambda _cycle: (track, number + 2))
+        for cycle in set(case.candidates()) - set(old_reads):
+            if cycle + 6 <= complete:
+                case.expect(cycle, no_data=True)
+            else:
+                case.expect(cycle, no_data=False, hit_mask=0)
+        start = end + length
+        number += 4
+    return start, number
+
+
+def full_rate(case, start, number):
+    # Serve each event in the 504 cycles after its window, one candidate every slot. The stubs come at
+    # the workload's rate, with bursts across some window ends that leave entries of both halves in the
+    # lane queues.
+    rng = case.rng
+    etas = rng.sample(range(128), 12)
+    lengths = [WINDOW, WINDOW, WINDOW + 1, WINDOW, WINDOW, WINDOW]
+    starts = [start]
+    for length in lengths:
+        starts.append(starts[-1] + length)
+    tracks = []
+    for index, window in enumerate(starts[:-1]):
+        group = [case.track(rng.choice(etas)) for _ in range(70)]
+        case.realistic_event(window, number + index, group, noise=20)
+        tracks.append(group)
+    case.event(starts[-1], number + len(lengths))
+
+    # Burst aimed stubs over the window ends
+    def burst(index, first, last, lanes, layers=ALL_LAYERS):
+        group = [case.track(rng.choice(etas)) for _ in range(40)]
+        words = []
+        for track in group:
+            words += case.aimed_stubs(track, layers=layers)
+        rng.shuffle(words)
+        for cycle in range(first, last + 1):
+            for lane in lanes:
+                if case.stimulus.lanes.get(cycle, [None] * LANES)[lane] is None:
+                    case.stub(cycle, words.pop() if words else case.noise_stub(rng.choice(layers)), lane)
+        tracks[index] += group
+
+    ends = [window + WINDOW for window in starts[:-1]]
+    burst(1, ends[1] - 8, ends[1] - 1, range(LANES))
+    burst(2, starts[2], starts[2] + 23, range(LANES))
+    burst(2, ends[2] - 6, ends[2] - 1, range(LANES))
+    burst(3, starts[3], starts[3] + 11, range(4))
+    burst(3, ends[3] - 4, ends[3] - 1, range(LANES), layers=[2])
+    burst(4, starts[4], starts[4] + 15, range(7), layers=[2])
+    burst(4, ends[4] - 8, ends[4] - 1, range(LANES))
+    burst(5, starts[5], starts[5] + 59, range(LANES))
+
+    # Expect data from 13 cycles after the window end until 5 cycles before the half is reused
+    periods = []
+    for index in range(len(lengths) - 1):
+        first = starts[index + 1]
+        last = first + WINDOW - 1
+        periods.append((first, last, pick_from(case, number + index, tracks[index], etas, fakes=0.2)))
+        case.schedules.append((number + index, ends[index], first, last))
+    case.stream(starts[1], starts[-1] - 1, serve(periods))
+    for index in range(len(lengths) - 1):
+        for cycle in case.candidates(starts[index + 1], starts[index + 1] + WINDOW - 1):
+            if cycle > starts[index + 2] - 5:
+                case.expect(cycle, no_data=True)
+            elif cycle >= ends[index] + 13:
+                case.expect(cycle, no_data=False)
 
 
 def bin_phi(bin_index, offset):

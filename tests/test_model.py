@@ -536,3 +536,29 @@ def test_stub_drops():
 
     assert [(cycle, bench.outputs[cycle]["mon_stub_drop"]) for cycle in bench.output_cycles("mon_stub_drop")] == [
         (48, 0b000010), (64, 0b000100), (65, 0b000100)]
+
+
+def test_ended_window_drains_first():
+    # Sixteen requests of event 0 fill the layer-0 queues in the last window cycle, and stubs of event 1
+    # keep the low lanes busy after its stub_sof. The copy of lane 7 still drains by cycle e+17, so the
+    # complete bit is set at the end of e+18.
+    bench = Bench()
+    word = coef_word([0] * 6, [0] * 6, [0] * 6)
+    bench.configure(10, fields=[(64, 0)], tables=[(COEF_TABLE_0, 0b1, word), (COEF_TABLE_1, 0b1, word)])
+    start = 100
+    end = start + 504
+    bench.sof(start, 0)
+    bench.sof(end, 1)
+    for lane in range(7):
+        bench.stub(end - 1, lane, stub(0, 256 * (4 * lane + 2) + 250))
+    bench.stub(end - 1, 7, stub(0, 256 * 29 + 250))
+    for cycle in range(end, end + 40):
+        for lane in range(7):
+            bench.stub(cycle, lane, stub(0, 256 * (4 * lane + 1) + 100))
+    bench.beat(end + 12, candidate(phi0=256 * 30 + 100))
+    bench.beat(end + 14, candidate(phi0=256 * 30 + 100))
+    bench.run(end + 80)
+
+    assert bench.result(end + 12)["no_data"] == 1
+    assert bench.result(end + 14)["no_data"] == 0
+    assert bench.result(end + 14)["hit_mask"] == 0b1
