@@ -75,6 +75,11 @@ module mrf_stub_writer (
         end
     end
 
+    // Find the window half of the next cycle
+    logic window_half_next;
+
+    assign window_half_next = stub_port_sof ? stub_port_event[0] : stub_window_half;
+
     // Bin the stubs of the sof cycle with the live edge window
     logic       window_open;
     logic       bin_half;
@@ -185,8 +190,8 @@ module mrf_stub_writer (
     logic [LAYERS-1:0] bank_pending [2];
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : bank
-        logic [LANES-1:0] lane_held;
-        logic [LANES-1:0] lane_ended;
+        logic [LANES-1:0] lane_held_next;
+        logic [LANES-1:0] lane_ended_next;
         logic [LANES-1:0] lane_pop;
         logic [LANES-1:0] lane_drop;
         logic [LANES-1:0] lane_pending [2];
@@ -268,33 +273,57 @@ module mrf_stub_writer (
                 end
             end
 
+            // Find the head half of the next cycle
+            logic read_next;
+            logic entry0_half_next;
+            logic entry1_half_next;
+            logic head_half_next;
+
+            assign read_next             = stub_queue_read ^ lane_pop[lane];
+            assign entry0_half_next      = (load_stub[0] | load_copy[0]) ? stub_binned_half : stub_queue_entry0.half;
+            assign entry1_half_next      = (load_stub[1] | load_copy[1]) ? stub_binned_half : stub_queue_entry1.half;
+            assign head_half_next        = read_next ? entry1_half_next : entry0_half_next;
+            assign lane_held_next[lane]  = |valid_next;
+            assign lane_ended_next[lane] = (|valid_next) & (head_half_next ^ window_half_next);
+
             // Report the halves still held
             assign lane_pending[0][lane] = (stub_queue_valid[0] & ~stub_queue_entry0.half)
                                          | (stub_queue_valid[1] & ~stub_queue_entry1.half);
             assign lane_pending[1][lane] = (stub_queue_valid[0] & stub_queue_entry0.half)
                                          | (stub_queue_valid[1] & stub_queue_entry1.half);
 
-            // Restore the bin of the head before the lane is chosen
+            // Restore the bin of the head
             stub_entry_t head;
             logic [4:0]  head_step;
 
-            assign head             = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
-            assign head_step        = {{4{head.copy & ~head.stub[23]}}, head.copy};
-            assign lane_held[lane]  = stub_queue_held;
-            assign lane_ended[lane] = stub_queue_held & (head.half ^ stub_window_half);
-            assign lane_head[lane]  = head;
-            assign lane_bin[lane]   = head.stub[28:24] + head_step;
+            assign head            = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
+            assign head_step       = {{4{head.copy & ~head.stub[23]}}, head.copy};
+            assign lane_head[lane] = head;
+            assign lane_bin[lane]  = head.stub[28:24] + head_step;
         end
 
-        // Drain the ended half first
+        // Choose the next lane to drain, the ended half first
         // A head of the other half than the last stub_sof is taken before the lowest held lane. The
-        // entries of an ended window then drain within the 16 cycles that the full queues take.
-        stub_entry_t      drained;
-        logic [4:0]       drained_bin;
+        // entries of an ended window then drain within the 16 cycles that the full queues take. The
+        // choice is made a cycle ahead from the next queue state, which keeps it out of the count path.
         logic [LANES-1:0] lane_ready;
+        logic [LANES-1:0] stub_queue_drain;
 
-        assign lane_ready = (|lane_ended) ? lane_ended : lane_held;
-        assign lane_pop   = lane_ready & (~lane_ready + 8'd1);
+        assign lane_ready = (|lane_ended_next) ? lane_ended_next : lane_held_next;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                stub_queue_drain <= '0;
+            end else begin
+                stub_queue_drain <= lane_ready & (~lane_ready + 8'd1);
+            end
+        end
+
+        assign lane_pop = stub_queue_drain;
+
+        // Select the drained entry
+        stub_entry_t drained;
+        logic [4:0]  drained_bin;
 
         always_comb begin
             drained     = '0;
@@ -311,7 +340,7 @@ module mrf_stub_writer (
         logic             drain_valid;
         logic             drain_write;
 
-        assign drain_valid = |lane_held;
+        assign drain_valid = |stub_queue_drain;
         assign drain_slot  = count_array[{drained.half, drained_bin}];
         assign drain_write = drain_valid & ~drain_slot[2];
 
