@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, and again once the RTL was written
-(R11). Each finding below came with a failing case, and the plan was changed for each. The last column names the test or run that covers the fix. A
-run that has not been made yet is marked as open.
+(R11). Each finding below came with a failing case, and the plan was changed for each. The last column names the
+test or run that covers the fix. A run that has not been made yet is marked as open.
 
 .. list-table::
    :header-rows: 1
