@@ -1310,6 +1310,48 @@ def full_bins(case):
 
     case.stream(b + 40, c - 10, serve([(b + 40, c - 10, picker(a, 4))]))
     case.stream(c + 40, c + 300, serve([(c + 40, c + 300, picker(b, 5))]))
+
+    # Rank slot 0 over a far slot 3
+    # Layer-0 predictions about 4000 beyond either end of the range read bin 0 or 31. There the slot-3 stub
+    # scores 4096 or more and still loses to slot 0 by less than 4096, so bit 12 of its score decides.
+    d = c + 700
+    far_eta = 100
+    deflections = [256, 0, 0, 0, 0, 0]
+    last = case.write_field(d - 40, far_eta, deflections)
+    case.write_register(last + 2, PHI_WINDOW, 4095)
+    far = [case.track(far_eta, phi0=0, curv=curv, z0=0) for curv in (-3990, -4000, -4020, -4045)]
+    far += [case.track(far_eta, phi0=8191, curv=curv, z0=0) for curv in (3940, 4000, 4050)]
+    slots = {
+        0: [(bin_phi(0, 50), 0), (bin_phi(0, 180), 0), (bin_phi(0, 60), 1600), (bin_phi(0, 10), 400)],
+        31: [(bin_phi(31, 214), 0), (bin_phi(31, 64), 0), (bin_phi(31, 184), 2000), (bin_phi(31, 244), -600)],
+    }
+
+    # Check that every far track turns on bit 12
+    for track in far:
+        phi, z, bins = predict(deflections, track)
+        scores = []
+        for stub_phi, dz in slots[bins[0]]:
+            dphi = stub_phi - phi[0]
+            inside = abs(dphi) <= 4095 and abs(dz) <= 2048
+            scores.append(abs(dphi) + (abs(dz) >> 2) if inside else None)
+        first, second, third, fourth = scores
+        if (first is None or fourth is None or not fourth - 4096 < first <= fourth or fourth < 4096
+                or any(score is not None and score <= fourth for score in (second, third))):
+            raise ValueError(f"far track {track.identifier}: slot scores {scores} leave bit 12 unused")
+
+    # Fill both end bins in slot order
+    z_far = predict(deflections, far[0])[1][0]
+    case.event(d, 4)
+    for index, bin_index in enumerate(slots):
+        for slot, (stub_phi, dz) in enumerate(slots[bin_index]):
+            case.stub(d + 10 + 10 * index + slot, stub_word(0, stub_phi, z_far + dz), 0)
+    case.event(d + 40, 5)
+
+    # Read each far track three times
+    first = case.link.slot(d + 60)
+    case.stream(first, first + 6 * len(far) - 2, lambda beat: (far[(beat - first) // 2 % len(far)], 4))
+    for cycle in case.candidates(first):
+        case.expect(cycle, hit_mask=0b000001)
     for cycle in case.candidates():
         case.expect(cycle, no_data=False)
 
