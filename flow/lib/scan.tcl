@@ -42,3 +42,198 @@ proc swap_scan_flops {scan_enable_port} {
   puts "swap_scan_flops: $swapped flops swapped"
   return $swapped
 }
+
+# Instance that drives a net, or an empty string
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Port that drives a net through buffers, or an empty string
+proc scan_source_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Stitch every SDFH into 16 chains by placement
+# The flops sorted by x are cut into 16 strips of equal count, chain 0 in the
+# west. Each strip is walked in lanes of equal count, north in even lanes and
+# south in odd ones, with the lane count that gives the shortest wire.
+# SDFH has only QN, so every flop inverts the shifted bit.
+proc stitch_scan_chains {scan_enable_port chain_list} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set chain_count 16
+
+  # Check the scan ports
+  if {[$block findBTerm $scan_enable_port] eq "NULL"} {
+    error "stitch_scan_chains: no port $scan_enable_port"
+  }
+  foreach prefix {scan_in scan_out} {
+    set ports [lsearch -all -inline -regexp [lmap bterm [$block getBTerms] {$bterm getName}] "^$prefix\\\[\\d+\\\]$"]
+    if {[llength $ports] != $chain_count} {
+      error "stitch_scan_chains: [llength $ports] $prefix ports, the chain count is $chain_count"
+    }
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      if {[$block findBTerm "$prefix\[$chain\]"] eq "NULL"} {
+        error "stitch_scan_chains: no port $prefix\[$chain\]"
+      }
+    }
+  }
+
+  # Collect the flops and check their outputs, enables and clocks
+  # In shift every clock gate is held open by scan_en on its SE pin, so a
+  # flop shifts when its clock passes only buffers and such gates.
+  set flops {}
+  set enable_ok [dict create]
+  set clock_ok [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
+      error "stitch_scan_chains: [$inst getName] is a $master, which no chain can hold"
+    }
+    if {![string match SDFH* $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[[$inst findITerm QN] getNet] eq "NULL"} {
+      error "stitch_scan_chains: $name has no net on QN"
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {![dict exists $enable_ok $net]} {
+      if {[scan_source_port $net] ne $scan_enable_port} {
+        error "stitch_scan_chains: the SE pin of $name is not driven by $scan_enable_port"
+      }
+      dict set enable_ok $net 1
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    while {![dict exists $clock_ok $net]} {
+      if {$net eq "NULL"} {
+        error "stitch_scan_chains: the clock of $name is not connected"
+      }
+      lappend path $net
+      if {[scan_source_port $net] ne ""} {
+        break
+      }
+      set driver [scan_net_driver $net]
+      set kind [expr {$driver eq "" ? "nothing" : [[$driver getMaster] getName]}]
+      if {[string match BUF* $kind]} {
+        set net [[$driver findITerm A] getNet]
+      } elseif {[string match ICG* $kind] && [scan_source_port [[$driver findITerm SE] getNet]] eq $scan_enable_port} {
+        set net [[$driver findITerm CLK] getNet]
+      } else {
+        error "stitch_scan_chains: the clock of $name passes through $kind [$net getName], which shift cannot open"
+      }
+    }
+    foreach net $path {
+      dict set clock_ok $net 1
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set count [llength $flops]
+  if {$count < $chain_count} {
+    error "stitch_scan_chains: $count scan flops for $chain_count chains"
+  }
+
+  # Cut the strips and order each one
+  set flops [lsort -real -index 1 $flops]
+  set handle [open $chain_list w]
+  puts $handle "# chain position instance"
+  set first 0
+  set total 0.0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
+    set strip [lrange $flops $first [expr {$first + $length - 1}]]
+    incr first $length
+    set best ""
+    for {set lanes 1} {$lanes <= 16} {incr lanes} {
+      set order {}
+      for {set lane 0} {$lane < $lanes} {incr lane} {
+        set members [lrange $strip [expr {$lane * $length / $lanes}] [expr {($lane + 1) * $length / $lanes - 1}]]
+        set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
+        lappend order {*}[lsort -real -index 2 $direction $members]
+      }
+      set wire 0.0
+      foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        set wire [expr {$wire + abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
+      }
+      if {$best eq "" || $wire < [lindex $best 0]} {
+        set best [list $wire $lanes $order]
+      }
+    }
+    lassign $best wire lanes order
+
+    # Connect scan_in, each QN to the next SI, and the last QN to scan_out
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $previous
+    }
+    set position 0
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $handle "$chain $position [$inst getName]"
+      incr position
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {[llength [$previous getBTerms]] > 0} {
+      error "stitch_scan_chains: the last flop of chain $chain already drives port [[lindex [$previous getBTerms] 0] getName]"
+    }
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+      $scan_out disconnect
+      set tie [scan_net_driver $old]
+      if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
+        error "stitch_scan_chains: scan_out\[$chain\] was not tied off"
+      }
+
+      # Remove the tie, or rename its net when other loads keep it
+      if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+      } elseif {[$old getName] eq "scan_out\[$chain\]"} {
+        $old rename "[$tie getName]_tie"
+      }
+    }
+    $scan_out connect $previous
+
+    # Add the wires to the ports
+    set first_flop [lindex $order 0]
+    set last_flop [lindex $order end]
+    foreach {bterm flop} [list $scan_in $first_flop $scan_out $last_flop] {
+      set box [$bterm getBBox]
+      set wire [expr {$wire + abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - [lindex $flop 1]) \
+        + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - [lindex $flop 2])}]
+    }
+    set total [expr {$total + $wire}]
+    puts [format "stitch_scan_chains: chain %2d  %4d flops  %2d lanes  x %.1f to %.1f um  %.0f um of wire" \
+      $chain $length $lanes [lindex $strip 0 1] [lindex $strip end 1] $wire]
+  }
+  close $handle
+  puts [format "stitch_scan_chains: %d flops in %d chains, %.0f um of scan wire, chain list %s" \
+    $count $chain_count $total $chain_list]
+  return $count
+}
