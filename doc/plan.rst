@@ -526,6 +526,29 @@ Each pipeline stage's registers are clocked through a clock gate (``mrf_clock_ga
 before holds a candidate or a configuration slot. A gated register keeps its value while its stage is idle, so
 ``rc_data`` keeps the last refined candidate while ``rc_valid`` is 0.
 
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched on the placed netlist after register cloning and before repair. The scan flops are
+sorted by x and cut into 16 strips of equal count, so chain lengths differ by at most one. Chain 0 takes the
+westmost strip and chain 15 the eastmost. Inside its strip a chain runs north and south in alternate lanes.
+Chain i runs from ``scan_in[i]`` to the SI pin of its first flop, from the QN pin of each flop to the SI pin of
+the next, and from the QN pin of its last flop to ``scan_out[i]``. The stitching stops with an error when a
+flop's clock passes anything other than buffers and clock gates whose SE pin is on ``scan_en``, because such a
+flop would not shift. The order is written to ``build/mrf_engine/scan_chains.txt`` as chain, position and
+instance name.
+
+The scan flop (SDFH) has only an inverting output, and every flop therefore inverts the bit that it shifts. With
+``scan_en`` at 1, a bit at ``scan_in[i]`` before rising edge n appears at ``scan_out[i]`` after edge n + L - 1,
+where L is the length of chain i. It is inverted when L is odd.
+
+You run the shift simulation with ``make scan-shift``. It simulates the stitched netlist (``SCAN_NETLIST``,
+by default ``build/mrf_engine/3_3_place.v``, with the chain list in ``SCAN_CHAIN_LIST``) in Icarus with the
+kit's cell models. It shifts a walking one, a walking zero and random bits into every chain for 64 cycles more
+than the longest chain, and it fails when a ``scan_out`` bit is unknown or wrong after the flush, or when an SRAM
+enable is not 0 in any shift cycle. It reports the length and inversion of each chain as measured. ``make
+scan-shift-broken`` runs it on a copy with two scan inputs of chain 3 swapped, where it must fail.
+
 Floorplan
 ---------
 

@@ -10,8 +10,12 @@ STAGE_DB ?= $(FLOW_OUT)/3_3_place.odb
 STAGE_SPEF ?=
 FLOORPLAN_DB ?= $(FLOW_OUT)/3_1_place_global.odb
 VT_DB ?= $(FLOW_OUT)/3_3_place.odb
+SCAN_NETLIST ?= $(FLOW_OUT)/3_3_place.v
+SCAN_CHAIN_LIST ?= $(FLOW_OUT)/scan_chains.txt
+RESET_NETLIST ?= $(FLOW_OUT)/1_synth.v
 
-.PHONY: stage-report check-floorplan check-floorplan-broken vt-share
+.PHONY: stage-report check-floorplan check-floorplan-broken vt-share scan-shift scan-shift-broken reset-x \
+  reset-x-broken
 
 # Worst path of every pipeline stage at the setup corner
 # Give STAGE_SPEF for routed timing and RUN=name for a copy in runs/.
@@ -43,3 +47,40 @@ check-floorplan-broken:
 # SLVT share and utilization
 vt-share:
 	VT_DB=$(VT_DB) $(OPENROAD) -no_init -exit -threads $(CHECKS_THREADS) scripts/vt_share.tcl
+
+# Shift a pattern through every scan chain of the stitched netlist
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) --out $(CHECKS_OUT)/scan_shift
+
+# The shift simulation must fail on a copy with two scan inputs of chain 3 swapped
+scan-shift-broken:
+	@mkdir -p $(CHECKS_OUT)/scan_broken
+	$(PYTHON) scripts/scan_broken.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) --chain 3 \
+	  --out $(CHECKS_OUT)/scan_broken/netlist.v
+	@{ $(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_OUT)/scan_broken/netlist.v --chains $(SCAN_CHAIN_LIST) \
+	    --out $(CHECKS_OUT)/scan_broken; echo $$? > $(CHECKS_OUT)/scan_broken/status; } | tee $(CHECKS_OUT)/scan_broken/check.log
+	@if [ "$$(cat $(CHECKS_OUT)/scan_broken/status)" = 0 ]; then \
+	  echo "scan-shift-broken: FAILED: the simulation passed a chain with two scan inputs swapped"; exit 1; \
+	fi; \
+	if ! grep -q "^scan_shift: chain 3: FAIL" $(CHECKS_OUT)/scan_broken/check.log; then \
+	  echo "scan-shift-broken: FAILED: the simulation failed, but not on chain 3"; exit 1; \
+	fi; \
+	echo "scan-shift-broken: the simulation failed on the broken chain as it should"
+
+# Control outputs known after reset, from an unknown start, on the RTL and the synthesized netlist
+reset-x: $(RESET_NETLIST)
+	$(PYTHON) scripts/reset_x.py --out $(CHECKS_OUT)/reset_x/rtl
+	$(PYTHON) scripts/reset_x.py --out $(CHECKS_OUT)/reset_x/netlist --netlist $(RESET_NETLIST)
+
+# The reset simulation must fail on a copy of the RTL whose rc_valid register has no reset
+reset-x-broken:
+	@mkdir -p $(CHECKS_OUT)/reset_x/broken
+	@{ $(PYTHON) scripts/reset_x.py --out $(CHECKS_OUT)/reset_x/broken --broken; \
+	    echo $$? > $(CHECKS_OUT)/reset_x/broken/status; } | tee $(CHECKS_OUT)/reset_x/broken/check.log
+	@if [ "$$(cat $(CHECKS_OUT)/reset_x/broken/status)" = 0 ]; then \
+	  echo "reset-x-broken: FAILED: the simulation passed an rc_valid register without reset"; exit 1; \
+	fi; \
+	if ! grep -q "^reset_x: rc_valid .* unknown in [1-9]" $(CHECKS_OUT)/reset_x/broken/check.log; then \
+	  echo "reset-x-broken: FAILED: the simulation failed, but not on rc_valid"; exit 1; \
+	fi; \
+	echo "reset-x-broken: the simulation failed on rc_valid as it should"

@@ -47,18 +47,23 @@ def rtl_files(out_dir, broken):
 
 
 def run(command, log):
+    # Echo the tool's lines as they come, less the known notices
     started = time.time()
+    lines = []
+    notices = 0
     with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, text=True)
-    with open(log) as handle:
-        lines = handle.read().splitlines()
-    notices = sum(1 for line in lines if NOTICE.search(line))
-    for line in lines:
-        if not NOTICE.search(line):
-            print(line)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            handle.write(line)
+            lines.append(line.rstrip("\n"))
+            if NOTICE.search(line):
+                notices += 1
+            else:
+                print(line, end="", flush=True)
+        process.wait()
     if notices:
         print("reset_x: %d Icarus notices on constant selects and ifnone paths, in %s" % (notices, log))
-    return result.returncode, lines, time.time() - started
+    return process.returncode, lines, time.time() - started
 
 
 def main():

@@ -79,8 +79,10 @@ module mrf_scan_shift_tb;
 {enable_checks}
             if (cycle + 1 < CYCLES)
                 scan_in = pattern[cycle + 1];
-            if ((cycle + 1) % 200 == 0)
+            if ((cycle + 1) % 200 == 0) begin
                 $display("scan_shift: %0d of %0d cycles", cycle + 1, CYCLES);
+                $fflush();
+            end
         end
         $fclose(output_file);
         $display("scan_shift: %0d SRAM enable faults", enable_faults);
@@ -159,20 +161,23 @@ def measure(column, stream, limit):
 
 
 def run(command, log):
+    # Echo the tool's lines as they come, less the known notices
     started = time.time()
-    with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, text=True)
-    with open(log) as handle:
-        lines = handle.read().splitlines()
+    lines = []
     notices = 0
-    for line in lines:
-        if NOTICE.search(line):
-            notices += 1
-        else:
-            print(line)
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            handle.write(line)
+            lines.append(line.rstrip("\n"))
+            if NOTICE.search(line):
+                notices += 1
+            else:
+                print(line, end="", flush=True)
+        process.wait()
     if notices:
         print("scan_shift: %d Icarus notices on ifnone paths in the kit's models, in %s" % (notices, log))
-    return result.returncode, lines, time.time() - started
+    return process.returncode, lines, time.time() - started
 
 
 def main():
@@ -256,7 +261,7 @@ def main():
     if problems:
         for problem in problems:
             print("scan_shift: %s" % problem)
-        fail("%d problems" % len(problems))
+        fail("%d of the checks above failed" % len(problems))
     print("scan_shift: PASS: %d chains shift with the listed lengths and inversions, no SRAM enable in shift"
           % CHAINS)
 

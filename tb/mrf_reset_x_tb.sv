@@ -100,7 +100,7 @@ module mrf_reset_x_tb;
         if (failures == 0)
             $display("reset_x: PASS");
         else
-            $display("reset_x: FAIL: %0d outputs unknown after reset", failures);
+            $display("reset_x: FAIL: outputs unknown after reset: %0d", failures);
         $finish;
     end
 
