@@ -132,13 +132,13 @@ proc stitch_scan_chains {scan_enable_port chain_list} {
         break
       }
       set driver [scan_net_driver $net]
-      set kind [expr {$driver eq "" ? "nothing" : [[$driver getMaster] getName]}]
+      set kind [expr {$driver eq "" ? "no driver" : "[[$driver getMaster] getName] [$driver getName]"}]
       if {[string match BUF* $kind]} {
         set net [[$driver findITerm A] getNet]
       } elseif {[string match ICG* $kind] && [scan_source_port [[$driver findITerm SE] getNet]] eq $scan_enable_port} {
         set net [[$driver findITerm CLK] getNet]
       } else {
-        error "stitch_scan_chains: the clock of $name passes through $kind [$net getName], which shift cannot open"
+        error "stitch_scan_chains: the clock of $name comes from $kind on net [$net getName], which shift cannot open"
       }
     }
     foreach net $path {
