@@ -540,7 +540,8 @@ instance name.
 
 The scan flop (SDFH) has only an inverting output, and every flop therefore inverts the bit that it shifts. With
 ``scan_en`` at 1, a bit at ``scan_in[i]`` before rising edge n appears at ``scan_out[i]`` after edge n + L - 1,
-where L is the length of chain i. It is inverted when L is odd.
+where L is the length of chain i. It is inverted when L is odd. In functional mode ``scan_out[i]`` shows the last
+flop of chain i, which need not be reset, so it can stay unknown after a reset in simulation.
 
 You run the shift simulation with ``make scan-shift``. It simulates the stitched netlist (``SCAN_NETLIST``,
 by default ``build/mrf_engine/3_3_place.v``, with the chain list in ``SCAN_CHAIN_LIST``) in Icarus with the
