@@ -4,17 +4,13 @@
 import argparse
 import json
 import os
-import re
 import shutil
-import subprocess
 import sys
-import time
 
 import sim_cells
 
 ROOT = sim_cells.ROOT
 TESTBENCH = os.path.join(ROOT, "tb", "mrf_reset_x_tb.sv")
-NOTICE = re.compile(r"sorry: (constant selects in always_\* processes|ifnone with an edge-sensitive path)")
 
 # Control register whose reset the broken variant removes
 BROKEN_FILE = "rtl/mrf_out_format.sv"
@@ -46,26 +42,6 @@ def rtl_files(out_dir, broken):
     return [copy if path == source else path for path in files]
 
 
-def run(command, log):
-    # Echo the tool's lines as they come, less the known notices
-    started = time.time()
-    lines = []
-    notices = 0
-    with open(log, "w") as handle:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in process.stdout:
-            handle.write(line)
-            lines.append(line.rstrip("\n"))
-            if NOTICE.search(line):
-                notices += 1
-            else:
-                print(line, end="", flush=True)
-        process.wait()
-    if notices:
-        print("reset_x: %d Icarus notices on constant selects and ifnone paths, in %s" % (notices, log))
-    return process.returncode, lines, time.time() - started
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -75,6 +51,8 @@ def main():
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail("%s is not installed" % tool)
+    if args.netlist and args.broken:
+        fail("--broken changes the RTL and cannot be given with --netlist")
     os.makedirs(args.out, exist_ok=True)
 
     # Collect the sources
@@ -89,12 +67,12 @@ def main():
 
     # Compile and run
     image = os.path.join(args.out, "reset_x.vvp")
-    status, _, seconds = run(["iverilog", "-g2012", "-o", image, "-s", "mrf_reset_x_tb", TESTBENCH] + sources,
-                             os.path.join(args.out, "compile.log"))
+    command = ["iverilog", "-g2012", "-o", image, "-s", "mrf_reset_x_tb", TESTBENCH] + sources
+    status, _, seconds = sim_cells.run(command, os.path.join(args.out, "compile.log"), "reset_x")
     if status != 0:
         fail("iverilog stopped with status %d" % status)
     print("reset_x: compiled in %.1f s" % seconds)
-    status, lines, seconds = run(["vvp", "-n", image], os.path.join(args.out, "run.log"))
+    status, lines, seconds = sim_cells.run(["vvp", "-n", image], os.path.join(args.out, "run.log"), "reset_x")
     print("reset_x: simulated in %.1f s" % seconds)
     if status != 0:
         fail("vvp stopped with status %d" % status)

@@ -6,9 +6,7 @@ import os
 import random
 import re
 import shutil
-import subprocess
 import sys
-import time
 
 import sim_cells
 
@@ -23,7 +21,6 @@ ENABLES = {
     "fakeregfile_128x64": ["ren_in", "wen_in"],
 }
 MACRO = re.compile(r"^\s*(%s)\s+(\\\S+ |\S+)\s*\(" % "|".join(ENABLES), re.M)
-NOTICE = re.compile(r"sorry: ifnone with an edge-sensitive path")
 
 TESTBENCH = """// Scan shift
 `timescale 1ns/1ps
@@ -160,26 +157,6 @@ def measure(column, stream, limit):
     return None, None
 
 
-def run(command, log):
-    # Echo the tool's lines as they come, less the known notices
-    started = time.time()
-    lines = []
-    notices = 0
-    with open(log, "w") as handle:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in process.stdout:
-            handle.write(line)
-            lines.append(line.rstrip("\n"))
-            if NOTICE.search(line):
-                notices += 1
-            else:
-                print(line, end="", flush=True)
-        process.wait()
-    if notices:
-        print("scan_shift: %d Icarus notices on ifnone paths in the kit's models, in %s" % (notices, log))
-    return process.returncode, lines, time.time() - started
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -218,12 +195,12 @@ def main():
     # Compile and shift
     image = os.path.join(args.out, "scan_shift.vvp")
     sources = [testbench, args.netlist] + sim_cells.write_library(os.path.join(args.out, "cells"))
-    status, _, seconds = run(["iverilog", "-g2012", "-o", image, "-s", "mrf_scan_shift_tb"] + sources,
-                             os.path.join(args.out, "compile.log"))
+    command = ["iverilog", "-g2012", "-o", image, "-s", "mrf_scan_shift_tb"] + sources
+    status, _, seconds = sim_cells.run(command, os.path.join(args.out, "compile.log"), "scan_shift")
     if status != 0:
         fail("iverilog stopped with status %d" % status)
     print("scan_shift: compiled in %.1f s" % seconds)
-    status, lines, seconds = run(["vvp", "-n", image], os.path.join(args.out, "run.log"))
+    status, lines, seconds = sim_cells.run(["vvp", "-n", image], os.path.join(args.out, "run.log"), "scan_shift")
     if status != 0:
         fail("vvp stopped with status %d" % status)
     print("scan_shift: shifted %d cycles in %.1f s" % (cycles, seconds))

@@ -3,6 +3,8 @@
 import glob
 import os
 import re
+import subprocess
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLAVORS = ("R", "L", "SL")
@@ -10,6 +12,7 @@ PROJECT_CELLS = {"ICGx1_ASAP7_75t_L": os.path.join(ROOT, "tb", "cells", "ICGx1_A
 SRAM_MODELS = sorted(glob.glob(os.path.join(ROOT, "rtl", "sram", "*.sv")))
 MODULE = re.compile(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule\n", re.M | re.S)
 FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
+NOTICE = re.compile(r"sorry: (constant selects in always_\* processes|ifnone with an edge-sensitive path)")
 
 
 def kit_models():
@@ -51,3 +54,23 @@ def write_library(out_dir):
                 handle.write(body)
             files.append(target)
     return files + list(PROJECT_CELLS.values()) + SRAM_MODELS
+
+
+def run(command, log, name):
+    """Run a simulator step, echoing its lines as they come, less Icarus's known notices."""
+    started = time.time()
+    lines = []
+    notices = 0
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            handle.write(line)
+            lines.append(line.rstrip("\n"))
+            if NOTICE.search(line):
+                notices += 1
+            else:
+                print(line, end="", flush=True)
+        process.wait()
+    if notices:
+        print("%s: %d Icarus notices on constant selects and ifnone paths, in %s" % (name, notices, log))
+    return process.returncode, lines, time.time() - started
