@@ -299,11 +299,11 @@ registers hold the candidate. Stages that the stage-balance rule exempts are mar
      - SRAM
    * - ``extrap_product``
      - c+5
-     - curvature products
+     - curvature product and phi0 reduced to a sum and a carry row, carry out of the rounding byte
      -
    * - ``extrap_predict``
      - c+6
-     - phi and z predictions, phi bins, word-0 bank address
+     - sum of the two rows, phi and z predictions, phi bins, word-0 bank address
      -
    * - ``bank_check``
      - c+7

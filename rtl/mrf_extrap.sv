@@ -91,12 +91,70 @@ module mrf_extrap (
         ftable_word_z0    <= link_decode_z0;
     end
 
-    // Multiply curvature by the low and high halves of each coefficient.
-    // The halves are added in the next cycle, because the whole 13 x 10
-    // product and its carry chain do not fit in one cycle.
+    // Sum the product rows and the phi0 seed down to two rows.
+    // Only the carry out of the rounding byte is resolved here. The rest of
+    // the carry chain is left to the next cycle, where the bins then sit
+    // behind one two-input adder. The rows are kept modulo 2^23, which is
+    // exact because phi_pred lies in -8192 to 16383.
+    function automatic logic [45:0] compress(logic [22:0] a, logic [22:0] b, logic [22:0] c);
+        logic [22:0] sum;
+        logic [22:0] carry;
+
+        sum   = a ^ b ^ c;
+        carry = ((a & b) | (a & c) | (b & c)) << 1;
+        return {carry, sum};
+    endfunction
+
+    logic [22:0] product_row [6][12];
+    logic [22:0] tree_one [6][8];
+    logic [22:0] tree_two [6][6];
+    logic [22:0] tree_three [6][4];
+    logic [22:0] tree_four [6][3];
+    logic [22:0] product_sum [6];
+    logic [22:0] product_carry [6];
+    logic [8:0]  low_total [6];
+
+    always_comb begin
+        for (int layer = 0; layer < 6; layer++) begin
+            // Select one row per coefficient bit
+            for (int bit_index = 0; bit_index < 9; bit_index++)
+                product_row[layer][bit_index] = (23'(ftable_word_curv) & {23{ftable_word_k[layer][bit_index]}}) << bit_index;
+
+            // Negate the sign row as its inverse plus one
+            product_row[layer][9]  = (~23'(ftable_word_curv) & {23{ftable_word_k[layer][9]}}) << 9;
+            product_row[layer][10] = 23'(ftable_word_k[layer][9]) << 9;
+
+            // Seed with phi0 and the rounding constant
+            product_row[layer][11] = 23'({ftable_word_phi0, 8'd128});
+
+            // Reduce twelve rows to two
+            {tree_one[layer][1], tree_one[layer][0]} = compress(product_row[layer][0], product_row[layer][1], product_row[layer][2]);
+            {tree_one[layer][3], tree_one[layer][2]} = compress(product_row[layer][3], product_row[layer][4], product_row[layer][5]);
+            {tree_one[layer][5], tree_one[layer][4]} = compress(product_row[layer][6], product_row[layer][7], product_row[layer][8]);
+            {tree_one[layer][7], tree_one[layer][6]} = compress(product_row[layer][9], product_row[layer][10], product_row[layer][11]);
+
+            {tree_two[layer][1], tree_two[layer][0]} = compress(tree_one[layer][0], tree_one[layer][1], tree_one[layer][2]);
+            {tree_two[layer][3], tree_two[layer][2]} = compress(tree_one[layer][3], tree_one[layer][4], tree_one[layer][5]);
+            tree_two[layer][4] = tree_one[layer][6];
+            tree_two[layer][5] = tree_one[layer][7];
+
+            {tree_three[layer][1], tree_three[layer][0]} = compress(tree_two[layer][0], tree_two[layer][1], tree_two[layer][2]);
+            {tree_three[layer][3], tree_three[layer][2]} = compress(tree_two[layer][3], tree_two[layer][4], tree_two[layer][5]);
+
+            {tree_four[layer][1], tree_four[layer][0]} = compress(tree_three[layer][0], tree_three[layer][1], tree_three[layer][2]);
+            tree_four[layer][2] = tree_three[layer][3];
+
+            {product_carry[layer], product_sum[layer]} = compress(tree_four[layer][0], tree_four[layer][1], tree_four[layer][2]);
+
+            // Resolve the rounding byte to its carry
+            low_total[layer] = {1'b0, product_sum[layer][7:0]} + {1'b0, product_carry[layer][7:0]};
+        end
+    end
+
     logic               extrap_product_clk;
-    logic signed [17:0] extrap_product_low [6];
-    logic signed [17:0] extrap_product_high [6];
+    logic [14:0]        extrap_product_sum [6];
+    logic [14:0]        extrap_product_carry [6];
+    logic               extrap_product_round [6];
 
     mrf_clock_gate u_extrap_product_gate (
         .clk       (clk),
@@ -107,25 +165,27 @@ module mrf_extrap (
 
     always_ff @(posedge extrap_product_clk) begin
         for (int layer = 0; layer < 6; layer++) begin
-            extrap_product_low[layer]  <= ftable_word_curv * signed'({1'b0, ftable_word_k[layer][4:0]});
-            extrap_product_high[layer] <= ftable_word_curv * signed'(ftable_word_k[layer][9:5]);
+            extrap_product_sum[layer]   <= product_sum[layer][22:8];
+            extrap_product_carry[layer] <= product_carry[layer][22:8];
+            extrap_product_round[layer] <= low_total[layer][8];
         end
     end
 
-    // Add the seed and the rounding constant to the two partial products.
+    // Resolve the two rows into predictions and bins.
     // The table word is still held in this cycle because the next candidate
     // is at least two cycles behind.
-    logic signed [23:0] phi_sum [6];
+    logic [15:0]        phi_sum [6];
     logic signed [15:0] phi_pred [6];
     logic signed [15:0] z_pred [6];
     logic [4:0]         phi_bin [6];
 
     always_comb begin
         for (int layer = 0; layer < 6; layer++) begin
-            phi_sum[layer]  = signed'({3'b000, ftable_word_phi0, 8'd128})
-                            + 24'(extrap_product_low[layer])
-                            + (24'(extrap_product_high[layer]) <<< 5);
-            phi_pred[layer] = phi_sum[layer][23:8];
+            // Enter the rounding carry through a spare low bit, which keeps
+            // this a two-input adder.
+            phi_sum[layer]  = {extrap_product_sum[layer], extrap_product_round[layer]}
+                            + {extrap_product_carry[layer], 1'b1};
+            phi_pred[layer] = 16'(signed'(phi_sum[layer][15:1]));
             z_pred[layer]   = 16'(ftable_word_z0) + 16'(ftable_word_z_offset[layer]);
 
             if (phi_pred[layer] < 0)
