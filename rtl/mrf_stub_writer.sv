@@ -344,7 +344,20 @@ module mrf_stub_writer (
         assign drain_slot  = count_array[{drained.half, drained_bin}];
         assign drain_write = drain_valid & ~drain_slot[2];
 
-        assign bank_draining[layer] = drain_valid;
+        // Keep a copy of the drain flag for the clock gates
+        // The count and write gates sit early on the clock tree, so their enable
+        // must start at a flop of its own with a light load, not at the drain choice.
+        logic stub_queue_draining;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                stub_queue_draining <= 1'b0;
+            end else begin
+                stub_queue_draining <= |lane_ready;
+            end
+        end
+
+        assign bank_draining[layer] = stub_queue_draining;
         assign layer_drop[layer]    = (|lane_drop) | (drain_valid & drain_slot[2]);
 
         // Decode the drained bin
