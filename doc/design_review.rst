@@ -53,13 +53,16 @@ run that has not been made yet is marked as open.
      - high
      - Each bump is modelled by the points under its 16 um pad on the M9 straps, with a bump of each rail over
        the stub-bank wall and over the coefficient column.
-     - open: sign-off IR drop on the routed block
+     - the bump map of the sign-off configuration, written from the floorplan by ``make power-sources`` (12 bumps
+       per rail, each rail with bumps over the wall and over the column, in the plan's section on the power grid),
+       and sign-off IR drop on the routed block, which is still open
    * - R6
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge, so SRAM power reads about 60 mW against 13.5 mW.
      - high
      - The flow and the sign-off configuration use run-time copies of the SRAM Liberty files with internal
        power removed. The limits add 1.5 mW to each macro.
-     - open: sign-off power on the routed block (macro power about 13.5 mW)
+     - sign-off power on the routed block, over the workload run from its first candidate on, which is still
+       open (macro power about 13.5 mW)
    * - R7
      - ``scan_en`` holds the SRAM enables off only while it is high, so a capture cycle can write a random word.
      - medium

@@ -574,7 +574,41 @@ The rows take M1 and M2 followpin rails, which reach the M9 straps through via s
 a macro grid. M3 to M7 carry no supply strap, so their tracks stay free for signals. The supply enters through
 bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
 its 16 um pad. A bump of each rail sits over the stub-bank wall and over the coefficient column. The drop limit is
-3% per rail. The bump map and the drop analysis come with the routed block.
+3% per rail.
+
+The bumps stand in columns 50 um apart, and each column alternates VDD and VSS every 25 um, so each rail has a
+50 um pitch in both directions. The columns are shifted so that one lies over the stub-bank wall and the next over
+the coefficient column, and a VDD row and a VSS row sit 12.5 um below and above the middle of the core. Each bump
+feeds the drop analysis at five points, 3 um apart, on every strap of its rail that lies wholly under its pad.
+``make power-sources`` writes the map from the floorplan database into the sign-off configuration, and
+``make check-power-sources`` fails when the committed map no longer matches the floorplan. The table gives the map
+of the current floorplan (die 214.65 x 143.10 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Pitch
+     - Points per bump
+     - Bumps over the wall (x = 48.6 um)
+     - Bumps over the column (x = 98.6 um)
+   * - VDD
+     - 12
+     - 50 um
+     - 5 or 10
+     - y = 59.05, 109.05 um
+     - y = 59.05, 109.05 um
+   * - VSS
+     - 12
+     - 50 um
+     - 5 or 10
+     - y = 34.05, 84.05 um
+     - y = 34.05, 84.05 um
+
+Sign-off measures power over the testbench's workload run, from its ``traffic_start_ns`` figure, when the first
+candidate enters, to the end of the run. Before that cycle the run only fills the stub banks. The drop analysis
+needs the routed block and has not been run.
 
 Clocking
 --------

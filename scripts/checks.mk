@@ -43,3 +43,18 @@ check-floorplan-broken:
 # SLVT share and utilization
 vt-share:
 	VT_DB=$(VT_DB) $(OPENROAD) -no_init -exit -threads $(CHECKS_THREADS) scripts/vt_share.tcl
+
+# Clock tree, SLVT share and bump map checks
+
+POWER_DB ?= $(FLOW_OUT)/2_floorplan.odb
+
+.PHONY: power-sources check-power-sources
+
+# Bump map for the sign-off IR drop, from the floorplan
+power-sources:
+	$(PYTHON) scripts/power_sources.py --db $(POWER_DB) --out signoff/mrf_engine.sources.toml
+	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
+
+# The committed bump map must match the floorplan
+check-power-sources:
+	$(PYTHON) scripts/power_sources.py --db $(POWER_DB) --out signoff/mrf_engine.sources.toml --check

@@ -1,6 +1,7 @@
 # Sign-off configuration of the engine
 
-include = "signoff/mrf_engine.limits.toml"
+# The bump map is generated from the floorplan by scripts/power_sources.py
+include = ["signoff/mrf_engine.limits.toml", "signoff/mrf_engine.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -39,6 +40,14 @@ name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "build/mrf_engine/sram/fakeram7_64x256.lib" }
 model = ["rtl/sram/fakeram7_64x256.sv"]
+
+# Power over sustained traffic
+# The workload run fills the stub banks for two events before its first
+# candidate, so the window starts at the figure that the testbench prints for
+# that cycle.
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
 
 # Scan chains are stitched after placement
 [[inserted]]
