@@ -619,6 +619,10 @@ own. The tree is built once, with the SRAM clock pins on the register tree and t
 resistance. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the port
 registers within 30 ps of the mean arrival. The tree has not been built yet.
 
+``make clock-report`` measures a database with a built tree (``CLOCK_DB``, by default ``4_cts.odb``) at SS, TT
+and FF, one corner per OpenROAD session, because with several corners loaded the arrivals mix. It judges insertion
+delay and skew at SS and the port registers at every corner, and fails on a database whose clocks are still ideal.
+
 Size and pass count
 -------------------
 

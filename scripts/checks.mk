@@ -46,9 +46,57 @@ vt-share:
 
 # Clock tree, SLVT share and bump map checks
 
+CLOCK_DB ?= $(FLOW_OUT)/4_cts.odb
+CLOCK_SPEF ?=
+CLOCK_IDEAL_DB ?= $(FLOW_OUT)/3_3_place.odb
+CLOCK_SESSIONS := 3
 POWER_DB ?= $(FLOW_OUT)/2_floorplan.odb
+BROKEN_OUT := $(CHECKS_OUT)/broken
 
-.PHONY: power-sources check-power-sources
+.PHONY: clock-report clock-report-broken vt-share-broken power-sources check-power-sources
+
+# Insertion delay, skew and port registers at SS, TT and FF
+# Give CLOCK_SPEF for routed parasitics.
+clock-report:
+	$(PYTHON) scripts/clock_tree_report.py --db $(CLOCK_DB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	  --out $(CHECKS_OUT)/clock --threads $(CLOCK_SESSIONS)
+
+# The clock report must fail on ideal clocks and on a copy with one slow leaf buffer
+clock-report-broken:
+	@mkdir -p $(BROKEN_OUT)
+	@{ $(PYTHON) scripts/clock_tree_report.py --db $(CLOCK_IDEAL_DB) --out $(BROKEN_OUT)/clock_ideal \
+	    --threads $(CLOCK_SESSIONS); echo $$? > $(BROKEN_OUT)/clock_ideal.status; } | tee $(BROKEN_OUT)/clock_ideal.log
+	@if [ "$$(cat $(BROKEN_OUT)/clock_ideal.status)" = 0 ] || \
+	    ! grep -q "the clock tree is missing" $(BROKEN_OUT)/clock_ideal.log; then \
+	  echo "clock-report-broken: FAILED: the report did not fail on the missing tree of $(CLOCK_IDEAL_DB)"; exit 1; \
+	fi
+	BROKEN_DB=$(CLOCK_DB) BROKEN_OUT=$(BROKEN_OUT)/clock_slow_leaf.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/clock_tree_broken.tcl
+	@{ $(PYTHON) scripts/clock_tree_report.py --db $(BROKEN_OUT)/clock_slow_leaf.odb \
+	    $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --out $(BROKEN_OUT)/clock_slow_leaf --threads $(CLOCK_SESSIONS); \
+	    echo $$? > $(BROKEN_OUT)/clock_slow_leaf.status; } | tee $(BROKEN_OUT)/clock_slow_leaf.log
+	@if [ "$$(cat $(BROKEN_OUT)/clock_slow_leaf.status)" = 0 ]; then \
+	  echo "clock-report-broken: FAILED: the report passed a tree with a slow leaf buffer"; exit 1; \
+	fi; \
+	if ! grep -Eq "^SS +register skew at most 30 ps +FAIL" $(BROKEN_OUT)/clock_slow_leaf.log; then \
+	  echo "clock-report-broken: FAILED: the report failed, but not on the skew"; exit 1; \
+	fi; \
+	echo "clock-report-broken: the report failed on the missing tree and on the slow leaf as it should"
+
+# The SLVT check must fail on a copy with 30% of the cells swapped to SLVT
+vt-share-broken:
+	@mkdir -p $(BROKEN_OUT)
+	BROKEN_DB=$(VT_DB) BROKEN_OUT=$(BROKEN_OUT)/vt_slvt.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/vt_share_broken.tcl
+	@{ VT_DB=$(BROKEN_OUT)/vt_slvt.odb $(OPENROAD) -no_init -exit -threads 1 scripts/vt_share.tcl; \
+	    echo $$? > $(BROKEN_OUT)/vt_slvt.status; } | tee $(BROKEN_OUT)/vt_slvt.log
+	@if [ "$$(cat $(BROKEN_OUT)/vt_slvt.status)" = 0 ]; then \
+	  echo "vt-share-broken: FAILED: the check passed 30% SLVT cells"; exit 1; \
+	fi; \
+	if ! grep -q "SLVT share above the limit" $(BROKEN_OUT)/vt_slvt.log; then \
+	  echo "vt-share-broken: FAILED: the check failed, but not on the share"; exit 1; \
+	fi; \
+	echo "vt-share-broken: the check failed on the SLVT share as it should"
 
 # Bump map for the sign-off IR drop, from the floorplan
 power-sources:
