@@ -53,9 +53,9 @@ run that has not been made yet is marked as open.
      - high
      - Each bump is modelled by the points under its 16 um pad on the M9 straps, with a bump of each rail over
        the stub-bank wall and over the coefficient column.
-     - the bump map of the sign-off configuration, written from the floorplan by ``make power-sources`` (12 bumps
-       per rail, each rail with bumps over the wall and over the column, in the plan's section on the power grid),
-       and sign-off IR drop on the routed block, which is still open
+     - the bump map of the sign-off configuration, written from the floorplan by ``make power-sources`` and
+       described in the plan's section on the power grid, and sign-off IR drop on the routed block, which is
+       still open
    * - R6
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge, so SRAM power reads about 60 mW against 13.5 mW.
      - high
