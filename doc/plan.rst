@@ -581,8 +581,8 @@ The bumps stand in columns 50 um apart, and each column alternates VDD and VSS e
 the coefficient column, and a VDD row and a VSS row sit 12.5 um below and above the middle of the core. Each bump
 feeds the drop analysis at five points, 3 um apart, on every strap of its rail that lies wholly under its pad.
 ``make power-sources`` writes the map from the floorplan database into the sign-off configuration, and
-``make check-power-sources`` fails when the committed map no longer matches the floorplan. The table gives the map
-of the current floorplan (die 214.65 x 143.10 um).
+``make check-power-sources`` fails when the committed map no longer matches the floorplan. The table gives the
+committed map, made from a floorplan with a die of 213.84 x 142.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -591,20 +591,20 @@ of the current floorplan (die 214.65 x 143.10 um).
      - Bumps
      - Pitch
      - Points per bump
-     - Bumps over the wall (x = 48.6 um)
-     - Bumps over the column (x = 98.6 um)
+     - Bumps over the wall (x = 48.35 um)
+     - Bumps over the column (x = 98.35 um)
    * - VDD
      - 12
      - 50 um
      - 5 or 10
-     - y = 59.05, 109.05 um
-     - y = 59.05, 109.05 um
+     - y = 58.78, 108.78 um
+     - y = 58.78, 108.78 um
    * - VSS
      - 12
      - 50 um
      - 5 or 10
-     - y = 34.05, 84.05 um
-     - y = 34.05, 84.05 um
+     - y = 33.78, 83.78 um
+     - y = 33.78, 83.78 um
 
 Sign-off measures power over the testbench's workload run, from its ``traffic_start_ns`` figure, when the first
 candidate enters, to the end of the run. Before that cycle the run only fills the stub banks. The drop analysis
