@@ -30,4 +30,19 @@ early: $(FLOW_OUT)/3_1_place_global.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_1_place_global.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Everything that continuous integration runs
-ci: test-model check-cases test-rtl ci-place early check-floorplan check-floorplan-broken
+ci: test-model check-cases test-rtl ci-place early check-floorplan check-floorplan-broken check-power-sources
+
+# Full sign-off: the flow to GDS, the sign-off command, then the project's own
+# checks on the routed block. Both run even when the first fails.
+.PHONY: signoff own-checks
+signoff: gds sram-views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	$(MAKE) stage-report STAGE_DB=$(FLOW_OUT)/6_final.odb STAGE_SPEF=$(FLOW_OUT)/6_final.spef
+	$(MAKE) clock-report clock-report-broken CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final.spef
+	$(MAKE) vt-share vt-share-broken VT_DB=$(FLOW_OUT)/6_final.odb
+	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken check-power-sources

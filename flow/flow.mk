@@ -6,13 +6,17 @@ FLOW_OUT := build/$(FLOW_DESIGN)
 DESIGN_JSON ?= design.json
 N_PASSES ?= 2
 FLOW_THREADS := 8
+ROUTE_THREADS := 8
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SRAM_MACROS := fakeregfile_128x64 fakeram7_128x64 fakeram7_64x256
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
 FLOW_STAMP := tclsh flow/lib/stamp.tcl
-FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) \
-  constraints/$(FLOW_DESIGN).func.sdc constraints/$(FLOW_DESIGN).shift.sdc
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) constraints/$(FLOW_DESIGN).func.sdc
 
 export DESIGN_JSON N_PASSES
 
@@ -28,7 +32,7 @@ define flow_run
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan place-global clone place ci-place clone-list flow-clean FORCE
+.PHONY: synth floorplan place-global clone place clock route-global route-detail final gds ci-place clone-list flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -36,6 +40,11 @@ floorplan: $(FLOW_OUT)/2_floorplan.odb
 place-global: $(FLOW_OUT)/3_1_place_global.odb
 clone: $(FLOW_OUT)/3_2_clone.odb
 place: $(FLOW_OUT)/3_3_place.odb
+clock: $(FLOW_OUT)/4_cts.odb
+route-global: $(FLOW_OUT)/5_1_route_global.odb
+route-detail: $(FLOW_OUT)/5_2_route_detail.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
 
 # Synthesis, floorplan and global placement, failing on any check
 ci-place: place-global
@@ -89,10 +98,53 @@ $(FLOW_OUT)/3_3_place.stamp: $(FLOW_OUT)/3_2_clone.odb FORCE
 $(FLOW_OUT)/3_3_place.odb: $(FLOW_OUT)/3_3_place.stamp
 	$(call flow_run,3_3_place,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/place.tcl)
 
+# Clock tree, with setup and hold repair
+$(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/3_3_place.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/clock.tcl $(FLOW_OUT)/3_3_place.odb
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.stamp
+	$(call flow_run,4_cts,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/clock.tcl)
+
+# Global route, repair on the routed estimate, and fill
+$(FLOW_OUT)/5_1_route_global.stamp: $(FLOW_OUT)/4_cts.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_global.tcl $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/5_1_route_global.odb: $(FLOW_OUT)/5_1_route_global.stamp
+	$(call flow_run,5_1_route_global,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/route_global.tcl)
+
+# Detailed route
+$(FLOW_OUT)/5_2_route_detail.stamp: $(FLOW_OUT)/5_1_route_global.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_detail.tcl $(FLOW_OUT)/5_1_route_global.odb
+$(FLOW_OUT)/5_2_route_detail.odb: $(FLOW_OUT)/5_2_route_detail.stamp
+	$(call flow_run,5_2_route_detail,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_detail.tcl)
+
+# Final database, DEF, netlist, SDC and SPEF
+$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_2_route_detail.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_2_route_detail.odb
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
+	$(call flow_run,6_final,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/final.tcl)
+
+# KLayout technology with the LEFs the layout was made with
+# The LEF paths in it count from the DEF's folder.
+$(FLOW_OUT)/klayout/asap7.lyt: $(FLOW_OUT)/6_final.odb
+	@mkdir -p $(FLOW_OUT)/klayout
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(FLOW_OUT) \
+	  --lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(SRAM_MACROS),$(ASAP7)/lef/$(macro).lef)
+
+# GDS: the routed DEF merged with the cells' layouts
+# The fakeram and fakeregfile macros have an abstract only, so their cells
+# stay empty in the GDS.
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout/asap7.lyt
+	$(call flow_run,6_gds,env GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(FLOW_DESIGN) \
+	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout/asap7.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
 # Keep a copy of the clone list with a run record
 clone-list: $(FLOW_OUT)/3_2_clone.odb
 	@test -n "$(RUN)" || { echo "clone-list: give RUN=name"; exit 1; }
 	cp $(FLOW_OUT)/clones.csv runs/$(RUN).clones.csv
 
 flow-clean:
-	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/logs $(FLOW_OUT)/synth
+	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* \
+	  $(FLOW_OUT)/klayout $(FLOW_OUT)/logs $(FLOW_OUT)/synth

@@ -10,7 +10,7 @@ STAGE_DB ?= $(FLOW_OUT)/3_3_place.odb
 STAGE_SPEF ?=
 FLOORPLAN_DB ?= $(FLOW_OUT)/3_1_place_global.odb
 VT_DB ?= $(FLOW_OUT)/3_3_place.odb
-SCAN_NETLIST ?= $(FLOW_OUT)/3_3_place.v
+SCAN_NETLIST ?= $(FLOW_OUT)/6_final.v
 SCAN_CHAIN_LIST ?= $(FLOW_OUT)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW_OUT)/1_synth.v
 

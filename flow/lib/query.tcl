@@ -118,3 +118,48 @@ proc ports_matching {pattern} {
   set keyed [lsort -index 0 $keyed]
   return [lmap entry $keyed {lindex $entry 2}]
 }
+
+# Tree net nearest to a point that clocks flops straight from the root
+# The walk follows repeaters only, so nets behind a clock gate are left out.
+proc nearest_register_leaf {root_net point} {
+  lassign $point found x y
+  set best ""
+  set best_distance 0
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_repeater $inst]} {
+        set out [output_iterm $inst]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set clocks_flops 1
+      }
+    }
+    if {!$clocks_flops || $net eq $root_net} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "nearest_register_leaf: no tree net clocks flops from [$root_net getName]"
+  }
+  return $best
+}

@@ -26,9 +26,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 remove_buffers
 
 # Size the core
-# The outline holds the standard cells, counted with their scan flops, and
-# the macros at the starting utilization, in a rectangle 1.5 times as wide
-# as it is tall.
+# The outline was fixed at RTL freeze. It held the synthesized standard cells,
+# counted with their scan flops, and the macros at the starting utilization,
+# in a rectangle 1.5 times as wide as it is tall, with a margin of four rows
+# (1.08 um) round the core. The area of the current netlist is reported
+# against it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -44,20 +46,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_height 0.27
-set site_width 0.054
-
-# Keep a margin of four rows round the core
-# The outer rails then get their via stacks inside the die. The die height
-# solves (1.5 h - 2 m) (h - 2 m) = core area.
+lassign $die_size die_width die_height
 set margin 1.08
-set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3}]
-set core_height [expr {2 * $row_height * ceil(($die_height - 2 * $margin) / (2 * $row_height))}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
 set core_width [expr {$die_width - 2 * $margin}]
-puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.0f um2 at %.2f" \
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros %.0f um2, core %.0f um2 at %.3f" \
   $cell_area $macro_area [expr {$core_width * $core_height}] \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]

@@ -72,8 +72,10 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
 # Floorplan
+# The outline was sized from these targets and fixed at RTL freeze.
 set core_utilization 0.54
 set aspect_ratio 1.5
+set die_size {213.84 142.56}
 set macro_halo 1.89
 set tap_distance 25
 set signal_layers {M1 M7}
@@ -89,3 +91,21 @@ set wire_rc_layer_clock M5
 set setup_margin_ps 0
 set slew_margin 10
 set cap_margin 10
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_balance_tolerance_ps 8
+set hold_margin_ps 12
+
+# Routing
+set clock_layers {M4 M7}
+set route_adjustment 0.25
+set diode_cell ""
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,205 @@
+# Clock tree balancing
+
+# Latest rising arrival at a clock pin, in ps
+proc clock_arrival_ps {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set worst ""
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$worst eq "" || $arrival > $worst} {
+      set worst $arrival
+    }
+  }
+  $paths finish
+  if {$worst eq ""} {
+    error "clock_arrival_ps: no clock reaches $pin_name"
+  }
+  return [expr {$worst * 1e12}]
+}
+
+# Clock pins of the flops and macros below a net, through repeaters
+proc clock_sinks_below {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_repeater $inst]} {
+        set out [output_iterm $inst]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      } elseif {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Branches of the tree that can be delayed as a whole
+# Each clock gate heads a branch, entered at its CLK pin. The flops and
+# macros that the root reaches through repeaters alone form one more branch,
+# entered at the input of the buffer that drives the register tree.
+proc clock_branches {root_net} {
+  set branches {}
+  foreach inst [instances_of_master ICG*] {
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [clock_sinks_below $gated]
+    if {[llength $sinks]} {
+      dict set branches [$inst getName]/CLK $sinks
+    }
+  }
+  set register_net [[ord::get_db_block] findNet [$root_net getName]_regs]
+  if {$register_net eq "NULL"} {
+    error "clock_branches: the tree has no register net [$root_net getName]_regs"
+  }
+  set driver [$register_net getFirstOutput]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set entry "[[$driver getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  dict set branches $entry [clock_sinks_below $register_net]
+  return $branches
+}
+
+# Mean arrival over a list of clock pins, in ps
+proc mean_arrival_ps {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival_ps $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Delay the early branches to the latest one
+# Each round puts buffers ahead of a branch's entry pin, as many as its
+# shortfall needs at the delay a buffer gave in the round before. The target
+# stays at the first round's latest mean, since the added buffers load the
+# tree and move every branch a little later.
+proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds} {
+  set branches [clock_branches $root_net]
+  set step [dict create]
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set means [dict create]
+    dict for {entry sinks} $branches {
+      dict set means $entry [mean_arrival_ps $sinks]
+    }
+    if {$round == 1} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+    }
+    set moved 0
+    dict for {entry mean} $means {
+      set shortfall [expr {$target - $mean}]
+      if {$shortfall <= $tolerance_ps} {
+        continue
+      }
+      if {[dict exists $step $entry]} {
+        lassign [dict get $step $entry] last_mean count
+        set per_buffer [expr {max(5.0, ($mean - $last_mean) / $count)}]
+      } else {
+        set per_buffer 20.0
+      }
+      set count [expr {max(1, int(round($shortfall / $per_buffer)))}]
+      set pin [sta::find_pin $entry]
+      set iterm [[ord::get_db_block] findITerm $entry]
+      lassign [$iterm getAvgXY] found x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      for {set index 0} {$index < $count} {incr index} {
+        set net [$iterm getNet]
+        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list $entry] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clock_delay_${added} -net_name clock_delay_net_${added}
+        incr added
+      }
+      dict set step $entry [list $mean $count]
+      incr moved
+    }
+    puts [format "balance_clock_branches: round %d, target %.1f ps, %d branches delayed, %d buffers so far" \
+      $round $target $moved $added]
+    if {$moved == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
+# Nets of the register tree, from the root through repeaters
+proc register_tree_nets {root_net} {
+  set found {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        set out [output_iterm [$iterm getInst]]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+          lappend found [$out getNet]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock a macro pin from the register tree through a buffer of its own
+# The tap is the tree net near the pin whose arrival, with the buffer and
+# its wire, comes closest to the target.
+proc hang_macro_clock {pin root_net target_ps buffer_cell reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach net [register_tree_nets $root_net] {
+    if {[string match macro_clock_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance > $reach_um} {
+      continue
+    }
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match macro_clock_* [[$iterm getInst] getName]]} {
+        set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        break
+      }
+    }
+    if {$sink eq ""} {
+      continue
+    }
+    set estimate [expr {[clock_arrival_ps $sink] + 35.0 + 0.5 * $distance}]
+    if {$best eq "" || abs($estimate - $target_ps) < abs($best_estimate - $target_ps)} {
+      set best $net
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    error "hang_macro_clock: no register tree net within $reach_um um of [[$pin getInst] getName]"
+  }
+  set index [llength [instances_named macro_clock_*]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] macro_clock_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block macro_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  return [list $best $best_estimate]
+}

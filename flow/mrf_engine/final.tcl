@@ -1,0 +1,34 @@
+# mrf_engine final database and views
+
+source [file join [file dirname [info script]] setup.tcl]
+foreach script {stage checks} {
+  source $root/flow/lib/$script.tcl
+}
+stage_begin 6_final
+set ::clock_tree_built 1
+load_stage 5_2_route_detail.odb
+global_connect
+
+# Check antennas and supplies
+# ASAP7's technology LEF has no antenna rules, so check_antennas has nothing
+# to find; it runs so that a rule added to the LEF would show.
+check_antennas -report_file $build_dir/6_antennas.rpt
+check_supply_pins
+check_supply_grid
+
+# Write the views
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# Extract and report
+# One rule set serves every corner.
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+stage_report 6_final

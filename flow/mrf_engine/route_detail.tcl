@@ -1,0 +1,31 @@
+# mrf_engine detailed route
+
+source [file join [file dirname [info script]] setup.tcl]
+foreach script {stage checks} {
+  source $root/flow/lib/$script.tcl
+}
+stage_begin 5_2_route_detail
+set ::clock_tree_built 1
+load_stage 5_1_route_global.odb
+if {![grt::have_routes]} {
+  stage_fail "5_1_route_global.odb holds no global route"
+}
+
+# Route in detail on the layers of the global route
+set route_layers {M2 M7}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
+  -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+  -droute_end_iter 64 -verbose 1
+stage_mark routed
+
+# Fail on any marker the router left
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  puts "flow: $violations routing violations remain"
+}
+write_db $build_dir/5_2_route_detail.odb
+if {$violations > 0} {
+  stage_fail "$violations routing violations remain, see 5_2_route_drc.rpt"
+}
+save_stage 5_2_route_detail

@@ -1,0 +1,50 @@
+# mrf_engine global route
+
+source [file join [file dirname [info script]] setup.tcl]
+foreach script {stage checks} {
+  source $root/flow/lib/$script.tcl
+}
+stage_begin 5_1_route_global
+set ::clock_tree_built 1
+load_stage 4_cts.odb
+
+# Route signals on M2 to M7
+# M1 stays with the cells' own pins, inside the M1 to M7 that signals may use.
+set route_layers {M2 M7}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+
+# Route globally
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+stage_mark routed
+
+# Repair slew and capacitance on the routed estimate
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+stage_mark design
+
+# Repair setup with scan_en held low, then hold with it free
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+estimate_parasitics -global_routing
+stage_mark timing
+
+# Fill the rows
+# Fillers and decaps go in before detailed routing, so the router sees them
+# and no decap lands against a finished wire.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+check_supply_pins
+check_constraints
+save_stage 5_1_route_global
