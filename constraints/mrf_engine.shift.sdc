@@ -9,10 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Scan enable held high
-# Shift mode times only the chains, with every clock gate forced open
-# through its test pin and every SRAM enable held off.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable left free
+# A scan test drops scan_en between the last shift edge and the capture edge,
+# so its paths to every scan flop, clock gate and SRAM enable are timed here
+# with the port's own delays, together with the chains.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, and again once the RTL was written
-(R11). Each finding below came with a failing case, and the plan was changed for each. The last column names the
+(R11 and R12). Each finding below came with a failing case, and the plan was changed for each. The last column names the
 test or run that covers the fix. A run that has not been made yet is marked as open.
 
 .. list-table::
@@ -102,3 +102,12 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - testbench run ``event_edge``: five full-rate events with stub bursts over the window ends lost 2, 16, 8, 17
        and 35 candidates before the change and 2, 4, 3, 8 and 4 after; four probes read slot 0 around the
        completion, one at the 18-cycle bound. Model test ``test_ended_window_drains_first``.
+   * - R12
+     - ``func`` holds ``scan_en`` at 0 and ``shift`` held it at 1, so no path from it was timed. In a scan test
+       it falls between the last shift edge and the capture edge, with a minimum input delay of 0. A flop whose
+       ``scan_en`` branch is shorter than its clock path would load its functional input a cycle early.
+     - medium
+     - The shift mode leaves ``scan_en`` free, so its paths to every scan flop, clock gate and SRAM enable are
+       timed at 10 ns with the port's delays. The flow repairs hold with ``scan_en`` free after the clock tree
+       and after global routing.
+     - sign-off setup and hold in mode ``shift`` at every corner on the routed block
