@@ -581,9 +581,28 @@ Data flows from west to east and the pass-through bus crosses the middle from no
 
 The outline is a rectangle 1.5 times as wide as it is tall. Its core holds the synthesized standard cells, counted
 with their scan flops, and the nine macros at 54% utilization. A margin of four rows (1.08 um) lies round the
-core. With two passes and the current synthesis (run r10) the cells take 10,983 um2 and the macros 5,159 um2, so
-the core is 29,948 um2 and the die 214.65 x 143.10 um. The outline follows the netlist until RTL freeze, when it
-is fixed.
+core. The outline was fixed at RTL freeze (commit ``fe01ab0``) from the synthesis of that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells with scan flops
+     - 10,815 um2
+   * - nine macros
+     - 5,159 um2
+   * - core needed at 54%
+     - 29,581 um2
+   * - die height h, from (1.5 h - 2.16) (h - 2.16) = 29,581 um2, rounded up to an even row count
+     - 142.56 um (520 rows of 0.27 um in the core)
+   * - die width, 1.5 h on the 0.054 um site grid
+     - 213.84 um
+   * - core
+     - 211.68 x 140.40 um (29,720 um2, 53.7% at freeze)
+
+``flow/mrf_engine/setup.tcl`` holds the outline as a fixed setting, and the floorplan reports the utilization
+that the current netlist gives in it.
 
 .. list-table::
    :header-rows: 1
