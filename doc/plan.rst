@@ -540,7 +540,8 @@ coefficient column.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. There are 16 chains, stitched by placement from west to east and balanced in length.
+Every flop is a scan flop. There are 16 chains, stitched after the clock tree from west to east and balanced in
+length.
 ``scan_en`` forces every clock gate open through its test-enable pin and forces every SRAM chip enable off, so a
 shift never writes a table. The capture cycles between shifts can still write an SRAM from the shifted state, so
 the tables are undefined after any scan operation and must be reloaded after the reset that follows it.
@@ -552,9 +553,12 @@ before holds a candidate or a configuration slot. A gated register keeps its val
 Scan chains
 ~~~~~~~~~~~
 
-The chains are stitched on the placed netlist after register cloning and before repair. The scan flops are
-sorted by x and cut into 16 strips of equal count, so chain lengths differ by at most one. Chain 0 takes the
-westmost strip and chain 15 the eastmost. Inside its strip a chain runs north and south in alternate lanes.
+The chains are stitched once the clock tree is built, ahead of timing repair. The scan flops are sorted by x and
+cut into 16 strips of equal count, so chain lengths differ by at most one. Chain 0 takes the westmost strip and
+chain 15 the eastmost. Inside its strip a chain visits its flops from the latest clock arrival to the earliest, in
+steps of 10 ps, and runs north and south in alternate lanes within each step. A shifted bit then never moves to a
+flop clocked more than one step later than the flop it leaves, so the short QN to SI hops need no hold buffers
+(stitched by placement alone, they crossed up to 170 ps of skew).
 Chain i runs from ``scan_in[i]`` to the SI pin of its first flop, from the QN pin of each flop to the SI pin of
 the next, and from the QN pin of its last flop to ``scan_out[i]``. The stitching stops with an error when a
 flop's clock passes anything other than buffers and clock gates whose SE pin is on ``scan_en``, because such a
@@ -567,7 +571,7 @@ where L is the length of chain i. It is inverted when L is odd. In functional mo
 flop of chain i, which need not be reset, so it can stay unknown after a reset in simulation.
 
 You run the shift simulation with ``make scan-shift``. It simulates the stitched netlist (``SCAN_NETLIST``,
-by default ``build/mrf_engine/3_3_place.v``, with the chain list in ``SCAN_CHAIN_LIST``) in Icarus with the
+by default ``build/mrf_engine/6_final.v``, with the chain list in ``SCAN_CHAIN_LIST``) in Icarus with the
 kit's cell models. It shifts a walking one, a walking zero and random bits into every chain for 64 cycles more
 than the longest chain, and it fails when a ``scan_out`` bit is unknown or wrong after the flush, or when an SRAM
 enable is not 0 in any shift cycle. It reports the length and inversion of each chain as measured. ``make

@@ -70,12 +70,40 @@ proc scan_source_port {net} {
   return ""
 }
 
+# Walk a set of flops in lanes, with the lane count that gives the shortest wire
+proc scan_walk_lanes {flops} {
+  set length [llength $flops]
+  set flops [lsort -real -index 1 $flops]
+  set best ""
+  for {set lanes 1} {$lanes <= min(16, $length)} {incr lanes} {
+    set order {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set members [lrange $flops [expr {$lane * $length / $lanes}] [expr {($lane + 1) * $length / $lanes - 1}]]
+      set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -real -index 2 $direction $members]
+    }
+    set wire 0.0
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+      set wire [expr {$wire + abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
+    }
+    if {$best eq "" || $wire < [lindex $best 0]} {
+      set best [list $wire $lanes $order]
+    }
+  }
+  return $best
+}
+
 # Stitch every SDFH into 16 chains by placement
 # The flops sorted by x are cut into 16 strips of equal count, chain 0 in the
 # west. Each strip is walked in lanes of equal count, north in even lanes and
 # south in odd ones, with the lane count that gives the shortest wire.
 # SDFH has only QN, so every flop inverts the shifted bit.
-proc stitch_scan_chains {scan_enable_port chain_list} {
+# Given the clock arrival of each flop (a dict of instance name to ps), a
+# strip is walked from its latest clocks to its earliest instead, in steps of
+# arrival_step_ps, with the lanes inside each step. A shift bit then never
+# passes to a flop clocked later by more than one step, so the short QN to SI
+# hops hold without delay buffers.
+proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_ps 10.0}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set chain_count 16
@@ -163,23 +191,41 @@ proc stitch_scan_chains {scan_enable_port chain_list} {
     set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
     set strip [lrange $flops $first [expr {$first + $length - 1}]]
     incr first $length
-    set best ""
-    for {set lanes 1} {$lanes <= 16} {incr lanes} {
-      set order {}
-      for {set lane 0} {$lane < $lanes} {incr lane} {
-        set members [lrange $strip [expr {$lane * $length / $lanes}] [expr {($lane + 1) * $length / $lanes - 1}]]
-        set direction [expr {$lane % 2 ? "-decreasing" : "-increasing"}]
-        lappend order {*}[lsort -real -index 2 $direction $members]
+    if {[dict size $arrival]} {
+      set steps [dict create]
+      foreach flop $strip {
+        set name [[lindex $flop 0] getName]
+        if {![dict exists $arrival $name]} {
+          error "stitch_scan_chains: no clock arrival for $name"
+        }
+        dict lappend steps [expr {int(floor([dict get $arrival $name] / $arrival_step_ps))}] $flop
       }
-      set wire 0.0
-      foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
-        set wire [expr {$wire + abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
-      }
-      if {$best eq "" || $wire < [lindex $best 0]} {
-        set best [list $wire $lanes $order]
-      }
+      set groups [lmap step [lsort -integer -decreasing [dict keys $steps]] {dict get $steps $step}]
+    } else {
+      set groups [list $strip]
     }
-    lassign $best wire lanes order
+    set order {}
+    set wire 0.0
+    set lanes 0
+    foreach group $groups {
+      lassign [scan_walk_lanes $group] group_wire group_lanes group_order
+
+      # Enter each step at its end nearer the last flop
+      if {[llength $order]} {
+        set from [lindex $order end]
+        set head [lindex $group_order 0]
+        set tail [lindex $group_order end]
+        set to_head [expr {abs([lindex $from 1] - [lindex $head 1]) + abs([lindex $from 2] - [lindex $head 2])}]
+        set to_tail [expr {abs([lindex $from 1] - [lindex $tail 1]) + abs([lindex $from 2] - [lindex $tail 2])}]
+        if {$to_tail < $to_head} {
+          set group_order [lreverse $group_order]
+        }
+        set wire [expr {$wire + min($to_head, $to_tail)}]
+      }
+      lappend order {*}$group_order
+      set wire [expr {$wire + $group_wire}]
+      incr lanes $group_lanes
+    }
 
     # Connect scan_in, each QN to the next SI, and the last QN to scan_out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

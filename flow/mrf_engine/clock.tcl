@@ -1,7 +1,7 @@
 # mrf_engine clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach script {stage checks query clock} {
+foreach script {stage checks query clock scan} {
   source $root/flow/lib/$script.tcl
 }
 stage_begin 4_cts
@@ -65,6 +65,28 @@ global_connect
 detailed_placement
 stage_mark srams
 write_db $build_dir/4_cts_tree.odb
+
+# Stitch the scan chains from the latest clocks to the earliest
+# Stitched by placement alone, the QN to SI hops crossed up to 170 ps of skew
+# and hold repair would have needed several buffers on most of the 13,600
+# hops. Repair then buffers the long hops between arrival steps.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrival [dict create]
+foreach pin $flop_pins {
+  dict set arrival [file dirname $pin] [clock_arrival_ps $pin]
+}
+set arrival_step_ps 10
+stitch_scan_chains $scan_enable_port $build_dir/scan_chains.txt $arrival $arrival_step_ps
+
+# Buffer the long scan hops
+# Repair right after the stitching stops on EST-0104, inconsistent parasitics;
+# a legalization pass and a new estimate first clear that.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+stage_mark scan
 
 # Source the constraints again with the tree built
 # The port budgets now count from the mean arrival at the registers, which

@@ -1,12 +1,11 @@
 # mrf_engine repair and detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach script {stage checks scan} {
+foreach script {stage checks} {
   source $root/flow/lib/$script.tcl
 }
 stage_begin 3_3_place
 load_stage 3_2_clone.odb
-stitch_scan_chains $scan_enable_port $build_dir/scan_chains.txt
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

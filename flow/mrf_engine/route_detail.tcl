@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 foreach script {stage checks} {
   source $root/flow/lib/$script.tcl
 }
+
+# Route on 12 threads
+# Detailed routing is the longest stage and runs alone, so it takes more of
+# the machine than the other stages.
+set thread_count 12
 stage_begin 5_2_route_detail
 set ::clock_tree_built 1
 load_stage 5_1_route_global.odb
