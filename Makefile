@@ -45,4 +45,5 @@ own-checks:
 	$(MAKE) stage-report STAGE_DB=$(FLOW_OUT)/6_final.odb STAGE_SPEF=$(FLOW_OUT)/6_final.spef
 	$(MAKE) clock-report clock-report-broken CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final.spef
 	$(MAKE) vt-share vt-share-broken VT_DB=$(FLOW_OUT)/6_final.odb
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_OUT)/6_final.odb
 	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken check-power-sources
