@@ -68,7 +68,9 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - medium
      - The tables are undefined after any scan operation and are reloaded after the reset that follows it.
        Every SRAM enable is gated off by ``scan_en``.
-     - open: scan shift simulation, which checks that no SRAM enable is active in any shift cycle
+     - scan shift simulation (``make scan-shift``), which checks that no SRAM enable is active in any shift
+       cycle: passed on the netlist of the clock tree stage of run r13 (915 shift cycles, 16 chains, no enable
+       active), and it fails on a copy with two scan inputs swapped (``make scan-shift-broken``)
    * - R8
      - Passes 1 and 3 placed beside table 0 reach 66% local density against a 42% core average.
      - medium
@@ -90,7 +92,9 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - N_PASSES is chosen from synthesized counts at 2, 3 and 4 passes and the growth to placed cells measured
        at 3 passes, and checked again after the clock tree and hold repair.
      - synthesis at 2, 3 and 4 passes and the placed growth, in the plan's section on size and pass count and
-       in ``runs/``: two passes are chosen. The check after the clock tree is open.
+       in ``runs/``: two passes are chosen. After the clock tree and hold repair the block has 96,313 cells
+       (run r13), of which 15,698 are hold buffers, so two passes, the fewest the requirements accept, stay
+       nearest 50,000.
    * - R11
      - Candidates of event k at one every two cycles over the 504 cycles after its window. The drain took the
        lowest non-empty lane, so under steady stub traffic new entries of low lanes kept an old entry of a high

@@ -685,9 +685,24 @@ Clocking
 
 ``clk`` is the only clock, at 891 ps in functional mode and 10 ns in scan shift. It enters at the middle of the
 west edge. Each pipeline stage is clocked through a clock gate, and each entry of a lane queue has a gate of its
-own. The tree is built once, with the SRAM clock pins on the register tree and the tree wires estimated with M5's
-resistance. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the port
-registers within 30 ps of the mean arrival. The tree has not been built yet.
+own, 147 gates in all. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the
+port registers within 30 ps of the mean arrival.
+
+The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in four steps:
+
+#. The SRAM clock pins are taken off the clock net, and the tree builder builds the tree with its wires
+   estimated on M5. It clocks the gates from a tree of their own and builds a tree below each gate. The root
+   nets get a non-default rule of double spacing.
+#. The mean arrival below each gate, and below the register tree that clocks the ungated flops, is brought
+   within 8 ps of the latest one by buffers ahead of the early gates.
+#. Each SRAM clock pin is hung on the register tree through a buffer of its own, at the tree net whose arrival
+   comes nearest the flops' mean.
+#. The scan chains are stitched (see scan chains above), and the SDC is sourced again, so that the port budgets
+   count from the mean arrival of the built tree.
+
+In run r13 the tree reached 485 ps of mean insertion at SS with 111 ps of skew, and the port registers lay
+within 58 ps of the mean at SS, 41 ps at TT and 36 ps at FF. The targets are missed. The spread lies inside the
+branches below the gates, where the tree builder's subtrees differ by up to 110 ps (``runs/r13_clock_tree.rst``).
 
 ``make clock-report`` measures a database with a built tree (``CLOCK_DB``, by default ``4_cts.odb``) at SS, TT
 and FF, one corner per OpenROAD session, because with several corners loaded the arrivals mix. It judges insertion

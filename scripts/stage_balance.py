@@ -86,6 +86,7 @@ REGISTERS = [
     (r"^phi_window\[", "bank_check"),
     (r"\.u_writer\.binning\[\d+\]\.(bin|layer|offset)\[", "stub_port"),
     (r"\.u_writer\.bank\[\d+\]\.count_array\[", "stub_count"),
+    (r"\.u_writer\.bank\[\d+\]\.lane_pop\[", "stub_queue"),
     (r"^u_road\.half_event\[", "stub_count"),
     (r"\.u_bank\.u_sram\.write_data\[", "stub_write"),
     (r"^rc_(valid|data)[_\[]", "out_port"),

@@ -140,7 +140,11 @@ proc write_paths {out kind path_ends} {
     set startpoint [get_full_name [get_property $path_end startpoint]]
     set endpoint [get_full_name [get_property $path_end endpoint]]
     set arrival [expr {[$path_end data_arrival_time] * 1e12}]
-    set delay [expr {$arrival - [$path_end source_clk_latency] * 1e12}]
+    # Subtract the launch clock's arrival
+    # With a built tree the source latency is 0, so the launch arrival is
+    # taken as the capture clock's arrival less the skew between the two.
+    set launch [expr {([$path_end target_clk_delay] - [$path_end clk_skew]) * 1e12}]
+    set delay [expr {$arrival - $launch}]
     set slack [expr {[$path_end slack] * 1e12}]
     puts $out [join [list $kind $endpoint $startpoint [format %.1f $slack] [format %.1f $delay] [format %.1f $arrival]] \t]
     incr count
