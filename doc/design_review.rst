@@ -114,4 +114,6 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - The shift mode leaves ``scan_en`` free, so its paths to every scan flop, clock gate and SRAM enable are
        timed at 10 ns with the port's delays. The flow repairs hold with ``scan_en`` free after the clock tree
        and after global routing.
-     - sign-off setup and hold in mode ``shift`` at every corner on the routed block
+     - the shift mode's SDC timed on the database of the clock tree stage of run r13 (placement estimate): the
+       paths from ``scan_en`` meet hold by 16.8 ps at FF and setup by more than 6 ns at SS. Sign-off setup and
+       hold in mode ``shift`` on the routed block are still open.
