@@ -49,7 +49,13 @@ check_supply_grid
 # router's patches.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final.v
+set fill_masters {}
+foreach flavor {L R SL} {
+  foreach cell $fill_cells {
+    lappend fill_masters [regsub {_L$} $cell _$flavor]
+  }
+}
+write_verilog -remove_cells [concat $fill_masters $tap_cell] $build_dir/6_final.v
 write_sdc $build_dir/6_final.sdc
 
 # Extract and report

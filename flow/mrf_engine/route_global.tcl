@@ -41,10 +41,20 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 estimate_parasitics -global_routing
 stage_mark timing
 
+# Keep the repaired database
+write_db $build_dir/5_1_route_global_repaired.odb
+
 # Fill the rows
 # Fillers and decaps go in before detailed routing, so the router sees them
-# and no decap lands against a finished wire.
-filler_placement $fill_cells
+# and no decap lands against a finished wire. Each flavor's rows take its own
+# fillers, since the threshold implant differs.
+set fill_masters {}
+foreach flavor {L R SL} {
+  foreach cell $fill_cells {
+    lappend fill_masters [regsub {_L$} $cell _$flavor]
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
