@@ -608,6 +608,10 @@ core. The outline was fixed at RTL freeze (commit ``fe01ab0``) from the synthesi
 ``flow/mrf_engine/setup.tcl`` holds the outline as a fixed setting, and the floorplan reports the utilization
 that the current netlist gives in it.
 
+The RTL was frozen at commit ``fe01ab0``. From then on an RTL change needs a reason from a report, a review or a
+failing test, and the outline stays as it is. The block is flat, so sign-off has one level and there is no flat
+timing across a hierarchy to run.
+
 .. list-table::
    :header-rows: 1
 

@@ -14,3 +14,4 @@ r10_place,336b04b,placement,-71,-2460,-14,,,12159,81967,two passes with Kogge-St
 r11_clone_placement,336b04b,placement,-44,-1138,-17,,,12063,82786,register copies placed halfway between the original and their loads (centre of the loads: -59 ps / -1929 ps); SLVT 9.7%; utilization 57.5%
 r12_ci_time,562b0c1,placement,-24,-106,-14,,,12034,82464,two ABC mapping rounds and one timing-driven placement pass; ci-place 758 s in the work tree; 196 registers cloned into 354 copies; SLVT 13.0%; utilization 57.4%
 r13_clock_tree,e811524,clock tree,-101,-793,-27,,,13390,96313,gated branches balanced (220 buffers) and SRAM clocks on own buffers; chains stitched by clock arrival; 15698 hold buffers; insertion 485 ps mean at SS, skew 111 ps, port registers up to 58 ps from the mean
+r14_route_global,26ccaa8,global route,-104,-1652,10,0,,13623,98798,no overflow after the router dropped one clock root rule; 1564 more hold buffers; worst path the stub-bank write mask of layer 2 through a buffer chain; 53695 decaps and 55444 fillers not counted
