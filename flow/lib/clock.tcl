@@ -21,23 +21,11 @@ proc clock_arrival_ps {pin_name} {
 # Clock pins of the flops and macros below a net, through repeaters
 proc clock_sinks_below {net} {
   set sinks {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+  foreach net [nets_through_repeaters $net] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[is_repeater $inst]} {
-        set out [output_iterm $inst]
-        if {$out ne "" && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      } elseif {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]])} {
+        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
@@ -86,6 +74,7 @@ proc mean_arrival_ps {pins} {
 # stays at the first round's latest mean, since the added buffers load the
 # tree and move every branch a little later.
 proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set branches [clock_branches $root_net]
   set step [dict create]
   set added 0
@@ -111,10 +100,8 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds} {
         set per_buffer 20.0
       }
       set count [expr {max(1, int(round($shortfall / $per_buffer)))}]
-      set pin [sta::find_pin $entry]
       set iterm [[ord::get_db_block] findITerm $entry]
       lassign [$iterm getAvgXY] found x y
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
       for {set index 0} {$index < $count} {incr index} {
         set net [$iterm getNet]
         insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list $entry] \
@@ -135,26 +122,6 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds} {
   return $added
 }
 
-# Nets of the register tree, from the root through repeaters
-proc register_tree_nets {root_net} {
-  set found {}
-  set queue [list $root_net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-        set out [output_iterm [$iterm getInst]]
-        if {$out ne "" && [$out getNet] ne "NULL"} {
-          lappend found [$out getNet]
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Clock a macro pin from the register tree through a buffer of its own
 # The tap is the tree net near the pin whose arrival, with the buffer and
 # its wire, comes closest to the target.
@@ -163,7 +130,7 @@ proc hang_macro_clock {pin root_net target_ps buffer_cell reach_um} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [$pin getAvgXY] found x y
   set best ""
-  foreach net [register_tree_nets $root_net] {
+  foreach net [lrange [nets_through_repeaters $root_net] 1 end] {
     if {[string match macro_clock_* [$net getName]]} {
       continue
     }

@@ -49,24 +49,30 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# A net and every net that repeaters drive from it, in walk order
+proc nets_through_repeaters {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        set out [output_iterm [$iterm getInst]]
+        if {$out ne "" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Flops whose data input comes from a port, through repeaters
 proc flops_after_port {bterm} {
   set found {}
-  set queue [list [$bterm getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+  foreach net [nets_through_repeaters [$bterm getNet]] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        set out [output_iterm $inst]
-        if {$out ne "" && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] \
+          && [[$iterm getMTerm] getName] eq "D"} {
         lappend found $inst
       }
     }
@@ -119,47 +125,3 @@ proc ports_matching {pattern} {
   return [lmap entry $keyed {lindex $entry 2}]
 }
 
-# Tree net nearest to a point that clocks flops straight from the root
-# The walk follows repeaters only, so nets behind a clock gate are left out.
-proc nearest_register_leaf {root_net point} {
-  lassign $point found x y
-  set best ""
-  set best_distance 0
-  set queue [list $root_net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set clocks_flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        set out [output_iterm $inst]
-        if {$out ne "" && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        set clocks_flops 1
-      }
-    }
-    if {!$clocks_flops || $net eq $root_net} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "nearest_register_leaf: no tree net clocks flops from [$root_net getName]"
-  }
-  return $best
-}
