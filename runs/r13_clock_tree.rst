@@ -86,7 +86,7 @@ The spread left is inside the branches, below the gates, where the tree builder'
 derate on the branches' own part of the tree alone costs about 25 ps at FF. It put 15,698 buffers in, more than
 the first run even with the chains reordered, and legalizing them cost 101 ps of setup on the stub-bank write
 mask, whose net repair had strung as a chain of 22 buffers along the macro's pin column. Freeing the HB delay
-cells for hold repair changed nothing: the repair chose the same BUFx2 cells.
+cells for hold repair changed nothing: the repair chose the same BUFx2 cells, so the flow no longer frees them.
 
 Not done: a balance of the leaves themselves (tried on a copy, it moved slack by less than 15 ps while adding
 917 buffers, because the leaves that set the worst paths drive the tree below them too and were left out), and

@@ -88,7 +88,10 @@ proc clone_leaves {inst} {
       }
       set sink [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$sink eq $inst && $pin in {SI SE}} {
+      # Skip scan pins
+      # A QN feeds its own SI before stitching and the next flop's SI after,
+      # and neither is a datapath sink.
+      if {$pin in {SI SE} && [clone_is_flop $sink]} {
         continue
       }
       if {[clone_is_repeater $sink]} {
@@ -142,6 +145,15 @@ proc clone_dump {path limit reset_port} {
   }
   close $handle
   puts "clone_registers: $count registers above $limit inputs, [llength $reset] reset registers"
+}
+
+# Count the datapath registers still above the limit, from a fresh dump
+proc clone_datapath_above {path limit reset_port} {
+  clone_dump $path $limit $reset_port
+  set handle [open $path]
+  set count [regexp -all -line {^register\t\S+\t\S+\tdatapath\t} [read $handle]]
+  close $handle
+  return $count
 }
 
 # Rebuild the fanout of each planned register, one driver per group

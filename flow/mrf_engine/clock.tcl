@@ -107,13 +107,8 @@ stage_mark setup
 # Repair hold with scan_en free
 # Hold is repaired with the enable switching, so the scan-enable tree and the
 # shift paths into SI are held to the same margin as the functional paths.
-# The HB delay cells are allowed here alone: with buffers only, repair put
-# 15,698 cells into the design and still missed by 39 ps.
 unset_case_analysis [get_ports $scan_enable_port]
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning
-set_dont_use $hold_cells
 stage_mark hold
 
 # Legalize

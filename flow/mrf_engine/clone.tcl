@@ -21,10 +21,7 @@ clone_apply $build_dir/clone/plan.tsv
 global_connect
 
 # Check that no datapath register is left above the limit
-clone_dump $build_dir/clone/remaining.tsv $clone_fanout_limit $reset_port
-set handle [open $build_dir/clone/remaining.tsv]
-set remaining [regexp -all -line {^register\t\S+\t\S+\tdatapath\t} [read $handle]]
-close $handle
+set remaining [clone_datapath_above $build_dir/clone/remaining.tsv $clone_fanout_limit $reset_port]
 if {$remaining > 0} {
   stage_fail "$remaining datapath registers still above $clone_fanout_limit inputs"
 }

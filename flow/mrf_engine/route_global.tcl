@@ -31,10 +31,7 @@ stage_mark design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 unset_case_analysis [get_ports $scan_enable_port]
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning
-set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
@@ -46,15 +43,8 @@ write_db $build_dir/5_1_route_global_repaired.odb
 
 # Fill the rows
 # Fillers and decaps go in before detailed routing, so the router sees them
-# and no decap lands against a finished wire. Each flavor's rows take its own
-# fillers, since the threshold implant differs.
-set fill_masters {}
-foreach flavor {L R SL} {
-  foreach cell $fill_cells {
-    lappend fill_masters [regsub {_L$} $cell _$flavor]
-  }
-}
-filler_placement $fill_masters
+# and no decap lands against a finished wire.
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

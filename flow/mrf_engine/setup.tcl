@@ -105,7 +105,13 @@ set hold_margin_ps 12
 # Routing
 set clock_layers {M4 M7}
 set route_adjustment 0.25
-set diode_cell ""
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Fill every flavor's rows with their own cells
+# The threshold implant differs, so rows that hold RVT cells take no LVT filler.
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
