@@ -19,8 +19,9 @@ if {![grt::have_routes]} {
 # Route in detail on the layers of the global route
 set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+# The layers come from set_routing_layers (the router's own layer options are
+# deprecated, DRT-0509).
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
   -droute_end_iter 64 -verbose 1
 stage_mark routed
 
