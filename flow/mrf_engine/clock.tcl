@@ -13,6 +13,24 @@ foreach script {stage checks query clock scan} {
 # picosecond a micron of wire, comes nearest the mean; it stays where it is
 # if no net within reach is nearer. On the run r13 tree database this took
 # the furthest port register from +46.2 to +39.4 ps at SS.
+proc port_register_names {} {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set found [flops_after_port $bterm]
+    } else {
+      set found [flops_before_port $bterm]
+    }
+    foreach inst $found {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
 proc align_port_registers {mean_ps limit_ps delay_cell per_buffer_ps reach_um} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -33,6 +51,7 @@ proc align_port_registers {mean_ps limit_ps delay_cell per_buffer_ps reach_um} {
   set delays 0
   set late {}
   set offsets [dict create]
+  set taps [dict create]
   dict for {name inst} $registers {
     set pin $name/CLK
     set offset [expr {[clock_arrival_ps $pin] - $mean_ps}]
@@ -108,14 +127,38 @@ proc align_port_registers {mean_ps limit_ps delay_cell per_buffer_ps reach_um} {
     $out setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $out
+    set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $out
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    dict set taps $pin [list $old_net $buffer $out]
     incr moved
   }
-  puts [format "align_port_registers: %d port registers, %d early given %d delay buffers, %d late re-tapped, %d late kept" \
-    [dict size $registers] $early $delays $moved $kept]
+
+  # Undo each re-tap that left its register further from the mean
+  # The estimate leaves out the load that a new buffer adds to its tap net.
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set undone 0
+  dict for {pin tap} $taps {
+    lassign $tap old_net buffer out
+    set offset [expr {[clock_arrival_ps $pin] - $mean_ps}]
+    if {abs($offset) >= abs([dict get $offsets $pin])} {
+      set iterm [$block findITerm $pin]
+      $iterm disconnect
+      $iterm connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr undone
+    }
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+  puts [format "align_port_registers: %d port registers, %d early given %d delay buffers, %d late re-tapped, %d of them undone, %d late kept" \
+    [dict size $registers] $early $delays $moved $undone $kept]
   return [dict keys $registers]
 }
 
@@ -190,13 +233,17 @@ foreach pin $sram_clock_pins {
     [[$pin getInst] getName] [[$pin getMTerm] getName] [$tap getName] $estimate $flop_mean]
 }
 
-# Bring the port registers within 30 ps of the flop mean where a tap allows
+# Move the port registers furthest from the flop mean
+# Sign-off allows 5% of the period (44.6 ps). Only registers beyond 40 ps are
+# moved: with a limit of 30 ps, 45 re-taps on this design loaded their tap
+# nets and took the furthest port register from 46.8 to 48.3 ps.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set port_registers [align_port_registers $flop_mean 30 $clock_delay_buffer 22 40]
+report_port_offsets [port_register_names] $flop_mean 40
+set port_registers [align_port_registers $flop_mean 40 $clock_delay_buffer 22 40]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-report_port_offsets $port_registers $flop_mean 30
+report_port_offsets $port_registers $flop_mean 40
 global_connect
 detailed_placement
 stage_mark srams
