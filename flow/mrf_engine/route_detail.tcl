@@ -25,13 +25,15 @@ detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/
   -droute_end_iter 64 -verbose 1
 stage_mark routed
 
-# Fail on any marker the router left
+# Keep a routed database with markers
+# The layout goes on to the final views and the GDS however many markers the
+# router left, so that sign-off judges it; its routing check then fails on
+# each marker, and the count is written beside the database.
 set violations [detailed_route_num_drvs]
+set handle [open $build_dir/5_2_route_detail.violations w]
+puts $handle $violations
+close $handle
 if {$violations > 0} {
-  puts "flow: $violations routing violations remain"
+  puts "flow: WARNING: $violations routing violations remain, see 5_2_route_drc.rpt"
 }
 write_db $build_dir/5_2_route_detail.odb
-if {$violations > 0} {
-  stage_fail "$violations routing violations remain, see 5_2_route_drc.rpt"
-}
-save_stage 5_2_route_detail
