@@ -14,6 +14,15 @@ set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
 
+# Keep more of M2 and M3 free for the detailed router
+# With 0.25 on every layer (run r14) the global route filled M2 and M3 to 50%
+# and 53% and M6 and M7 to only 17% and 11%, and detailed routing of that
+# route ended its first pass with 67,818 markers, most of them on M2 and M3
+# (18,756 shorts on M3 alone). Higher adjustments there move wires up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M5-M7 0.15
+
 # Route globally
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
