@@ -635,10 +635,21 @@ Each macro has a halo of 1.89 um, which makes the coefficient column 37 um wide 
 than that to a macro. Taps sit every 25 um in alternate rows and at both ends of every row, so every cell lies
 within 30 um of a tap. The macros' M4 pins are on the 48 nm track grid.
 
+A stub bank's write mask is 64 pins in a 9 um column on its edge, half of them driven by ``write_odd`` and half by
+its inverse. Before repair, the placement stage gives every net that drives more than eight pins of one macro a
+buffer for each eight of them, beside their middle outside the halo (48 buffers for the six banks). Left to
+repair, the net became a chain of 22 buffers along the column, the worst setup path at global routing in run r14
+(-103.7 ps at SS).
+
 The pins of ``stub_*``, ``cand_*``, ``rst_n``, ``scan_en``, ``scan_in`` and ``mon_*`` are on the west edge, with
 ``clk`` in its middle. ``rc_*`` and ``scan_out`` are on the east edge. West and east pins use M4 and M6. The
 ``pt_in`` and ``pt_out`` pins are spread over x = 75 to 125 um on M5 and M7, on the north and south edges.
 Signals are routed on M1 to M7.
+
+The global router keeps half of M2 and 40% of M3 free (layer adjustments 0.5 and 0.4; 0.25 on M4 and 0.15 on
+M5 to M7). With 0.25 on every layer (run r14), the route filled M2 and M3 to 50% and 53% and M6 and M7 to 17% and
+11%, and detailed routing of it, tried on six threads outside the flow, ended its first pass after 41 minutes
+with 67,818 markers, 18,756 of them shorts on M3.
 
 Power grid
 ----------
@@ -692,7 +703,7 @@ west edge. Each pipeline stage is clocked through a clock gate, and each entry o
 own, 147 gates in all. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the
 port registers within 30 ps of the mean arrival.
 
-The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in four steps:
+The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in five steps:
 
 #. The SRAM clock pins are taken off the clock net, and the tree builder builds the tree with its wires
    estimated on M5. It clocks the gates from a tree of their own and builds a tree below each gate. The root
@@ -701,6 +712,12 @@ The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in four steps:
    within 8 ps of the latest one by buffers ahead of the early gates.
 #. Each SRAM clock pin is hung on the register tree through a buffer of its own, at the tree net whose arrival
    comes nearest the flops' mean.
+#. A port register more than 40 ps from the flops' mean arrival is moved: an early one gets delay buffers
+   ahead of its clock pin, a late one a buffer of its own from the tree net of its clock domain whose arrival
+   comes nearest the mean. A move that leaves its register further out is undone. Sign-off allows 5% of the
+   period, 44.6 ps. With a limit of 30 ps the stage moved 45 registers, and their loads on the tap nets took
+   the furthest port register from 46.8 to 48.3 ps; with 40 ps it moved one (``rc_valid``), and the furthest
+   came to 39.7 ps (placement estimate, clock stage of run r15).
 #. The scan chains are stitched (see scan chains above), and the SDC is sourced again, so that the port budgets
    count from the mean arrival of the built tree.
 
