@@ -22,8 +22,15 @@ set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 # The layers come from set_routing_layers (the router's own layer options are
 # deprecated, DRT-0509).
+# The router stops after its first three passes. In run r15 with up to 64
+# passes, the passes took 20, 30 and 26 minutes and left 57,029, 20,064 and
+# 19,105 markers, 13,723 of the last shorts on M3 that the passes did not
+# reduce; the fourth pass was at 16,264 when the run was stopped. The router
+# writes nothing until its last pass, so an unbounded run that does not
+# converge leaves no database at all.
+set route_passes 3
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $route_passes -verbose 1
 stage_mark routed
 
 # Keep a routed database with markers
