@@ -54,15 +54,17 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - Each bump is modelled by the points under its 16 um pad on the M9 straps, with a bump of each rail over
        the stub-bank wall and over the coefficient column.
      - the bump map of the sign-off configuration, written from the floorplan by ``make power-sources`` and
-       described in the plan's section on the power grid, and sign-off IR drop on the routed block, which is
-       still open
+       described in the plan's section on the power grid, and sign-off IR drop on the routed block of run r15
+       (check ``ir``): VDD 2.33% and VSS 2.83% against 3%, fed at the 75 bump points of each rail
    * - R6
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge, so SRAM power reads about 60 mW against 13.5 mW.
      - high
      - The flow and the sign-off configuration use run-time copies of the SRAM Liberty files with internal
        power removed. The limits add 1.5 mW to each macro.
-     - sign-off power on the routed block, over the workload run from its first candidate on, which is still
-       open (macro power about 13.5 mW)
+     - sign-off power on the routed block of run r15 (check ``power``, passed), over the workload run from
+       2,224.6 ns, its first candidate, to its end at 4,051.2 ns: the nine macros' own Liberty power without
+       internal power is 1.82 mW in ``build/signoff/full/power/instances.tsv``, to which the limits add 1.5 mW
+       each
    * - R7
      - ``scan_en`` holds the SRAM enables off only while it is high, so a capture cycle can write a random word.
      - medium
@@ -70,13 +72,15 @@ test or run that covers the fix. A run that has not been made yet is marked as o
        Every SRAM enable is gated off by ``scan_en``.
      - scan shift simulation (``make scan-shift``), which checks that no SRAM enable is active in any shift
        cycle: passed on the netlist of the clock tree stage of run r13 (915 shift cycles, 16 chains, no enable
-       active), and it fails on a copy with two scan inputs swapped (``make scan-shift-broken``)
+       active), and again on the final netlist of run r15, and it fails on a copy with two scan inputs swapped
+       (``make scan-shift-broken``)
    * - R8
      - Passes 1 and 3 placed beside table 0 reach 66% local density against a 42% core average.
      - medium
      - Three bands of about 43 um: pass 1 south, pass 3 in the middle, pass 2 north.
      - band densities after detailed placement in run r10 (``runs/r10_place.rst``): with two passes there are
-       two bands, at 49.2% and 51.4% against 57.8% for the core. Global route is open.
+       two bands, at 49.2% and 51.4% against 57.8% for the core. Global route without overflow in runs r14 and
+       r15 (``runs/r15_layout.rst``).
    * - R9
      - Mirroring the west bank column put 630 pins into the 0.28 um gap between the columns; the coefficient
        column was narrower than its table.
@@ -84,7 +88,7 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - West bank column R0, east bank column MY, field table and coefficient tables MY, the gap blocked, the
        coefficient column 37 um wide.
      - CI floorplan check (macro orientation and pin sides), which is also run on a database with a macro
-       turned to R0 and fails there. Global route is open.
+       turned to R0 and fails there. Global route without overflow in runs r14 and r15.
    * - R10
      - Three passes synthesize about 49,500 cells, and hold buffers, port buffers and the clock tree add about
        12,000, so the placed count would be near 62,000.
@@ -93,8 +97,8 @@ test or run that covers the fix. A run that has not been made yet is marked as o
        at 3 passes, and checked again after the clock tree and hold repair.
      - synthesis at 2, 3 and 4 passes and the placed growth, in the plan's section on size and pass count and
        in ``runs/``: two passes are chosen. After the clock tree and hold repair the block has 96,313 cells
-       (run r13), of which 15,698 are hold buffers, so two passes, the fewest the requirements accept, stay
-       nearest 50,000.
+       (run r13), of which 15,698 are hold buffers, and 97,548 after global routing and repair (run r15, 16,556
+       hold buffers), so two passes, the fewest the requirements accept, stay nearest 50,000.
    * - R11
      - Candidates of event k at one every two cycles over the 504 cycles after its window. The drain took the
        lowest non-empty lane, so under steady stub traffic new entries of low lanes kept an old entry of a high
@@ -115,5 +119,5 @@ test or run that covers the fix. A run that has not been made yet is marked as o
        timed at 10 ns with the port's delays. The flow repairs hold with ``scan_en`` free after the clock tree
        and after global routing.
      - the shift mode's SDC timed on the database of the clock tree stage of run r13 (placement estimate): the
-       paths from ``scan_en`` meet hold by 16.8 ps at FF and setup by more than 6 ns at SS. Sign-off setup and
-       hold in mode ``shift`` on the routed block are still open.
+       paths from ``scan_en`` meet hold by 16.8 ps at FF and setup by more than 6 ns at SS. Sign-off on the
+       extracted block of run r15 finds no setup or hold miss in mode ``shift`` at any corner.

@@ -15,3 +15,6 @@ r11_clone_placement,336b04b,placement,-44,-1138,-17,,,12063,82786,register copie
 r12_ci_time,562b0c1,placement,-24,-106,-14,,,12034,82464,two ABC mapping rounds and one timing-driven placement pass; ci-place 758 s in the work tree; 196 registers cloned into 354 copies; SLVT 13.0%; utilization 57.4%
 r13_clock_tree,e811524,clock tree,-101,-793,-27,,,13390,96313,gated branches balanced (220 buffers) and SRAM clocks on own buffers; chains stitched by clock arrival; 15698 hold buffers; insertion 485 ps mean at SS, skew 111 ps, port registers up to 58 ps from the mean
 r14_route_global,26ccaa8,global route,-104,-1652,10,0,,13623,98798,no overflow after the router dropped one clock root rule; 1564 more hold buffers; worst path the stub-bank write mask of layer 2 through a buffer chain; 53695 decaps and 55444 fillers not counted
+r15_clock_tree,037f541,clock tree,-6.9,-43.5,-26.7,,,13373,96178,write masks fanned out by a buffer per eight macro pins (48 buffers); rc_valid re-tapped (furthest port register 46.8 -> 39.7 ps before stitching); 15692 hold buffers
+r15_route_global,037f541,global route,-5.7,-14.7,10.4,0,,,97548,layer adjustments M2 0.5 M3 0.4 M4 0.25 M5-M7 0.15; 864 more hold buffers; 109737 decaps and fillers not counted
+r15_final,037f541,detailed route and extraction,-20.4,-549.2,0.6,0,7778,,97548,four router passes on 14 threads in 96 min; 6127 M3 shorts all under the M9 straps' via stacks; flow STA on the extracted SPEF with all corners loaded; GDS written

@@ -6,17 +6,18 @@ refits phi0 and curvature in two refit passes, the second of which drops the wor
 candidate every two cycles and returns every result 29 cycles after its input beat. The block is flat, in ASAP7,
 clocked at 891 ps (1.122 GHz), with nine SRAM macros.
 
-![The block after the clock tree, run r13](runs/layout.png)
+![The routed and filled block, run r15](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The records of the runs are in [runs/](runs/).
 
 **Status: not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um.
-The flow runs from the RTL through the clock tree, scan stitching, global routing, repair and fill (run r14).
-Detailed routing, the final views, the GDS and a full `signoff run` have not been made yet: the stages for them
-are written (`make route-detail`, `make final`, `make gds`, `make signoff`) but were not run in this round. The
-open items, with their figures, are in [signoff/pending](signoff/pending) and in the table below.
+`make gds` builds the routed and filled GDS of the full design (run r15, commit `037f541`), but the layout is not
+clean: the detailed router, stopped after four passes, left 7,778 markers, 6,127 of them shorts on M3, all under
+the M9 straps' via stacks (see [runs/r15_layout.rst](runs/r15_layout.rst)). A full `signoff run` was made on it
+in both modes; the checks that had finished at this commit are in the run record, and its misses are listed. The open items, with their figures, are in [signoff/pending](signoff/pending)
+and in the table below.
 
 ## Targets
 
@@ -27,20 +28,21 @@ open items, with their figures, are in [signoff/pending](signoff/pending) and in
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | `156c708`, runs/r03_pass_count.rst |
 | Coverage, lines and branches | 90% | 99.8%, 98.5% | `abc33ff`, CI from a fresh clone (`signoff --only coverage`) |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `abc33ff`, same CI run |
-| Setup at SS, 891 ps | WNS 0 | WNS -103.7 ps, TNS -1.65 ns (global-route estimate); extracted timing not run | `26ccaa8`, run r14 |
-| Hold at FF | WNS 0 | +9.7 ps (global-route estimate, 12 ps repair margin) | `26ccaa8`, run r14 |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 485 ps mean, 111 ps skew | `e811524`, run r13 |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off | 58 ps at SS, 41 ps at TT, 36 ps at FF | `e811524`, run r13 |
-| SLVT share | at most 28% | 12.7% | `26ccaa8`, run r14 |
-| Utilization at the floorplan | 54% | 53.7% (63.2% of the core in cells and macros after repair) | `fe01ab0`; `26ccaa8`, run r14 |
+| Setup at SS, 891 ps | WNS 0 | sign-off on the extracted layout: WNS -20.4 ps, 75 endpoints, TNS -0.549 ns (func); -5.7 ps at global routing | `037f541`, run r15 |
+| Hold at FF | WNS 0 | sign-off on the extracted layout: met in both modes at every corner; +10.4 ps at global routing (12 ps repair margin) | `037f541`, run r15 |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 460.5 ps mean, 120.2 ps skew (extracted) | `037f541`, run r15, `make clock-report` |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off | 48.3 ps at SS, 39.7 ps at TT, 35.1 ps at FF (extracted; 58.2 ps at a scan chain end at the clock stage) | `037f541`, run r15, `make clock-report` |
+| SLVT share | at most 28% | 12.4% of 97,548 logic cells (`make vt-share` on the final database) | `037f541`, run r15 |
+| Utilization at the floorplan | 54% | 53.7% (62.9% of the core in cells and macros in the final database, fill and decaps left out) | `fe01ab0`; `037f541`, run r15 |
 | Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 806.7 ps, out_format 772.6 ps, floor 806.9 ps), propagated clocks, placement estimate | `e811524`, run r13 |
-| Datapath registers above 32 sinks | none, clones listed | none after cloning (209 registers cloned into 322 copies, list in runs/r13_clock_tree.clones.csv); the check on the routed netlist is written (`make final`) but not run | `e811524`, run r13 |
-| Placed cells | about 50,000 | 98,798 (96,313 after the clock tree, of which 15,698 hold buffers) | `26ccaa8`, run r14 |
-| Static IR drop | 3% per rail | not run; the bump map is in signoff/mrf_engine.sources.toml | open |
-| Global route overflow | none | 0 on M2 to M7 | `26ccaa8`, run r14 |
-| Routing, antennas, DRC, LVS | clean | not run | open |
-| Scan chains | 16, shifted through | 16 chains of 850 and 851 flops shift with their listed lengths, and no SRAM enable is active in any shift cycle, on the netlist of the clock tree stage | `e811524`, run r13, `make scan-shift` |
+| Stage balance | every stage within 20% of the period of the slowest | 1 of 38 stages under the floor (out_format 760.7 ps, floor 810.5 ps), extracted parasitics | `037f541`, run r15, runs/r15_final.stage.txt |
+| Datapath registers above 32 sinks | none, clones listed | none on the global-route netlist (`clone_datapath_above`), clone list in runs/r13_clock_tree.clones.csv | `037f541`, run r15 |
+| Placed cells | about 50,000 | 97,548 after global routing and repair, of which 16,556 hold buffers | `037f541`, run r15 |
+| Static IR drop | 3% per rail | VDD 2.33%, VSS 2.83% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | `037f541`, run r15 |
+| Global route overflow | none | 0 on M2 to M7 | `037f541`, run r15 |
+| Routing, antennas, DRC, LVS | clean | 7,778 router markers after four passes; sign-off `routing` and `lvs` fail (14 shorts, VDD to VSS among them); ASAP7 has no antenna rules | `037f541`, run r15 |
+| Scan chains | 16, shifted through | 16 chains of 850 and 851 flops shift with their listed lengths, and no SRAM enable is active in any shift cycle, on the final netlist | `037f541`, run r15, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | `037f541`, run r15 |
 
 ## Tools
 
@@ -74,6 +76,7 @@ the SLVT share, the floorplan and scan-chain check, the scan shift simulation th
 reset simulation, and the bump-map check. The clock report, the SLVT share, the floorplan check, the shift
 simulation and the reset simulation each have a twin target ending in `-broken` that runs them on a damaged copy,
 where they must fail. The stage report has no such target; it was seen failing on registers that matched no
-stage, and the bump-map check on a map left from an older floorplan. `make signoff` runs outside CI; its stages
-through global routing took 95 minutes in this session's runs (r13 and r14); detailed routing and the sign-off
-run have not been timed yet.
+stage, and the bump-map check on a map left from an older floorplan. `make signoff` runs outside CI. In run r15
+the flow took 3 hours 6 minutes from synthesis to the GDS: 13 minutes to detailed placement, 30 for the clock
+stage, 41 for global routing with repair and fill, 96 for detailed routing on 14 threads (stopped after four
+passes), 7 for the final views and under a minute for the GDS. Detailed routing peaked at 39 GB of memory.
