@@ -558,7 +558,11 @@ cut into 16 strips of equal count, so chain lengths differ by at most one. Chain
 chain 15 the eastmost. Inside its strip a chain visits its flops from the latest clock arrival to the earliest, in
 steps of 10 ps, and runs north and south in alternate lanes within each step. A shifted bit then never moves to a
 flop clocked more than one step later than the flop it leaves, so the short QN to SI hops need no hold buffers
-(stitched by placement alone, they crossed up to 170 ps of skew).
+(stitched by placement alone, they crossed up to 170 ps of skew). The chain then ends on the flop, among those
+within one step of the mean arrival of all flops, that lies nearest its last flop: ``scan_out`` makes the last
+flop a port register, and ordered by arrival alone each chain ended on its earliest flop, up to 58.2 ps ahead of
+the mean at SS in run r15. On that run's tree database the change puts the 16 chain ends between -9.3 and +8.6
+ps of the mean, for 19 um more scan wire; it has not been through the flow yet.
 Chain i runs from ``scan_in[i]`` to the SI pin of its first flop, from the QN pin of each flop to the SI pin of
 the next, and from the QN pin of its last flop to ``scan_out[i]``. The stitching stops with an error when a
 flop's clock passes anything other than buffers and clock gates whose SE pin is on ``scan_en``, because such a

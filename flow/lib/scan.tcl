@@ -227,6 +227,36 @@ proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_
       incr lanes $group_lanes
     }
 
+    # End the chain on a flop clocked near the mean
+    # Ordered from the latest clocks to the earliest, a chain would end on
+    # its earliest flop, and scan_out makes that flop a port register: in run
+    # r15 the chain ends lay up to 58 ps ahead of the mean at SS, where
+    # sign-off allows 5% of the period. Of the flops within one step of the
+    # mean, the one nearest the last flop moves to the end.
+    if {[dict size $arrival]} {
+      set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / double([dict size $arrival])}]
+      set last [lindex $order end]
+      set best -1
+      set index 0
+      foreach flop $order {
+        set offset [expr {abs([dict get $arrival [[lindex $flop 0] getName]] - $mean)}]
+        if {$offset <= $arrival_step_ps} {
+          set distance [expr {abs([lindex $flop 1] - [lindex $last 1]) + abs([lindex $flop 2] - [lindex $last 2])}]
+          if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      if {$best < 0} {
+        error "stitch_scan_chains: chain $chain has no flop within $arrival_step_ps ps of the mean arrival"
+      }
+      set end_flop [lindex $order $best]
+      set order [concat [lreplace $order $best $best] [list $end_flop]]
+      set wire [expr {$wire + $best_distance}]
+    }
+
     # Connect scan_in, each QN to the next SI, and the last QN to scan_out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous [$scan_in getNet]

@@ -22,12 +22,11 @@ set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 # The layers come from set_routing_layers (the router's own layer options are
 # deprecated, DRT-0509).
-# The router stops after its first three passes. In run r15 with up to 64
-# passes, the passes took 20, 30 and 26 minutes and left 57,029, 20,064 and
-# 19,105 markers, 13,723 of the last shorts on M3 that the passes did not
-# reduce; the fourth pass was at 16,264 when the run was stopped. The router
-# writes nothing until its last pass, so an unbounded run that does not
-# converge leaves no database at all.
+# The router stops after pass 3, its fourth (passes count from 0). In run
+# r15 its passes left 57,029, 20,064, 19,105 and 7,778 markers, taking 20,
+# 30, 26 and 20 minutes; an earlier run with up to 64 passes was stopped,
+# since the router writes nothing until its last pass, and a run that does
+# not converge would leave no database at all.
 set route_passes 3
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
   -droute_end_iter $route_passes -verbose 1
