@@ -16,7 +16,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 `make gds` builds the routed and filled GDS of the full design (run r15, commit `037f541`), but the layout is not
 clean: the detailed router, stopped after four passes, left 7,778 markers, 6,127 of them shorts on M3, all under
 the M9 straps' via stacks (see [runs/r15_layout.rst](runs/r15_layout.rst)). A full `signoff run` was made on it
-in both modes; the checks that had finished at this commit are in the run record, and its misses are listed. The open items, with their figures, are in [signoff/pending](signoff/pending)
+in both modes; the checks that had finished at this commit are in the run record, and its misses are listed.
+Commit `249e442` then changed the scan stitching (each chain now ends on a flop clocked near the mean), so a
+rebuild from a later commit reruns every stage and will not repeat run r15's figures exactly. The open items, with their figures, are in [signoff/pending](signoff/pending)
 and in the table below.
 
 ## Targets
