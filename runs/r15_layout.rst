@@ -197,3 +197,8 @@ Excerpt of the timing report (``build/signoff/full/timing/func/SS/setup.rpt`` is
 
    fail setup/func/SS: -0.020397 ns (at least 0), u_road.u_writer.bank[0].lane_queue[5].stub_queue_read_reg/QN
         to u_road.u_writer.bank[0].count_array[24]_reg/D; 75 of 28737 endpoints miss, by 0.5492 ns in all
+
+Later in the same run, ``drc`` failed on 66 of the die's 330 windows (the deck's sample): 4,832 V8 spacing and
+5,476 V8 width markers in the grid's M8 to M9 via arrays, 2,170 markers of M7 wider than 640 nm at the grid's
+via stacks (the first ones lie under a VSS strap at x = 23.9 to 25.5 um), and 14 markers on M4 and V4 from the
+router. The deck's note for V8 spacing is to give add_pdn_connect a wider cut pitch.
