@@ -63,8 +63,8 @@ test or run that covers the fix. A run that has not been made yet is marked as o
        power removed. The limits add 1.5 mW to each macro.
      - sign-off power on the routed block of run r15 (check ``power``, passed), over the workload run from
        2,224.6 ns, its first candidate, to its end at 4,051.2 ns: the nine macros' own Liberty power without
-       internal power is 1.82 mW in ``build/signoff/full/power/instances.tsv``, to which the limits add 1.5 mW
-       each
+       internal power is 1.82 mW in ``build/signoff/full/power/instances.tsv``, and with the limits' 1.5 mW
+       each sign-off's macro power is 15.3 mW of 59.5 mW in all
    * - R7
      - ``scan_en`` holds the SRAM enables off only while it is high, so a capture cycle can write a random word.
      - medium

@@ -202,3 +202,18 @@ Later in the same run, ``drc`` failed on 66 of the die's 330 windows (the deck's
 5,476 V8 width markers in the grid's M8 to M9 via arrays, 2,170 markers of M7 wider than 640 nm at the grid's
 via stacks (the first ones lie under a VSS strap at x = 23.9 to 25.5 um), and 14 markers on M4 and V4 from the
 router. The deck's note for V8 spacing is to give add_pdn_connect a wider cut pitch.
+
+The run ended ``SIGNOFF FAIL mrf_engine (not signed off): 21 passed; failed: rtl, routing, drc, lvs, slack,
+clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`` after about 25 minutes
+on eight jobs. The checks not yet given above:
+
+* ``clocks`` failed: port registers up to 53.5 ps from sign-off's mean arrival at SS (427.7 ps) against
+  44.6 ps, 9 of 1,235 over, worst ``extrap_predict_phi[84]``; 56.2 ps at TT and FF; and 5 of 13,608 clock pins
+  with a slew over 60 ps at TT, up to 177.6 ps at a lane-queue entry of bank 3. Sign-off's clock skew is 113 ps.
+* ``sdc``, ``constrained``, ``exceptions``, ``mutants`` and ``goals`` passed (``mutants``: the draw set aside
+  three mutants by rule, as changing only a RAM's idle pins, unused reads, word order or scan mode, and drew
+  others).
+* ``power``: 59.5 mW at TT over the workload from 2,224.6 ns to its end at 4,051.2 ns, of which 15.3 mW in the
+  macros (1.5 mW each from the limits and 1.82 mW in all from their Liberty without internal power), 9.6 mW
+  in the clock network and 1.4 mW of leakage.
+* ``record`` wrote the run's 17 main figures to ``runs/signoff.csv``; the next run is compared with them.

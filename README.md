@@ -16,7 +16,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 `make gds` builds the routed and filled GDS of the full design (run r15, commit `037f541`), but the layout is not
 clean: the detailed router, stopped after four passes, left 7,778 markers, 6,127 of them shorts on M3, all under
 the M9 straps' via stacks (see [runs/r15_layout.rst](runs/r15_layout.rst)). A full `signoff run` was made on it
-in both modes; the checks that had finished at this commit are in the run record, and its misses are listed.
+in both modes: SIGNOFF FAIL, with 21 checks passed and rtl, routing, drc, lvs, slack, clocks and electrical
+failing, each miss listed.
 Commit `249e442` then changed the scan stitching (each chain now ends on a flop clocked near the mean), so a
 rebuild from a later commit reruns every stage and will not repeat run r15's figures exactly. The open items, with their figures, are in [signoff/pending](signoff/pending)
 and in the table below.
@@ -33,7 +34,7 @@ and in the table below.
 | Setup at SS, 891 ps | WNS 0 | sign-off on the extracted layout: WNS -20.4 ps, 75 endpoints, TNS -0.549 ns (func); -5.7 ps at global routing | `037f541`, run r15 |
 | Hold at FF | WNS 0 | sign-off on the extracted layout: met in both modes at every corner; +10.4 ps at global routing (12 ps repair margin) | `037f541`, run r15 |
 | Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 460.5 ps mean, 120.2 ps skew (extracted) | `037f541`, run r15, `make clock-report` |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off | 48.3 ps at SS, 39.7 ps at TT, 35.1 ps at FF (extracted; 58.2 ps at a scan chain end at the clock stage) | `037f541`, run r15, `make clock-report` |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | sign-off `clocks`: 53.5 ps at SS, 56.2 ps at TT and FF, 9 of 1,235 port registers over at SS; own report 48.3 ps at SS | `037f541`, run r15 |
 | SLVT share | at most 28% | 12.4% of 97,548 logic cells (`make vt-share` on the final database) | `037f541`, run r15 |
 | Utilization at the floorplan | 54% | 53.7% (62.9% of the core in cells and macros in the final database, fill and decaps left out) | `fe01ab0`; `037f541`, run r15 |
 | Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | `fe01ab0` |
@@ -41,6 +42,7 @@ and in the table below.
 | Datapath registers above 32 sinks | none, clones listed | none on the global-route netlist (`clone_datapath_above`), clone list in runs/r13_clock_tree.clones.csv | `037f541`, run r15 |
 | Placed cells | about 50,000 | 97,548 after global routing and repair, of which 16,556 hold buffers | `037f541`, run r15 |
 | Static IR drop | 3% per rail | VDD 2.33%, VSS 2.83% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | `037f541`, run r15 |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 59.5 mW at TT, of which 15.3 mW in the nine macros (sign-off `power`) | `037f541`, run r15 |
 | Global route overflow | none | 0 on M2 to M7 | `037f541`, run r15 |
 | Routing, antennas, DRC, LVS | clean | 7,778 router markers after four passes; sign-off `routing` and `lvs` fail (14 shorts, VDD to VSS among them); ASAP7 has no antenna rules | `037f541`, run r15 |
 | Scan chains | 16, shifted through | 16 chains of 850 and 851 flops shift with their listed lengths, and no SRAM enable is active in any shift cycle, on the final netlist | `037f541`, run r15, `make scan-shift` |
