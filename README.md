@@ -17,20 +17,19 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 clean: the detailed router, stopped after four passes, left 7,778 markers, 6,127 of them shorts on M3, all under
 the M9 straps' via stacks (see [runs/r15_layout.rst](runs/r15_layout.rst)). A full `signoff run` was made on it
 in both modes: SIGNOFF FAIL, with 21 checks passed and rtl, routing, drc, lvs, slack, clocks and electrical
-failing, each miss listed.
-Commit `249e442` then changed the scan stitching (each chain now ends on a flop clocked near the mean), so a
-rebuild from a later commit reruns every stage and will not repeat run r15's figures exactly. The open items, with their figures, are in [signoff/pending](signoff/pending)
-and in the table below.
+failing. Commit `249e442` then changed the scan stitching (each chain now ends on a flop clocked near the
+mean), so a rebuild from a later commit reruns every stage and will not repeat run r15's figures exactly. The
+open items, with their figures, are in [signoff/pending](signoff/pending) and in the table below.
 
 ## Targets
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Candidate interval | 2 cycles | 2.0 cycles | `abc33ff`, CI from a fresh clone (`signoff --only bench`), run workload |
-| Latency, every candidate | constant, at most 29 cycles for two passes (38 for three) | 29 cycles in all 12 runs | `abc33ff`, same CI run |
+| Candidate interval | 2 cycles | 2 cycles | `037f541`, run r15 (sign-off `bench`, run workload) |
+| Latency, every candidate | constant, at most 29 cycles for two passes (38 for three) | 29 cycles, no spread | `037f541`, run r15 (sign-off `bench`) |
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | `abc33ff`, CI from a fresh clone (`signoff --only coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `abc33ff`, same CI run |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | `037f541`, run r15 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `037f541`, run r15 (sign-off `mutants`); also in CI |
 | Setup at SS, 891 ps | WNS 0 | sign-off on the extracted layout: WNS -20.4 ps, 75 endpoints, TNS -0.549 ns (func); -5.7 ps at global routing | `037f541`, run r15 |
 | Hold at FF | WNS 0 | sign-off on the extracted layout: met in both modes at every corner; +10.4 ps at global routing (12 ps repair margin) | `037f541`, run r15 |
 | Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 460.5 ps mean, 120.2 ps skew (extracted) | `037f541`, run r15, `make clock-report` |
@@ -39,12 +38,12 @@ and in the table below.
 | Utilization at the floorplan | 54% | 53.7% (62.9% of the core in cells and macros in the final database, fill and decaps left out) | `fe01ab0`; `037f541`, run r15 |
 | Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | `fe01ab0` |
 | Stage balance | every stage within 20% of the period of the slowest | 1 of 38 stages under the floor (out_format 760.7 ps, floor 810.5 ps), extracted parasitics | `037f541`, run r15, runs/r15_final.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | none on the global-route netlist (`clone_datapath_above`), clone list in runs/r13_clock_tree.clones.csv | `037f541`, run r15 |
+| Datapath registers above 32 sinks | none, clones listed | none on the routed netlist (checked by `make final`), clone list in runs/r13_clock_tree.clones.csv | `037f541`, run r15 |
 | Placed cells | about 50,000 | 97,548 after global routing and repair, of which 16,556 hold buffers | `037f541`, run r15 |
 | Static IR drop | 3% per rail | VDD 2.33%, VSS 2.83% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | `037f541`, run r15 |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 59.5 mW at TT, of which 15.3 mW in the nine macros (sign-off `power`) | `037f541`, run r15 |
 | Global route overflow | none | 0 on M2 to M7 | `037f541`, run r15 |
-| Routing, antennas, DRC, LVS | clean | 7,778 router markers after four passes; sign-off `routing` and `lvs` fail (14 shorts, VDD to VSS among them); ASAP7 has no antenna rules | `037f541`, run r15 |
+| Routing, antennas, DRC, LVS | clean | 7,778 router markers after four passes; sign-off `routing`, `drc` (grid via arrays and stacks, 14 router markers) and `lvs` (14 shorts, VDD to VSS among them) fail; ASAP7 has no antenna rules | `037f541`, run r15 |
 | Scan chains | 16, shifted through | 16 chains of 850 and 851 flops shift with their listed lengths, and no SRAM enable is active in any shift cycle, on the final netlist | `037f541`, run r15, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | `037f541`, run r15 |
 
