@@ -217,3 +217,7 @@ on eight jobs. The checks not yet given above:
   macros (1.5 mW each from the limits and 1.82 mW in all from their Liberty without internal power), 9.6 mW
   in the clock network and 1.4 mW of leakage.
 * ``record`` wrote the run's 17 main figures to ``runs/signoff.csv``; the next run is compared with them.
+
+The clone list of run r15 (``runs/r15_layout.clones.csv``, copied from the clone stage's ``clones.csv``, placed
+timing) names the same 209 datapath registers with the same 322 new copies as run r13's, and 3 reset registers
+that are listed but not copied; the final stage found no datapath register above 32 sinks on the routed netlist.
