@@ -187,6 +187,9 @@ proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_
   puts $handle "# chain position instance"
   set first 0
   set total 0.0
+  if {[dict size $arrival]} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / double([dict size $arrival])}]
+  }
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
     set strip [lrange $flops $first [expr {$first + $length - 1}]]
@@ -234,7 +237,6 @@ proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_
     # sign-off allows 5% of the period. Of the flops within one step of the
     # mean, the one nearest the last flop moves to the end.
     if {[dict size $arrival]} {
-      set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / double([dict size $arrival])}]
       set last [lindex $order end]
       set best -1
       set index 0

@@ -27,9 +27,9 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 # 30, 26 and 20 minutes; an earlier run with up to 64 passes was stopped,
 # since the router writes nothing until its last pass, and a run that does
 # not converge would leave no database at all.
-set route_passes 3
+set route_last_pass 3
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
-  -droute_end_iter $route_passes -verbose 1
+  -droute_end_iter $route_last_pass -verbose 1
 stage_mark routed
 
 # Keep a routed database with markers
