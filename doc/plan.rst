@@ -658,9 +658,14 @@ with 67,818 markers, 18,756 of them shorts on M3.
 Power grid
 ----------
 
-The rows take M1 and M2 followpin rails, which reach the M9 straps through via stacks. M8 (horizontal) and M9
-(vertical) carry a mesh of 1.6 um straps at a 10.8 um pitch. The SRAMs' M4 supply pins reach the M8 straps through
-a macro grid. M3 to M7 carry no supply strap, so their tracks stay free for signals. The supply enters through
+The rows take M1 and M2 followpin rails. Vertical M5 straps of 0.12 um, a VDD and VSS pair every 10.8 um, tie the
+rails to horizontal M8 straps of 0.6 um, a pair every 3.6 um, and these meet vertical M9 straps of 1.6 um, a pair
+every 10.8 um. Over the SRAMs the macro grid lays its own M5 pairs every 3.6 um across their M4 supply pins and
+takes them up to M8. M3, M4, M6 and M7 carry no strap, and the narrow via stacks from the rails to M5 block only
+a few M3 tracks. Run r15 had stacked each rail straight to M9 under the 1.6 um straps, and those stacks blocked
+30% of the M3 tracks, gave 6,127 shorts on M3 after detailed routing and broke the deck's M7 width and V8 rules.
+The M8 straps stay below 0.64 um because the M5 to M8 stacks leave pads of their width on M6, whose maximum
+width is 0.64 um. The supply enters through
 bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
 its 16 um pad. A bump of each rail sits over the stub-bank wall and over the coefficient column. The drop limit is
 3% per rail.

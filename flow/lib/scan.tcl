@@ -103,7 +103,9 @@ proc scan_walk_lanes {flops} {
 # arrival_step_ps, with the lanes inside each step. A shift bit then never
 # passes to a flop clocked later by more than one step, so the short QN to SI
 # hops hold without delay buffers.
-proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_ps 10.0}} {
+# With an output buffer (a list of cell, input pin and output pin), each
+# scan_out port is driven through a buffer of its own placed at the port.
+proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_ps 10.0} {out_buffer {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set chain_count 16
@@ -296,7 +298,31 @@ proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_
         $old rename "[$tie getName]_tie"
       }
     }
-    $scan_out connect $previous
+    if {$out_buffer eq ""} {
+      $scan_out connect $previous
+    } else {
+      lassign $out_buffer buffer_cell buffer_input buffer_output
+      set master [[ord::get_db] findMaster $buffer_cell]
+      if {$master eq "NULL"} {
+        error "stitch_scan_chains: no cell $buffer_cell"
+      }
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+      set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+      if {$port_net eq "NULL"} {
+        error "stitch_scan_chains: a net named scan_out\[$chain\] is left over"
+      }
+      [$buffer findITerm $buffer_input] connect $previous
+      [$buffer findITerm $buffer_output] connect $port_net
+      $scan_out connect $port_net
+
+      # Place it inside the core beside the port
+      set core [$block getCoreArea]
+      set box [$scan_out getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
 
     # Add the wires to the ports
     set first_flop [lindex $order 0]

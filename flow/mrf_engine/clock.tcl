@@ -260,7 +260,9 @@ foreach pin $flop_pins {
   dict set arrival [file dirname $pin] [clock_arrival_ps $pin]
 }
 set arrival_step_ps 10
-stitch_scan_chains $scan_enable_port $build_dir/scan_chains.txt $arrival $arrival_step_ps
+stitch_scan_chains $scan_enable_port $build_dir/scan_chains.txt $arrival $arrival_step_ps \
+  [list $port_buffer_cell A Y]
+global_connect
 
 # Buffer the long scan hops
 # Repair right after the stitching stops on EST-0104, inconsistent parasitics;

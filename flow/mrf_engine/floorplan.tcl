@@ -233,6 +233,14 @@ check_supply_grid
 
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# Give each tie load a tie cell of its own
+# Synthesis maps every constant to one cell a polarity. In run r15 the shared
+# TIELO net reached 146 D pins and the scan outputs, with a 0.92 ns slew.
+foreach {cell port} [concat $tie_low $tie_high] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
 global_connect
 
 # Check supplies and constraints

@@ -22,12 +22,13 @@ set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 # The layers come from set_routing_layers (the router's own layer options are
 # deprecated, DRT-0509).
-# The router stops after pass 3, its fourth (passes count from 0). In run
-# r15 its passes left 57,029, 20,064, 19,105 and 7,778 markers, taking 20,
-# 30, 26 and 20 minutes; an earlier run with up to 64 passes was stopped,
-# since the router writes nothing until its last pass, and a run that does
-# not converge would leave no database at all.
-set route_last_pass 3
+# The router stops after pass 7, its eighth (passes count from 0), or
+# earlier with no marker left. In run r15 four passes left 57,029, 20,064,
+# 19,105 and 7,778 markers, taking 20, 30, 26 and 20 minutes, nearly all of
+# them shorts to the grid's rail stacks on M3. The router writes nothing until
+# its last pass, so a cap keeps a run that does not converge from leaving no
+# database at all.
+set route_last_pass 7
 detailed_route -output_drc $build_dir/5_2_route_drc.rpt -output_maze $build_dir/5_2_maze.log \
   -droute_end_iter $route_last_pass -verbose 1
 stage_mark routed
