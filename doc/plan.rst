@@ -658,7 +658,7 @@ with 67,818 markers, 18,756 of them shorts on M3.
 Power grid
 ----------
 
-The rows take M1 and M2 followpin rails. Vertical M5 straps of 0.12 um, a VDD and VSS pair every 10.8 um, tie the
+The rows take M1 and M2 followpin rails. Vertical M5 straps of 0.12 um, a VDD and VSS pair every 5.4 um, tie the
 rails to horizontal M8 straps of 0.6 um, a pair every 3.6 um, and these meet vertical M9 straps of 1.6 um, a pair
 every 10.8 um. Over the SRAMs the macro grid lays its own M5 pairs every 3.6 um across their M4 supply pins and
 takes them up to M8. M3, M4, M6 and M7 carry no strap, and the narrow via stacks from the rails to M5 block only

@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails, M5 straps and the M8/M9 mesh
 # The rails reach the mesh through narrow M5 straps. Run r15 stacked them
 # straight to M9, and its 1.6 um wide stacks at every rail blocked 30% of the
-# M3 tracks and broke the M7 width and V8 rules.
+# M3 tracks and broke the M7 width and V8 rules. The M5 straps stand 5.4 um
+# apart, since a rail (28 ohm/um) that ends at a macro is fed from one side
+# only: at 10.8 um, r15's layout on this grid dropped 3.8% at two clock
+# buffers 7 um from the nearest strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.2 -pitch 3.6 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
