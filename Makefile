@@ -35,7 +35,7 @@ ci: test-model check-cases test-rtl ci-place early check-floorplan check-floorpl
 # Full sign-off: the flow to GDS, the sign-off command, then the project's own
 # checks on the routed block. Both run even when the first fails.
 .PHONY: signoff own-checks
-signoff: gds sram-views
+signoff: gds views sram-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -32,7 +32,7 @@ define flow_run
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan place-global clone place clock route-global route-detail final gds ci-place clone-list flow-clean FORCE
+.PHONY: synth floorplan place-global clone place clock route-global route-detail final gds views ci-place clone-list flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -139,6 +139,16 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout/asap7.lyt
 	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout/asap7.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# Hand-off views: a timing model for each corner and the abstract
+# Each corner is written in an OpenROAD session of its own.
+VIEW_CORNERS := SS TT FF
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(FLOW_DESIGN)_$(corner).lib) $(FLOW_OUT)/views/$(FLOW_DESIGN).lef
+$(FLOW_OUT)/views.stamp: $(FLOW_OUT)/6_final.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/views.tcl $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef
+$(FLOW_OUT)/views/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/views.stamp
+	$(call flow_run,7_views_$*,env VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/views.tcl)
+$(FLOW_OUT)/views/$(FLOW_DESIGN).lef: $(FLOW_OUT)/views/$(FLOW_DESIGN)_SS.lib
 
 # Keep a copy of the clone list with a run record
 clone-list: $(FLOW_OUT)/3_2_clone.odb
