@@ -32,7 +32,7 @@ define flow_run
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan place-global clone place clock route-global route-detail final gds views ci-place clone-list flow-clean FORCE
+.PHONY: synth floorplan place-global clone place clock route-global route-detail route-repair final gds views ci-place clone-list flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -43,6 +43,7 @@ place: $(FLOW_OUT)/3_3_place.odb
 clock: $(FLOW_OUT)/4_cts.odb
 route-global: $(FLOW_OUT)/5_1_route_global.odb
 route-detail: $(FLOW_OUT)/5_2_route_detail.odb
+route-repair: $(FLOW_OUT)/5_3_route_repair.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -116,9 +117,15 @@ $(FLOW_OUT)/5_2_route_detail.stamp: $(FLOW_OUT)/5_1_route_global.odb FORCE
 $(FLOW_OUT)/5_2_route_detail.odb: $(FLOW_OUT)/5_2_route_detail.stamp
 	$(call flow_run,5_2_route_detail,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_detail.tcl)
 
+# Timing repair on the routed database
+$(FLOW_OUT)/5_3_route_repair.stamp: $(FLOW_OUT)/5_2_route_detail.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_OUT)/5_2_route_detail.odb
+$(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/5_3_route_repair.stamp
+	$(call flow_run,5_3_route_repair,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_repair.tcl)
+
 # Final database, DEF, netlist, SDC and SPEF
-$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_2_route_detail.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_2_route_detail.odb
+$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_3_route_repair.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_3_route_repair.odb
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/final.tcl)
 

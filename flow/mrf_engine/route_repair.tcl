@@ -42,11 +42,13 @@ remove_fillers
 global_route -start_incremental
 
 # Repair setup with scan_en held low, then hold with it free
-# Hold takes a small margin here, since every buffer it adds is routed again.
+# Setup is repaired by sizing and threshold swaps alone: new buffers stop
+# repair here (RSZ-0074, no tree from the global routes of a routed block).
+# Hold takes a small margin, since every buffer it adds is routed again.
 set route_repair_setup_margin_ps 5
 set route_repair_hold_margin_ps 2
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup -setup_margin $route_repair_setup_margin_ps -skip_gate_cloning
+repair_timing -setup -setup_margin $route_repair_setup_margin_ps -skip_gate_cloning -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $route_repair_hold_margin_ps -skip_gate_cloning
 stage_mark repaired
@@ -87,12 +89,21 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {!$touched} {
+    continue
+  }
+  incr rerouted
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
-puts "route_repair: $rerouted nets to route again"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
+    incr unrouted
+  }
+}
+puts "route_repair: $rerouted nets changed, $unrouted signal nets without wires to route"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_congestion.rpt
 
 # Route the changed nets in detail
