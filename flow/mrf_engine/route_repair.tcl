@@ -21,11 +21,11 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 report_worst_slack -max -digits 1
 stage_mark extracted
 
-# Note each cell's size and place
+# Note each cell's size, place and master
 set before [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  dict set before [$inst getName] [list [$master getWidth] [$master getHeight] [$inst getLocation]]
+  dict set before [$inst getName] [list [$master getWidth] [$master getHeight] [$inst getLocation] [$master getName]]
 }
 
 # Swap thresholds on the failing paths
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [$master getWidth] [$master getHeight] [$inst getLocation]]} {
+      || [lrange [dict get $before $name] 0 2] ne [list [$master getWidth] [$master getHeight] [$inst getLocation]]} {
     incr moved
   }
 }
@@ -55,4 +55,35 @@ if {$moved > 0 || [dict size $before] != [llength [$block getInsts]]} {
   stage_fail "$moved cells were added, moved or changed size"
 }
 puts "route_repair: every cell kept its footprint and place"
-write_db $build_dir/5_3_route_repair.odb
+
+# Apply the swaps to an untouched copy of the routed database
+# The global router drops the wires of every net on a swapped cell (311 nets
+# in run r16), so the swaps go into a database that no tool has open.
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before [$inst getName]] 3] ne $master} {
+    lappend swaps [$inst getName] $master
+  }
+}
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/5_2_route_detail.odb
+set routed_block [[$routed getChip] getBlock]
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted [unrouted_nets $routed_block]
+foreach {name master} $swaps {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+if {[unrouted_nets $routed_block] != $unrouted} {
+  stage_fail "the swaps left [expr {[unrouted_nets $routed_block] - $unrouted}] more nets without wires"
+}
+puts "route_repair: [expr {[llength $swaps] / 2}] threshold swaps, every wire kept"
+odb::write_db $routed $build_dir/5_3_route_repair.odb
