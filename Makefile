@@ -41,9 +41,13 @@ signoff: gds views sram-views
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
+# Each check runs even when one before it fails.
 own-checks:
-	$(MAKE) stage-report STAGE_DB=$(FLOW_OUT)/6_final.odb STAGE_SPEF=$(FLOW_OUT)/6_final.spef
-	$(MAKE) clock-report clock-report-broken CLOCK_DB=$(FLOW_OUT)/6_final.odb CLOCK_SPEF=$(FLOW_OUT)/6_final.spef
-	$(MAKE) vt-share vt-share-broken VT_DB=$(FLOW_OUT)/6_final.odb
-	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_OUT)/6_final.odb
-	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken check-power-sources
+	@status=0; \
+	$(MAKE) stage-report STAGE_DB=$(FLOW_OUT)/6_final.odb STAGE_SPEF=$(FLOW_OUT)/6_final.spef || status=1; \
+	$(MAKE) -k clock-report clock-report-broken CLOCK_DB=$(FLOW_OUT)/6_final.odb \
+	  CLOCK_SPEF=$(FLOW_OUT)/6_final.spef || status=1; \
+	$(MAKE) -k vt-share vt-share-broken VT_DB=$(FLOW_OUT)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_OUT)/6_final.odb || status=1; \
+	$(MAKE) -k scan-shift scan-shift-broken reset-x reset-x-broken check-power-sources || status=1; \
+	exit $$status
