@@ -48,6 +48,20 @@ hierarchy -check -top $top
 # drives the whole die.
 setattr -set keep 1 {t:$dff} w:*u_reset_tree.* %ci1 %i
 
+# Map register arrays one word at a time
+# synth would join the words of each array into one wide word, which renames
+# its flops (s2_product_high[4][0] becomes s2_product_high[1][0]) and leaves
+# the rtl check pairing flops with other bits of the RTL.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+# Hide the locals of procedural blocks
+# A local such as $138.level_b can alias a flop output and would give the
+# flop its name, which no RTL register has.
+yosys rename -hide w:*.$*
+
 # Map to generic gates
 # No adder map and no ABC inside synth, so that the delay script below sees
 # the whole arithmetic.
