@@ -54,17 +54,18 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - Each bump is modelled by the points under its 16 um pad on the M9 straps, with a bump of each rail over
        the stub-bank wall and over the coefficient column.
      - the bump map of the sign-off configuration, written from the floorplan by ``make power-sources`` and
-       described in the plan's section on the power grid, and sign-off IR drop on the routed block of run r15
-       (check ``ir``): VDD 2.33% and VSS 2.83% against 3%, fed at the 75 bump points of each rail
+       described in the plan's section on the power grid, and sign-off IR drop on the routed block of run r16
+       (check ``ir``): VDD 1.66% and VSS 1.36% against 3%, fed at the 75 bump points of each rail (run r15,
+       with the rails stacked straight to M9: VDD 2.33% and VSS 2.83%)
    * - R6
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge, so SRAM power reads about 60 mW against 13.5 mW.
      - high
      - The flow and the sign-off configuration use run-time copies of the SRAM Liberty files with internal
        power removed. The limits add 1.5 mW to each macro.
-     - sign-off power on the routed block of run r15 (check ``power``, passed), over the workload run from
-       2,224.6 ns, its first candidate, to its end at 4,051.2 ns: the nine macros' own Liberty power without
-       internal power is 1.82 mW in ``build/signoff/full/power/instances.tsv``, and with the limits' 1.5 mW
-       each sign-off's macro power is 15.3 mW of 59.5 mW in all
+     - sign-off power on the routed block of run r16 (check ``power``, passed), over the workload run from
+       2,224.6 ns, its first candidate, to its end at 4,051.2 ns: with the limits' 1.5 mW each, sign-off's macro
+       power is 15.3 mW of 58.2 mW in all (run r15: 15.3 mW of 59.5 mW, of which the nine macros' own Liberty
+       power without internal power was 1.82 mW in ``build/signoff/full/power/instances.tsv``)
    * - R7
      - ``scan_en`` holds the SRAM enables off only while it is high, so a capture cycle can write a random word.
      - medium
@@ -72,7 +73,7 @@ test or run that covers the fix. A run that has not been made yet is marked as o
        Every SRAM enable is gated off by ``scan_en``.
      - scan shift simulation (``make scan-shift``), which checks that no SRAM enable is active in any shift
        cycle: passed on the netlist of the clock tree stage of run r13 (915 shift cycles, 16 chains, no enable
-       active), and again on the final netlist of run r15, and it fails on a copy with two scan inputs swapped
+       active), and again on the final netlists of runs r15 and r16, and it fails on a copy with two scan inputs swapped
        (``make scan-shift-broken``)
    * - R8
      - Passes 1 and 3 placed beside table 0 reach 66% local density against a 42% core average.

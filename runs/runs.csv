@@ -18,3 +18,8 @@ r14_route_global,26ccaa8,global route,-104,-1652,10,0,,13623,98798,no overflow a
 r15_clock_tree,037f541,clock tree,-6.9,-43.5,-26.7,,,13373,96178,write masks fanned out by a buffer per eight macro pins (48 buffers); rc_valid re-tapped (furthest port register 46.8 -> 39.7 ps before stitching); 15692 hold buffers
 r15_route_global,037f541,global route,-5.7,-14.7,10.4,0,,,97548,layer adjustments M2 0.5 M3 0.4 M4 0.25 M5-M7 0.15; 864 more hold buffers; 109737 decaps and fillers not counted
 r15_final,037f541,detailed route and extraction,-20.4,-549.2,0.6,0,7778,,97548,four router passes on 14 threads in 96 min; 6127 M3 shorts all under the M9 straps' via stacks; flow STA on the extracted SPEF with all corners loaded; GDS written
+r16_place,2dc4c44,repair and detailed placement,-2.2,-6.0,-14.3,,,11773,78652,power grid with M5 straps (5.4 um) to M8 (0.6 um at 3.6 um) and M9; a tie cell for each tie load (108 ties); ideal clocks
+r16_clock_tree,2dc4c44,clock tree,-6.2,-111.3,-4.3,,,13358,96041,15426 hold buffers; furthest port register 28.7 ps from the mean before stitching (none moved); each scan_out port buffered
+r16_route_global,2dc4c44,global route,-25.2,-602.4,8.2,0,,,,M2 55.7% M3 46.7% M4 30.5% M5 22.6% M6 15.0% M7 7.2%; setup repair reached +0.018 ps and legalizing 554 new buffers cost 25 ps
+r16_route_detail,2dc4c44,detailed route,-10.0,-133.1,-2.4,0,1,,,eight router passes in 90 min on 14 threads (22979 3351 2361 79 15 15 1 1 markers); one M4 spacing marker at the corner of coefficient table 0; flow STA on the extracted SPEF
+r16_final,7693d4e,routed repair and extraction,5.0,0.0,-2.4,0,1,,,106 threshold swaps on the routed database with every wire kept; flow STA with all corners loaded; GDS written
