@@ -39,7 +39,7 @@ and in the table below.
 | Utilization at the floorplan | 54% | 54.2% (63.0% of the core in cells and macros in the final database, fill and decaps left out) | `fe01ab0`; `7693d4e`, run r16 |
 | Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | `fe01ab0` |
 | Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 778.0 ps, out_format 756.9 ps, floor 783.9 ps), extracted parasitics | `7693d4e`, run r16, runs/r16_final.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | none on the routed netlist (checked by `make final`), clone list in runs/r15_layout.clones.csv (unchanged flow inputs, so the same clones) | `7693d4e`, run r16 |
+| Datapath registers above 32 sinks | none, clones listed | none on the routed netlist (checked by `make final`), clone list in runs/r16_layout.clones.csv (the same 212 registers and 322 copies as run r15) | `7693d4e`, run r16 |
 | Placed cells | about 50,000 | 98,567 logic cells in the final database, of which about 15,700 hold buffers | `7693d4e`, run r16 |
 | Static IR drop | 3% per rail | VDD 1.66%, VSS 1.36% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | `7693d4e`, run r16 |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 58.2 mW at TT, of which 15.3 mW in the nine macros (sign-off `power`) | `7693d4e`, run r16 |
