@@ -39,6 +39,47 @@ set route_repair_setup_margin_ps 5
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_repair_setup_margin_ps -sequence vt_swap
 report_worst_slack -max -digits 1
+
+# Slow the cells on failing hold paths
+# The RVT twin of an LVT or SLVT cell has its footprint and is slower at FF.
+# A cell on a path under the hold target moves when the setup slack through
+# it keeps a margin. Each round reads the pins of every path first, since a
+# slack query or a swap frees the paths found.
+set route_repair_hold_target_ps 2
+set route_repair_setup_keep_ps 20
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $hold_corner \
+      -slack_max $route_repair_hold_target_ps -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  set moves [dict create]
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [get_property $inst ref_name] -> stem]} {
+      continue
+    }
+    set twin [get_lib_cells -quiet */${stem}R]
+    if {[llength $twin] == 0 || [get_property $pin slack_max] < $route_repair_setup_keep_ps} {
+      continue
+    }
+    dict set moves [get_full_name $inst] [list $inst [lindex $twin 0]]
+  }
+  dict for {name move} $moves {
+    replace_cell {*}$move
+  }
+  puts "route_repair: hold round $round moved [dict size $moves] cells to RVT"
+  if {[dict size $moves] == 0} {
+    break
+  }
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 stage_mark repaired
 
 # Check that every cell kept its size and place
