@@ -72,8 +72,8 @@ machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a si
 `make gds` runs the whole flow into `build/mrf_engine/`, saving a database after each stage: synthesis, the
 floorplan with its power grid, global placement, register cloning, repair and detailed placement (`make place`),
 the clock tree with scan stitching and timing repair (`make clock`), global routing with repair and fill (`make
-route-global`), detailed routing (`make route-detail`), threshold swaps on the failing setup paths of the
-extracted layout (`make route-repair`), and the final database, DEF, netlist, SDC and SPEF (`make final`) with
+route-global`), detailed routing (`make route-detail`), threshold swaps on the failing setup and hold paths of
+the extracted layout (`make route-repair`), and the final database, DEF, netlist, SDC and SPEF (`make final`) with
 the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
 and the abstract LEF into `build/mrf_engine/views/`. A stage is rebuilt when the content of its inputs changes.
 Link `build/` to a folder of its own first if the checkout should stay small.
