@@ -173,6 +173,12 @@ The clock report fails the plan's targets (insertion 446.4 ps mean at SS, skew 1
 out_format 756.9 ps, floor 783.9 ps), in runs/r16_final.stage.txt. The floorplan check failed at first on the
 M5 straps, which the old plan did not allow, and was changed to accept straps on M5, M8 and M9.
 
+After the run, the repair on the routed database was given a hold step: it moves the LVT and SLVT cells of
+paths under 2 ps at FF to their RVT twins where the setup slack through them keeps 20 ps. Tried on run r16's
+routed database outside the flow, it moved 25 cells and took the flow's hold at FF from -2.4 to +2.1 ps and
+setup at SS from +5.0 to +4.4 ps. Two earlier forms crashed, because a slack query or a swap frees the paths
+that were found, so each round now reads the pins of every path first. Sign-off has not judged it.
+
 Not done
 --------
 
