@@ -24,30 +24,31 @@ and in the table below.
 
 ## Targets
 
-| Target | Required | Measured | Commit, run |
-|---|---|---|---|
-| Candidate interval | 2 cycles | 2 cycles | `7693d4e`, run r16 (sign-off `bench`, run workload) |
-| Latency, every candidate | constant, at most 29 cycles for two passes (38 for three) | 29 cycles, no spread | `7693d4e`, run r16 (sign-off `bench`) |
-| Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | `7693d4e`, run r16 (sign-off `coverage`); also in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `7693d4e`, run r16 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | sign-off on the extracted layout: +5.0 ps in both modes; -10.0 ps after detailed routing, mended by 106 threshold swaps on the routed database | `7693d4e`, run r16 |
-| Hold at FF | WNS 0 | sign-off on the extracted layout: -2.4 ps, 7 endpoints at SRAM write pins, in both modes; met at SS and TT; +8.2 ps at global routing (12 ps repair margin) | `7693d4e`, run r16 |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 446.4 ps mean (492.0 ps latest), 105.2 ps skew (extracted) | `7693d4e`, run r16, `make clock-report` |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | sign-off `clocks`: within 44.6 ps at every corner; own report 45.6 ps at SS, 40.1 ps at TT, 36.0 ps at FF | `7693d4e`, run r16 |
-| SLVT share | at most 28% | 12.7% of 98,567 logic cells (`make vt-share` on the final database) | `7693d4e`, run r16 |
-| Utilization at the floorplan | 54% | 54.2% (63.0% of the core in cells and macros in the final database, fill and decaps left out) | `fe01ab0`; `7693d4e`, run r16 |
-| Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 778.0 ps, out_format 756.9 ps, floor 783.9 ps), extracted parasitics | `7693d4e`, run r16, runs/r16_final.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | none on the routed netlist (checked by `make final`), clone list in runs/r16_layout.clones.csv (the same 212 registers and 322 copies as run r15) | `7693d4e`, run r16 |
-| Placed cells | about 50,000 | 98,567 logic cells in the final database, of which about 15,700 hold buffers | `7693d4e`, run r16 |
-| Static IR drop | 3% per rail | VDD 1.66%, VSS 1.36% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | `7693d4e`, run r16 |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 58.2 mW at TT, of which 15.3 mW in the nine macros (sign-off `power`) | `7693d4e`, run r16 |
-| Global route overflow | none | 0 on M2 to M7 | `2dc4c44`, run r16 |
-| Routing, antennas, DRC, LVS | clean | 1 router marker (M4 spacing at coefficient table 0); sign-off `drc` on 66 of 330 windows and `lvs` pass; ASAP7 has no antenna rules | `7693d4e`, run r16 |
-| Slew | 320 ps on data pins, 60 ps on clock pins | data: 61 pins over at SS, worst 395 ps, none at TT and FF; clock: 4 pins over at TT, worst 62.3 ps | `7693d4e`, run r16 (sign-off `electrical`, `clocks`) |
-| Scan chains | 16, shifted through | 16 chains of 850 and 851 flops shift with their listed lengths, and no SRAM enable is active in any shift cycle, on the final netlist | `7693d4e`, run r16, `make scan-shift` |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | `7693d4e`, run r16 |
+| Target | Required | Measured | State | Commit, run |
+|---|---|---|---|---|
+| Candidate interval | 2 cycles | 2 cycles | met | `7693d4e`, run r16 (sign-off `bench`, run workload) |
+| Latency, every candidate | constant, at most 29 cycles for two passes (38 for three) | 29 cycles, no spread | met | `7693d4e`, run r16 (sign-off `bench`) |
+| Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `7693d4e`, run r16 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `7693d4e`, run r16 (sign-off `mutants`); also in CI |
+| Setup at SS, 891 ps | WNS 0 | sign-off on the extracted layout: +5.0 ps in both modes; -10.0 ps after detailed routing, mended by 106 threshold swaps on the routed database | met | `7693d4e`, run r16 |
+| Hold at FF | WNS 0 | sign-off on the extracted layout: -2.4 ps, 7 endpoints at SRAM write pins, in both modes; met at SS and TT; +8.2 ps at global routing (12 ps repair margin) | open | `7693d4e`, run r16 |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 446.4 ps mean (492.0 ps latest), 105.2 ps skew (extracted) | open | `7693d4e`, run r16, `make clock-report` |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | sign-off `clocks`: within 44.6 ps at every corner; own report 45.6 ps at SS, 40.1 ps at TT, 36.0 ps at FF | met at sign-off, open against the plan | `7693d4e`, run r16 |
+| SLVT share | at most 28% | 12.7% of 98,567 logic cells (`make vt-share` on the final database) | met | `7693d4e`, run r16 |
+| Utilization at the floorplan | 54% | 54.2% (63.0% of the core in cells and macros in the final database, fill and decaps left out) | met | `fe01ab0`; `7693d4e`, run r16 |
+| Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | met | `fe01ab0` |
+| Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 778.0 ps, out_format 756.9 ps, floor 783.9 ps), extracted parasitics | open | `7693d4e`, run r16, runs/r16_final.stage.txt |
+| Datapath registers above 32 sinks | none, clones listed | none on the routed netlist (checked by `make final`), clone list in runs/r16_layout.clones.csv (the same 212 registers and 322 copies as run r15) | met | `7693d4e`, run r16 |
+| Placed cells | about 50,000 | 98,567 logic cells in the final database, of which about 15,700 hold buffers | open | `7693d4e`, run r16 |
+| Static IR drop | 3% per rail | VDD 1.66%, VSS 1.36% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | met | `7693d4e`, run r16 |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 58.2 mW at TT, of which 15.3 mW in the nine macros (sign-off `power`) | no bound | `7693d4e`, run r16 |
+| Global route overflow | none | 0 on M2 to M7 | met | `2dc4c44`, run r16 |
+| Routing, antennas, DRC, LVS | clean | 1 router marker (M4 spacing at coefficient table 0); sign-off `drc` on 66 of 330 windows and `lvs` pass; ASAP7 has no antenna rules | open (routing) | `7693d4e`, run r16 |
+| Slew | 320 ps on data pins, 60 ps on clock pins | data: 61 pins over at SS, worst 395 ps, none at TT and FF; clock: 4 pins over at TT, worst 62.3 ps | open | `7693d4e`, run r16 (sign-off `electrical`, `clocks`) |
+| Scan chains | 16, shifted through | 16 chains of 850 and 851 flops shift with their listed lengths, and no SRAM enable is active in any shift cycle, on the final netlist | met | `7693d4e`, run r16, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `7693d4e`, run r16 |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` fails (6 outputs, 6,368 register next states, 711 macro inputs), see signoff/pending | open | `7693d4e`, run r16 |
 
 ## Tools
 
