@@ -170,3 +170,66 @@ proc hang_macro_clock {pin root_net target_ps buffer_cell reach_um} {
   $pin connect $net
   return [list $best $best_estimate]
 }
+
+# Move leaf buffers that stand off their sinks to the sinks' centre
+# A leaf is a clock net driven by a buffer that clocks at least one flop. Where
+# the farthest sink lies more than reach_um from the buffer, and the centre of
+# the sinks' bounding box would bring it closer by more than gain_um, the
+# buffer moves to that centre. Legalization follows later in the stage.
+proc center_leaf_buffers {reach_um gain_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set points {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend points [list $x $y]
+      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$flops == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set from_driver 0
+    set from_centre 0
+    foreach point $points {
+      lassign $point x y
+      set from_driver [expr {max($from_driver, abs($x - $dx) + abs($y - $dy))}]
+      set from_centre [expr {max($from_centre, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$from_driver <= $reach_um * $dbu || $from_driver - $from_centre <= $gain_um * $dbu} {
+      continue
+    }
+    # The instance origin moves by the same offset as its output pin
+    lassign [$inst getLocation] ix iy
+    $inst setLocation [expr {int($ix + $cx - $dx)}] [expr {int($iy + $cy - $dy)}]
+    puts [format "center_leaf_buffers: %s (%s, %d sinks) moved %.1f um, farthest sink %.1f -> %.1f um" \
+      [$inst getName] [$net getName] [llength $points] \
+      [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}] \
+      [expr {$from_driver / double($dbu)}] [expr {$from_centre / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}

@@ -158,6 +158,7 @@ proc stage_report {name} {
   report_checks -path_delay max -scenes $setup_corner -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 >> $report
   report_checks -path_delay max -scenes $setup_corner -group_path_count 20 -format end -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
   unset_case_analysis [get_ports $scan_enable_port]
   puts [exec head -16 $report]
 }

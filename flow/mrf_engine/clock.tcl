@@ -202,6 +202,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
 stage_mark tree
 
+# Bring off-centre leaf buffers to their sinks
+# The tree builder left the buffer of a small gated leaf up to 70 um from its
+# farthest flop; run r16 read 62.3 ps of clock slew at TT there, against 60.
+puts "clock: [center_leaf_buffers 40 10] leaf buffers moved to their sinks' centre"
+
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -116,6 +116,11 @@ create_blockage -region [list [expr {$west_x + $bank_width}] $wall_south $east_x
 
 # Place the coefficient column
 # Table 1 sits above table 0, both MY with pins east toward the refit bands.
+# A gap of four rows parts them: abutted (runs r15 and r16), the wire from
+# table 1's lowest pin (read_word[0], 48 nm above its edge) ran along table
+# 0's M4 obstruction and left one M4 spacing marker after eight router passes.
+# The halos keep the gap free of cells.
+set table_gap 1.08
 set tables [sort_by_index [instances_of_master fakeram7_64x256]]
 if {[llength $tables] != 2} {
   stage_fail "expected 2 coefficient tables, found [llength $tables]"
@@ -125,10 +130,10 @@ set column_width [expr {$table_width + 2 * $macro_halo}]
 set column_x [expr {$left + 0.41 * $core_width}]
 set column_east [expr {$column_x + $column_width}]
 set table_x [expr {$column_x + ($column_width - $table_width) / 2}]
-set table_y [expr {$bottom + $core_height / 2 - $table_height}]
+set table_y [expr {$bottom + $core_height / 2 - $table_height - $table_gap / 2}]
 lassign [place_sram [lindex $tables 0] $table_x $table_y MY] table_x column_south
-place_sram [lindex $tables 1] $table_x [expr {$column_south + $table_height}] MY
-set column_north [expr {$column_south + 2 * $table_height}]
+lassign [place_sram [lindex $tables 1] $table_x [expr {$column_south + $table_height + $table_gap}] MY] - upper_y
+set column_north [expr {$upper_y + $table_height}]
 
 # Place the field table on the north edge
 # It sits between the wall and the coefficient column, MY with pins east

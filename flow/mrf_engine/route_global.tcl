@@ -29,6 +29,7 @@ estimate_parasitics -global_routing
 stage_mark routed
 
 # Repair slew and capacitance on the routed estimate
+set route_slew_margin 20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
@@ -46,6 +47,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 stage_mark timing
+
+# Repair slew and capacitance again after timing repair
+# Timing repair and its reroute left 28 pins over the slew limit at SS on
+# run r16's routed estimate (worst 394 ps against 320, a scan flop driving
+# five loads over 27 um), and detailed routing then 61. One more pass with a
+# wider margin buffers them.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_final.rpt
+estimate_parasitics -global_routing
+stage_mark "design again"
 
 # Keep the repaired database
 write_db $build_dir/5_1_route_global_repaired.odb
