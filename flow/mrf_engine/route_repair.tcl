@@ -78,6 +78,52 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Speed up the drivers of nets over the slew limit
+# Timing repair after the last slew repair and the detailed route's longer
+# wires left 61 pins over the limit at SS on run r16. The SLVT twin of an
+# LVT or RVT driver has its footprint and a faster edge; a driver moves when
+# the hold slack through it keeps a margin.
+set route_repair_hold_keep_ps 10
+set slew_report $build_dir/5_3_route_repair_slew.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators -digits 1 > $slew_report
+  set handle [open $slew_report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set moves [dict create]
+  set over 0
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    incr over
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> stem]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${stem}SL]
+      if {[llength $twin] == 0 || [get_property $driver slack_min] < $route_repair_hold_keep_ps} {
+        continue
+      }
+      dict set moves [get_full_name $inst] [list $inst [lindex $twin 0]]
+    }
+  }
+  dict for {name move} $moves {
+    replace_cell {*}$move
+  }
+  if {$over != [llength [lsearch -all $lines "*VIOLATED*"]]} {
+    stage_fail "unparsed lines in $slew_report"
+  }
+  puts "route_repair: slew round $round, $over pins over the limit, [dict size $moves] drivers moved to SLVT"
+  if {[dict size $moves] == 0} {
+    break
+  }
+}
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 stage_mark repaired
