@@ -629,15 +629,17 @@ timing across a hierarchy to run.
    * - north edge, between the wall and the coefficient column
      - field table (MY, pins east toward the extrapolation)
    * - from 41% of the core width
-     - coefficient column, 37 um wide: table 1 above table 0, both MY with pins east, centred on the middle of the
-       core; pass-through stage 1 in the channel north of it and stage 2 in the channel south of it
+     - coefficient column, 37 um wide: table 1 above table 0 with a gap of 1.08 um (four rows), both MY with pins
+       east, centred on the middle of the core; pass-through stage 1 in the channel north of it and stage 2 in the channel south of it
    * - east of the coefficient column
      - refit passes in horizontal bands of equal height (pass 1 south beside table 0, pass 2 north beside
        table 1), output formatter and output port registers at the east edge
 
 Each macro has a halo of 1.89 um, which makes the coefficient column 37 um wide and keeps rows from ending closer
 than that to a macro. Taps sit every 25 um in alternate rows and at both ends of every row, so every cell lies
-within 30 um of a tap. The macros' M4 pins are on the 48 nm track grid.
+within 30 um of a tap. The macros' M4 pins are on the 48 nm track grid. The two coefficient tables are kept apart
+because table 1's lowest pin lies 48 nm above its edge, and with the tables abutted its wire ran along table 0's M4
+obstruction and left one spacing marker (runs r15 and r16).
 
 A stub bank's write mask is 64 pins in a 9 um column on its edge, half of them driven by ``write_odd`` and half by
 its inverse. Before repair, the placement stage gives every net that drives more than eight pins of one macro a

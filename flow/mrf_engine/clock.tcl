@@ -297,8 +297,11 @@ stage_mark setup
 # Repair hold with scan_en free
 # Hold is repaired with the enable switching, so the scan-enable tree and the
 # shift paths into SI are held to the same margin as the functional paths.
+# Run r18 stopped here at the default cap of 20% of the cells (RSZ-0060,
+# 17,046 hold buffers); run r16 had needed 15,426.
+set hold_buffer_percent 30
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning -max_buffer_percent $hold_buffer_percent
 stage_mark hold
 
 # Legalize
