@@ -147,3 +147,29 @@ power-sources:
 # The committed bump map must match the floorplan
 check-power-sources:
 	$(PYTHON) scripts/power_sources.py --db $(POWER_DB) --out signoff/mrf_engine.sources.toml --check
+
+# RTL and final netlist in lockstep
+
+LOCKSTEP_NETLIST ?= $(FLOW_OUT)/6_final.v
+LOCKSTEP_OUT := $(CHECKS_OUT)/rtl_lockstep
+LOCKSTEP_BROKEN := $(LOCKSTEP_OUT)/broken
+
+.PHONY: rtl-lockstep rtl-lockstep-broken
+
+# Compare every output of the RTL and the netlist in every cycle, on a test case and random traffic
+rtl-lockstep:
+	$(PYTHON) scripts/rtl_lockstep.py --netlist $(LOCKSTEP_NETLIST) --out $(LOCKSTEP_OUT)
+
+# The lockstep simulation must fail on a copy with the D inputs of two rc_data flops swapped
+rtl-lockstep-broken:
+	@mkdir -p $(LOCKSTEP_BROKEN)
+	$(PYTHON) scripts/rtl_lockstep_broken.py --netlist $(LOCKSTEP_NETLIST) --out $(LOCKSTEP_BROKEN)/netlist_broken.v
+	@{ $(PYTHON) scripts/rtl_lockstep.py --netlist $(LOCKSTEP_BROKEN)/netlist_broken.v --out $(LOCKSTEP_BROKEN); \
+	    echo $$? > $(LOCKSTEP_BROKEN)/status; } | tee $(LOCKSTEP_BROKEN)/check.log
+	@if [ "$$(cat $(LOCKSTEP_BROKEN)/status)" = 0 ]; then \
+	  echo "rtl-lockstep-broken: FAILED: the simulation passed two swapped rc_data flops"; exit 1; \
+	fi; \
+	if ! grep -q "^rtl_lockstep: mismatch .* rc_data, " $(LOCKSTEP_BROKEN)/check.log; then \
+	  echo "rtl-lockstep-broken: FAILED: the simulation failed, but not on rc_data"; exit 1; \
+	fi; \
+	echo "rtl-lockstep-broken: the simulation failed on the swapped rc_data flops as it should"

@@ -90,3 +90,13 @@ the flow took 2 hours 56 minutes from the floorplan to the GDS (synthesis was ke
 minutes to detailed placement, 28 for the clock stage, 35 for global routing with repair and fill, 90 for
 detailed routing on 14 threads (eight passes), 4 for the repair on the routed database, 5 for the final views and
 under a minute for the GDS. Detailed routing peaked at 36 GB of memory.
+
+`make rtl-lockstep` stands in for sign-off's open `rtl` check. It simulates the RTL and the final netlist side by
+side in Icarus Verilog with the same inputs: the link_errors case of tests/cases, then 1,000 cycles of random stubs
+and candidate beats, with scan_en low and the nine SRAM macros of both sides filled with the same random words.
+Every output except scan_out is compared in every cycle after the first reset. An unknown RTL bit matches
+anything, while an unknown netlist bit where the RTL is known counts as a mismatch. Give `LOCKSTEP_NETLIST` to
+check another netlist. `make rtl-lockstep-broken` swaps the D inputs of two rc_data flops in a copy of the netlist,
+and the check must fail on it. On run r16's final netlist it passed 3,123 cycles with 727 refined candidates in 4
+minutes and 1.5 GB of memory. The check is a simulation and not a proof, so logic that these inputs never reach is
+not covered.
