@@ -50,4 +50,5 @@ own-checks:
 	$(MAKE) -k vt-share vt-share-broken VT_DB=$(FLOW_OUT)/6_final.odb || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DB=$(FLOW_OUT)/6_final.odb || status=1; \
 	$(MAKE) -k scan-shift scan-shift-broken reset-x reset-x-broken check-power-sources || status=1; \
+	$(MAKE) -k rtl-lockstep rtl-lockstep-broken || status=1; \
 	exit $$status

@@ -53,7 +53,7 @@ and in the table below.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off (only `SIGNOFF PASS` counts), Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, GNU make, and the ASAP7 platform of
+`read_slang`, OpenROAD, Verilator, Icarus Verilog 13 (version 12 cannot compile the lockstep testbench), Python 3 with pytest, GNU make, and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Test command
@@ -82,8 +82,8 @@ Link `build/` to a folder of its own first if the checkout should stay small.
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
 checks on the routed block: the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
 the SLVT share, the floorplan and scan-chain check, the scan shift simulation through every chain, the four-state
-reset simulation, and the bump-map check. The clock report, the SLVT share, the floorplan check, the shift
-simulation and the reset simulation each have a twin target ending in `-broken` that runs them on a damaged copy,
+reset simulation, the bump-map check, and the lockstep simulation of the RTL against the final netlist. The clock
+report, the SLVT share, the floorplan check, the shift simulation, the reset simulation and the lockstep simulation each have a twin target ending in `-broken` that runs them on a damaged copy,
 where they must fail. The stage report has no such target; it was seen failing on registers that matched no
 stage, and the bump-map check on a map left from an older floorplan. `make signoff` runs outside CI. In run r16
 the flow took 2 hours 56 minutes from the floorplan to the GDS (synthesis was kept from run r15, 2 minutes): 13
