@@ -23,3 +23,7 @@ r16_clock_tree,2dc4c44,clock tree,-6.2,-111.3,-4.3,,,13358,96041,15426 hold buff
 r16_route_global,2dc4c44,global route,-25.2,-602.4,8.2,0,,,,M2 55.7% M3 46.7% M4 30.5% M5 22.6% M6 15.0% M7 7.2%; setup repair reached +0.018 ps and legalizing 554 new buffers cost 25 ps
 r16_route_detail,2dc4c44,detailed route,-10.0,-133.1,-2.4,0,1,,,eight router passes in 90 min on 14 threads (22979 3351 2361 79 15 15 1 1 markers); one M4 spacing marker at the corner of coefficient table 0; flow STA on the extracted SPEF
 r16_final,7693d4e,routed repair and extraction,5.0,0.0,-2.4,0,1,,,106 threshold swaps on the routed database with every wire kept; flow STA with all corners loaded; GDS written
+r18_place,19bfb23,repair and detailed placement,-2.4,-3.3,-14.3,,,11780,78827,coefficient tables parted by 1.08 um; register arrays synthesized word by word; ideal clocks
+r18_clock_tree_cap,19bfb23,clock tree,,,,,,,,stopped in hold repair at the default cap of 20% of the cells (17046 hold buffers; RSZ-0060); ten leaf buffers moved to their sinks' centre
+r18_clock_tree,fcba831,clock tree,-22.3,-298.6,-41.8,,,13565,98965,17965 hold buffers under a 30% cap and hold still short (RSZ-0064; worst at scan inputs of count_array registers); setup skew 274.1 ps and hold skew -124.7 ps in the stage log
+r18_route_global_first,fcba831,global route,-39.6,-318.2,-17.1,0,,,,setup repair reached +0.033 ps and hold +12.0 ps; legalizing and a second slew repair (195 buffers in 104 nets) then cost 40 ps of setup and 29 ps of hold; stopped before detailed routing
