@@ -718,7 +718,10 @@ The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in five steps:
 
 #. The SRAM clock pins are taken off the clock net, and the tree builder builds the tree with its wires
    estimated on M5. It clocks the gates from a tree of their own and builds a tree below each gate. The root
-   nets get a non-default rule of double spacing.
+   nets get a non-default rule of double spacing. A buffer whose farthest sink lies more than 40 um away, and
+   which the centre of its sinks would bring more than 10 um closer, is moved to that centre. The tree builder
+   had left the buffer of a small gated leaf 70 um from its farthest flop, where run r16 read 62.3 ps of clock
+   slew at TT against the limit of 60 ps.
 #. The mean arrival below each gate, and below the register tree that clocks the ungated flops, is brought
    within 8 ps of the latest one by buffers ahead of the early gates.
 #. Each SRAM clock pin is hung on the register tree through a buffer of its own, at the tree net whose arrival

@@ -61,6 +61,26 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 estimate_parasitics -global_routing
 stage_mark "design again"
 
+# Repair hold again, then setup by threshold swaps alone
+# On run r18 the legalization and buffering after timing repair took setup
+# from +0.03 to -39.6 ps and hold from +12.0 to -17.1 ps. Hold buffers need
+# one more legalization; threshold swaps keep every footprint, so none
+# follows them.
+repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_hold.rpt
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports $scan_enable_port]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_swaps.rpt
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports $scan_enable_port]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+stage_mark swapped
+
 # Keep the repaired database
 write_db $build_dir/5_1_route_global_repaired.odb
 
