@@ -27,7 +27,6 @@ r18_place,19bfb23,repair and detailed placement,-2.4,-3.3,-14.3,,,11780,78827,co
 r18_clock_tree_cap,19bfb23,clock tree,,,,,,,,stopped in hold repair at the default cap of 20% of the cells (17046 hold buffers; RSZ-0060); ten leaf buffers moved to their sinks' centre
 r18_clock_tree,fcba831,clock tree,-22.3,-298.6,-41.8,,,13565,98965,17965 hold buffers under a 30% cap and hold still short (RSZ-0064; worst at scan inputs of count_array registers); setup skew 274.1 ps and hold skew -124.7 ps in the stage log
 r18_route_global_first,fcba831,global route,-39.6,-318.2,-17.1,0,,,,setup repair reached +0.033 ps and hold +12.0 ps; legalizing and a second slew repair (195 buffers in 104 nets) then cost 40 ps of setup and 29 ps of hold; stopped before detailed routing
-r18_clock_tree_rerun,fcba831,clock tree,-22.3,-298.6,-41.8,,,13565,98965,rerun with the global-route tail of b0ead93 left unchanged; same figures as r18_clock_tree
 r18_route_global,b0ead93,global route,0.0,0.0,6.2,0,,,,M2 56.6% M3 47.9% M4 31.0% M5 24.2% M6 15.6% M7 7.1%; second slew repair (195 buffers) then 143 hold buffers and 106 threshold swaps; 13 pins over the slew limit at far loads
 r18_route_detail,b0ead93,detailed route,-4.1,,,0,0,,,six router passes in 87 min on 14 threads (16475 2966 2074 159 7 0 markers); 36.9 GB peak; a first start was stopped at once and rerun
 r18_final,b0ead93,routed repair and extraction,5.1,0.0,1.4,0,0,13782,101484,41 threshold swaps (34 setup; 3 to RVT for hold; 4 drivers to SLVT for slew) with every wire kept; sign-off setup +5.1 ps and hold +2.7 ps; GDS written
