@@ -562,7 +562,9 @@ flop clocked more than one step later than the flop it leaves, so the short QN t
 within one step of the mean arrival of all flops, that lies nearest its last flop: ``scan_out`` makes the last
 flop a port register, and ordered by arrival alone each chain ended on its earliest flop, up to 58.2 ps ahead of
 the mean at SS in run r15. On that run's tree database the change puts the 16 chain ends between -9.3 and +8.6
-ps of the mean, for 19 um more scan wire; it has not been through the flow yet.
+ps of the mean, for 19 um more scan wire. In run r16 every chain end passed sign-off's port limit of 44.6 ps, but
+in run r18 the end of one chain (``u_road.u_writer.bank[3].count_array[60]_reg``) lay 78.1 ps after the mean at
+SS on the extracted layout, so the choice on the tree stage's estimate does not hold through routing.
 Chain i runs from ``scan_in[i]`` to the SI pin of its first flop, from the QN pin of each flop to the SI pin of
 the next, and from the QN pin of its last flop to ``scan_out[i]``. The stitching stops with an error when a
 flop's clock passes anything other than buffers and clock gates whose SE pin is on ``scan_en``, because such a
