@@ -124,10 +124,10 @@ stitched after the port registers are aligned, so a chain's last flop is not ali
      - Run r18
    * - setup at SS
      - +5.0 ps
-     - met
+     - +5.1 ps
    * - hold at FF
      - -2.4 ps, 7 endpoints into SRAM write pins
-     - met
+     - +2.7 ps
    * - routing markers
      - 1
      - none
