@@ -37,7 +37,7 @@ items, with their figures, are in [signoff/pending](signoff/pending) and in the 
 | SLVT share | at most 28% | 12.2% of 101,484 logic cells (`make vt-share` on the final database) | met | `b0ead93`, run r18 |
 | Utilization at the floorplan | 54% | 54.3% (sign-off `size`: 13,782 um2 of cells in the final database) | met | `fe01ab0`; `b0ead93`, run r18 |
 | Outline aspect ratio | 1.5 | 1.500 (die 213.84 x 142.56 um) | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | 1 of 38 stages under the floor (out_format 795.2 ps, floor 807.7 ps), extracted parasitics | open | `b0ead93`, run r18, runs/r18_final.stage.txt |
+| Stage balance | every stage within 20% of the period of the slowest | 1 of 38 stages under the floor (out_format 795.2 ps, floor 807.7 ps), extracted parasitics | open | `b0ead93`, run r18, report by `make stage-report` at `55f273d`, runs/r18_final.stage.txt |
 | Datapath registers above 32 sinks | none, clones listed | none on the routed netlist (checked by `make final`), clone list in runs/r18_layout.clones.csv (214 registers, 324 copies) | met | `b0ead93`, run r18 |
 | Placed cells | about 50,000 | 101,484 logic cells in the final database, of which about 20,000 hold buffers | open | `b0ead93`, run r18 |
 | Static IR drop | 3% per rail | VDD 1.77%, VSS 1.36% (sign-off `ir`, bump map in signoff/mrf_engine.sources.toml) | met | `b0ead93`, run r18 |
