@@ -96,13 +96,19 @@ load_ff = 4
 figure = "bench_candidate_interval_cycles"
 max = 2.0
 
-# Latency bound for three refit passes
+# Latency bound for the two refit passes chosen after trial synthesis
 [[goal]]
 figure = "bench_max_latency_max_cycles"
-max = 38
+max = 29
 
 # Same latency for every candidate
 [[goal]]
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 213.84 x 142.56 um, 1.5 to 1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30484
+max = 30486

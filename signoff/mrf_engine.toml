@@ -55,9 +55,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
-
-# Latency bound for the two refit passes that the block is built with. The
-# requirements reset the bound with the pass count: 29 cycles for two passes.
-[[goal]]
-figure = "bench_latency_max_cycles"
-max = 29
