@@ -72,8 +72,10 @@ proc mean_arrival_ps {pins} {
 # Each round puts buffers ahead of a branch's entry pin, as many as its
 # shortfall needs at the delay a buffer gave in the round before. The target
 # stays at the first round's latest mean, since the added buffers load the
-# tree and move every branch a little later.
-proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds} {
+# tree and move every branch a little later. Given a share below one, the
+# target is that quantile of the branch means instead, and later branches
+# are left as they are.
+proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_share 1.0}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set branches [clock_branches $root_net]
   set step [dict create]
@@ -85,7 +87,8 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds} {
       dict set means $entry [mean_arrival_ps $sinks]
     }
     if {$round == 1} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set sorted [lsort -real [dict values $means]]
+      set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
     }
     set moved 0
     dict for {entry mean} $means {

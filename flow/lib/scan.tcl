@@ -105,7 +105,11 @@ proc scan_walk_lanes {flops} {
 # hops hold without delay buffers.
 # With an output buffer (a list of cell, input pin and output pin), each
 # scan_out port is driven through a buffer of its own placed at the port.
-proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_ps 10.0} {out_buffer {}}} {
+# Given clock clusters as well (a dict of instance name to the clock net that
+# feeds it), the flops are taken cluster by cluster: the strips are cut from
+# the clusters sorted by centre, and a strip walks its clusters from the
+# latest mean arrival to the earliest, so that most hops stay on one leaf net.
+proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_ps 10.0} {out_buffer {}} {clusters {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set chain_count 16
@@ -185,6 +189,25 @@ proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_
 
   # Cut the strips and order each one
   set flops [lsort -real -index 1 $flops]
+  if {[dict size $clusters]} {
+    set members [dict create]
+    foreach flop $flops {
+      set name [[lindex $flop 0] getName]
+      if {![dict exists $clusters $name]} {
+        error "stitch_scan_chains: no clock cluster for $name"
+      }
+      dict lappend members [dict get $clusters $name] $flop
+    }
+    set centres {}
+    dict for {key group} $members {
+      set x [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 1}]] / [llength $group]}]
+      lappend centres [list $key $x]
+    }
+    set flops {}
+    foreach centre [lsort -real -index 1 $centres] {
+      lappend flops {*}[dict get $members [lindex $centre 0]]
+    }
+  }
   set handle [open $chain_list w]
   puts $handle "# chain position instance"
   set first 0
@@ -196,7 +219,31 @@ proc stitch_scan_chains {scan_enable_port chain_list {arrival {}} {arrival_step_
     set length [expr {$count / $chain_count + ($chain < $count % $chain_count)}]
     set strip [lrange $flops $first [expr {$first + $length - 1}]]
     incr first $length
-    if {[dict size $arrival]} {
+    if {[dict size $clusters]} {
+      set members [dict create]
+      foreach flop $strip {
+        dict lappend members [dict get $clusters [[lindex $flop 0] getName]] $flop
+      }
+      set steps [dict create]
+      dict for {key group} $members {
+        set names [lmap flop $group {[lindex $flop 0] getName}]
+        set mean_arrival [expr {[tcl::mathop::+ {*}[lmap name $names {dict get $arrival $name}]] / [llength $names]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $group {lindex $flop 2}]] / [llength $group]}]
+        dict lappend steps [expr {int(floor($mean_arrival / $arrival_step_ps))}] [list $y $group]
+      }
+      set groups {}
+      set upward 1
+      foreach step [lsort -integer -decreasing [dict keys $steps]] {
+        set ordered [lsort -real -index 0 [dict get $steps $step]]
+        if {!$upward} {
+          set ordered [lreverse $ordered]
+        }
+        set upward [expr {!$upward}]
+        foreach entry $ordered {
+          lappend groups [lindex $entry 1]
+        }
+      }
+    } elseif {[dict size $arrival]} {
       set steps [dict create]
       foreach flop $strip {
         set name [[lindex $flop 0] getName]

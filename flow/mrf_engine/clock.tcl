@@ -194,6 +194,86 @@ foreach pin $sram_clock_pins {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
+# Split the wide clock gates
+# The tree builder gives each gate a tree of its own and delays the other
+# gates to match the slowest. In run r18 the count gate's 1,152 flops spanned
+# 320 um, its tree took 213 ps below the gate, and the mean insertion reached
+# 509 ps. A gate with more flops or a wider spread than two leaf clusters is
+# cloned, one copy for each compact group of its flops, on the same enable.
+proc split_flops {points count} {
+  if {$count <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -real -index [expr {$wide ? 1 : 2}] $points]
+  set first_count [expr {$count / 2}]
+  set cut [expr {int(round([llength $points] * double($first_count) / $count))}]
+  return [concat [split_flops [lrange $points 0 [expr {$cut - 1}]] $first_count] \
+    [split_flops [lrange $points $cut end] [expr {$count - $first_count}]]]
+}
+
+set gate_flop_limit 48
+set gate_span_limit_um 40
+set dbu [$block getDbUnitsPerMicron]
+set split_gates 0
+set gate_copies 0
+foreach gate [instances_of_master ICG*] {
+  set gated [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  if {[llength $points] == 0} {
+    continue
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {max(int(ceil([llength $points] / double($gate_flop_limit))), \
+    int(ceil($span / $gate_span_limit_um)))}]
+  if {$count <= 1} {
+    continue
+  }
+  set index 0
+  foreach group [split_flops $points $count] {
+    set gx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    set gy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $copy setLocation [expr {int($gx * $dbu)}] [expr {int($gy * $dbu)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "clock: %s split in %d, %d flops over %.0f um" [$gate getName] $count [llength $points] $span]
+  incr split_gates
+}
+puts "clock: $split_gates clock gates split, $gate_copies copies added"
+global_connect
+detailed_placement
+
 # Build the tree
 # Wires are estimated on M5 (setup.tcl), whose resistance is a third of the
 # platform's clock estimate. The root nets get the double-spacing rule.
@@ -201,6 +281,46 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
 stage_mark tree
+
+# Remove the tree builder's delay buffers
+# The tree builder pads some gates' branches with delay buffers from its own
+# estimate of the gates' insertion, up to three (90 ps) on one branch of the
+# run r18 placement. The balancing below does that from timed arrivals.
+set removed 0
+foreach buffer [instances_named delaybuf_*] {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "clock: $removed delay buffers of the tree builder removed"
+
+# Buffer the clock port
+# The port's driving cell in the constraints (BUFx2) drove the wire to the two
+# tree roots, 26 fF, with 171 ps of slew and 92 ps of delay. A root-size
+# buffer at the port takes that load.
+set clock_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clock_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set port_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {max([$port_box xMin], [$core xMin]) / double($dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell $clock_root_buffer -net [$root_net getName] -load_pins $clock_loads \
+  -location [list $port_x $port_y] -buffer_name clock_port_buffer -net_name clk_port
+set port_buffer [lindex [instances_named clock_port_buffer*] 0]
+[[$port_buffer findITerm Y] getNet] setSigType CLOCK
+puts "clock: [$port_buffer getName] drives [llength $clock_loads] tree roots from the clock port"
 
 # Bring off-centre leaf buffers to their sinks
 # The tree builder left the buffer of a small gated leaf up to 70 um from its
@@ -212,18 +332,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance the gated branches
-# The tree builder clocks every gate from a tree of its own and leaves the
-# branches below the gates up to 80 ps apart. Buffers ahead of the early
-# gates, and ahead of the register tree, bring each branch's mean arrival to
-# the latest one.
-balance_clock_branches $root_net $clock_delay_buffer $clock_balance_tolerance_ps 4
+# Buffers ahead of the early gates, and ahead of the register tree, bring
+# each branch's mean arrival to the target. On the run r18 placement the
+# branch means lay from 310 to 382 ps, and the ungated registers at 271 ps.
+# Delaying all to the latest gave 395 ps of mean insertion; the third
+# quartile of the branch means as the target gave 348 ps, with 98% of the
+# flops within 35 ps of one another.
+set balance_share 0.75
+balance_clock_branches $root_net $clock_delay_buffer $clock_balance_tolerance_ps 4 $balance_share
 estimate_parasitics -placement
 stage_mark balanced
 
 # Hang each SRAM clock pin on the register tree
 # Each pin gets a buffer of its own, because two macro clock pins on one leaf
-# slowed it by 100 ps. The tap is chosen so the macro sees the flops' mean
-# arrival.
+# slowed it by 100 ps. The tap is chosen so the macro is clocked 50 ps ahead
+# of the flops' mean arrival. The macros need 50 ps of hold on every input,
+# which took 3,140 hold buffers in run r18, while their inputs had 186 ps of
+# setup slack or more and their read paths only 5 ps.
+set sram_clock_advance_ps 50
 sta::worst_slack_cmd max
 set flop_pins {}
 foreach inst [$block getInsts] {
@@ -233,41 +359,48 @@ foreach inst [$block getInsts] {
 }
 set flop_mean [mean_arrival_ps $flop_pins]
 foreach pin $sram_clock_pins {
-  lassign [hang_macro_clock $pin $root_net $flop_mean $clock_macro_buffer 60] tap estimate
-  puts [format "clock: %s/%s from %s, estimated %.1f ps against a flop mean of %.1f ps" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] [$tap getName] $estimate $flop_mean]
+  set target [expr {$flop_mean - $sram_clock_advance_ps}]
+  lassign [hang_macro_clock $pin $root_net $target $clock_macro_buffer 60] tap estimate
+  puts [format "clock: %s/%s from %s, estimated %.1f ps against a target of %.1f ps" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] [$tap getName] $estimate $target]
 }
 
-# Move the port registers furthest from the flop mean
-# Sign-off allows 5% of the period (44.6 ps). Only registers beyond 40 ps are
-# moved: with a limit of 30 ps, 45 re-taps on this design loaded their tap
-# nets and took the furthest port register from 46.8 to 48.3 ps.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-report_port_offsets [port_register_names] $flop_mean 40
-set port_registers [align_port_registers $flop_mean 40 $clock_delay_buffer 22 40]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-report_port_offsets $port_registers $flop_mean 40
-global_connect
-detailed_placement
-stage_mark srams
-write_db $build_dir/4_cts_tree.odb
-
-# Stitch the scan chains from the latest clocks to the earliest
-# Stitched by placement alone, the QN to SI hops crossed up to 170 ps of skew
-# and hold repair would have needed several buffers on most of the 13,600
-# hops. Repair then buffers the long hops between arrival steps.
+# Stitch the scan chains leaf by leaf
+# Stitched flop by flop by clock arrival (run r18), a QN to SI hop mostly
+# joined flops whose clock paths parted near the root, so the 5% derate on
+# both branches and the skew between them took 7,200 hold buffers at SI pins.
+# Hops inside one leaf net share the whole clock path. The leaves of a strip
+# are walked from the latest mean arrival to the earliest.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set arrival [dict create]
+set clusters [dict create]
 foreach pin $flop_pins {
-  dict set arrival [file dirname $pin] [clock_arrival_ps $pin]
+  set name [file dirname $pin]
+  dict set arrival $name [clock_arrival_ps $pin]
+  dict set clusters $name [[[$block findITerm $pin] getNet] getName]
 }
 set arrival_step_ps 10
 stitch_scan_chains $scan_enable_port $build_dir/scan_chains.txt $arrival $arrival_step_ps \
-  [list $port_buffer_cell A Y]
+  [list $port_buffer_cell A Y] $clusters
 global_connect
+detailed_placement
+
+# Move the port registers furthest from the flop mean
+# The chain ends count too, since scan_out makes each one a port register.
+# Sign-off allows 5% of the period (44.6 ps) and the plan 30 ps.
+set port_limit_ps 25
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+report_port_offsets [port_register_names] $flop_mean $port_limit_ps
+set port_registers [align_port_registers $flop_mean $port_limit_ps $clock_delay_buffer 22 40]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+report_port_offsets $port_registers $flop_mean $port_limit_ps
+global_connect
+detailed_placement
+stage_mark ports
+write_db $build_dir/4_cts_tree.odb
 
 # Buffer the long scan hops
 # Repair right after the stitching stops on EST-0104, inconsistent parasitics;

@@ -23,6 +23,15 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# Legalize and route the changed nets again
+proc reroute {name} {
+  global build_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_$name.rpt
+  estimate_parasitics -global_routing
+}
+
 # Route globally
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -31,10 +40,7 @@ stage_mark routed
 # Repair slew and capacitance on the routed estimate
 set route_slew_margin 20
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
-estimate_parasitics -global_routing
+reroute design
 stage_mark design
 
 # Repair setup with scan_en held low, then hold with it free
@@ -43,10 +49,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning
 unset_case_analysis [get_ports $scan_enable_port]
 set hold_buffer_percent 30
 repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
-estimate_parasitics -global_routing
+reroute timing
 stage_mark timing
 
 # Repair slew and capacitance again after timing repair
@@ -55,10 +58,7 @@ stage_mark timing
 # five loads over 27 um), and detailed routing then 61. One more pass with a
 # wider margin buffers them.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_final.rpt
-estimate_parasitics -global_routing
+reroute final
 stage_mark "design again"
 
 # Repair hold again, then setup by threshold swaps alone
@@ -67,18 +67,15 @@ stage_mark "design again"
 # one more legalization; threshold swaps keep every footprint, so none
 # follows them.
 repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning -max_buffer_percent $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_hold.rpt
-estimate_parasitics -global_routing
+reroute hold
 set_case_analysis 0 [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_swaps.rpt
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports $scan_enable_port]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+unset_case_analysis [get_ports $scan_enable_port]
 stage_mark swapped
 
 # Keep the repaired database
