@@ -45,6 +45,7 @@ signoff: gds views sram-views
 own-checks:
 	@status=0; \
 	$(MAKE) stage-report STAGE_DB=$(FLOW_OUT)/6_final.odb STAGE_SPEF=$(FLOW_OUT)/6_final.spef || status=1; \
+	$(MAKE) stage-report-broken STAGE_DB=$(FLOW_OUT)/6_final.odb || status=1; \
 	$(MAKE) -k clock-report clock-report-broken CLOCK_DB=$(FLOW_OUT)/6_final.odb \
 	  CLOCK_SPEF=$(FLOW_OUT)/6_final.spef || status=1; \
 	$(MAKE) -k vt-share vt-share-broken VT_DB=$(FLOW_OUT)/6_final.odb || status=1; \

@@ -14,14 +14,40 @@ SCAN_NETLIST ?= $(FLOW_OUT)/6_final.v
 SCAN_CHAIN_LIST ?= $(FLOW_OUT)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW_OUT)/1_synth.v
 
-.PHONY: stage-report check-floorplan check-floorplan-broken vt-share scan-shift scan-shift-broken reset-x \
-  reset-x-broken
+.PHONY: stage-report stage-report-broken check-floorplan check-floorplan-broken vt-share scan-shift scan-shift-broken \
+  reset-x reset-x-broken
 
 # Worst path of every pipeline stage at the setup corner
 # Give STAGE_SPEF for routed timing and RUN=name for a copy in runs/.
 stage-report:
 	$(PYTHON) scripts/stage_balance.py --db $(STAGE_DB) --out $(CHECKS_OUT)/stage --threads $(CHECKS_THREADS) \
 	  $(if $(STAGE_SPEF),--spef $(STAGE_SPEF)) $(if $(RUN),--copy runs/$(RUN).stage.txt)
+
+# The stage report must fail on a copy with one out_format register moved to a gate of no stage,
+# and on a pass count that its table does not know
+STAGE_BROKEN = $(CHECKS_OUT)/stage_broken
+
+stage-report-broken:
+	@mkdir -p $(STAGE_BROKEN)
+	BROKEN_DB=$(STAGE_DB) BROKEN_OUT=$(STAGE_BROKEN)/spare_gate.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 scripts/stage_balance_broken.tcl
+	@{ $(PYTHON) scripts/stage_balance.py --db $(STAGE_BROKEN)/spare_gate.odb --out $(STAGE_BROKEN)/spare_gate \
+	    --threads $(CHECKS_THREADS); echo $$? > $(STAGE_BROKEN)/spare_gate.status; } | tee $(STAGE_BROKEN)/spare_gate.log
+	@if [ "$$(cat $(STAGE_BROKEN)/spare_gate.status)" = 0 ]; then \
+	  echo "stage-report-broken: FAILED: the report passed a register clocked through a gate of no stage"; exit 1; \
+	fi; \
+	if ! grep -q "^  u_out_format\..* (clocked by u_out_format.u_spare_gate.u_icg, which names no stage)$$" \
+	    $(STAGE_BROKEN)/spare_gate.log; then \
+	  echo "stage-report-broken: FAILED: the report failed, but not on the moved register"; exit 1; \
+	fi
+	@{ N_PASSES=5 $(PYTHON) scripts/stage_balance.py --dump $(STAGE_BROKEN)/spare_gate/stage_paths.tsv \
+	    --out $(STAGE_BROKEN)/five_passes 2>&1; echo $$? > $(STAGE_BROKEN)/five_passes.status; } \
+	  | tee $(STAGE_BROKEN)/five_passes.log
+	@if [ "$$(cat $(STAGE_BROKEN)/five_passes.status)" = 0 ] || \
+	    ! grep -q "N_PASSES is 5, the stage table knows 2 to 4 passes" $(STAGE_BROKEN)/five_passes.log; then \
+	  echo "stage-report-broken: FAILED: the report did not fail on N_PASSES=5"; exit 1; \
+	fi; \
+	echo "stage-report-broken: the report failed on the moved register and on N_PASSES=5 as it should"
 
 # Floorplan, pin, layer and scan targets
 check-floorplan:

@@ -62,64 +62,87 @@ STAGES += [
 ]
 STAGE_NAMES = [stage for stage, _, _ in STAGES]
 
-# Register names to stages
-# The RTL names a register <stage>_<signal>, which the first row reads. Synthesis
-# names some registers after the port or wire they drive instead, and the
-# rows below it place those by the RTL register they come from. Review these
-# rows whenever the RTL moves such a register, because a stale row still matches.
+# Clock gates to stages
+# Every gated register is placed by the mrf_clock_gate instance that clocks it.
+# Synthesis keeps the RTL instance path and adds the cell's own name (u_icg).
+# Most instances are named u_<stage>_gate or u_<stage>_<group>_gate. The refit
+# passes and the road unit use short local names, which the other rows read.
+# The clock stage splits wide gates into copies named u_icg_split<n>.
 STAGE_PREFIX = "|".join(sorted(STAGE_NAMES, key=len, reverse=True))
-REGISTERS = [
+GATES = [
+    (r"(^|\.)u_(?P<stage>%s)(_[a-z0-9]+)*_gate\.u_icg(_split\d+)?$" % STAGE_PREFIX, "{stage}"),
+    (r"^u_refit_chain\.(pass\d\.)?refit(?P<number>\d)\.(tail\.)?s(?P<step>\d)(_slot)?_gate\.u_icg(_split\d+)?$",
+     "refit{number}_s{step}"),
+    (r"^u_road\.u_check_gate\.u_icg(_split\d+)?$", "bank_check"),
+    (r"^u_road\.u_word0_gate\.u_icg(_split\d+)?$", "score_word0"),
+    (r"^u_road\.u_word1_gate\.u_icg(_split\d+)?$", "score_word1"),
+    (r"^u_road\.u_best_gate\.u_icg(_split\d+)?$", "score_best"),
+    (r"^u_road\.u_mask_gate\.u_icg(_split\d+)?$", "score_mask"),
+    (r"^u_road\.u_writer\.u_binned_gate\.u_icg(_split\d+)?$", "stub_binned"),
+    (r"^u_road\.u_writer\.bank\[\d+\]\.lane_queue\[\d+\]\.u_entry[01]_gate\.u_icg(_split\d+)?$", "stub_queue"),
+    (r"^u_road\.u_writer\.u_count_gate\.u_icg(_split\d+)?$", "stub_count"),
+    (r"^u_road\.u_writer\.u_write_gate\.u_icg(_split\d+)?$", "stub_write"),
+]
+CLOCK_PORT = "clk"
+
+# Ungated registers to stages
+# A register clocked straight from clk has no gate to name its stage, so it is
+# placed by its own name. The RTL names a register <stage>_<signal>, which the
+# first row reads. Synthesis names some registers after the port or wire they
+# drive, and each row after it gives the RTL register and why it has no gate.
+UNGATED = [
     (r"(^|\.)(?P<stage>%s)[_\[][^.]*$" % STAGE_PREFIX, "{stage}"),
-    (r"^u_refit_chain\.(pass\d\.)?refit(?P<number>\d)\.(tail\.)?s(?P<step>\d)_", "refit{number}_s{step}"),
-    (r"^u_refit_chain\.refit1\.out_(valid|next_mask|dphi0|dcurv)[_\[]", "refit1_s8"),
-    (r"^u_refit_chain\.refit1\.out_(fit_mask|residual|k|threshold|min_hits|no_data|hit_mask)[_\[]", "refit1_s7"),
-    (r"^u_refit_chain\.pass3\.refit3\.in_", "refit2_s9"),
-    (r"^refit_(k|threshold|min_hits)[_\[]", "score_best"),
-    (r"^refit_(fit_mask|no_data|hit_mask)[_\[]", "refit%d_s7" % LAST_PASS),
-    (r"^refit_(valid|dphi0|dcurv)[_\[]", "refit%d_s8" % LAST_PASS),
-    (r"^format_", "refit%d_s8" % LAST_PASS),
-    (r"^refit_qmax\[", "refit%d_s8" % LAST_PASS),
-    (r"^u_refit_chain\.pass_next_mask\[", "refit1_s8"),
-    (r"^u_refit_chain\.pass_(k|residual)\[", "refit1_s7"),
-    (r"^u_refit_chain\.refit(?P<number>\d)\.layer_weighted\[([0-9]|[1-5][0-9]|6[0-8])\]", "refit{number}_s7"),
-    (r"^u_refit_chain\.refit(?P<number>\d)\.layer_weighted\[(69|[7-9][0-9]|1[0-3][0-9])\]", "refit{number}_s6"),
-    (r"\.slot_score_unit\[[01]\]\.(phi|z)_negative_reg", "score_word0"),
-    (r"\.slot_score_unit\[[23]\]\.(phi|z)_negative_reg", "score_word1"),
-    (r"\.lane_queue\[\d+\]\.stub_push_reg", "stub_binned"),
-    (r"^u_refit_chain\.pass_(fit_mask|threshold|min_hits)\[", "refit1_s7"),
-    (r"^u_road\.candidate_half_reg", "extrap_predict"),
-    (r"^u_link_rx\.(beat_type|header_target|header_address)\[", "link_port"),
-    (r"^phi_window\[", "bank_check"),
-    (r"\.u_writer\.binning\[\d+\]\.(bin|layer|offset)\[", "stub_port"),
-    (r"\.u_writer\.bank\[\d+\]\.count_array\[", "stub_count"),
-    (r"\.u_writer\.bank\[\d+\]\.lane_pop\[", "stub_queue"),
+    # valid bits of a refit pass, reset and loaded every cycle
+    (r"^u_refit_chain\.(pass\d\.)?refit(?P<number>\d)\.(tail\.)?s(?P<step>\d)_valid_reg$", "refit{number}_s{step}"),
+    # stub_binned_request, named after the stub_push wire of its lane, has a reset
+    (r"\.u_writer\.bank\[\d+\]\.lane_queue\[\d+\]\.stub_push_reg$", "stub_binned"),
+    # stub_port_data, named after the binning wires, is a port register
+    (r"\.u_writer\.binning\[\d+\]\.(bin|layer|offset)\[\d+\]_reg$", "stub_port"),
+    # window and half state of the writer, reset and loaded every cycle
+    (r"\.u_writer\.stub_window_", "stub_binned"),
+    (r"\.u_writer\.half_state\[\d+\]\.stub_half_", "stub_count"),
     (r"^u_road\.half_event\[", "stub_count"),
-    (r"\.u_bank\.u_sram\.write_data\[", "stub_write"),
-    (r"^rc_(valid|data)[_\[]", "out_port"),
-    (r"^(config_|edge_window\[)", "bank_check"),
-    (r"\.u_lane\.(phi_pred|z_pred|phi_window|z_window)\[", "bank_check"),
-    (r"\.u_bank\.word0_bin\[", "extrap_predict"),
-    (r"\.u_bank\.word1_bin\[", "bank_check"),
-    (r"\.layer_residual\[", "score_mask"),
-    (r"^(ftable_write|mon_link_error)[_\[]", "link_decode"),
-    (r"\.stub_window_", "stub_binned"),
-    (r"\.stub_half_", "stub_count"),
-    (r"\.u_bank\.(u_sram\.)?write_(address|enable|odd)[_\[]", "stub_write"),
+    # stub_queue_drain, named after lane_pop, has a reset
+    (r"\.u_writer\.bank\[\d+\]\.lane_pop\[", "stub_queue"),
+    # stub_write_enable, named after the SRAM wrapper's input, has a reset
+    (r"\.u_bank\.u_sram\.write_enable_reg$", "stub_write"),
+    # mon_stub_drop has a reset
     (r"^mon_stub_drop\[", "stub_write"),
+    # configuration registers and their write strobe, named after the ports they drive, have a reset
+    (r"^(config_|phi_window\[|edge_window\[)", "bank_check"),
+    # link_decode_ftable_write and link_decode_error, named after their ports, have a reset
+    (r"^(ftable_write|mon_link_error)_reg$", "link_decode"),
+    # out_port_valid, named after rc_valid, has a reset
+    (r"^rc_valid_reg$", "out_port"),
+    # passthru_south_data, named after pt_out, loads every cycle
     (r"^pt_out\[", "passthru_south"),
+    # reset_region_*, named after the region resets
     (r"^rst_(link|writer|road|refit|output)_n_reg$", "reset_region"),
 ]
-REGISTER_PATTERNS = [(re.compile(pattern), stage) for pattern, stage in REGISTERS]
+
+# The valid bit of a pass's last stage, reset and loaded every cycle, takes the
+# name of its out_valid port, of the next pass's in_valid port or, in the last
+# pass, of the chain's refit_valid.
+for number, length in enumerate(PASS_LENGTHS, start=1):
+    UNGATED.append((r"^u_refit_chain\.(pass%d\.)?refit%d\.out_valid_reg$" % (number, number),
+                    "refit%d_s%d" % (number, length)))
+    UNGATED.append((r"^u_refit_chain\.(pass%d\.)?refit%d\.in_valid_reg$" % (number + 1, number + 1),
+                    "refit%d_s%d" % (number, length)))
+UNGATED.append((r"^refit_valid_reg$", "refit%d_s%d" % (LAST_PASS, PASS_LENGTHS[-1])))
+
+GATE_PATTERNS = [(re.compile(pattern), stage) for pattern, stage in GATES]
+UNGATED_PATTERNS = [(re.compile(pattern), stage) for pattern, stage in UNGATED]
+CLONE = re.compile(r"^(?P<original>.+)_clone\d+$")
 
 
 class CheckError(Exception):
     pass
 
 
-def stage_of(name):
-    """Return the stages whose patterns match a register name."""
+def stages_matching(patterns, name):
+    """Return the stages whose rows match a name."""
     found = []
-    for pattern, template in REGISTER_PATTERNS:
+    for pattern, template in patterns:
         match = pattern.search(name)
         if match:
             found.append(template.format(**match.groupdict()))
@@ -153,6 +176,7 @@ def read_dump(path):
         raise CheckError("no path dump %s" % path)
     header = {}
     registers = {}
+    gates = set()
     resets = set()
     macros = set()
     paths = {"all": {}, "judged": {}}
@@ -169,8 +193,10 @@ def read_dump(path):
                 header[kind] = fields[1]
             elif kind == "macro" and len(fields) == 3:
                 macros.add(fields[1])
-            elif kind == "register" and len(fields) == 3:
-                registers[fields[1]] = fields[2]
+            elif kind == "gate" and len(fields) == 3:
+                gates.add(fields[1])
+            elif kind == "register" and len(fields) == 5:
+                registers[fields[1]] = (fields[3], fields[4])
             elif kind == "reset" and len(fields) == 2:
                 resets.add(fields[1])
             elif kind in paths and len(fields) == 6:
@@ -190,7 +216,7 @@ def read_dump(path):
         raise CheckError("%s lists no registers" % path)
     if not paths["all"] or not paths["judged"]:
         raise CheckError("%s holds no timing paths" % path)
-    return header, registers, resets, macros, paths
+    return header, registers, gates, resets, macros, paths
 
 
 def start_kind(start, registers, macros):
@@ -204,19 +230,69 @@ def start_kind(start, registers, macros):
     return "other"
 
 
-def map_registers(registers):
+def map_gates(gates):
+    """Place each clock gate in its stage."""
+    stages = {}
+    unknown = []
+    for gate in sorted(gates):
+        found = stages_matching(GATE_PATTERNS, gate)
+        if len(found) == 1 and found[0] in STAGE_NAMES:
+            stages[gate] = found[0]
+        elif not found:
+            unknown.append("%s (matches no gate row)" % gate)
+        elif len(found) == 1:
+            unknown.append("%s (stage %s is not in the table)" % (gate, found[0]))
+        else:
+            unknown.append("%s (%s)" % (gate, ", ".join(found)))
+    return stages, unknown
+
+
+def map_registers(registers, gate_stages):
+    """Place each register by its clock gate, or by its name where it has none."""
     members = {stage: [] for stage in STAGE_NAMES}
+    stage_of = {}
     unmapped = []
     ambiguous = []
+    counts = {"gate": 0, "name": 0}
     for name in sorted(registers):
-        found = stage_of(name)
-        if len(found) == 1 and found[0] in members:
-            members[found[0]].append(name)
-        elif len(found) <= 1:
-            unmapped.append(name if not found else "%s (stage %s is not in the table)" % (name, found[0]))
+        kind, source = registers[name]
+        if kind == "gate":
+            if source in gate_stages:
+                stage_of[name] = gate_stages[source]
+                counts["gate"] += 1
+            else:
+                unmapped.append("%s (clocked by %s, which names no stage)" % (name, source))
+            continue
+        if kind == "none":
+            unmapped.append("%s (clock pin without a driver)" % name)
+            continue
+        if kind != "port" or source != CLOCK_PORT:
+            unmapped.append("%s (clocked from %s %s)" % (name, kind, source))
+            continue
+        clone = CLONE.match(name)
+        found = stages_matching(UNGATED_PATTERNS, clone.group("original") if clone else name)
+        if len(found) == 1 and found[0] in STAGE_NAMES:
+            stage_of[name] = found[0]
+            counts["name"] += 1
+        elif not found:
+            unmapped.append("%s (ungated, matches no name row)" % name)
+        elif len(found) == 1:
+            unmapped.append("%s (ungated, stage %s is not in the table)" % (name, found[0]))
         else:
             ambiguous.append("%s (%s)" % (name, ", ".join(found)))
-    return members, unmapped, ambiguous
+
+    # Hold each clone to its original
+    # A clone copies the clock of its original, so a clone in another stage
+    # means a clock that was moved after cloning.
+    split = []
+    for name, stage in stage_of.items():
+        match = CLONE.match(name)
+        if match and match.group("original") in stage_of and stage_of[match.group("original")] != stage:
+            split.append("%s (%s, original in %s)" % (name, stage, stage_of[match.group("original")]))
+
+    for name, stage in stage_of.items():
+        members[stage].append(name)
+    return members, unmapped, ambiguous, sorted(split), counts
 
 
 def worst(paths, names):
@@ -355,16 +431,22 @@ def main():
         run_openroad(args, dump, os.path.join(args.out, "stage_paths.log"))
 
     print("stage_balance: reading %s" % dump, flush=True)
-    header, registers, resets, macros, paths = read_dump(dump)
+    header, registers, gates, resets, macros, paths = read_dump(dump)
     period = float(header["period_ps"])
-    print("stage_balance: %d registers, %d endpoint paths, %d flop-to-flop endpoint paths"
-          % (len(registers), len(paths["all"]), len(paths["judged"])), flush=True)
+    print("stage_balance: %d registers, %d clock gates, %d endpoint paths, %d flop-to-flop endpoint paths"
+          % (len(registers), len(gates), len(paths["all"]), len(paths["judged"])), flush=True)
 
-    print("stage_balance: mapping registers to %d stages" % len(STAGES), flush=True)
-    members, unmapped, ambiguous = map_registers(registers)
-    for title, names in (("match no stage pattern", unmapped), ("match more than one pattern", ambiguous)):
+    print("stage_balance: mapping clock gates and registers to %d stages" % len(STAGES), flush=True)
+    gate_stages, unknown_gates = map_gates(gates)
+    members, unmapped, ambiguous, split, counts = map_registers(registers, gate_stages)
+    print("stage_balance: %d registers placed by their clock gate, %d ungated registers by name"
+          % (counts["gate"], counts["name"]), flush=True)
+    for title, names in (("clock gates name no stage", unknown_gates),
+                         ("registers cannot be placed in a stage", unmapped),
+                         ("ungated registers match more than one name row", ambiguous),
+                         ("clones lie in another stage than their originals", split)):
         if names:
-            print("stage_balance: %d registers %s:" % (len(names), title))
+            print("stage_balance: %d %s:" % (len(names), title))
             for name in names[:30]:
                 print("  " + name)
             if len(names) > 30:
@@ -372,8 +454,8 @@ def main():
     empty = [stage for stage in STAGE_NAMES if not members[stage]]
     if empty:
         print("stage_balance: stages without registers: %s" % ", ".join(empty))
-    if unmapped or ambiguous or empty:
-        raise CheckError("the register table does not fit the database")
+    if unknown_gates or unmapped or ambiguous or split or empty:
+        raise CheckError("the stage mapping does not fit the database")
 
     # The reset registers found by query must be the reset stages of the table
     table_resets = set(members["reset_port"] + members["reset_region"])

@@ -61,7 +61,7 @@ puts $out [join [list corner $setup_corner] \t]
 puts $out [join [list period_ps $clock_period_ps] \t]
 puts $out [join [list clocks [expr {[info exists clock_tree_built] ? "propagated" : "ideal"}]] \t]
 
-# List the macros and the flops
+# List the macros
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -69,15 +69,89 @@ foreach inst [$block getInsts] {
     puts $out [join [list macro [$inst getName] [[$inst getMaster] getName]] \t]
   }
 }
+
+# Trace a clock net up to its gate or port
+# The walk passes the buffers and inverters of the tree and stops at the first
+# clock gate. Any other driver is written out as found, for the report to reject.
+set clock_sources [dict create]
+proc clock_source {net} {
+  global clock_sources
+  set path {}
+  while {1} {
+    if {$net eq "NULL"} {
+      set source {none -}
+      break
+    }
+    set name [$net getName]
+    if {[dict exists $clock_sources $name]} {
+      set source [dict get $clock_sources $name]
+      break
+    }
+    lappend path $name
+    if {[llength $path] > 64} {
+      set source [list other "loop at $name"]
+      break
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [list port [$bterm getName]]
+      }
+    }
+    if {$source ne ""} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set source {none -}
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source [list gate [$driver getName]]
+      break
+    }
+    if {![is_repeater $driver] && ![string match CKINV* $master]} {
+      set source [list other "[$driver getName] ($master)"]
+      break
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  foreach name $path {
+    dict set clock_sources $name $source
+  }
+  return $source
+}
+
+# List the clock gates
+set gates [instances_of_master ICG*]
+foreach inst $gates {
+  puts $out [join [list gate [$inst getName] [[$inst getMaster] getName]] \t]
+}
+
+# List the flops with the gate or port that clocks each
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] {
-  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
   lappend flops $cell
-  puts $out [join [list register [get_full_name $cell] [get_property $cell ref_name]] \t]
+  set clock_pin [$inst findITerm CLK]
+  set source [clock_source [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]]
+  puts $out [join [list register [get_full_name $cell] [get_property $cell ref_name] {*}$source] \t]
 }
-puts "stage_paths: [llength $flops] flops, [llength $macros] macros"
+puts "stage_paths: [llength $flops] flops, [llength $macros] macros, [llength $gates] clock gates"
 
 # Find the reset distribution by query
 # The reset port register and the region registers that copy it drive the
