@@ -148,14 +148,72 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout/asap7.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
 # Hand-off views: a timing model for each corner and the abstract
-# Each corner is written in an OpenROAD session of its own.
+# Each corner is written in an OpenROAD session of its own. Give
+# HANDOFF_SOURCE a folder with a copy of the final files to write the views
+# from that copy. The flow then builds nothing before them.
+HANDOFF_SOURCE ?= $(FLOW_OUT)
 VIEW_CORNERS := SS TT FF
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(FLOW_DESIGN)_$(corner).lib) $(FLOW_OUT)/views/$(FLOW_DESIGN).lef
-$(FLOW_OUT)/views.stamp: $(FLOW_OUT)/6_final.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/views.tcl $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.spef
-$(FLOW_OUT)/views/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/views.stamp
-	$(call flow_run,7_views_$*,env VIEW_CORNER=$* $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/views.tcl)
-$(FLOW_OUT)/views/$(FLOW_DESIGN).lef: $(FLOW_OUT)/views/$(FLOW_DESIGN)_SS.lib
+VIEW_DIR := $(FLOW_OUT)/views
+VIEW_ENV := FLOW_OUT=$(abspath $(FLOW_OUT)) VIEW_SOURCE=$(abspath $(HANDOFF_SOURCE))
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib) $(VIEW_DIR)/$(FLOW_DESIGN).lef
+$(FLOW_OUT)/views.stamp: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef FORCE | $(FLOW_OUT)/lib/done \
+  $(FLOW_OUT)/sram/done
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/views.tcl $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/views.stamp
+	$(call flow_run,7_views_$*,env VIEW_CORNER=$* $(VIEW_ENV) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) \
+	  $(FLOW_DIR)/views.tcl)
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.clock.tsv: $(VIEW_DIR)/$(FLOW_DESIGN)_%.lib ;
+$(VIEW_DIR)/$(FLOW_DESIGN).lef: $(VIEW_DIR)/$(FLOW_DESIGN)_SS.lib
+
+# Files that the final stage and the clock stage write beside their database
+$(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
+$(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/4_cts.odb ;
+
+# Hand-off package for chip integration
+# The constraints of each mode are read on the final layout with every corner
+# loaded and written out with their reference pins, so that they no longer
+# need sign-off's helper.
+HANDOFF_DIR := $(FLOW_OUT)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_COPIES := $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).spef $(FLOW_DESIGN).scan_chains.txt
+HANDOFF_FILES := $(HANDOFF_COPIES) $(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DESIGN)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(FLOW_DESIGN).$(mode).sdc) $(FLOW_DESIGN).timing.txt
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/manifest.sha256
+	@echo "handoff: $(HANDOFF_DIR) holds $(words $(HANDOFF_FILES)) views from $(abspath $(HANDOFF_SOURCE))"
+
+# Copy the layout, the netlist, the parasitics and the chain list
+$(HANDOFF_DIR)/$(FLOW_DESIGN).gds: $(HANDOFF_SOURCE)/6_final.gds
+$(HANDOFF_DIR)/$(FLOW_DESIGN).v: $(HANDOFF_SOURCE)/6_final.v
+$(HANDOFF_DIR)/$(FLOW_DESIGN).spef: $(HANDOFF_SOURCE)/6_final.spef
+$(HANDOFF_DIR)/$(FLOW_DESIGN).scan_chains.txt: $(HANDOFF_SOURCE)/scan_chains.txt
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)):
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Copy the models and the abstract
+$(HANDOFF_DIR)/$(FLOW_DESIGN)_%.lib: $(VIEW_DIR)/$(FLOW_DESIGN)_%.lib
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/$(FLOW_DESIGN).lef: $(VIEW_DIR)/$(FLOW_DESIGN).lef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Constraints of each mode
+$(HANDOFF_DIR)/$(FLOW_DESIGN).%.sdc: constraints/$(FLOW_DESIGN).%.sdc scripts/handoff_sdc.tcl $(FLOW_OUT)/views.stamp
+	@mkdir -p $(HANDOFF_DIR)
+	$(call flow_run,8_handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $@) $(VIEW_ENV) \
+	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) scripts/handoff_sdc.tcl)
+
+# Clock insertion and port timing against the clk pin at each corner
+$(HANDOFF_DIR)/$(FLOW_DESIGN).timing.txt: scripts/handoff_summary.py $(HANDOFF_DIR)/$(FLOW_DESIGN).func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib $(VIEW_DIR)/$(FLOW_DESIGN)_$(corner).clock.tsv)
+	$(PYTHON) scripts/handoff_summary.py --views $(VIEW_DIR) --sdc $(HANDOFF_DIR)/$(FLOW_DESIGN).func.sdc \
+	  --corners $(VIEW_CORNERS) --out $@
+
+# Checksums of every file handed off
+$(HANDOFF_DIR)/manifest.sha256: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > manifest.sha256.partial && mv manifest.sha256.partial manifest.sha256
 
 # Keep a copy of the clone list with a run record
 clone-list: $(FLOW_OUT)/3_2_clone.odb

@@ -76,16 +76,18 @@ the clock tree with scan stitching and timing repair (`make clock`), global rout
 route-global`), detailed routing (`make route-detail`), threshold swaps on the failing setup and hold paths of
 the extracted layout (`make route-repair`), and the final database, DEF, netlist, SDC and SPEF (`make final`) with
 the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
-and the abstract LEF into `build/mrf_engine/views/`. A stage is rebuilt when the content of its inputs changes.
+and the abstract LEF into `build/mrf_engine/views/`. `make handoff` collects them with the GDS, the netlist, the SPEF,
+the SDC of both modes and a timing summary into `build/mrf_engine/handoff/`, as described in
+[doc/integration.rst](doc/integration.rst). A stage is rebuilt when the content of its inputs changes.
 Link `build/` to a folder of its own first if the checkout should stay small.
 
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
 checks on the routed block: the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
 the SLVT share, the floorplan and scan-chain check, the scan shift simulation through every chain, the four-state
-reset simulation, the bump-map check, and the lockstep simulation of the RTL against the final netlist. The clock
-report, the SLVT share, the floorplan check, the shift simulation, the reset simulation and the lockstep simulation each have a twin target ending in `-broken` that runs them on a damaged copy,
-where they must fail. The stage report has no such target; it was seen failing on registers that matched no
-stage, and the bump-map check on a map left from an older floorplan. `make signoff` runs outside CI. In run r18
+reset simulation, the bump-map check, and the lockstep simulation of the RTL against the final netlist. The stage
+report, the clock report, the SLVT share, the floorplan check, the shift simulation, the reset simulation and the
+lockstep simulation each have a twin target ending in `-broken` that runs them on a damaged copy, where they must
+fail. The bump-map check was seen failing on a map left from an older floorplan. `make signoff` runs outside CI. In run r18
 the flow took 3 hours 18 minutes from synthesis to the GDS: 15 minutes to detailed placement, 37 for the clock
 stage, 43 for global routing with repair and fill, 93 for detailed routing on 14 threads (six passes), 5 for the
 repair on the routed database, 6 for the final views and under a minute for the GDS. Detailed routing peaked at 37
