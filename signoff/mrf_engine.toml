@@ -55,3 +55,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
+
+# Writer drain registers
+# The flow clones them after placement. Paired by name, the clones made the rtl
+# check lose the partners of registers far outside the writer (run r18), so the
+# check pairs them by behaviour. Every register that they feed is still proved.
+[[retimed]]
+registers = ["u_road.u_writer.bank*.lane_pop*"]
+reason = "the drain registers (the netlist's lane_pop, the RTL's stub_queue_drain) are cloned after placement; paired by name, the clones make the check lose the partners of registers outside the writer, so they are paired by behaviour, and every register that they feed is still proved"
