@@ -199,3 +199,14 @@ rtl-lockstep-broken:
 	  echo "rtl-lockstep-broken: FAILED: the simulation failed, but not on rc_data"; exit 1; \
 	fi; \
 	echo "rtl-lockstep-broken: the simulation failed on the swapped rc_data flops as it should"
+
+# Layout picture by unit
+
+UNIT_PICTURE_DEF ?= $(FLOW_OUT)/6_final.def
+UNIT_PICTURE ?= runs/units.svg
+
+.PHONY: unit-picture
+
+# Placement coloured by top-level unit, with the SRAM macros named
+unit-picture:
+	$(PYTHON) scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) --out $(UNIT_PICTURE)
