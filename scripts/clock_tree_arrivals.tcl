@@ -1,64 +1,14 @@
 # Clock arrivals at one corner
 
-source [file join [file dirname [info script]] ../flow/mrf_engine/setup.tcl]
-foreach script {stage checks query} {
-  source $root/flow/lib/$script.tcl
-}
 set ::stage_name clock_tree
-
-proc give_up {message} {
-  puts "clock_tree: FAILED: $message"
-  exit 1
+source [file join [file dirname [info script]] one_corner.tcl]
+if {![info exists ::env(CLOCK_OUT)] || $::env(CLOCK_OUT) eq ""} {
+  give_up "CLOCK_OUT is not set"
 }
-
-foreach name {CLOCK_DB CLOCK_CORNER CLOCK_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
+set parasitics [load_one_corner CLOCK]
 set database $::env(CLOCK_DB)
 set corner $::env(CLOCK_CORNER)
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$corner ni $corners} {
-  give_up "corner $corner is not one of $corners"
-}
-if {![file exists $database]} {
-  give_up "no database $database"
-}
-if {$spef ne "" && ![file exists $spef]} {
-  give_up "no parasitics file $spef"
-}
-
-# Load the design with one corner
-# With several corners in one session the arrivals mix, so every corner gets
-# a session of its own.
-puts "clock_tree: $corner reading $database"
-read_db $database
-set_routing_layers -signal [join $signal_layers -]
-suppress_message STA 1111
-suppress_message STA 1212
-define_corners $corner
-foreach lib [concat $libs($corner) $sram_libs] {
-  if {![file exists $lib]} {
-    give_up "no Liberty file $lib"
-  }
-  read_liberty $lib
-}
-set clock_tree_built 1
-setup_timing
-set_case_analysis 0 [get_ports $scan_enable_port]
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# Choose the parasitics
-if {$spef ne ""} {
-  puts "clock_tree: $corner reading $spef"
-  read_spef $spef
-  set parasitics "spef [file normalize $spef]"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
 
 set out [open $::env(CLOCK_OUT) w]
 puts $out [join [list database [file normalize $database]] \t]

@@ -1,65 +1,20 @@
 # Clock tree diagnosis
 
-source [file join [file dirname [info script]] ../flow/mrf_engine/setup.tcl]
-foreach script {stage checks query clock} {
-  source $root/flow/lib/$script.tcl
-}
 set ::stage_name clock_diagnosis
-
-proc give_up {message} {
-  puts "clock_diagnosis: FAILED: $message"
-  exit 1
+source [file join [file dirname [info script]] one_corner.tcl]
+if {![info exists ::env(DIAG_OUT)] || $::env(DIAG_OUT) eq ""} {
+  give_up "DIAG_OUT is not set"
 }
-
-foreach name {DIAG_DB DIAG_CORNER DIAG_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    give_up "$name is not set"
-  }
-}
-set database $::env(DIAG_DB)
-set corner $::env(DIAG_CORNER)
 set out_dir $::env(DIAG_OUT)
-set spef [expr {[info exists ::env(DIAG_SPEF)] ? $::env(DIAG_SPEF) : ""}]
-if {$corner ni $corners} {
-  give_up "corner $corner is not one of $corners"
-}
-foreach path [concat $database $spef] {
-  if {![file exists $path]} {
-    give_up "no file $path"
-  }
-}
 file mkdir $out_dir
-
-# Load one corner
-puts "clock_diagnosis: $corner reading $database"
-read_db $database
-set_routing_layers -signal [join $signal_layers -]
-suppress_message STA 1111
-suppress_message STA 1212
-define_corners $corner
-foreach lib [concat $libs($corner) $sram_libs] {
-  if {![file exists $lib]} {
-    give_up "no Liberty file $lib"
-  }
-  read_liberty $lib
-}
-set clock_tree_built 1
-setup_timing
-set_case_analysis 0 [get_ports $scan_enable_port]
-set_propagated_clock [all_clocks]
+load_one_corner DIAG
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-if {$spef ne ""} {
-  read_spef $spef
-} else {
-  estimate_parasitics -placement
-}
 sta::worst_slack_cmd max
 
 # Walk the tree from every clock sink to the port
 # A tree cell is a buffer, inverter or clock gate on a clock net. Each sink's
 # chain lists the tree cells from the root down.
-set parent [dict create]
 proc tree_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
