@@ -32,7 +32,7 @@ define flow_run
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan place-global clone place clock route-global route-detail route-repair final gds views ci-place clone-list flow-clean FORCE
+.PHONY: synth floorplan place-global clone place clock route-global route-detail route-repair route-eco final gds views ci-place clone-list flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -44,6 +44,7 @@ clock: $(FLOW_OUT)/4_cts.odb
 route-global: $(FLOW_OUT)/5_1_route_global.odb
 route-detail: $(FLOW_OUT)/5_2_route_detail.odb
 route-repair: $(FLOW_OUT)/5_3_route_repair.odb
+route-eco: $(FLOW_OUT)/5_4_route_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -123,9 +124,15 @@ $(FLOW_OUT)/5_3_route_repair.stamp: $(FLOW_OUT)/5_2_route_detail.odb FORCE
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/5_3_route_repair.stamp
 	$(call flow_run,5_3_route_repair,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_repair.tcl)
 
+# Register clones on the routed database
+$(FLOW_OUT)/5_4_route_eco.stamp: $(FLOW_OUT)/5_3_route_repair.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_eco.tcl scripts/clone_registers.tcl $(FLOW_OUT)/5_3_route_repair.odb
+$(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_OUT)/5_4_route_eco.stamp
+	$(call flow_run,5_4_route_eco,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_eco.tcl)
+
 # Final database, DEF, netlist, SDC and SPEF
-$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_3_route_repair.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_3_route_repair.odb
+$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_4_route_eco.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_4_route_eco.odb
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/final.tcl)
 
@@ -167,7 +174,7 @@ $(VIEW_DIR)/$(FLOW_DESIGN).lef: $(VIEW_DIR)/$(FLOW_DESIGN)_SS.lib
 
 # Files that the final stage and the clock stage write beside their database
 $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
-$(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/4_cts.odb ;
+$(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/5_4_route_eco.odb ;
 
 # Hand-off package for chip integration
 # The constraints of each mode are read on the final layout with every corner
@@ -219,6 +226,7 @@ $(HANDOFF_DIR)/manifest.sha256: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 clone-list: $(FLOW_OUT)/3_2_clone.odb
 	@test -n "$(RUN)" || { echo "clone-list: give RUN=name"; exit 1; }
 	cp $(FLOW_OUT)/clones.csv runs/$(RUN).clones.csv
+	@if [ -f $(FLOW_OUT)/clones_routed.csv ]; then tail -n +2 $(FLOW_OUT)/clones_routed.csv >> runs/$(RUN).clones.csv; fi
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* \

@@ -6,7 +6,7 @@ foreach script {stage checks} {
 }
 stage_begin 6_final
 set ::clock_tree_built 1
-load_stage 5_3_route_repair.odb
+load_stage 5_4_route_eco.odb
 global_connect
 
 # Check the cloning rule on the routed netlist
