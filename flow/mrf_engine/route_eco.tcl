@@ -152,7 +152,9 @@ foreach name $registers {
 
 # Put each clone in the filler run nearest its branches
 # Only fillers and decaps give way, so no placed cell or wire moves. The
-# rest of a run is filled again.
+# rest of a run is filled again. The clone keeps two sites from the cells on
+# either side: set flush against a flop, it left a D pin of the first try
+# without an access point (DRT-1231).
 proc is_filler {inst} {
   return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
 }
@@ -184,9 +186,11 @@ proc filler_runs {} {
 }
 
 set runs [filler_runs]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set gap [expr {2 * $site_width}]
 foreach entry $clones {
   lassign $entry clone x y
-  set width [[$clone getMaster] getWidth]
+  set width [expr {[[$clone getMaster] getWidth] + 2 * $gap}]
   set best ""
   foreach run $runs {
     if {[llength $run] == 0} {
@@ -218,7 +222,7 @@ foreach entry $clones {
     odb::dbInst_destroy $filler
   }
   $clone setOrient $orient
-  $clone setLocation $run_x $run_y
+  $clone setLocation [expr {$run_x + $gap}] $run_y
   $clone setPlacementStatus PLACED
   set runs [lsearch -all -inline -not -exact $runs $best]
   puts [format "route_eco: %s placed %.1f um from its branches" [$clone getName] [expr {double($best_distance) / $dbu}]]
@@ -229,7 +233,26 @@ check_placement -verbose
 
 # Route the changed nets again
 # Each net whose pins changed loses its wires, and the router fills them in
-# around the rest of the routed block.
+# around the rest of the routed block. So do the nets of the cells within
+# 3 um of a clone, whose pin access the clone can change.
+foreach entry $clones {
+  set box [[lindex $entry 0] getBBox]
+  set margin [expr {3 * $dbu}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
+        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+}
+puts "route_eco: [dict size $changed_nets] nets routed again"
 foreach net [dict values $changed_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -239,7 +262,41 @@ foreach net [dict values $changed_nets] {
 global_route -end_incremental -congestion_report_file $build_dir/5_4_congestion.rpt
 set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build_dir/5_4_route_drc.rpt -droute_end_iter 7 -verbose 1
+
+# Route in detail
+# An ECO route can stop on a pin that lost its access point (DRT-1231), on a
+# net that was not touched. That net loses its wires too, and the route
+# starts again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/5_4_route_drc.rpt -droute_end_iter 7 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    stage_fail "detailed route: $message"
+  }
+  set handle [open $build_dir/logs/5_4_route_eco.log]
+  set text [read $handle]
+  close $handle
+  set freed 0
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  if {$freed == 0} {
+    stage_fail "detailed route stopped on DRT-1231, and no net of the pin in the log had wires left"
+  }
+  puts "route_eco: attempt $attempt stopped on DRT-1231, $freed nets freed"
+}
 set violations [detailed_route_num_drvs]
 set handle [open $build_dir/5_4_route_eco.violations w]
 puts $handle $violations
