@@ -553,18 +553,19 @@ before holds a candidate or a configuration slot. A gated register keeps its val
 Scan chains
 ~~~~~~~~~~~
 
-The chains are stitched once the clock tree is built, ahead of timing repair. The scan flops are sorted by x and
-cut into 16 strips of equal count, so chain lengths differ by at most one. Chain 0 takes the westmost strip and
-chain 15 the eastmost. Inside its strip a chain visits its flops from the latest clock arrival to the earliest, in
-steps of 10 ps, and runs north and south in alternate lanes within each step. A shifted bit then never moves to a
-flop clocked more than one step later than the flop it leaves, so the short QN to SI hops need no hold buffers
-(stitched by placement alone, they crossed up to 170 ps of skew). The chain then ends on the flop, among those
-within one step of the mean arrival of all flops, that lies nearest its last flop: ``scan_out`` makes the last
-flop a port register, and ordered by arrival alone each chain ended on its earliest flop, up to 58.2 ps ahead of
-the mean at SS in run r15. On that run's tree database the change puts the 16 chain ends between -9.3 and +8.6
-ps of the mean, for 19 um more scan wire. In run r16 every chain end passed sign-off's port limit of 44.6 ps, but
-in run r18 the end of one chain (``u_road.u_writer.bank[3].count_array[60]_reg``) lay 78.1 ps after the mean at
-SS on the extracted layout, so the choice on the tree stage's estimate does not hold through routing.
+The chains are stitched once the clock tree is built, ahead of port alignment and timing repair. The flops are
+grouped by the leaf net that clocks them, the groups are sorted by the x of their centre, and the resulting order
+is cut into 16 strips of equal count, so chain lengths differ by at most one. Chain 0 takes the westmost strip and
+chain 15 the eastmost. Inside its strip a chain visits its leaf groups from the latest mean clock arrival to the
+earliest, in steps of 10 ps, north and south in alternate steps, and walks each group in lanes. Most QN to SI
+hops therefore join two flops on one leaf net, whose clock paths are common up to the leaf, and the hops between
+groups never go to a group whose mean arrival is more than one step later. Stitched flop by flop in order of arrival (run r18),
+5,586 of the 5,880 SI pins that needed hold buffers took their data from a flop whose clock path parted from
+theirs above the gates, and 7,253 hold buffers sat on scan hops. The chain then ends on the flop, among those
+within one step of the mean arrival of all flops, that lies nearest its last flop, because ``scan_out`` makes the
+last flop a port register. The port alignment of the clock stage runs after the stitching, so the chain ends are
+aligned with the other port registers (in run r18 one chain end lay 78.1 ps after the mean at SS on the
+extracted layout, because the alignment had run before the stitching).
 Chain i runs from ``scan_in[i]`` to the SI pin of its first flop, from the QN pin of each flop to the SI pin of
 the next, and from the QN pin of its last flop to ``scan_out[i]``. The stitching stops with an error when a
 flop's clock passes anything other than buffers and clock gates whose SE pin is on ``scan_en``, because such a
@@ -713,33 +714,44 @@ Clocking
 
 ``clk`` is the only clock, at 891 ps in functional mode and 10 ns in scan shift. It enters at the middle of the
 west edge. Each pipeline stage is clocked through a clock gate, and each entry of a lane queue has a gate of its
-own, 147 gates in all. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the
+own, 147 gates in the RTL. The targets at the slow corner are 300 ps of insertion delay and 30 ps of skew, with the
 port registers within 30 ps of the mean arrival.
 
-The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in five steps:
+The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in these steps:
 
-#. The SRAM clock pins are taken off the clock net, and the tree builder builds the tree with its wires
-   estimated on M5. It clocks the gates from a tree of their own and builds a tree below each gate. The root
-   nets get a non-default rule of double spacing. A buffer whose farthest sink lies more than 40 um away, and
-   which the centre of its sinks would bring more than 10 um closer, is moved to that centre. The tree builder
-   had left the buffer of a small gated leaf 70 um from its farthest flop, where run r16 read 62.3 ps of clock
-   slew at TT against the limit of 60 ps.
-#. The mean arrival below each gate, and below the register tree that clocks the ungated flops, is brought
-   within 8 ps of the latest one by buffers ahead of the early gates.
+#. The SRAM clock pins are taken off the clock net. A clock gate whose flops number more than 48 or span more
+   than 40 um (half perimeter, two leaf clusters) is split into copies on the same enable and scan enable, one
+   for each compact group of its flops, placed at the group's centre. The 147 gates of the RTL become about
+   400. One gate in the RTL (the count gate of the stub writer) clocks 1,152 flops over 320 um, and the tree
+   below it took 213 ps in run r18, which set the insertion of every other branch.
+#. The tree builder builds the tree with its wires estimated on M5. It clocks the gates from a tree of their
+   own and builds a tree below each gate. The root nets get a non-default rule of double spacing. The delay
+   buffers that the tree builder adds from its own estimate of the gates' insertion are removed, and a
+   root-size buffer is placed at the clock port, because the port's driving cell in the constraints (BUFx2)
+   cannot drive the wire to the tree roots (171 ps of slew in run r18). A leaf buffer whose farthest sink lies
+   more than 40 um away, and which the centre of its sinks would bring more than 10 um closer, is moved to that
+   centre.
+#. The mean arrival below each gate, and below the register tree that clocks the ungated flops, is brought up to
+   the third quartile of the branch means, within 8 ps, by buffers ahead of the early branches. The later
+   quarter of the branches is left as built. Balancing to the latest branch instead kept the mean insertion near
+   380 ps whatever the gate limits (``runs/r19_clock_trials.rst``).
 #. Each SRAM clock pin is hung on the register tree through a buffer of its own, at the tree net whose arrival
-   comes nearest the flops' mean.
-#. A port register more than 40 ps from the flops' mean arrival is moved: an early one gets delay buffers
-   ahead of its clock pin, a late one a buffer of its own from the tree net of its clock domain whose arrival
-   comes nearest the mean. A move that leaves its register further out is undone. Sign-off allows 5% of the
-   period, 44.6 ps. With a limit of 30 ps the stage moved 45 registers, and their loads on the tap nets took
-   the furthest port register from 46.8 to 48.3 ps; with 40 ps it moved one (``rc_valid``), and the furthest
-   came to 39.7 ps (placement estimate, clock stage of run r15).
-#. The scan chains are stitched (see scan chains above), and the SDC is sourced again, so that the port budgets
-   count from the mean arrival of the built tree.
+   comes nearest 50 ps ahead of the flops' mean. The macros need 50 ps of hold on every input, while their
+   inputs have over 180 ps of setup slack and their read paths only a few picoseconds, so the early clock moves
+   slack to where it is short and saves hold buffers at the macro pins.
+#. The scan chains are stitched (see scan chains above). A port register, chain ends included, more than 25 ps
+   from the flops' mean arrival is then moved: an early one gets delay buffers ahead of its clock pin, a late one
+   a buffer of its own from the tree net of its clock domain whose arrival comes nearest the mean. A move that
+   leaves its register further out is undone.
+#. The SDC is sourced again, so that the port budgets count from the mean arrival of the built tree, and setup
+   and hold are repaired.
 
-In run r13 the tree reached 485 ps of mean insertion at SS with 111 ps of skew, and the port registers lay
-within 58 ps of the mean at SS, 41 ps at TT and 36 ps at FF. The targets are missed. The spread lies inside the
-branches below the gates, where the tree builder's subtrees differ by up to 110 ps (``runs/r13_clock_tree.rst``).
+In run r20 the tree reads, on the routed database with its extracted parasitics (``make clock-report``), a mean
+insertion of 339.9 ps at SS with the registers between 308.1 and 401.8 ps (93.7 ps of skew), and the port
+registers within 25.7 ps of the mean at SS, 29.8 ps at TT and 31.9 ps at FF. On the placement estimate of the
+clock stage the same tree read 355.8 ps and 60.1 ps, so routing the tree added about 34 ps of skew. The plan's
+300 ps and 30 ps are not reached. The top of the tree still takes about 260 ps to the gates, of which about 60 ps
+is the wire from the west-edge port to the root and a leaf level that drives up to four gates.
 
 ``make clock-report`` measures a database with a built tree (``CLOCK_DB``, by default ``4_cts.odb``) at SS, TT
 and FF, one corner per OpenROAD session, because with several corners loaded the arrivals mix. It judges insertion
@@ -786,6 +798,37 @@ Before this choice the block was cut where the architecture allows it. Each refi
 between the two cycles of a slot, because a stage holds a candidate at most every other cycle (a three-pass chain
 went from 66,254 to 38,187 cells). Each lane queue is two entries deep with a clock gate per entry (the road unit
 went from 49,801 to 26,877 cells).
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements' 50,000 placed cells is an estimate, and the block is over it at the fewest refit passes that
+they accept. The planned size is therefore corrected from the measured growth of run r20, with every cell serving
+the function. The counts are logic cells, without fillers, taps and decaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Added by the step
+   * - synthesis (two passes, register arrays word by word)
+     - 73,537
+     - 
+   * - placement before the tree (port buffers, 324 register copies, repair)
+     - 78,827
+     - 5,290
+   * - clock stage (tree, 255 gate copies, 5,730 hold buffers, repair)
+     - 87,211
+     - 8,384
+   * - routed database (global-route repair, hold and slew, threshold swaps)
+     - 88,109
+     - 4,898
+
+The corrected plan is about 90,000 logic cells, of which about 6,300 are hold buffers. Nearly half of those
+protect the input ports, whose minimum input delay is 0 ps at the mean clock arrival. The area of the cells grew
+from 10,175 um2 at synthesis to 12,981 um2 in the routed database, 61% of the core with the macros, inside the
+outline fixed at RTL freeze. Run r18, with its older clock tree, had 101,484 cells and about 20,000 hold buffers.
 
 Cycle numbers for two and four passes
 -------------------------------------

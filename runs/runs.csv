@@ -1,32 +1,37 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-r01_synth_first,4ff355a,synthesis,,,,,,25335,158108,first synthesis of the full RTL with three passes and four-entry queues (area with macros; see r05)
-r02_floorplan_3pass,05e9f59,floorplan,-10525,,,,,20805,145244,three passes before sharing; unbuffered fanout of 730 on extrap_predict_event
-r03_sweep_n2,156c708,synthesis,,,,,,13990,62801,pass-count sweep: two passes
-r03_sweep_n3,156c708,synthesis,,,,,,15717,75789,pass-count sweep: three passes
-r03_sweep_n4,156c708,synthesis,,,,,,17421,88731,pass-count sweep: four passes
-r04_place_global_n2,a921af1,global placement,-1892,-155028,-12,,,10682,72484,two passes; timing-driven global placement before repair; worst path is an unrepaired slew into a stub-bank read enable
-r05_abc_mapping,1958a53,synthesis,,,,,,22521,129171,ABC's own delay script against the deep &if script (158108 cells); area with macros
-r06_power_grid,ba1a90a,floorplan,,,,,,,,M8 in a grid of its own (PDN-0179) and a four-row core margin for the outer rails (PSM-0038)
-r07_place_global_time,156c708,global placement,-1719,,,,,,,three passes; routability-driven mode dropped: 517 s of placement against about 710 s
-r09_clone_first,14dba0d,placement,-2131,-39162,-17,,,10810,73226,76 registers cloned into 156 copies; scan_en left unbuffered under case analysis
-r09_clone_second,99dfda9,placement,-127,-55266,-17,,,11852,83552,port buffers and scan_en free in the flow; 212 registers cloned into 384 copies
-r10_place,336b04b,placement,-71,-2460,-14,,,12159,81967,two passes with Kogge-Stone mapping and the shorter bank-read cycle; scan_en held low for setup repair; SLVT 10.0%; utilization 57.8%
-r11_clone_placement,336b04b,placement,-44,-1138,-17,,,12063,82786,register copies placed halfway between the original and their loads (centre of the loads: -59 ps / -1929 ps); SLVT 9.7%; utilization 57.5%
-r12_ci_time,562b0c1,placement,-24,-106,-14,,,12034,82464,two ABC mapping rounds and one timing-driven placement pass; ci-place 758 s in the work tree; 196 registers cloned into 354 copies; SLVT 13.0%; utilization 57.4%
-r13_clock_tree,e811524,clock tree,-101,-793,-27,,,13390,96313,gated branches balanced (220 buffers) and SRAM clocks on own buffers; chains stitched by clock arrival; 15698 hold buffers; insertion 485 ps mean at SS, skew 111 ps, port registers up to 58 ps from the mean
-r14_route_global,26ccaa8,global route,-104,-1652,10,0,,13623,98798,no overflow after the router dropped one clock root rule; 1564 more hold buffers; worst path the stub-bank write mask of layer 2 through a buffer chain; 53695 decaps and 55444 fillers not counted
-r15_clock_tree,037f541,clock tree,-6.9,-43.5,-26.7,,,13373,96178,write masks fanned out by a buffer per eight macro pins (48 buffers); rc_valid re-tapped (furthest port register 46.8 -> 39.7 ps before stitching); 15692 hold buffers
-r15_route_global,037f541,global route,-5.7,-14.7,10.4,0,,,97548,layer adjustments M2 0.5 M3 0.4 M4 0.25 M5-M7 0.15; 864 more hold buffers; 109737 decaps and fillers not counted
-r15_final,037f541,detailed route and extraction,-20.4,-549.2,0.6,0,7778,,97548,four router passes on 14 threads in 96 min; 6127 M3 shorts all under the M9 straps' via stacks; flow STA on the extracted SPEF with all corners loaded; GDS written
-r16_place,2dc4c44,repair and detailed placement,-2.2,-6.0,-14.3,,,11773,78652,power grid with M5 straps (5.4 um) to M8 (0.6 um at 3.6 um) and M9; a tie cell for each tie load (108 ties); ideal clocks
-r16_clock_tree,2dc4c44,clock tree,-6.2,-111.3,-4.3,,,13358,96041,15426 hold buffers; furthest port register 28.7 ps from the mean before stitching (none moved); each scan_out port buffered
-r16_route_global,2dc4c44,global route,-25.2,-602.4,8.2,0,,,,M2 55.7% M3 46.7% M4 30.5% M5 22.6% M6 15.0% M7 7.2%; setup repair reached +0.018 ps and legalizing 554 new buffers cost 25 ps
-r16_route_detail,2dc4c44,detailed route,-10.0,-133.1,-2.4,0,1,,,eight router passes in 90 min on 14 threads (22979 3351 2361 79 15 15 1 1 markers); one M4 spacing marker at the corner of coefficient table 0; flow STA on the extracted SPEF
-r16_final,7693d4e,routed repair and extraction,5.0,0.0,-2.4,0,1,,,106 threshold swaps on the routed database with every wire kept; flow STA with all corners loaded; GDS written
-r18_place,19bfb23,repair and detailed placement,-2.4,-3.3,-14.3,,,11780,78827,coefficient tables parted by 1.08 um; register arrays synthesized word by word; ideal clocks
-r18_clock_tree_cap,19bfb23,clock tree,,,,,,,,stopped in hold repair at the default cap of 20% of the cells (17046 hold buffers; RSZ-0060); ten leaf buffers moved to their sinks' centre
-r18_clock_tree,fcba831,clock tree,-22.3,-298.6,-41.8,,,13565,98965,17965 hold buffers under a 30% cap and hold still short (RSZ-0064; worst at scan inputs of count_array registers); setup skew 274.1 ps and hold skew -124.7 ps in the stage log
-r18_route_global_first,fcba831,global route,-39.6,-318.2,-17.1,0,,,,setup repair reached +0.033 ps and hold +12.0 ps; legalizing and a second slew repair (195 buffers in 104 nets) then cost 40 ps of setup and 29 ps of hold; stopped before detailed routing
-r18_route_global,b0ead93,global route,0.0,0.0,6.2,0,,,,M2 56.6% M3 47.9% M4 31.0% M5 24.2% M6 15.6% M7 7.1%; second slew repair (195 buffers) then 143 hold buffers and 106 threshold swaps; 13 pins over the slew limit at far loads
-r18_route_detail,b0ead93,detailed route,-4.1,,,0,0,,,six router passes in 87 min on 14 threads (16475 2966 2074 159 7 0 markers); 36.9 GB peak; a first start was stopped at once and rerun
-r18_final,b0ead93,routed repair and extraction,5.1,0.0,1.4,0,0,13782,101484,41 threshold swaps (34 setup; 3 to RVT for hold; 4 drivers to SLVT for slew) with every wire kept; sign-off setup +5.1 ps and hold +2.7 ps; GDS written
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note,hold_buffers
+r01_synth_first,4ff355a,synthesis,,,,,,25335,158108,first synthesis of the full RTL with three passes and four-entry queues (area with macros; see r05),
+r02_floorplan_3pass,05e9f59,floorplan,-10525,,,,,20805,145244,three passes before sharing; unbuffered fanout of 730 on extrap_predict_event,
+r03_sweep_n2,156c708,synthesis,,,,,,13990,62801,pass-count sweep: two passes,
+r03_sweep_n3,156c708,synthesis,,,,,,15717,75789,pass-count sweep: three passes,
+r03_sweep_n4,156c708,synthesis,,,,,,17421,88731,pass-count sweep: four passes,
+r04_place_global_n2,a921af1,global placement,-1892,-155028,-12,,,10682,72484,two passes; timing-driven global placement before repair; worst path is an unrepaired slew into a stub-bank read enable,
+r05_abc_mapping,1958a53,synthesis,,,,,,22521,129171,ABC's own delay script against the deep &if script (158108 cells); area with macros,
+r06_power_grid,ba1a90a,floorplan,,,,,,,,M8 in a grid of its own (PDN-0179) and a four-row core margin for the outer rails (PSM-0038),
+r07_place_global_time,156c708,global placement,-1719,,,,,,,three passes; routability-driven mode dropped: 517 s of placement against about 710 s,
+r09_clone_first,14dba0d,placement,-2131,-39162,-17,,,10810,73226,76 registers cloned into 156 copies; scan_en left unbuffered under case analysis,
+r09_clone_second,99dfda9,placement,-127,-55266,-17,,,11852,83552,port buffers and scan_en free in the flow; 212 registers cloned into 384 copies,
+r10_place,336b04b,placement,-71,-2460,-14,,,12159,81967,two passes with Kogge-Stone mapping and the shorter bank-read cycle; scan_en held low for setup repair; SLVT 10.0%; utilization 57.8%,
+r11_clone_placement,336b04b,placement,-44,-1138,-17,,,12063,82786,register copies placed halfway between the original and their loads (centre of the loads: -59 ps / -1929 ps); SLVT 9.7%; utilization 57.5%,
+r12_ci_time,562b0c1,placement,-24,-106,-14,,,12034,82464,two ABC mapping rounds and one timing-driven placement pass; ci-place 758 s in the work tree; 196 registers cloned into 354 copies; SLVT 13.0%; utilization 57.4%,
+r13_clock_tree,e811524,clock tree,-101,-793,-27,,,13390,96313,"gated branches balanced (220 buffers) and SRAM clocks on own buffers; chains stitched by clock arrival; 15698 hold buffers; insertion 485 ps mean at SS, skew 111 ps, port registers up to 58 ps from the mean",15698
+r14_route_global,26ccaa8,global route,-104,-1652,10,0,,13623,98798,no overflow after the router dropped one clock root rule; 1564 more hold buffers; worst path the stub-bank write mask of layer 2 through a buffer chain; 53695 decaps and 55444 fillers not counted,17262
+r15_clock_tree,037f541,clock tree,-6.9,-43.5,-26.7,,,13373,96178,write masks fanned out by a buffer per eight macro pins (48 buffers); rc_valid re-tapped (furthest port register 46.8 -> 39.7 ps before stitching); 15692 hold buffers,15692
+r15_route_global,037f541,global route,-5.7,-14.7,10.4,0,,,97548,layer adjustments M2 0.5 M3 0.4 M4 0.25 M5-M7 0.15; 864 more hold buffers; 109737 decaps and fillers not counted,
+r15_final,037f541,detailed route and extraction,-20.4,-549.2,0.6,0,7778,,97548,four router passes on 14 threads in 96 min; 6127 M3 shorts all under the M9 straps' via stacks; flow STA on the extracted SPEF with all corners loaded; GDS written,
+r16_place,2dc4c44,repair and detailed placement,-2.2,-6.0,-14.3,,,11773,78652,power grid with M5 straps (5.4 um) to M8 (0.6 um at 3.6 um) and M9; a tie cell for each tie load (108 ties); ideal clocks,
+r16_clock_tree,2dc4c44,clock tree,-6.2,-111.3,-4.3,,,13358,96041,15426 hold buffers; furthest port register 28.7 ps from the mean before stitching (none moved); each scan_out port buffered,15426
+r16_route_global,2dc4c44,global route,-25.2,-602.4,8.2,0,,,,M2 55.7% M3 46.7% M4 30.5% M5 22.6% M6 15.0% M7 7.2%; setup repair reached +0.018 ps and legalizing 554 new buffers cost 25 ps,
+r16_route_detail,2dc4c44,detailed route,-10.0,-133.1,-2.4,0,1,,,eight router passes in 90 min on 14 threads (22979 3351 2361 79 15 15 1 1 markers); one M4 spacing marker at the corner of coefficient table 0; flow STA on the extracted SPEF,
+r16_final,7693d4e,routed repair and extraction,5.0,0.0,-2.4,0,1,,,106 threshold swaps on the routed database with every wire kept; flow STA with all corners loaded; GDS written,
+r18_place,19bfb23,repair and detailed placement,-2.4,-3.3,-14.3,,,11780,78827,coefficient tables parted by 1.08 um; register arrays synthesized word by word; ideal clocks,
+r18_clock_tree_cap,19bfb23,clock tree,,,,,,,,stopped in hold repair at the default cap of 20% of the cells (17046 hold buffers; RSZ-0060); ten leaf buffers moved to their sinks' centre,
+r18_clock_tree,fcba831,clock tree,-22.3,-298.6,-41.8,,,13565,98965,17965 hold buffers under a 30% cap and hold still short (RSZ-0064; worst at scan inputs of count_array registers); setup skew 274.1 ps and hold skew -124.7 ps in the stage log,17965
+r18_route_global_first,fcba831,global route,-39.6,-318.2,-17.1,0,,,,setup repair reached +0.033 ps and hold +12.0 ps; legalizing and a second slew repair (195 buffers in 104 nets) then cost 40 ps of setup and 29 ps of hold; stopped before detailed routing,
+r18_route_global,b0ead93,global route,0.0,0.0,6.2,0,,,,M2 56.6% M3 47.9% M4 31.0% M5 24.2% M6 15.6% M7 7.1%; second slew repair (195 buffers) then 143 hold buffers and 106 threshold swaps; 13 pins over the slew limit at far loads,
+r18_route_detail,b0ead93,detailed route,-4.1,,,0,0,,,six router passes in 87 min on 14 threads (16475 2966 2074 159 7 0 markers); 36.9 GB peak; a first start was stopped at once and rerun,
+r18_final,b0ead93,routed repair and extraction,5.1,0.0,1.4,0,0,13782,101484,41 threshold swaps (34 setup; 3 to RVT for hold; 4 drivers to SLVT for slew) with every wire kept; sign-off setup +5.1 ps and hold +2.7 ps; GDS written,19996
+r19_clock_trials,15bcfbc,clock tree,,,,,,,,tree-only trials on run r18 placement (runs/r19_clock_trials.rst); chosen trial: 402 gates after splitting at 48 flops or 40 um; port buffer; third-quartile balance; insertion 347.7 ps mean and 58.2 ps spread at SS (placement estimate),
+r20_clock_tree,15bcfbc,clock tree,-1.6,-5.6,9.2,,,12890,87211,insertion 355.8 ps mean and 60.1 ps skew at SS (placement estimate); port registers within 19.3 ps of the mean at SS with chain ends; 2153 tree buffers; 870 s,5730
+r20_route_global,80b3998,global route,0.2,0.0,12.0,0,,,,M2 56.0% M3 48.2% M4 31.4% M5 23.4% M6 15.2% M7 7.1%; 434 and 10 more hold buffers; the swap step resized 91 cells (89 up and 2 in threshold); the last slew repair found no pin over the limit; 1213 s,6278
+r20_route_detail,80b3998,detailed route,-16.6,,,,0,,,six router passes in 101 min on 14 threads (23958 3226 2309 112 1 0 markers); setup from the flow extraction before the swaps,
+r20_route_repair,80b3998,routed repair,5.1,,3.2,,0,12981,88109,16 threshold swaps with every wire kept; no slew pin over the limit; clock on extracted parasitics 339.9 ps mean and 93.7 ps skew at SS; port registers within 25.7/29.8/31.9 ps at SS/TT/FF; final stage then stopped on three valid bits with 33 to 36 sinks,
