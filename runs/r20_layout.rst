@@ -109,3 +109,79 @@ their registers sit within 20 ps of the mean, so each input pin needs about four
 uncertainty, the repair margin and the derate of the register's clock path. Clocking the input port registers
 up to 25 ps ahead of the mean, which their 400 ps input budgets leave room for, would remove about half of them.
 That was not tried in this run.
+
+Routed database
+---------------
+
+Detailed routing took six passes (23,958, 3,226, 2,309, 112, 1 and 0 markers) in 101 minutes on 14 threads. On
+the flow's extraction of the routed database setup read -16.6 ps at SS, and the routed repair brought it to
++5.1 ps with 16 threshold swaps, with hold at +3.2 ps at FF and no pin over the slew limit. The clock report on
+the same database with its extracted parasitics (``make clock-report``) reads:
+
+.. code-block:: text
+
+   corner  reg min reg mean  reg max     skew sram min sram mean sram max    setup     hold     port
+   SS        308.1    339.9    401.8     93.7    282.0    301.5    315.4    209.3   -152.5     25.7
+   TT        232.3    258.6    313.8     81.4    214.2    230.8    241.7    170.4   -127.8     29.8
+   FF        187.7    212.6    262.4     74.7    171.7    190.2    200.8    147.1   -113.3     31.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (extracted, routed)
+     - Run r18
+     - Run r20
+   * - Mean insertion at SS
+     - 508.9 ps
+     - 339.9 ps
+   * - Latest register at SS
+     - 592.5 ps
+     - 401.8 ps
+   * - Register skew at SS
+     - 145.3 ps
+     - 93.7 ps
+   * - Port registers from the mean, SS, TT and FF (own report)
+     - 35.6, 34.3, 32.9 ps (chain ends not read)
+     - 25.7, 29.8, 31.9 ps (chain ends included)
+   * - Logic cells
+     - 101,484
+     - 88,109
+   * - Cell area
+     - 13,782 um2
+     - 12,981 um2
+   * - SLVT share
+     - 12.2%
+     - 12.9%
+
+Routing the tree added about 34 ps of skew to the 60 ps of the clock stage's estimate, and the plan's 300 ps and
+30 ps are still missed. The port register furthest from the mean at FF is 1.9 ps over the plan's 30 ps, within
+sign-off's 44.6 ps.
+
+The stage report on the routed database (``runs/r20_routed.stage.txt``, extracted before the routed repair, with
+its header paths shortened) finds two of 38 stages under the floor: link_decode at 768.8 ps and out_format at
+757.4 ps, against 770.0 ps below the slowest judged stage, bank_check at 948.2 ps. Both are short stages, so the
+fix is the slow stage, not a longer short one. Setup closes on skew here: bank_check, stub_count and stub_write
+take 935 to 948 ps, longer than the period.
+
+Final stage and routed clones
+-----------------------------
+
+The final stage stopped on its fanout rule: ``extrap_predict_valid_reg`` had 36 sinks,
+``u_road.bank_check_valid_reg`` 33 and ``u_refit_chain.refit2.s4_valid_reg_clone4`` 33. Each drives the enable of
+a clock gate that the clock stage split into copies (13 copies of the bank-check gate), and every copy is one
+more sink. The clone stage had run before the split. A new stage on the routed database (``route_eco.tcl``,
+commits ``673f308`` and ``df3acba``) clones each such register, moves whole output branches and the scan successor
+to the clone, places the clone in filler space beside its branches, and routes the changed nets again. Its first
+detailed route stopped after 17 minutes on DRT-1231 (no access point on the D pin of
+``u_road.u_writer.bank[3].lane_queue[1].stub_queue_entry0[12]_reg``, a net the ECO had not touched). The stage
+now frees the nets of such a pin and routes again. That second route was still running when this record was
+written, so the final views, the GDS and a sign-off run of run r20 are not in this record.
+
+The cause belongs in the clock stage: the registers that drive a split gate's enable should be cloned with the
+gate. That change would rebuild the clock stage and everything after it, and was not made.
+
+What was not run
+----------------
+
+No sign-off run, GDS, shift simulation, reset simulation or lockstep simulation was made on run r20. The
+setup, hold and slew figures above are the flow's own extraction and timing, not sign-off's.

@@ -60,7 +60,8 @@ TOP_REGISTER = re.compile(r"^(?P<wire>[a-z][a-z0-9_]*?)(\[\d+\])*_reg(_clone\d+)
 # Port, repair, hold and clock tree buffers carry no unit in their names.
 BUFFER_NAMES = re.compile(
     r"^(input\d+|output\d+|hold\d+|place\d+|rebuffer\d+|load_slew\d+|wire\d+|split\d*"
-    r"|clkbuf_.*|clock_delay_\d+|delaybuf_\d+_.*|macro_fanout_\d+|macro_clock_\d+|scan_out_buffer_\d+)$")
+    r"|clkbuf_.*|clock_delay_\d+|clock_port_buffer\d*|port_clock_(delay|tap)_\d+|delaybuf_\d+_.*|macro_fanout_\d+"
+    r"|macro_clock_\d+|scan_out_buffer_\d+)$")
 ANONYMOUS = re.compile(r"^_\d+_$")
 PHYSICAL_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
