@@ -68,8 +68,9 @@ placement, `signoff run --early` on the placed database, the floorplan and scan 
 database with a macro turned the wrong way), and checks that the committed bump map matches the floorplan. It
 passed from a fresh clone with an empty HOME at commit `abc33ff` in 14 minutes, while a layout run shared the
 machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a sign-off run shared it, at commit
-`3571e81` in 13 minutes, at commit `432c1c5` in 14 minutes (with the changed synthesis script: 73,537 cells), and at commit `b0ead93`
-in 14 minutes while detailed routing shared the machine.
+`3571e81` in 13 minutes, at commit `432c1c5` in 14 minutes (with the changed synthesis script: 73,537 cells), at commit `b0ead93`
+in 14 minutes while detailed routing shared the machine, and at commit `673f308` in 15 minutes while a detailed
+route shared the machine.
 
 ## Building
 
