@@ -41,14 +41,14 @@ this record was written, so run r20 has no GDS and no sign-off run yet. Figures 
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
 | Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 768.8 ps, out_format 757.4 ps, floor 770.0 ps below bank_check at 948.2 ps), extracted before the routed repair | open | `80b3998`, run r20, runs/r20_routed.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | three valid bits at 33 to 36 sinks on run r20's routed database, cloned by the routed-database stage (`df3acba`) still in progress; none on run r18 | open | run r20; `b0ead93`, run r18 |
+| Datapath registers above 32 sinks | none, clones listed | three valid bits at 33 to 36 sinks on run r20's routed database, cloned by the routed-database stage (`df3acba`) still in progress; none on run r18 | open | `80b3998`, run r20 (routed database), clone stage `df3acba`; `b0ead93`, run r18 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | 88,109 logic cells on the routed database (run r18: 101,484) | open | `80b3998`, run r20 |
 | Static IR drop | 3% per rail | VDD 1.77%, VSS 1.36% (sign-off `ir`) | met on r18 | `b0ead93`, run r18 |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 59.0 mW at TT (sign-off `power`) | no bound | `b0ead93`, run r18 |
 | Global route overflow | none | 0 on M2 to M7 | met | `80b3998`, run r20 |
 | Routing, antennas, DRC, LVS | clean | run r20: no router marker after detailed routing; run r18: sign-off `routing`, `drc` (sampled windows) and `lvs` pass; ASAP7 has no antenna rules | met on r18 | `80b3998`, run r20; `b0ead93`, run r18 |
 | Slew | 320 ps on data pins, 60 ps on clock pins | run r20: no data pin over the limit at global routing or in the routed repair (flow extraction, SS); run r18 sign-off: 5 data pins at SS, 2 clock pins at 60.3 ps at TT | open (r20 not signed off) | `80b3998`, run r20; `b0ead93`, run r18 |
-| Scan chains | 16, shifted through | run r18: 16 chains shift with their listed lengths, no SRAM enable active in any shift cycle; run r20: 16 chains of 848 and 849 flops, stitched leaf by leaf | met on r18 | `b0ead93`, run r18, `make scan-shift` |
+| Scan chains | 16, shifted through | run r18: 16 chains shift with their listed lengths, no SRAM enable active in any shift cycle; run r20: 16 chains of 848 and 849 flops, stitched leaf by leaf | met on r18 | `b0ead93`, run r18, `make scan-shift`; `15bcfbc`, run r20 (chain list) |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met on r18 | `b0ead93`, run r18 |
 | Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` fails on 64 folded refit registers with the cloned drain registers paired by behaviour, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles | open (tool) | `bc98db2` on run r18's netlist, runs/r18_rtl_check.rst |
 
