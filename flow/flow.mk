@@ -102,7 +102,8 @@ $(FLOW_OUT)/3_3_place.odb: $(FLOW_OUT)/3_3_place.stamp
 
 # Clock tree, with setup and hold repair
 $(FLOW_OUT)/4_cts.stamp: $(FLOW_OUT)/3_3_place.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/clock.tcl $(FLOW_OUT)/3_3_place.odb
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/clock.tcl scripts/clone_registers.tcl scripts/clone_registers.py \
+	  $(FLOW_OUT)/3_3_place.odb
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.stamp
 	$(call flow_run,4_cts,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/clock.tcl)
 
@@ -223,10 +224,13 @@ $(HANDOFF_DIR)/manifest.sha256: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > manifest.sha256.partial && mv manifest.sha256.partial manifest.sha256
 
 # Keep a copy of the clone list with a run record
-clone-list: $(FLOW_OUT)/3_2_clone.odb
+# The clone stage, the clock stage and the routed clone stage each write a list;
+# the clock stage's also names the reset registers, which the first one lists.
+clone-list: $(FLOW_OUT)/5_4_route_eco.odb
 	@test -n "$(RUN)" || { echo "clone-list: give RUN=name"; exit 1; }
 	cp $(FLOW_OUT)/clones.csv runs/$(RUN).clones.csv
-	@if [ -f $(FLOW_OUT)/clones_routed.csv ]; then tail -n +2 $(FLOW_OUT)/clones_routed.csv >> runs/$(RUN).clones.csv; fi
+	awk -F, 'NR > 1 && $$3 == "datapath"' $(FLOW_OUT)/clones_cts.csv >> runs/$(RUN).clones.csv
+	tail -n +2 $(FLOW_OUT)/clones_routed.csv >> runs/$(RUN).clones.csv
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* \

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import math
+import re
 import sys
 
 
@@ -79,7 +80,25 @@ def main():
     parser.add_argument("--limit", type=int, default=32)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--list", required=True)
+    parser.add_argument("--taken", help="file of instance names already in use; clones of a clone are "
+                        "then named after the first register, at the next free number")
     args = parser.parse_args()
+    taken = set()
+    if args.taken:
+        with open(args.taken) as handle:
+            taken = set(handle.read().split())
+        if not taken:
+            sys.exit("clone_registers: no instance names in %s" % args.taken)
+
+    def clone_name(name, number):
+        if not args.taken:
+            return "%s_clone%d" % (name, number)
+        base = re.sub(r"_clone\d+$", "", name)
+        number = 1
+        while "%s_clone%d" % (base, number) in taken:
+            number += 1
+        taken.add("%s_clone%d" % (base, number))
+        return "%s_clone%d" % (base, number)
 
     registers = read_dump(args.dump)
     copies = plan(registers, args.limit)
@@ -113,7 +132,7 @@ def main():
                     driver = name
                 else:
                     clone_number += 1
-                    driver = "%s_clone%d" % (name, clone_number)
+                    driver = clone_name(name, clone_number)
                 drivers.append(driver)
 
                 # Place a copy halfway between the original and its group

@@ -163,6 +163,21 @@ proc stage_report {name} {
   puts [exec head -16 $report]
 }
 
+# Write the router's marker count beside a routed database
+# The layout goes on however many markers the router left, so that sign-off
+# judges it; its routing check then fails on each marker.
+proc write_route_violations {name report} {
+  global build_dir
+  set violations [detailed_route_num_drvs]
+  set handle [open $build_dir/$name.violations w]
+  puts $handle $violations
+  close $handle
+  if {$violations > 0} {
+    puts "flow: WARNING: $violations routing violations remain, see $report"
+  }
+  return $violations
+}
+
 # Write the database and its report
 proc save_stage {name} {
   global build_dir

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 foreach script {stage checks query clock scan} {
   source $root/flow/lib/$script.tcl
 }
+source $root/scripts/clone_registers.tcl
 # Bring the port registers' clocks near the mean arrival
 # Port budgets count from the mean clock arrival at the registers, so a port
 # register far from it eats into its port's budget. An early register gets
@@ -271,6 +272,30 @@ foreach gate [instances_of_master ICG*] {
   incr split_gates
 }
 puts "clock: $split_gates clock gates split, $gate_copies copies added"
+
+# Clone the registers that the gate copies took above the fanout limit
+# Each copy of a gate adds a sink to the register that drives its enable. In
+# run r20 three valid bits ended with 33 to 36 sinks, and the final stage
+# stopped on the cloning rule. They are cloned here, as in the clone stage,
+# before the tree is built and the scan chains are stitched. A clone of a
+# clone is named after the first register, at the next free number.
+estimate_parasitics -placement
+file mkdir $build_dir/clone
+clone_dump $build_dir/clone/gates.tsv $clone_fanout_limit $reset_port
+set handle [open $build_dir/clone/names.txt w]
+foreach inst [$block getInsts] {
+  puts $handle [$inst getName]
+}
+close $handle
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+puts [exec $python $root/scripts/clone_registers.py $build_dir/clone/gates.tsv \
+  --limit $clone_fanout_limit --plan $build_dir/clone/gates_plan.tsv --list $build_dir/clones_cts.csv \
+  --taken $build_dir/clone/names.txt]
+clone_apply $build_dir/clone/gates_plan.tsv
+set remaining [clone_datapath_above $build_dir/clone/gates_after.tsv $clone_fanout_limit $reset_port]
+if {$remaining > 0} {
+  stage_fail "$remaining datapath registers still above $clone_fanout_limit inputs after the gates were split"
+}
 global_connect
 detailed_placement
 

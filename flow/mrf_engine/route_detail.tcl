@@ -35,13 +35,6 @@ stage_mark routed
 
 # Keep a routed database with markers
 # The layout goes on to the final views and the GDS however many markers the
-# router left, so that sign-off judges it; its routing check then fails on
-# each marker, and the count is written beside the database.
-set violations [detailed_route_num_drvs]
-set handle [open $build_dir/5_2_route_detail.violations w]
-puts $handle $violations
-close $handle
-if {$violations > 0} {
-  puts "flow: WARNING: $violations routing violations remain, see 5_2_route_drc.rpt"
-}
+# router left, and the count is written beside the database.
+write_route_violations 5_2_route_detail 5_2_route_drc.rpt
 write_db $build_dir/5_2_route_detail.odb

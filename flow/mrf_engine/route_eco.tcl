@@ -1,7 +1,7 @@
 # mrf_engine register clones on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach script {stage checks} {
+foreach script {stage checks query} {
   source $root/flow/lib/$script.tcl
 }
 source $root/scripts/clone_registers.tcl
@@ -62,247 +62,248 @@ proc sinks_behind {iterm} {
   return [list $count $scan]
 }
 
-# Clone each one and move whole branches of its output to the clone
-# A branch is a load pin of the register's own output net with every sink
-# behind it, so only the two output nets and the clone's input nets change.
-# The clone joins the scan chain right after its register.
-global_route -start_incremental
-set changed_nets [dict create]
+# Nothing to clone leaves the routed database as it is
+# The clock stage clones the registers that drive split clock gates, so this
+# stage normally finds none; a detailed route of the unchanged block would
+# only cost time and risk new markers.
 set clones {}
 set list_rows {}
-foreach name $registers {
-  set register [$block findInst $name]
-  set output [[$register findITerm QN] getNet]
-  set branches {}
-  set successor ""
-  set total 0
-  set taken 0
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $register} {
-      continue
-    }
-    lassign [sinks_behind $iterm] count scan
-    incr total $count
-    if {$scan} {
-      if {$successor ne ""} {
-        stage_fail "$name feeds two scan inputs"
+file delete -force $build_dir/5_4_route_eco.violations
+if {[llength $registers] > 0} {
+  # Clone each one and move whole branches of its output to the clone
+  # A branch is a load pin of the register's own output net with every sink
+  # behind it, so only the two output nets and the clone's input nets change.
+  # The clone joins the scan chain right after its register.
+  global_route -start_incremental
+  set changed_nets [dict create]
+  foreach name $registers {
+    set register [$block findInst $name]
+    set output [[$register findITerm QN] getNet]
+    set branches {}
+    set successor ""
+    set total 0
+    set taken 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $register} {
+        continue
       }
-      set successor $iterm
-      set taken $count
-    } else {
-      lappend branches [list $iterm $count]
+      lassign [sinks_behind $iterm] count scan
+      incr total $count
+      if {$scan} {
+        if {$successor ne ""} {
+          stage_fail "$name feeds two scan inputs"
+        }
+        set successor $iterm
+        set taken $count
+      } else {
+        lappend branches [list $iterm $count]
+      }
     }
-  }
-  if {[llength [$output getBTerms]] > 0} {
-    stage_fail "$name drives a port directly"
-  }
-  if {$successor eq ""} {
-    stage_fail "$name has no scan successor on its output net"
+    if {[llength [$output getBTerms]] > 0} {
+      stage_fail "$name drives a port directly"
+    }
+    if {$successor eq ""} {
+      stage_fail "$name has no scan successor on its output net"
+    }
+
+    # Move the largest branches that fit the clone
+    # The branch to the next scan input goes with the clone.
+    set moved {}
+    set kept [expr {$total - $taken}]
+    foreach branch [lsort -integer -decreasing -index 1 $branches] {
+      lassign $branch iterm count
+      if {$kept <= $clone_fanout_limit} {
+        break
+      }
+      if {$taken + $count <= $clone_fanout_limit} {
+        lappend moved $iterm
+        incr taken $count
+        incr kept -$count
+      }
+    }
+    if {$kept > $clone_fanout_limit} {
+      stage_fail "$name keeps $kept sinks after its branches are split"
+    }
+
+    # Name the clone after the register that the clone stage cloned
+    regsub {_clone[0-9]+$} $name "" base
+    set index 1
+    while {[$block findInst "${base}_clone$index"] ne "NULL"} {
+      incr index
+    }
+    set clone_name "${base}_clone$index"
+    set clone [odb::dbInst_create $block [$register getMaster] $clone_name]
+    set clone_net [odb::dbNet_create $block "${clone_name}_QN"]
+    foreach pin {D CLK SE} {
+      set net [[$register findITerm $pin] getNet]
+      [$clone findITerm $pin] connect $net
+      dict set changed_nets [$net getName] $net
+    }
+    [$clone findITerm QN] connect $clone_net
+    [$clone findITerm SI] connect $output
+    foreach iterm [concat $moved [list $successor]] {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    dict set changed_nets [$output getName] $output
+    dict set changed_nets [$clone_net getName] $clone_net
+
+    # Place the clone at its branches' first load
+    lassign [[lindex [concat $moved [list $successor]] 0] getAvgXY] found x y
+    lappend clones [list $clone $x $y]
+    lappend list_rows [join [list $name [[$register getMaster] getName] datapath \
+      [format %.1f [get_property [sta::find_pin "$name/QN"] slack_max]] $total 2 $clone_name "$kept $taken"] ,]
+    puts "route_eco: $name ($total sinks) keeps $kept, $clone_name takes $taken and its scan successor"
   }
 
-  # Move the largest branches that fit the clone
-  # The branch to the next scan input goes with the clone.
-  set moved {}
-  set kept [expr {$total - $taken}]
-  foreach branch [lsort -integer -decreasing -index 1 $branches] {
-    lassign $branch iterm count
-    if {$kept <= $clone_fanout_limit} {
+  # Put each clone in the filler run nearest its branches
+  # Only fillers and decaps give way, so no placed cell or wire moves. The
+  # rest of a run is filled again. The clone keeps two sites from the cells on
+  # either side: set flush against a flop, it left a D pin of the first try
+  # without an access point (DRT-1231).
+  proc is_filler {inst} {
+    return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
+  }
+
+  proc filler_runs {} {
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[is_filler $inst]} {
+        lassign [$inst getLocation] x y
+        dict lappend rows $y [list $x [$inst getMaster] $inst]
+      }
+    }
+    set runs {}
+    dict for {y cells} $rows {
+      set run {}
+      set end ""
+      foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x master inst
+        if {$end ne "" && $x != $end} {
+          lappend runs $run
+          set run {}
+        }
+        lappend run $inst
+        set end [expr {$x + [$master getWidth]}]
+      }
+      lappend runs $run
+    }
+    return $runs
+  }
+
+  set runs [filler_runs]
+  set site_width [[lindex [$block getRows] 0] getSpacing]
+  set gap [expr {2 * $site_width}]
+  foreach entry $clones {
+    lassign $entry clone x y
+    set width [expr {[[$clone getMaster] getWidth] + 2 * $gap}]
+    set best ""
+    foreach run $runs {
+      if {[llength $run] == 0} {
+        continue
+      }
+      lassign [[lindex $run 0] getLocation] run_x run_y
+      set last [lindex $run end]
+      set run_end [expr {[lindex [$last getLocation] 0] + [[$last getMaster] getWidth]}]
+      if {$run_end - $run_x < $width} {
+        continue
+      }
+      set distance [expr {abs($run_x - $x) + abs($run_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $run
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      stage_fail "no filler run is wide enough for [$clone getName]"
+    }
+    lassign [[lindex $best 0] getLocation] run_x run_y
+    set orient [[lindex $best 0] getOrient]
+    set taken 0
+    foreach filler $best {
+      if {$taken >= $width} {
+        break
+      }
+      incr taken [[$filler getMaster] getWidth]
+      odb::dbInst_destroy $filler
+    }
+    $clone setOrient $orient
+    $clone setLocation [expr {$run_x + $gap}] $run_y
+    $clone setPlacementStatus PLACED
+    set runs [lsearch -all -inline -not -exact $runs $best]
+    puts [format "route_eco: %s placed %.1f um from its branches" [$clone getName] [expr {double($best_distance) / $dbu}]]
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  # Route the changed nets again
+  # Each net whose pins changed loses its wires, and the router fills them in
+  # around the rest of the routed block. So do the nets of the cells within
+  # 3 um of a clone, whose pin access the clone can change.
+  foreach entry $clones {
+    set box [[lindex $entry 0] getBBox]
+    set margin [expr {3 * $dbu}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
+          [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set changed_nets [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "route_eco: [dict size $changed_nets] nets routed again"
+  foreach net [dict values $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/5_4_congestion.rpt
+  set route_layers {M2 M7}
+  set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+
+  # Route in detail
+  # An ECO route can stop on a pin that lost its access point (DRT-1231), on a
+  # net that was not touched. That net loses its wires too, and the route
+  # starts again, three times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build_dir/5_4_route_drc.rpt -droute_end_iter 7 -verbose 1} message]} {
       break
     }
-    if {$taken + $count <= $clone_fanout_limit} {
-      lappend moved $iterm
-      incr taken $count
-      incr kept -$count
+    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+      stage_fail "detailed route: $message"
     }
-  }
-  if {$kept > $clone_fanout_limit} {
-    stage_fail "$name keeps $kept sinks after its branches are split"
-  }
-
-  # Name the clone after the register that the clone stage cloned
-  regsub {_clone[0-9]+$} $name "" base
-  set index 1
-  while {[$block findInst "${base}_clone$index"] ne "NULL"} {
-    incr index
-  }
-  set clone_name "${base}_clone$index"
-  set clone [odb::dbInst_create $block [$register getMaster] $clone_name]
-  set clone_net [odb::dbNet_create $block "${clone_name}_QN"]
-  foreach pin {D CLK SE} {
-    set net [[$register findITerm $pin] getNet]
-    [$clone findITerm $pin] connect $net
-    dict set changed_nets [$net getName] $net
-  }
-  [$clone findITerm QN] connect $clone_net
-  [$clone findITerm SI] connect $output
-  foreach iterm [concat $moved [list $successor]] {
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  dict set changed_nets [$output getName] $output
-  dict set changed_nets [$clone_net getName] $clone_net
-
-  # Place the clone at its branches' first load
-  lassign [[lindex [concat $moved [list $successor]] 0] getAvgXY] found x y
-  lappend clones [list $clone $x $y]
-  lappend list_rows [join [list $name [[$register getMaster] getName] datapath \
-    [format %.1f [get_property [sta::find_pin "$name/QN"] slack_max]] $total 2 $clone_name "$kept $taken"] ,]
-  puts "route_eco: $name ($total sinks) keeps $kept, $clone_name takes $taken and its scan successor"
-}
-
-# Put each clone in the filler run nearest its branches
-# Only fillers and decaps give way, so no placed cell or wire moves. The
-# rest of a run is filled again. The clone keeps two sites from the cells on
-# either side: set flush against a flop, it left a D pin of the first try
-# without an access point (DRT-1231).
-proc is_filler {inst} {
-  return [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]
-}
-
-proc filler_runs {} {
-  set rows [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_filler $inst]} {
-      lassign [$inst getLocation] x y
-      dict lappend rows $y [list $x [$inst getMaster] $inst]
-    }
-  }
-  set runs {}
-  dict for {y cells} $rows {
-    set run {}
-    set end ""
-    foreach cell [lsort -integer -index 0 $cells] {
-      lassign $cell x master inst
-      if {$end ne "" && $x != $end} {
-        lappend runs $run
-        set run {}
+    set handle [open $build_dir/logs/5_4_route_eco.log]
+    set text [read $handle]
+    close $handle
+    set freed 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
       }
-      lappend run $inst
-      set end [expr {$x + [$master getWidth]}]
-    }
-    lappend runs $run
-  }
-  return $runs
-}
-
-set runs [filler_runs]
-set site_width [[lindex [$block getRows] 0] getSpacing]
-set gap [expr {2 * $site_width}]
-foreach entry $clones {
-  lassign $entry clone x y
-  set width [expr {[[$clone getMaster] getWidth] + 2 * $gap}]
-  set best ""
-  foreach run $runs {
-    if {[llength $run] == 0} {
-      continue
-    }
-    lassign [[lindex $run 0] getLocation] run_x run_y
-    set last [lindex $run end]
-    set run_end [expr {[lindex [$last getLocation] 0] + [[$last getMaster] getWidth]}]
-    if {$run_end - $run_x < $width} {
-      continue
-    }
-    set distance [expr {abs($run_x - $x) + abs($run_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $run
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    stage_fail "no filler run is wide enough for [$clone getName]"
-  }
-  lassign [[lindex $best 0] getLocation] run_x run_y
-  set orient [[lindex $best 0] getOrient]
-  set taken 0
-  foreach filler $best {
-    if {$taken >= $width} {
-      break
-    }
-    incr taken [[$filler getMaster] getWidth]
-    odb::dbInst_destroy $filler
-  }
-  $clone setOrient $orient
-  $clone setLocation [expr {$run_x + $gap}] $run_y
-  $clone setPlacementStatus PLACED
-  set runs [lsearch -all -inline -not -exact $runs $best]
-  puts [format "route_eco: %s placed %.1f um from its branches" [$clone getName] [expr {double($best_distance) / $dbu}]]
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Route the changed nets again
-# Each net whose pins changed loses its wires, and the router fills them in
-# around the rest of the routed block. So do the nets of the cells within
-# 3 um of a clone, whose pin access the clone can change.
-foreach entry $clones {
-  set box [[lindex $entry 0] getBBox]
-  set margin [expr {3 * $dbu}]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
-        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set changed_nets [$net getName] $net
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
       }
     }
-  }
-}
-puts "route_eco: [dict size $changed_nets] nets routed again"
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $build_dir/5_4_congestion.rpt
-set route_layers {M2 M7}
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-
-# Route in detail
-# An ECO route can stop on a pin that lost its access point (DRT-1231), on a
-# net that was not touched. That net loses its wires too, and the route
-# starts again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build_dir/5_4_route_drc.rpt -droute_end_iter 7 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    stage_fail "detailed route: $message"
-  }
-  set handle [open $build_dir/logs/5_4_route_eco.log]
-  set text [read $handle]
-  close $handle
-  set freed 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
+    if {$freed == 0} {
+      stage_fail "detailed route stopped on DRT-1231, and no net of the pin in the log had wires left"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
+    puts "route_eco: attempt $attempt stopped on DRT-1231, $freed nets freed"
   }
-  if {$freed == 0} {
-    stage_fail "detailed route stopped on DRT-1231, and no net of the pin in the log had wires left"
-  }
-  puts "route_eco: attempt $attempt stopped on DRT-1231, $freed nets freed"
-}
-set violations [detailed_route_num_drvs]
-set handle [open $build_dir/5_4_route_eco.violations w]
-puts $handle $violations
-close $handle
-if {$violations > 0} {
-  puts "flow: WARNING: $violations routing violations remain, see 5_4_route_drc.rpt"
+  write_route_violations 5_4_route_eco 5_4_route_drc.rpt
 }
 
 # List the new clones
@@ -317,23 +318,13 @@ close $handle
 # A chain runs from its scan_in port through repeaters to an SI pin, and from
 # each QN through repeaters to the next SI pin or to its scan_out port.
 proc scan_next {net} {
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [clone_is_flop $inst]} {
-        return $inst
-      }
-      if {[clone_is_repeater $inst]} {
-        lappend queue [clone_output_net $inst]
+  foreach hop [nets_through_repeaters $net] {
+    foreach iterm [$hop getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [clone_is_flop [$iterm getInst]]} {
+        return [$iterm getInst]
       }
     }
-    foreach bterm [$net getBTerms] {
+    foreach bterm [$hop getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
         return "port"
       }
@@ -363,7 +354,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr stitched $position
 }
 close $handle
-set flops [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^SDF}]]
+set flops [llength [instances_of_master SDF*]]
 if {$stitched != $flops} {
   stage_fail "the chains hold $stitched of $flops scan flops"
 }
