@@ -211,9 +211,14 @@ proc clone_apply {path} {
       if {$parity} {
         if {![dict exists $inverters $group]} {
           lassign [dict get $placements $group] driver x y
-          set inst [odb::dbInst_create $block $inverter "${driver}_inv"]
+          # Number the inverter where an earlier round used the name
+          set inverter_name "${driver}_inv"
+          for {set index 2} {[$block findInst $inverter_name] ne "NULL"} {incr index} {
+            set inverter_name "${driver}_inv$index"
+          }
+          set inst [odb::dbInst_create $block $inverter $inverter_name]
           [$inst findITerm A] connect $net
-          set out [odb::dbNet_create $block "${driver}_inv_Y"]
+          set out [odb::dbNet_create $block "${inverter_name}_Y"]
           [$inst findITerm Y] connect $out
           $inst setLocation [expr {round($x)}] [expr {round($y)}]
           $inst setPlacementStatus PLACED
