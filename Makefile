@@ -33,11 +33,14 @@ early: $(FLOW_OUT)/3_1_place_global.odb
 ci: test-model check-cases test-rtl ci-place early check-floorplan check-floorplan-broken check-power-sources
 
 # Full sign-off: the flow to GDS, the sign-off command, then the project's own
-# checks on the routed block. Both run even when the first fails.
+# checks on the routed block. Both run even when the first fails. Give
+# SIGNOFF_ARGS=--record to renew runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff own-checks
 signoff: gds views sram-views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

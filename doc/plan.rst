@@ -723,7 +723,9 @@ The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in these steps:
    than 40 um (half perimeter, two leaf clusters) is split into copies on the same enable and scan enable, one
    for each compact group of its flops, placed at the group's centre. The 147 gates of the RTL become about
    400. One gate in the RTL (the count gate of the stub writer) clocks 1,152 flops over 320 um, and the tree
-   below it took 213 ps in run r18, which set the insertion of every other branch.
+   below it took 213 ps in run r18, which set the insertion of every other branch. Every copy adds an enable
+   load to the register that drives the gate's enable, so a register taken above 32 sinks is then cloned as in
+   the clone stage (three valid bits in run r21).
 #. The tree builder builds the tree with its wires estimated on M5. It clocks the gates from a tree of their
    own and builds a tree below each gate. The root nets get a non-default rule of double spacing. The delay
    buffers that the tree builder adds from its own estimate of the gates' insertion are removed, and a

@@ -35,3 +35,5 @@ r20_clock_tree,15bcfbc,clock tree,-1.6,-5.6,9.2,,,12890,87211,insertion 355.8 ps
 r20_route_global,80b3998,global route,0.2,0.0,12.0,0,,,,M2 56.0% M3 48.2% M4 31.4% M5 23.4% M6 15.2% M7 7.1%; 434 and 10 more hold buffers; the swap step resized 91 cells (89 up and 2 in threshold); the last slew repair found no pin over the limit; 1213 s,6278
 r20_route_detail,80b3998,detailed route,-16.6,,,,0,,,six router passes in 101 min on 14 threads (23958 3226 2309 112 1 0 markers); setup from the flow extraction before the swaps,
 r20_route_repair,80b3998,routed repair,5.1,,3.2,,0,12981,88109,16 threshold swaps with every wire kept; no slew pin over the limit; clock on extracted parasitics 339.9 ps mean and 93.7 ps skew at SS; port registers within 25.7/29.8/31.9 ps at SS/TT/FF; final stage then stopped on three valid bits with 33 to 36 sinks,
+r21_clock_tree,bbb3126,clock tree,-1.8,-5.2,9.2,,,12891,87214,three valid bits cloned after the gate split (36/33/33 sinks to 18/18 16/17 16/17); insertion 355.8 ps mean and 60.3 ps skew at SS (placement estimate); port registers within 21.3 ps of the mean at SS; 1665 s on a slower machine,5726
+r21_route_global,bbb3126,global route,0.0,0.0,7.9,0,,,,M2 56.1% M3 48.4% M4 31.3% M5 23.7% M6 15.3% M7 7.1%; 1011 and 24 more hold buffers (7028 instances named hold* in the database); 2867 s,7028

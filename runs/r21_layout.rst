@@ -1,0 +1,88 @@
+Enable registers cloned with the clock gates
+=============================================
+
+Run r21 builds the block from an empty ``build/`` at commit ``bbb3126``, on a new machine of the same kind
+(15 cores, 47 GB). It is run r20 with one change at its cause: the clock stage now clones the registers that its
+split clock gates take over 32 sinks, so the final stage no longer stops on its fanout rule and the routed
+clone stage has nothing to route.
+
+Cause and fix
+-------------
+
+Run r20's final stage stopped on three valid bits with 36, 33 and 33 sinks. Each drives the enable of a clock
+gate that the clock stage splits, and every copy of a gate is one more enable load. The clone stage runs before
+the split, so it could not see them. The clock stage now runs the clone stage's dump, plan and apply right after
+the split, before the tree is built and the chains are stitched, and stops if a datapath register is left above
+the limit (``f075101``). The first try stopped at once: the clone stage had already made
+``extrap_predict_valid_reg_inv``, and the second round asked for the same inverter name (``bbb3126`` numbers it).
+
+.. code-block:: text
+
+   clone_registers: extrap_predict_valid_reg: 36 inputs, 2 copies of 18/18 inputs, slack 394.3 ps
+   clone_registers: u_refit_chain.refit2.s4_valid_reg_clone4: 33 inputs, 2 copies of 16/17 inputs, slack 43.1 ps
+   clone_registers: u_road.bank_check_valid_reg: 33 inputs, 2 copies of 16/17 inputs, slack 163.6 ps
+   clone_registers: 3 registers cloned, 3 clones added
+   clone_registers: 3 registers above 32 inputs, 6 reset registers
+
+The three left above 32 are reset registers, which the clone stage leaves alone too. The clones are
+``extrap_predict_valid_reg_clone3``, ``u_refit_chain.refit2.s4_valid_reg_clone5`` and
+``u_road.bank_check_valid_reg_clone1``, named after the first register at the next free number.
+
+Clock stage and global routing
+------------------------------
+
+Synthesis gave the same 73,537 cells as before, and the placement up to the clock stage matches run r20's. This
+machine is slower: the floorplan took 205 s (run r20: 138 s), the clock stage 1,665 s (870 s) and global
+routing 2,867 s (1,213 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r20
+     - Run r21
+   * - Setup and hold after the clock stage
+     - -1.6 ps, +9.2 ps
+     - -1.8 ps, +9.2 ps
+   * - Hold buffers after the clock stage
+     - 5,730
+     - 5,726
+   * - Cells after the clock stage
+     - 87,211
+     - 87,214
+   * - Setup and hold at the end of global routing
+     - +0.2 ps, +12.0 ps
+     - 0.0 ps, +7.9 ps
+   * - Hold buffers added in global routing
+     - 444
+     - 1,035
+   * - Hold buffers in the global-route database
+     - 6,278
+     - 7,028
+   * - Overflow, and usage of M2 and M3
+     - 0, 56.0% and 48.2%
+     - 0, 56.1% and 48.4%
+
+The clock report on the clock-stage database (``make clock-report``, placement estimate) reads as run r20's did:
+
+.. code-block:: text
+
+   corner  reg min reg mean  reg max     skew sram min sram mean sram max    setup     hold     port
+   SS        331.7    355.8    392.0     60.3    305.5    315.9    330.5    169.3   -133.3     21.3
+   TT        250.5    271.5    297.3     46.8    228.8    242.8    256.1    133.1   -104.3     18.4
+   FF        203.4    223.7    247.8     44.3    184.4    200.8    213.6    112.5    -88.7     17.7
+
+Global routing's hold repair added 1,035 buffers against run r20's 444 and ended at +7.9 ps, under its 12 ps
+margin. Where the extra buffers sit was not split by class in this run.
+
+The stage report on the clock-stage database (propagated clocks, placement estimate) already finds the two
+short stages of run r20 under the floor: link_decode at 723.2 ps and out_format at 765.3 ps, against 767.6 ps
+below bank_check at 945.8 ps.
+
+Detailed routing
+----------------
+
+The router's first pass ended with 24,413 markers (run r20: 23,958) after about 50 minutes on 14 threads, and
+its second pass was at half way with 17,980 after another 38 minutes.
+
+This record is written while the run goes on, and its later sections follow the stages as they end.

@@ -79,7 +79,8 @@ floorplan with its power grid, global placement, register cloning, repair and de
 the clock tree with scan stitching and timing repair (`make clock`), global routing with repair and fill (`make
 route-global`), detailed routing (`make route-detail`), threshold swaps on the failing setup and hold paths of
 the extracted layout (`make route-repair`), clones of any datapath register left above 32 sinks on the routed
-database (`make route-eco`), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
+database (`make route-eco`, which routes only when it finds one, since the clock stage clones the registers
+that drive the enables of its split clock gates), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
 and the abstract LEF into `build/mrf_engine/views/`. `make handoff` collects them with the GDS, the netlist, the SPEF,
 the SDC of both modes and a timing summary into `build/mrf_engine/handoff/`, as described in
 [doc/integration.rst](doc/integration.rst). A stage is rebuilt when the content of its inputs changes.
