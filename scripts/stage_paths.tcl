@@ -159,22 +159,10 @@ puts "stage_paths: [llength $flops] flops, [llength $macros] macros, [llength $g
 # the stage is balanced, so they are kept out of the judged paths.
 proc flops_fed_by {net} {
   set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_repeater $inst]} {
-        set output [output_iterm $inst]
-        if {$output ne "" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "D"} {
-        lappend found $inst
+  foreach hop [nets_through_repeaters $net] {
+    foreach iterm [$hop getITerms] {
+      if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found [$iterm getInst]
       }
     }
   }
