@@ -1,17 +1,8 @@
 # Clock tree with one slow leaf
 
-foreach name {BROKEN_DB BROKEN_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "clock_tree_broken: FAILED: $name is not set"
-    exit 1
-  }
-}
-if {![file exists $::env(BROKEN_DB)]} {
-  puts "clock_tree_broken: FAILED: no database $::env(BROKEN_DB)"
-  exit 1
-}
+source [file join [file dirname [info script]] broken_copy.tcl]
 source [file join [file dirname [info script]] ../flow/lib/query.tcl]
-read_db $::env(BROKEN_DB)
+read_broken_db clock_tree_broken
 set block [ord::get_db_block]
 
 # Find the leaf buffer that clocks the most registers

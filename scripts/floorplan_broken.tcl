@@ -1,16 +1,7 @@
 # Broken floorplan copy
 
-foreach name {BROKEN_DB BROKEN_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "floorplan_broken: FAILED: $name is not set"
-    exit 1
-  }
-}
-if {![file exists $::env(BROKEN_DB)]} {
-  puts "floorplan_broken: FAILED: no database $::env(BROKEN_DB)"
-  exit 1
-}
-read_db $::env(BROKEN_DB)
+source [file join [file dirname [info script]] broken_copy.tcl]
+read_broken_db floorplan_broken
 
 # Turn the first mirrored macro to R0 in place
 set turned ""

@@ -1,17 +1,8 @@
 # Stage report copy with a stray clock gate
 
-foreach name {BROKEN_DB BROKEN_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "stage_balance_broken: FAILED: $name is not set"
-    exit 1
-  }
-}
-if {![file exists $::env(BROKEN_DB)]} {
-  puts "stage_balance_broken: FAILED: no database $::env(BROKEN_DB)"
-  exit 1
-}
+source [file join [file dirname [info script]] broken_copy.tcl]
 source [file join [file dirname [info script]] ../flow/lib/query.tcl]
-read_db $::env(BROKEN_DB)
+read_broken_db stage_balance_broken
 set block [ord::get_db_block]
 
 # Find the out_format gate

@@ -1,16 +1,7 @@
 # Copy with too many SLVT cells
 
-foreach name {BROKEN_DB BROKEN_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "vt_share_broken: FAILED: $name is not set"
-    exit 1
-  }
-}
-if {![file exists $::env(BROKEN_DB)]} {
-  puts "vt_share_broken: FAILED: no database $::env(BROKEN_DB)"
-  exit 1
-}
-read_db $::env(BROKEN_DB)
+source [file join [file dirname [info script]] broken_copy.tcl]
+read_broken_db vt_share_broken
 set db [ord::get_db]
 set share 0.30
 
