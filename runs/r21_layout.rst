@@ -77,12 +77,16 @@ margin. Where the extra buffers sit was not split by class in this run.
 
 The stage report on the clock-stage database (propagated clocks, placement estimate) already finds the two
 short stages of run r20 under the floor: link_decode at 723.2 ps and out_format at 765.3 ps, against 767.6 ps
-below bank_check at 945.8 ps.
+below bank_check at 945.8 ps. The floor is set by stages that take longer than the period and close on the
+skew that the tree gives them: bank_check (945.8 ps), stub_queue (931.4 ps), score_mask (923.6 ps), stub_write
+(918.7 ps), stub_count (914.3 ps) and refit1_s2 (902.6 ps). For link_decode to clear the floor, all six must
+come under 901.4 ps, so shortening bank_check alone would not pass the rule.
 
 Detailed routing
 ----------------
 
-The router's first pass ended with 24,413 markers (run r20: 23,958) after about 50 minutes on 14 threads, and
-its second pass was at half way with 17,980 after another 38 minutes.
+The router's passes left 24,413, 3,512, 2,433, 155 and 4 markers (run r20: 23,958, 3,226, 2,309, 112, 1 and
+0), taking about 50, 75, 45, 30 and 8 minutes on 14 threads with up to 35.7 GB of memory. Its sixth pass
+started with 3 markers at 18:46.
 
 This record is written while the run goes on, and its later sections follow the stages as they end.

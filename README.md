@@ -19,9 +19,10 @@ The last full sign-off is that of run r18 (commit `b0ead93`): SIGNOFF FAIL with 
 are listed in [signoff/pending](signoff/pending). Run r20 rebuilt the layout from the floorplan with a new clock
 tree ([runs/r20_layout.rst](runs/r20_layout.rst)): on its routed database the mean insertion at SS fell from
 508.9 to 339.9 ps, the skew from 145.3 to 93.7 ps, the port registers came within 31.9 ps of the mean at every
-corner, and the hold buffers fell from 19,996 to 6,278. Its final stage then stopped on three valid bits that the
-split clock gates had taken over 32 sinks, and the routed-database stage that clones them was still routing when
-this record was written, so run r20 has no GDS and no sign-off run yet. Figures below name their run.
+corner, and the hold buffers fell from 19,996 to 6,278. Its final stage stopped on three valid bits that the split
+clock gates had taken over 32 sinks. Run r21 ([runs/r21_layout.rst](runs/r21_layout.rst)) clones them in the clock
+stage and rebuilds the block from an empty `build/`; it was in detailed routing when this was written, so run r21
+has no GDS and no sign-off run yet. Figures below name their run.
 
 ## Targets
 
@@ -41,7 +42,7 @@ this record was written, so run r20 has no GDS and no sign-off run yet. Figures 
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
 | Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 768.8 ps, out_format 757.4 ps, floor 770.0 ps below bank_check at 948.2 ps), extracted before the routed repair | open | `80b3998`, run r20, runs/r20_routed.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | three valid bits at 33 to 36 sinks on run r20's routed database, cloned by the routed-database stage (`df3acba`) still in progress; none on run r18 | open | `80b3998`, run r20 (routed database), clone stage `df3acba`; `b0ead93`, run r18 |
+| Datapath registers above 32 sinks | none, clones listed | run r21: the three valid bits that split clock gates took to 33 to 36 sinks in run r20 are cloned in the clock stage, leaving none above 32 on the clock-stage database; the final stage's check on the routed netlist not yet run; none on run r18 | open (r21 not yet routed) | `bbb3126`, run r21 (clock stage); `b0ead93`, run r18 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | 88,109 logic cells on the routed database (run r18: 101,484) | open | `80b3998`, run r20 |
 | Static IR drop | 3% per rail | VDD 1.77%, VSS 1.36% (sign-off `ir`) | met on r18 | `b0ead93`, run r18 |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 59.0 mW at TT (sign-off `power`) | no bound | `b0ead93`, run r18 |
