@@ -85,8 +85,19 @@ come under 901.4 ps, so shortening bank_check alone would not pass the rule.
 Detailed routing
 ----------------
 
-The router's passes left 24,413, 3,512, 2,433, 155 and 4 markers (run r20: 23,958, 3,226, 2,309, 112, 1 and
-0), taking about 50, 75, 45, 30 and 8 minutes on 14 threads with up to 35.7 GB of memory. Its sixth pass
-started with 3 markers at 18:46.
+The router's eight passes left 24,413, 3,512, 2,433, 155, 4, 3, 3 and 0 markers (run r20: 23,958, 3,226, 2,309,
+112, 1 and 0), in 14,399 s on 14 threads with up to 35.7 GB of memory, against run r20's 6,083 s. On the flow's
+extraction setup then read -9.4 ps at SS, and the routed repair brought it to +5.1 ps with 18 threshold swaps and
+every wire kept, with hold at +2.1 ps at FF. Its slew round moved one driver to SLVT and left no pin over the
+limit. The routed clone stage found no datapath register above 32 sinks and rewrote the chain list from the
+netlist (13,573 flops in 16 chains) in 104 s, without routing.
 
-This record is written while the run goes on, and its later sections follow the stages as they end.
+Final stage
+-----------
+
+The final stage passed its fanout rule (``final: no datapath register above 32 sinks``) and wrote the views in
+428 s, and the GDS took 17 s. On the flow's extraction setup reads +5.1 ps at SS and hold +2.1 ps at FF. The
+layout picture (``runs/layout.png``, ``scripts/layout_picture.py``) and the unit picture of the README
+(``runs/units.svg``, ``make unit-picture``) are drawn from this run's ``6_final.def``. The unit picture first
+stopped on ``extrap_predict_valid_reg_inv2``, the clock stage's numbered inverter, which its name rule did not
+know.

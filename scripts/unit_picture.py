@@ -54,7 +54,7 @@ UNIT_WIRES = {
     "u_passthru": ["pt_out"],
 }
 WIRE_UNITS = {wire: unit for unit, wires in UNIT_WIRES.items() for wire in wires}
-TOP_REGISTER = re.compile(r"^(?P<wire>[a-z][a-z0-9_]*?)(\[\d+\])*_reg(_clone\d+)?(_inv)?$")
+TOP_REGISTER = re.compile(r"^(?P<wire>[a-z][a-z0-9_]*?)(\[\d+\])*_reg(_clone\d+)?(_inv\d*)?$")
 
 # Cells added by the flow
 # Port, repair, hold and clock tree buffers carry no unit in their names.
