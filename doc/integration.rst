@@ -7,9 +7,11 @@ mode and 10 ns in scan shift, takes stubs and candidates on its west edge, retur
 edge, and carries the neighbouring track finder's 384-bit result bus from its north edge to its south edge. The
 behaviour at the ports is specified in the interface specification and the design plan.
 
-The views described here come from run r18 (commit ``b0ead93``), the last complete layout. The block is not
-signed off. Its open items are listed at the end, and the figures that the next layout run will change are
-given in tables, each naming the run that made it.
+The tables below come from run r18 (commit ``b0ead93``). Run r21 (commit ``bbb3126``) is the newer layout,
+and its hand-off summary is ``runs/r21_handoff.timing.txt`` (written by ``make handoff``). Its mean insertion
+from an ideal edge at the pin is 304.0 ps at SS, 232.7 ps at TT and 192.3 ps at FF, with 122.8, 108.6 and 99.5 ps
+of skew, and its 16 chains hold 849 flops (chains 0 to 4) and 848 flops (chains 5 to 15). The tables of this
+document were not yet brought to run r21. The block is not signed off. Its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -45,6 +47,10 @@ and make stops with an error when one of them is missing.
      - scan chain order as chain, position and instance
    * - ``mrf_engine.timing.txt``
      - clock insertion and port timing against the ``clk`` pin at each corner
+   * - ``mrf_engine.stage.txt``
+     - stage report on routed timing at SS, handed over whatever its verdict
+   * - ``mrf_engine.clones.csv``
+     - registers cloned by the clone stage, the clock stage and the routed clone stage, with their copies
    * - ``manifest.sha256``
      - checksums of the files above
 

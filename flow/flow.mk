@@ -176,6 +176,9 @@ $(VIEW_DIR)/$(FLOW_DESIGN).lef: $(VIEW_DIR)/$(FLOW_DESIGN)_SS.lib
 # Files that the final stage and the clock stage write beside their database
 $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
 $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/5_4_route_eco.odb ;
+$(FLOW_OUT)/clones_routed.csv: $(FLOW_OUT)/5_4_route_eco.odb ;
+$(FLOW_OUT)/clones_cts.csv: $(FLOW_OUT)/4_cts.odb ;
+$(FLOW_OUT)/clones.csv: $(FLOW_OUT)/3_2_clone.odb ;
 
 # Hand-off package for chip integration
 # The constraints of each mode are read on the final layout with every corner
@@ -185,7 +188,8 @@ HANDOFF_DIR := $(FLOW_OUT)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_COPIES := $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).spef $(FLOW_DESIGN).scan_chains.txt
 HANDOFF_FILES := $(HANDOFF_COPIES) $(FLOW_DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_DESIGN)_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(FLOW_DESIGN).$(mode).sdc) $(FLOW_DESIGN).timing.txt
+  $(foreach mode,$(HANDOFF_MODES),$(FLOW_DESIGN).$(mode).sdc) $(FLOW_DESIGN).timing.txt \
+  $(FLOW_DESIGN).stage.txt $(FLOW_DESIGN).clones.csv
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.sha256
 	@echo "handoff: $(HANDOFF_DIR) holds $(words $(HANDOFF_FILES)) views from $(abspath $(HANDOFF_SOURCE))"
@@ -212,6 +216,29 @@ $(HANDOFF_DIR)/$(FLOW_DESIGN).%.sdc: constraints/$(FLOW_DESIGN).%.sdc scripts/ha
 	@mkdir -p $(HANDOFF_DIR)
 	$(call flow_run,8_handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $@) $(VIEW_ENV) \
 	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) scripts/handoff_sdc.tcl)
+
+# Stage report on routed timing
+# The report is handed over whatever its verdict, which it states in its
+# last lines; a run that writes no report stops the hand-off.
+$(HANDOFF_DIR)/$(FLOW_DESIGN).stage.txt: scripts/stage_balance.py scripts/stage_paths.tcl \
+  $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(FLOW_OUT)/handoff_stage/stage_report.txt
+	-$(PYTHON) scripts/stage_balance.py --db $(HANDOFF_SOURCE)/6_final.odb --spef $(HANDOFF_SOURCE)/6_final.spef \
+	  --out $(FLOW_OUT)/handoff_stage --threads 4
+	@test -f $(FLOW_OUT)/handoff_stage/stage_report.txt || { echo "handoff: the stage report was not written"; exit 1; }
+	cp $(FLOW_OUT)/handoff_stage/stage_report.txt $@
+
+# Clone list of the three cloning steps
+# The clock stage's list also names the reset registers, which the clone
+# stage's list holds already.
+$(HANDOFF_DIR)/$(FLOW_DESIGN).clones.csv: $(HANDOFF_SOURCE)/clones.csv $(HANDOFF_SOURCE)/clones_cts.csv \
+  $(HANDOFF_SOURCE)/clones_routed.csv
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SOURCE)/clones.csv $@.partial
+	awk -F, 'NR > 1 && $$3 == "datapath"' $(HANDOFF_SOURCE)/clones_cts.csv >> $@.partial
+	tail -n +2 $(HANDOFF_SOURCE)/clones_routed.csv >> $@.partial
+	mv $@.partial $@
 
 # Clock insertion and port timing against the clk pin at each corner
 $(HANDOFF_DIR)/$(FLOW_DESIGN).timing.txt: scripts/handoff_summary.py $(HANDOFF_DIR)/$(FLOW_DESIGN).func.sdc \

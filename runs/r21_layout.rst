@@ -101,3 +101,27 @@ layout picture (``runs/layout.png``, ``scripts/layout_picture.py``) and the unit
 (``runs/units.svg``, ``make unit-picture``) are drawn from this run's ``6_final.def``. The unit picture first
 stopped on ``extrap_predict_valid_reg_inv2``, the clock stage's numbered inverter, which its name rule did not
 know.
+
+Clock and stages on the routed block
+------------------------------------
+
+The clock report on the final database with its extracted parasitics (``make clock-report``,
+``runs/r21_final.clock.txt``) reads:
+
+.. code-block:: text
+
+   corner  reg min reg mean  reg max     skew sram min sram mean sram max    setup     hold     port
+   SS        309.5    340.9    432.3    122.8    283.2    299.8    311.6    234.1   -185.5     42.2
+   TT        233.4    259.4    342.0    108.6    214.9    229.2    241.4    195.2   -158.0     36.5
+   FF        190.4    213.3    289.9     99.5    173.2    188.8    201.2    172.6   -141.6     33.3
+
+The mean insertion is run r20's (340.9 against 339.9 ps), but the latest register is 30.5 ps later (432.3
+against 401.8 ps), so the skew grew from 93.7 to 122.8 ps, and the port registers now lie up to 42.2 ps from the
+mean at SS (``u_link_rx.link_port_valid_reg`` and the ``binning[4]`` registers of the stub writer), against
+25.7 ps in run r20. The clock-stage estimate was the same for both runs (60.3 and 60.1 ps of skew), so the
+change came with routing. Which clock nets took the longer wires was not traced in this run.
+
+The stage report on the same database (``runs/r21_final.stage.txt``) finds one of 38 stages under the floor:
+out_format at 757.0 ps against 781.7 ps below bank_check at 959.9 ps. link_decode now takes 837.7 ps and
+passes. Seven judged stages take longer than the period (bank_check 959.9, stub_queue 953.1, stub_write
+952.6, stub_count 920.5, refit2_s2 912.9, refit2_s4 898.0 and score_mask 896.9 ps) and close on skew.

@@ -6,12 +6,12 @@ read_broken_db stage_balance_broken
 set block [ord::get_db_block]
 
 # Find the out_format gate
-set gates [instances_named *u_out_format_gate*]
-if {[llength $gates] != 1} {
-  puts "stage_balance_broken: FAILED: [llength $gates] instances named *u_out_format_gate*, expected one gate"
+# The clock stage splits it into copies named after it, so the gate of the RTL is taken by its full name.
+set gate [$block findInst u_out_format.u_out_format_gate.u_icg]
+if {$gate eq "NULL"} {
+  puts "stage_balance_broken: FAILED: no instance u_out_format.u_out_format_gate.u_icg"
   exit 1
 }
-set gate [lindex $gates 0]
 
 # Take the first register below it
 set flop ""

@@ -42,7 +42,7 @@ has no GDS and no sign-off run yet. Figures below name their run.
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
 | Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 768.8 ps, out_format 757.4 ps, floor 770.0 ps below bank_check at 948.2 ps), extracted before the routed repair | open | `80b3998`, run r20, runs/r20_routed.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | run r21: the three valid bits that split clock gates took to 33 to 36 sinks in run r20 are cloned in the clock stage, leaving none above 32 on the clock-stage database; the final stage's check on the routed netlist not yet run; none on run r18 | open (r21 not yet routed) | `bbb3126`, run r21 (clock stage); `b0ead93`, run r18 |
+| Datapath registers above 32 sinks | none, clones listed | none on run r21's routed netlist (final stage's check); the three valid bits that split clock gates took to 33 to 36 sinks in run r20 are cloned in the clock stage (clones in the hand-off clone list) | met | `bbb3126`, run r21 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | 88,109 logic cells on the routed database (run r18: 101,484) | open | `80b3998`, run r20 |
 | Static IR drop | 3% per rail | VDD 1.77%, VSS 1.36% (sign-off `ir`) | met on r18 | `b0ead93`, run r18 |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 59.0 mW at TT (sign-off `power`) | no bound | `b0ead93`, run r18 |
