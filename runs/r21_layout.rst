@@ -125,3 +125,66 @@ The stage report on the same database (``runs/r21_final.stage.txt``) finds one o
 out_format at 757.0 ps against 781.7 ps below bank_check at 959.9 ps. link_decode now takes 837.7 ps and
 passes. Seven judged stages take longer than the period (bank_check 959.9, stub_queue 953.1, stub_write
 952.6, stub_count 920.5, refit2_s2 912.9, refit2_s4 898.0 and score_mask 896.9 ps) and close on skew.
+
+Sign-off
+--------
+
+``signoff run signoff/mrf_engine.toml -j 8 --record`` on the final database, in 1,856 s, side by side with
+``make views``, ``make handoff`` and ``make -k own-checks`` (these are the steps of ``make signoff``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 290 s
+           fail pending/slew/*: nothing fails under the pending row mrf_engine:electrical:slew/*: remove the row
+   PASS  slack        36 of 36 items passed, 304 s
+   OPEN  rtl          5 of 6 items passed, 1476 s
+   FAIL  clocks       8 of 11 items passed, 1840 s
+           fail pending/port_skew/*: nothing fails under the pending row mrf_engine:clocks:port_skew/*: remove the row
+           fail slew/func/TT: 63.17 ps (at most 60), u_road.u_writer.bank[5].lane_queue[2].stub_queue_read_reg_clone2/CLK; 5 of 13573 pins over [open: ...]
+   SIGNOFF FAIL mrf_engine (not signed off): 25 passed; failed: clocks, electrical; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both failures are pending rows that nothing fails any more: run r18's data slew and its scan-chain port register
+are mended, and the two rows were removed. What remains is the clock slew of 5 pins at TT, now listed with its
+run r21 figure, and the ``rtl`` check's 64 folded refit registers, which signoff 1.6d reports as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run r18
+     - Run r21
+   * - setup, hold
+     - +5.1 ps, +2.7 ps
+     - +5.1 ps, +0.8 ps
+   * - data slew pins over the limit
+     - 5 at SS, 5 at TT, 3 at FF
+     - none
+   * - clock slew at TT
+     - 60.3 ps on 2 pins
+     - 63.17 ps on 5 pins
+   * - port registers from the mean
+     - 78.1 ps at SS (3 over 44.6 ps)
+     - none over 44.6 ps
+   * - IR drop, worse rail
+     - 1.77%
+     - 1.73%
+   * - power at TT
+     - 59.0 mW
+     - 60.2 mW
+   * - cell area
+     - 13,782 um2
+     - 13,040 um2
+
+The project's own checks on the final database (``make -k own-checks``) pass the SLVT share (12.8% of 88,873
+logic cells), the floorplan check (8 items), the scan shift on all 16 chains, the reset simulation, the bump map
+and the lockstep simulation (3,123 cycles, 727 refined candidates, no mismatch), and each broken twin fails as it
+should. The stage report and the clock report fail, as above. In that run the stage twin could not build its
+damaged copy, because the clock stage splits the out_format gate into two copies; mended, it failed the report
+as it should on the same database.
+
+What was not run
+----------------
+
+The hold buffers were not split by class, and the clock nets that routing lengthened were not traced. The
+sign-off run after the two pending rows were removed (``--only electrical,clocks``) was started at the end of
+this record.

@@ -37,3 +37,5 @@ r20_route_detail,80b3998,detailed route,-16.6,,,,0,,,six router passes in 101 mi
 r20_route_repair,80b3998,routed repair,5.1,,3.2,,0,12981,88109,16 threshold swaps with every wire kept; no slew pin over the limit; clock on extracted parasitics 339.9 ps mean and 93.7 ps skew at SS; port registers within 25.7/29.8/31.9 ps at SS/TT/FF; final stage then stopped on three valid bits with 33 to 36 sinks,
 r21_clock_tree,bbb3126,clock tree,-1.8,-5.2,9.2,,,12891,87214,three valid bits cloned after the gate split (36/33/33 sinks to 18/18 16/17 16/17); insertion 355.8 ps mean and 60.3 ps skew at SS (placement estimate); port registers within 21.3 ps of the mean at SS; 1665 s on a slower machine,5726
 r21_route_global,bbb3126,global route,0.0,0.0,7.9,0,,,,M2 56.1% M3 48.4% M4 31.3% M5 23.7% M6 15.3% M7 7.1%; 1011 and 24 more hold buffers (7028 instances named hold* in the database); 2867 s,7028
+r21_route_detail,bbb3126,detailed route,-9.4,,,,0,,,eight router passes in 240 min on 14 threads (24413 3512 2433 155 4 3 3 0 markers); setup from the flow extraction before the swaps,
+r21_final,bbb3126,final,5.1,,0.8,0,0,13040,88873,sign-off: SIGNOFF FAIL with 25 passed (clocks and electrical on two pending rows that nothing failed any more; clock slew 63.17 ps on 5 pins at TT; rtl open); 18 threshold swaps; no datapath register above 32 sinks; clock 340.9 ps mean and 122.8 ps skew at SS extracted; port registers within 42.2/36.5/33.3 ps at SS/TT/FF; 1 stage under the floor,7028

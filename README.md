@@ -6,52 +6,51 @@ refits phi0 and curvature in two refit passes, the second of which drops the wor
 candidate every two cycles and returns every result 29 cycles after its input beat. The block is flat, in ASAP7,
 clocked at 891 ps (1.122 GHz), with nine SRAM macros.
 
-![Placement of run r20 by unit, with the SRAM macros named](runs/units.svg)
+![Placement of run r21 by unit, with the SRAM macros named](runs/units.svg)
 
-The picture shows the standard cells of the routed block of run r20 coloured by unit (`make unit-picture`);
-the routed and filled layout of run r18 is in [runs/layout.png](runs/layout.png). The specification is
+The picture shows the standard cells of the routed block of run r21 coloured by unit (`make unit-picture`);
+the routed and filled layout of the same run is in [runs/layout.png](runs/layout.png). The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
 **Status: not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um.
-The last full sign-off is that of run r18 (commit `b0ead93`): SIGNOFF FAIL with 23 checks passed, and its misses
-are listed in [signoff/pending](signoff/pending). Run r20 rebuilt the layout from the floorplan with a new clock
-tree ([runs/r20_layout.rst](runs/r20_layout.rst)): on its routed database the mean insertion at SS fell from
-508.9 to 339.9 ps, the skew from 145.3 to 93.7 ps, the port registers came within 31.9 ps of the mean at every
-corner, and the hold buffers fell from 19,996 to 6,278. Its final stage stopped on three valid bits that the split
-clock gates had taken over 32 sinks. Run r21 ([runs/r21_layout.rst](runs/r21_layout.rst)) clones them in the clock
-stage and rebuilds the block from an empty `build/`; it was in detailed routing when this was written, so run r21
-has no GDS and no sign-off run yet. Figures below name their run.
+Run r21 ([runs/r21_layout.rst](runs/r21_layout.rst)) built the block from an empty `build/` at commit `bbb3126`,
+and its sign-off run gave SIGNOFF FAIL with 25 checks passed. Setup (+5.1 ps) and hold (+0.8 ps) pass at every
+corner in both modes, and routing, DRC, LVS, IR drop, the bench, coverage, mutants, gate simulation and `equiv`
+pass. `clocks` and `electrical` failed only where the pending list held rows that nothing failed any more (data
+slew and port skew now pass); with those rows removed, what is left are the clock slew of 5 pins at TT (63.17 ps
+against 60 ps) and the `rtl` check's 64 folded registers, both in [signoff/pending](signoff/pending). The project's
+own checks fail the plan's clock targets and the stage balance, also listed there. Figures below name their run.
 
 ## Targets
 
 | Target | Required | Measured | State | Commit, run |
 |---|---|---|---|---|
-| Candidate interval | 2 cycles | 2 cycles | met | `b0ead93`, run r18 (sign-off `bench`, run workload); also in CI |
-| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `b0ead93`, run r18 (sign-off `bench`); also in CI |
+| Candidate interval | 2 cycles | 2 cycles | met | `bbb3126`, run r21 (sign-off `bench`), run workload; also in CI |
+| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `bbb3126`, run r21 (sign-off `bench`); also in CI |
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `b0ead93`, run r18 (sign-off `coverage`); also in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `b0ead93`, run r18 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | run r20, flow extraction of the routed database: +5.1 ps after 16 threshold swaps (-16.6 ps after detailed routing); run r18 sign-off: +5.1 ps in both modes | met on r18; r20 not signed off | `80b3998`, run r20; `b0ead93`, run r18 |
-| Hold at FF | WNS 0 | run r20, flow extraction: +3.2 ps (+12.0 ps at global routing with its 12 ps margin); run r18 sign-off: +2.7 ps | met on r18; r20 not signed off | `80b3998`, run r20; `b0ead93`, run r18 |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 339.9 ps mean, 401.8 ps latest, 93.7 ps skew, extracted (run r18: 508.9, 592.5 and 145.3 ps) | open | `15bcfbc`, run r20, `make clock-report` on the routed database |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.7 ps at SS, 29.8 ps at TT, 31.9 ps at FF, chain ends included, extracted (own report); run r18 sign-off 78.1 ps | open (FF over the plan by 1.9 ps; not signed off) | `15bcfbc`, run r20 |
-| Hold buffers (own aim) | at most 3,000 | 6,278, of which 2,979 on input-port paths (run r18: 19,996) | open | `80b3998`, run r20, runs/r20_clock_tree.txt |
-| SLVT share | at most 28% | 12.9% of 88,109 logic cells (`make vt-share` on the routed database) | met | `80b3998`, run r20 |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `bbb3126`, run r21 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `bbb3126`, run r21 (sign-off `mutants`); also in CI |
+| Setup at SS, 891 ps | WNS 0 | +5.1 ps in both modes at every corner (sign-off `slack`); run r18: +5.1 ps | met | `bbb3126`, run r21 (sign-off `slack`) |
+| Hold at FF | WNS 0 | +0.8 ps (sign-off `slack`); run r18: +2.7 ps | met | `bbb3126`, run r21 (sign-off `slack`) |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r21: 340.9 ps mean, 432.3 ps latest, 122.8 ps skew, extracted (run r20: 339.9, 401.8, 93.7 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `bbb3126`, run r21, `make clock-report` on the final database |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | run r21: 42.2 ps at SS, 36.5 ps at TT, 33.3 ps at FF, chain ends included, extracted (own report; run r20: 25.7, 29.8, 31.9 ps) | open (over the plan at every corner) | `bbb3126`, run r21 |
+| Hold buffers (own aim) | at most 3,000 | run r21: 7,028 (5,726 from the clock stage, the rest from global routing); run r20: 6,278; run r18: 19,996 | open | `bbb3126`, run r21 (instances named hold* in the final database) |
+| SLVT share | at most 28% | 12.8% of 88,873 logic cells (`make vt-share` on the final database) | met | `bbb3126`, run r21 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 768.8 ps, out_format 757.4 ps, floor 770.0 ps below bank_check at 948.2 ps), extracted before the routed repair | open | `80b3998`, run r20, runs/r20_routed.stage.txt |
+| Stage balance | every stage within 20% of the period of the slowest | 1 of 38 stages under the floor (out_format 757.0 ps, floor 781.7 ps below bank_check at 959.9 ps), extracted | open | `bbb3126`, run r21, runs/r21_final.stage.txt |
 | Datapath registers above 32 sinks | none, clones listed | none on run r21's routed netlist (final stage's check); the three valid bits that split clock gates took to 33 to 36 sinks in run r20 are cloned in the clock stage (clones in the hand-off clone list) | met | `bbb3126`, run r21 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 88,109 logic cells on the routed database (run r18: 101,484) | open | `80b3998`, run r20 |
-| Static IR drop | 3% per rail | VDD 1.77%, VSS 1.36% (sign-off `ir`) | met on r18 | `b0ead93`, run r18 |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 59.0 mW at TT (sign-off `power`) | no bound | `b0ead93`, run r18 |
-| Global route overflow | none | 0 on M2 to M7 | met | `80b3998`, run r20 |
-| Routing, antennas, DRC, LVS | clean | run r20: no router marker after detailed routing; run r18: sign-off `routing`, `drc` (sampled windows) and `lvs` pass; ASAP7 has no antenna rules | met on r18 | `80b3998`, run r20; `b0ead93`, run r18 |
-| Slew | 320 ps on data pins, 60 ps on clock pins | run r20: no data pin over the limit at global routing or in the routed repair (flow extraction, SS); run r18 sign-off: 5 data pins at SS, 2 clock pins at 60.3 ps at TT | open (r20 not signed off) | `80b3998`, run r20; `b0ead93`, run r18 |
-| Scan chains | 16, shifted through | run r18: 16 chains shift with their listed lengths, no SRAM enable active in any shift cycle; run r20: 16 chains of 848 and 849 flops, stitched leaf by leaf | met on r18 | `b0ead93`, run r18, `make scan-shift`; `15bcfbc`, run r20 (chain list) |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met on r18 | `b0ead93`, run r18 |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` fails on 64 folded refit registers with the cloned drain registers paired by behaviour, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles | open (tool) | `bc98db2` on run r18's netlist, runs/r18_rtl_check.rst |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 88,873 logic cells on the final database (run r20: 88,109; run r18: 101,484) | open | `bbb3126`, run r21 |
+| Static IR drop | 3% per rail | 1.73% (12.1 mV) on the worse rail (sign-off `ir`); run r18: VDD 1.77%, VSS 1.36% | met | `bbb3126`, run r21 (sign-off `ir`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.2 mW at TT (sign-off `power`); run r18: 59.0 mW | no bound | `bbb3126`, run r21 (sign-off `power`) |
+| Global route overflow | none | 0 on M2 to M7 | met | `bbb3126`, run r21 |
+| Routing, antennas, DRC, LVS | clean | sign-off `routing`, `drc` (66 of 330 windows) and `lvs` pass; ASAP7 has no antenna rules | met | `bbb3126`, run r21 (sign-off `routing, drc, lvs`) |
+| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit (sign-off `electrical`); 5 of 13,573 clock pins at up to 63.17 ps at TT (sign-off `clocks`) | open (clock pins) | `bbb3126`, run r21 (sign-off `electrical, clocks`) |
+| Scan chains | 16, shifted through | run r21: 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `bbb3126`, run r21, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `bbb3126`, run r21 (sign-off `gatesim`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `bbb3126`, run r21 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
 
 ## Tools
 
@@ -93,12 +92,12 @@ the SLVT share, the floorplan and scan-chain check, the scan shift simulation th
 reset simulation, the bump-map check, and the lockstep simulation of the RTL against the final netlist. The stage
 report, the clock report, the SLVT share, the floorplan check, the shift simulation, the reset simulation and the
 lockstep simulation each have a twin target ending in `-broken` that runs them on a damaged copy, where they must
-fail. The bump-map check was seen failing on a map left from an older floorplan. `make signoff` runs outside CI. In run r20
-the flow took 2 hours 32 minutes from the floorplan to the routed repair: 12 minutes to detailed placement, 15
-for the clock stage, 20 for global routing with repair and fill, 101 for detailed routing on 14 threads (six
-passes, about 34 GB of memory) and 4 for the repair on the routed database. The routed-database clone stage then
-routes again in detail, which took more than 30 minutes. In run r18 the final views took 6 minutes, the GDS under a
-minute and the full sign-off run 27 minutes on 8 jobs.
+fail. The bump-map check was seen failing on a map left from an older floorplan. `make signoff` runs outside CI. In run r21,
+on a slower machine than the earlier runs, synthesis took 5 minutes, the steps to detailed placement 22, the
+clock stage 28, global routing with repair and fill 48, detailed routing 240 on 14 threads (eight passes, up to
+36 GB of memory), the repair on the routed database 5, the routed clone stage 2 (it found nothing to clone),
+the final stage 7 and the GDS under a minute. The sign-off run then took 31 minutes on 8 jobs, and the views and the
+hand-off together 15, side by side with the project's own checks (27 minutes).
 
 `make rtl-lockstep` stands in for sign-off's open `rtl` check. It simulates the RTL and the final netlist side by
 side in Icarus Verilog with the same inputs: the link_errors case of tests/cases, then 1,000 cycles of random stubs
