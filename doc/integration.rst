@@ -484,7 +484,9 @@ macro. The power, and the IR drop that follows from it, are therefore estimates 
 Open items
 ----------
 
-These items stand in ``signoff/pending`` for run r18 and may change what you see at the ports.
+These items stood in ``signoff/pending`` for run r18 and may change what you see at the ports. On run r21 the
+data slew and the port register rows are mended and gone from that list, the clock slew reads 63.17 ps on 5 pins
+at TT, one stage (out_format) is under the floor, and the other rows carry run r21's figures.
 
 .. list-table::
    :header-rows: 1
