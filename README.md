@@ -69,8 +69,9 @@ database with a macro turned the wrong way), and checks that the committed bump 
 passed from a fresh clone with an empty HOME at commit `abc33ff` in 14 minutes, while a layout run shared the
 machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a sign-off run shared it, at commit
 `3571e81` in 13 minutes, at commit `432c1c5` in 14 minutes (with the changed synthesis script: 73,537 cells), at commit `b0ead93`
-in 14 minutes while detailed routing shared the machine, and at commit `673f308` in 15 minutes while a detailed
-route shared the machine.
+in 14 minutes while detailed routing shared the machine, at commit `673f308` in 15 minutes while a detailed
+route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, and at commit
+`e89e6a2` in 23 minutes while a sign-off run shared it.
 
 ## Building
 
