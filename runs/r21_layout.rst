@@ -185,6 +185,13 @@ as it should on the same database.
 What was not run
 ----------------
 
-The hold buffers were not split by class, and the clock nets that routing lengthened were not traced. The
-sign-off run after the two pending rows were removed (``--only electrical,clocks``) was started at the end of
-this record.
+With the two rows removed, ``signoff run --only electrical,clocks`` on the same database gave ``PASS electrical``
+and ``OPEN clocks`` (the 5 clock pins at TT, on their pending row). No full run was made after that change, so the
+OPEN verdict for the whole block is inferred from the two runs, not read from one.
+
+What was not run
+----------------
+
+The hold buffers were not split by class, and the clock nets that routing lengthened were not traced. The flow
+ran as ``make synth`` and ``make gds`` from an empty ``build/``, and the sign-off steps side by side, not as
+``make signoff`` from a fresh clone, so this run is not the release run.

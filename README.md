@@ -21,7 +21,8 @@ corner in both modes, and routing, DRC, LVS, IR drop, the bench, coverage, mutan
 pass. `clocks` and `electrical` failed only where the pending list held rows that nothing failed any more (data
 slew and port skew now pass); with those rows removed, what is left are the clock slew of 5 pins at TT (63.17 ps
 against 60 ps) and the `rtl` check's 64 folded registers, both in [signoff/pending](signoff/pending). The project's
-own checks fail the plan's clock targets and the stage balance, also listed there. Figures below name their run.
+own checks fail the plan's clock targets and the stage balance, also listed there. After the two rows were removed,
+`signoff run --only electrical,clocks` gave PASS and OPEN; no full run followed. Figures below name their run.
 
 ## Targets
 
