@@ -232,13 +232,17 @@ $(HANDOFF_DIR)/$(FLOW_DESIGN).stage.txt: scripts/stage_balance.py scripts/stage_
 # Clone list of the three cloning steps
 # The clock stage's list also names the reset registers, which the clone
 # stage's list holds already.
+# $(1) folder of the lists, $(2) combined list
+define clone_lists
+	cp $(1)/clones.csv $(2).partial
+	awk -F, 'NR > 1 && $$3 == "datapath"' $(1)/clones_cts.csv >> $(2).partial
+	tail -n +2 $(1)/clones_routed.csv >> $(2).partial
+	mv $(2).partial $(2)
+endef
 $(HANDOFF_DIR)/$(FLOW_DESIGN).clones.csv: $(HANDOFF_SOURCE)/clones.csv $(HANDOFF_SOURCE)/clones_cts.csv \
   $(HANDOFF_SOURCE)/clones_routed.csv
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(HANDOFF_SOURCE)/clones.csv $@.partial
-	awk -F, 'NR > 1 && $$3 == "datapath"' $(HANDOFF_SOURCE)/clones_cts.csv >> $@.partial
-	tail -n +2 $(HANDOFF_SOURCE)/clones_routed.csv >> $@.partial
-	mv $@.partial $@
+	$(call clone_lists,$(HANDOFF_SOURCE),$@)
 
 # Clock insertion and port timing against the clk pin at each corner
 $(HANDOFF_DIR)/$(FLOW_DESIGN).timing.txt: scripts/handoff_summary.py $(HANDOFF_DIR)/$(FLOW_DESIGN).func.sdc \
@@ -251,13 +255,9 @@ $(HANDOFF_DIR)/manifest.sha256: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_FILES) > manifest.sha256.partial && mv manifest.sha256.partial manifest.sha256
 
 # Keep a copy of the clone list with a run record
-# The clone stage, the clock stage and the routed clone stage each write a list;
-# the clock stage's also names the reset registers, which the first one lists.
 clone-list: $(FLOW_OUT)/5_4_route_eco.odb
 	@test -n "$(RUN)" || { echo "clone-list: give RUN=name"; exit 1; }
-	cp $(FLOW_OUT)/clones.csv runs/$(RUN).clones.csv
-	awk -F, 'NR > 1 && $$3 == "datapath"' $(FLOW_OUT)/clones_cts.csv >> runs/$(RUN).clones.csv
-	tail -n +2 $(FLOW_OUT)/clones_routed.csv >> runs/$(RUN).clones.csv
+	$(call clone_lists,$(FLOW_OUT),runs/$(RUN).clones.csv)
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* \
