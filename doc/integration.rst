@@ -7,11 +7,9 @@ mode and 10 ns in scan shift, takes stubs and candidates on its west edge, retur
 edge, and carries the neighbouring track finder's 384-bit result bus from its north edge to its south edge. The
 behaviour at the ports is specified in the interface specification and the design plan.
 
-The tables below come from run r18 (commit ``b0ead93``). Run r21 (commit ``bbb3126``) is the newer layout,
-and its hand-off summary is ``runs/r21_handoff.timing.txt`` (written by ``make handoff``). Its mean insertion
-from an ideal edge at the pin is 304.0 ps at SS, 232.7 ps at TT and 192.3 ps at FF, with 122.8, 108.6 and 99.5 ps
-of skew, and its 16 chains hold 849 flops (chains 0 to 4) and 848 flops (chains 5 to 15). The tables of this
-document were not yet brought to run r21. The block is not signed off. Its open items are listed at the end.
+The figures below come from run r21 (commit ``bbb3126``), which built the block from an empty ``build/``
+folder, and each names the file or check that gave it. The hand-off summary of the run is committed as
+``runs/r21_handoff.timing.txt``. The block is not signed off. Its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -20,7 +18,7 @@ Hand-off views
 flow first where the database is missing or out of date. To write the views from a copy of the final files
 elsewhere, give that folder as ``HANDOFF_SOURCE`` and an output folder of your own as ``FLOW_OUT``::
 
-    make handoff HANDOFF_SOURCE=/path/to/r18 FLOW_OUT=/path/to/out
+    make handoff HANDOFF_SOURCE=/path/to/r21 FLOW_OUT=/path/to/out
 
 The copy must hold ``6_final.odb``, ``6_final.spef``, ``6_final.gds``, ``6_final.v`` and ``scan_chains.txt``,
 and make stops with an error when one of them is missing.
@@ -55,16 +53,18 @@ and make stops with an error when one of them is missing.
      - checksums of the files above
 
 Only one set of parasitics exists, because ASAP7 has one extraction rule set. Sign-off extracts the block once
-and reads the same file at SS, TT and FF. On run r18 the flow's SPEF was equal to sign-off's byte for byte
-apart from its date line, so you can read ``mrf_engine.spef`` at every corner.
+and reads the same file at SS, TT and FF. On run r21 the hand-off SPEF was equal to sign-off's extraction at
+all three corners byte for byte apart from its date line, so you can read ``mrf_engine.spef`` at every corner.
 
 The committed constraints count the port budgets from the mean clock arrival at the registers through a helper
 of the sign-off tool. The hand-off SDC files are the same constraints read on the final layout with all three
 corners loaded and written out again, so every port delay names its reference register pin and no helper is
-needed. They belong to the database they were written from. Read on run r18 at SS with the hand-off SPEF, the
-functional file gave +5.1 ps of setup and +13.7 ps of hold slack, as sign-off did. The shift file gave 0.4 ps
-more setup slack than sign-off (6,157.8 ps), because its reference register is chosen for the three corners
-together and sign-off chooses one for each corner.
+needed. They belong to the database they were written from. The files of run r21 were not read back against
+sign-off, so their slack was not re-measured on run r21. When this was done on run r18, the functional file gave
+the same setup and hold slack at SS as sign-off, and the shift file 0.4 ps more setup slack, because its
+reference register is chosen for the three corners together and sign-off chooses one for each corner. Sign-off of
+run r21 reads +5.1 ps of setup and +18.6 ps of hold slack at SS in the functional mode, and 6,173.4 ps of setup
+slack in scan shift.
 
 Note these properties of the timing models:
 
@@ -84,7 +84,7 @@ Outline and pins
 The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and its abstract blocks every layer over
 the outline, so no chip wire may cross it. Every bus is in bit
 order, bit 0 at the south end of the west and east edges and at the west end of the north and south edges.
-Positions are from the abstract of run r18.
+Positions are from the abstract of run r21 (``mrf_engine.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -130,16 +130,18 @@ the neighbour's bus.
 Clock
 -----
 
-``clk`` is the only clock. Inside the block it reaches 13,570 registers, 147 clock gates and the nine SRAM
-clock pins. Balance your tree so that the logic that talks to the engine is clocked at the engine's mean
-insertion delay after the edge at the ``clk`` pin. The port budgets below count from that point.
+``clk`` is the only clock. Inside the block it reaches 13,573 registers, 402 clock gates and the 15 clock pins
+of the nine SRAM macros (the project's clock report, run r21). Balance your tree so that the logic that talks to
+the engine is clocked at the engine's mean insertion delay after the edge at the ``clk`` pin. The port budgets
+below count from that point.
 
 Insertion delay is given in two forms. The models and the summary measure from an ideal edge at the pin. Sign-off
 drives ``clk`` through a ``BUFx2_ASAP7_75t_L``, as it drives every input, and its mean arrival includes that
-buffer's delay into the block's root buffers (61.3 ps at SS). The mean insertion is the mean over the registers of
-the midpoint between early and late arrival. Skew is the latest late arrival less the earliest.
+buffer's delay into the block's root buffers. On run r21 the two means differ by 11.0 ps at SS, 7.7 ps at TT and
+5.8 ps at FF. The mean insertion is the mean over the registers of the midpoint between early and late arrival.
+Skew is the latest late arrival less the earliest.
 
-.. list-table:: Clock tree of run r18, in ps
+.. list-table:: Clock tree of run r21, in ps
    :header-rows: 1
 
    * - Figure
@@ -148,38 +150,41 @@ the midpoint between early and late arrival. Skew is the latest late arrival les
      - FF
      - Source
    * - mean insertion from an ideal edge at the pin
-     - 411.8
-     - 313.0
-     - 256.6
-     - hand-off views of run r18
+     - 304.0
+     - 232.7
+     - 192.3
+     - hand-off summary of run r21
    * - earliest and latest register (late arrival)
-     - 381.8, 527.1
-     - 287.1, 415.3
-     - 232.6, 350.1
-     - hand-off views of run r18
+     - 296.6, 419.4
+     - 224.5, 333.1
+     - 183.7, 283.2
+     - hand-off summary of run r21
    * - skew over the registers
-     - 145.3
-     - 128.2
-     - 117.5
-     - hand-off views of run r18
+     - 122.8
+     - 108.6
+     - 99.5
+     - hand-off summary of run r21
    * - clock tree path arcs of the model, min and max
-     - 345.5, 531.0
-     - 261.1, 419.7
-     - 212.3, 355.4
-     - hand-off views of run r18
+     - 249.5, 426.6
+     - 190.1, 338.4
+     - 154.0, 288.1
+     - hand-off summary and models of run r21
    * - mean arrival with the ``BUFx2`` driver
-     - 473.1
-     - 349.6
-     - 280.6
-     - sign-off, run r18
+     - 315.0
+     - 240.4
+     - 198.1
+     - sign-off ``clocks``, run r21
    * - furthest port register from that mean
-     - 78.1
-     - 73.9
-     - 70.2
-     - sign-off, run r18
+     - 41.5
+     - 36.6
+     - 37.3
+     - sign-off ``clocks``, run r21
 
-The furthest port register is the last flop of one scan chain, which ``scan_out`` makes a port register. The
-functional port registers lie within 35.6 ps of the mean at SS (the project's clock report, run r18).
+In the functional mode the furthest port register is ``u_link_rx.link_port_valid_reg`` at SS and
+``u_road.layer_road[0].u_bank.u_sram.write_data[11]_reg`` at TT and FF, all within sign-off's 44.6 ps. The
+project's clock report, which counts the scan chain ends among its 1,222 port registers and applies the
+constraints' derates, puts them within 42.2 ps of the mean at SS, 36.5 ps at TT and 33.3 ps at FF (run r21,
+``runs/r21_final.clock.txt``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -195,7 +200,7 @@ The tables give what the models require, as the worst bit of each bus, in ps aft
 "hold". The figures carry no OCV derate and no uncertainty (27 ps setup and 8 ps hold in the functional mode).
 ``mrf_engine.timing.txt`` gives the same figures with the budget and margin of each bus.
 
-.. list-table:: Inputs, hand-off views of run r18, ps after the edge at ``clk``
+.. list-table:: Inputs, hand-off summary of run r21, ps after the edge at ``clk``
    :header-rows: 1
 
    * - Bus
@@ -208,65 +213,65 @@ The tables give what the models require, as the worst bit of each bus, in ps aft
      - Hold FF
    * - ``stub_data``
      - 400
-     - 1000.3
-     - 1006.4
-     - 1007.8
-     - 266.8
-     - 218.9
-     - 195.0
+     - 969.6
+     - 973.3
+     - 972.7
+     - 214.0
+     - 175.3
+     - 155.1
    * - ``stub_valid``, ``stub_sof``, ``stub_event``
      - 400
-     - 1084.0
-     - 1059.7
-     - 1041.1
-     - 273.6
-     - 222.5
-     - 194.0
+     - 1020.7
+     - 1007.9
+     - 995.2
+     - 194.1
+     - 162.3
+     - 142.2
    * - ``cand_data``
      - 400
-     - 1094.0
-     - 1066.0
-     - 1045.4
-     - 282.5
-     - 222.7
-     - 193.3
+     - 994.5
+     - 994.1
+     - 989.7
+     - 196.2
+     - 165.6
+     - 145.9
    * - ``cand_valid``
      - 400
-     - 1014.5
-     - 1001.6
-     - 990.1
-     - 255.0
-     - 209.6
-     - 185.7
+     - 936.6
+     - 944.7
+     - 945.2
+     - 171.2
+     - 153.1
+     - 143.0
    * - ``pt_in``
      - 356
-     - 1045.8
-     - 1038.6
-     - 1029.8
-     - 286.8
-     - 231.1
-     - 197.6
+     - 985.1
+     - 989.3
+     - 985.4
+     - 203.3
+     - 168.2
+     - 149.8
    * - ``rst_n``
      - 400
-     - 1087.7
-     - 1066.7
-     - 1050.8
-     - 251.5
-     - 205.9
-     - 186.1
+     - 1038.3
+     - 1029.1
+     - 1019.4
+     - 196.2
+     - 166.0
+     - 153.1
    * - ``scan_in``
      - 400
-     - 1007.9
-     - 1033.3
-     - 1025.6
-     - 333.3
-     - 246.1
-     - 199.8
+     - 929.8
+     - 960.7
+     - 967.4
+     - 235.8
+     - 175.2
+     - 149.5
 
-Against the budgets of the same run, the least setup margin is 188.5 ps (``stub_data`` at SS) and the least hold
-margin 56.8 ps (``scan_in`` at FF).
+A row of several ports gives the worst of them. Against the budgets of the same run, the least setup margin is
+225.8 ps (``scan_in`` at SS) and the least hold margin 37.2 ps (``stub_data`` at FF).
 
-.. list-table:: Outputs at 4 fF, hand-off views of run r18, ps after the edge at ``clk``
+.. list-table:: Outputs at 4 fF, hand-off summary of run r21, ps after the edge at ``clk``
    :header-rows: 1
 
    * - Bus
@@ -279,46 +284,46 @@ margin 56.8 ps (``scan_in`` at FF).
      - Earliest FF
    * - ``rc_data``
      - 445
-     - 620.6
-     - 449.3
-     - 353.6
-     - 517.1
-     - 382.5
-     - 305.8
+     - 502.6
+     - 361.4
+     - 282.1
+     - 420.2
+     - 309.1
+     - 245.8
    * - ``rc_valid``
      - 445
-     - 542.1
-     - 402.9
-     - 323.1
-     - 541.3
-     - 402.0
-     - 322.4
+     - 441.5
+     - 326.1
+     - 259.1
+     - 440.8
+     - 325.4
+     - 258.6
    * - ``pt_out``
      - 400
-     - 632.5
-     - 453.2
-     - 353.6
-     - 526.6
-     - 390.9
-     - 313.5
+     - 540.4
+     - 382.9
+     - 294.0
+     - 410.1
+     - 302.1
+     - 239.3
    * - ``mon_stub_drop``, ``mon_link_error``
      - 445
-     - 670.8
-     - 482.5
-     - 375.4
-     - 525.2
-     - 386.3
-     - 307.4
+     - 577.1
+     - 412.0
+     - 317.3
+     - 458.8
+     - 346.8
+     - 282.2
    * - ``scan_out``
      - 445
-     - 734.5
-     - 549.8
-     - 443.0
-     - 524.0
-     - 390.8
-     - 314.3
+     - 697.6
+     - 528.3
+     - 430.4
+     - 453.3
+     - 333.1
+     - 264.9
 
-The least output margin is 123.3 ps (``scan_out`` at SS) and the least hold margin 49.2 ps (``rc_data`` at FF),
+The least output margin is 52.4 ps (``scan_out`` at SS) and the least hold margin 47.0 ps (``pt_out`` at FF),
 both from the models' late arcs. ``scan_en`` has no functional arc. It is held low in the functional mode and
 has the 3 ns budget of the scan shift mode.
 
@@ -331,23 +336,23 @@ an inverting output, so a bit put on ``scan_in[i]`` before rising edge n appears
 n + L - 1, inverted when the chain length L is odd. ``mrf_engine.scan_chains.txt`` lists each chain in shift
 order.
 
-.. list-table:: Scan chains of run r18
+.. list-table:: Scan chains of run r21 (``mrf_engine.scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
      - Length
      - Inverted
-   * - 0 and 1
+   * - 0 to 4
      - 849
      - yes
-   * - 2 to 15
+   * - 5 to 15
      - 848
      - no
 
 ``scan_en`` forces every clock gate open and every SRAM chip enable off, so a shift never writes a table. The
 capture cycles can still write one, so the tables are undefined after any scan operation and must be loaded
-again after the reset that follows it. ``make scan-shift`` shifted every chain of the final netlist of run r18
-with these lengths, with no SRAM enable active in any shift cycle.
+again after the reset that follows it. ``make scan-shift`` shifted every chain of the final netlist of run r21
+with these lengths and inversions, with no SRAM enable active in any shift cycle.
 
 Reset and first accesses
 ------------------------
@@ -396,13 +401,13 @@ Power
 -----
 
 The supply is one VDD and VSS pair. M1 and M2 followpin rails are tied through M5 straps to an M8 mesh (0.6 um
-straps, a pair every 3.6 um), which meets vertical M9 straps of 1.6 um, a pair every 10.8 um. The abstract has 20
-VDD and 21 VSS straps on M9. The SRAMs are fed by their own M5 grid up to M8.
+straps, a pair every 3.6 um), which meets vertical M9 straps of 1.6 um, a pair every 10.8 um. The abstract of
+run r21 has 19 VDD and 20 VSS straps on M9. The SRAMs are fed by their own M5 grid up to M8.
 
-The drop analysis assumed bumps directly over the block, each rail on a 50 um pitch in both directions, with a
-16 um pad. Each bump feeds the mesh at points 3 um apart on every M9 strap of its rail under the pad. Positions
-are from the block's lower left corner. If you place an engine mirrored, mirror the bumps with it, because the
-drop figures hold only for these positions.
+The drop analysis of run r21 assumed bumps directly over the block, each rail on a 50 um pitch in both
+directions, with a 16 um pad. Each bump feeds the mesh at points 3 um apart on every M9 strap of its rail under
+the pad. Positions are from the block's lower left corner. If you place an engine mirrored, mirror the bumps
+with it, because the drop figures hold only for these positions.
 
 .. list-table:: Bumps assumed by the drop analysis (um)
    :header-rows: 1
@@ -418,29 +423,30 @@ drop figures hold only for these positions.
      - 33.78, 83.78, 133.78
 
 The column at x = 48.35 um lies over the stub banks and the one at 98.35 um over the coefficient tables. The
-specification gives the block 3% of the supply on each rail, from the bumps to
-the cells. The drop ahead of the bumps, in the package and in the chip's own distribution, is not part of it and
-comes out of the chip's share.
+specification gives the block 3% of the supply on each rail, from the bumps to the cells, and run r21 uses 1.73%
+of it on VDD and 1.31% on VSS. The drops of the levels add. The drop ahead of the bumps, in the package and in
+the chip's own distribution, is not part of the block's share and must fit in the chip's budget together with it.
 
-.. list-table:: Static drop and power at TT (0.7 V), sign-off of run r18
+.. list-table:: Static drop and power at TT (0.7 V), sign-off ``ir`` and ``power`` of run r21
    :header-rows: 1
 
    * - Figure
      - Value
    * - drop on VDD
-     - 1.77% (12.4 mV), worst at ``macro_clock_3`` (x = 36.9 um, y = 120.2 um)
+     - 1.73% (12.1 mV), worst at ``clkbuf_2_1__f_u_road.u_word0_gate.gated_clk_split1`` (x = 10.3 um,
+       y = 113.1 um)
    * - drop on VSS
-     - 1.36% (9.5 mV), worst at ``delaybuf_18_clk`` (x = 87.2 um, y = 93.4 um)
+     - 1.31% (9.15 mV), worst at ``macro_clock_7`` (x = 36.9 um, y = 86.4 um)
    * - total power at sustained traffic
-     - 59.0 mW
+     - 60.2 mW
    * - clock tree
-     - 9.5 mW
+     - 11.9 mW
    * - registers
-     - 14.1 mW
+     - 14.2 mW
    * - SRAM macros
      - 15.3 mW, of which 13.5 mW is the assumed 1.5 mW for each of the nine
    * - other logic
-     - 20.0 mW
+     - 18.7 mW
    * - leakage, included above
      - 1.4 mW
 
@@ -459,19 +465,21 @@ Latency and throughput
      - Source
    * - candidate interval, sustained
      - 2 cycles
-     - sign-off's bench check, run r18
+     - sign-off's bench check, run r21
    * - latency from candidate beat to refined candidate
      - 29 cycles for every candidate (no spread)
-     - sign-off's bench check, run r18
+     - sign-off's bench check, run r21
    * - stage balance, routed
-     - 1 of 38 stages under the floor, ``out_format`` at 795.2 ps against 807.7 ps
-     - ``make stage-report`` on run r18, runs/r18_final.stage.txt
-   * - registers cloned from placed timing
-     - 214 registers into 324 copies, none above 32 sinks on the routed netlist
-     - run r18, runs/r18_layout.clones.csv
+     - 1 of 38 stages under the floor, ``out_format`` at 757.0 ps against 781.7 ps
+     - ``make stage-report`` on run r21, runs/r21_final.stage.txt
+   * - registers cloned by the clone stage and the clock stage
+     - 327 clones of 213 datapath registers, none above 32 sinks on the routed netlist
+     - run r21, runs/r21_layout.clones.csv, and the final stage's fanout check
 
-The latency is fixed, so you can align the refined candidates of the four engines by a constant delay. At the full
-candidate rate, 2 to 9 of the 252 candidates of an event get no data (see Open items).
+The clone list also names three reset registers, which are not cloned, and lists ``extrap_predict_valid_reg``
+twice, once for each stage that cloned it. The latency is fixed, so you can align the refined candidates of the
+four engines by a constant delay. At the full candidate rate, 2 to 9 of the 252 candidates of an event get no
+data (see Open items).
 
 Estimates
 ---------
@@ -484,41 +492,42 @@ macro. The power, and the IR drop that follows from it, are therefore estimates 
 Open items
 ----------
 
-These items stood in ``signoff/pending`` for run r18 and may change what you see at the ports. On run r21 the
-data slew and the port register rows are mended and gone from that list, the clock slew reads 63.17 ps on 5 pins
-at TT, one stage (out_format) is under the floor, and the other rows carry run r21's figures.
+These items stand in ``signoff/pending`` with run r21's figures and may change what you see at the ports.
+Sign-off of run r21 ended in SIGNOFF FAIL with 25 checks passed. Its two failures were the pending rows of run
+r18's data slew and port registers, which no check failed any more. Run r21 has no data pin over 320 ps at any
+corner and no functional port register over 44.6 ps from the mean arrival, so both rows were removed. Run again on
+the same database with ``--only electrical,clocks``, sign-off gave PASS for ``electrical`` and OPEN for
+``clocks``. No full sign-off run followed, so the OPEN verdict of the whole block is inferred from the two runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run r18)
+     - Figure (run r21)
      - Effect at the chip
-   * - port register from the mean arrival
-     - 78.1 ps at SS, 73.9 ps at TT, 70.2 ps at FF against 44.6 ps, on the last flop of one scan chain
-     - that ``scan_out`` bit leaves later than the other outputs, within its 3 ns budget in scan shift
    * - clock slew
-     - 60.3 ps at TT against 60 ps on 2 of 13,570 clock pins
-     - none at the ports
-   * - data slew
-     - 5 pins over 320 ps at SS (worst 375 ps), 5 at TT, 3 at FF
+     - 63.17 ps at TT against 60 ps on 5 of 13,573 clock pins, worst
+       ``u_road.u_writer.bank[5].lane_queue[2].stub_queue_read_reg_clone2/CLK`` (sign-off ``clocks``)
      - none at the ports
    * - clock tree against the plan
-     - 508.9 ps mean and 592.5 ps latest late arrival at SS against 300 ps, skew 145.3 ps against 30 ps (with the
-       ``BUFx2`` driver)
+     - 340.9 ps mean and 432.3 ps latest late arrival at SS against 300 ps, skew 122.8 ps against 30 ps, port
+       registers up to 42.2 ps at SS, 36.5 ps at TT and 33.3 ps at FF against 30 ps (with the ``BUFx2`` driver
+       and the constraints' derates, ``make clock-report``)
      - the chip's tree must reach the insertion delay in the clock table
    * - stage balance
-     - 1 of 38 stages under the floor (``out_format``)
+     - 1 of 38 stages under the floor (``out_format`` at 757.0 ps against 781.7 ps)
      - none at the ports
    * - placed cells
-     - 101,484 against about 50,000 planned
+     - 88,873 against about 50,000 planned, of which 7,028 are hold buffers (the plan corrects its estimate to
+       about 90,000)
      - none at the ports
    * - candidates without data at the full rate
-     - 2 to 9 of the 252 candidates of an event (testbench run ``event_edge``)
+     - 2 to 9 of the 252 candidates of an event (testbench run ``event_edge``, which sign-off's bench check of
+       run r21 passed)
      - the track finder sees ``no_data`` on those candidates
    * - rtl equivalence check
-     - listed as a fault of the check, with the lockstep simulation of the RTL against the final netlist
-       (3,123 cycles, no mismatch) in its place
+     - 64 of 13,910 register next states reported as differing, listed as a fault of the check, with
+       ``make rtl-lockstep`` on the final netlist (3,123 cycles, 727 refined candidates, no mismatch) in its place
      - none at the ports
 
 The clock tree, the port timing and the slew figures will change with the next layout run. Take them again from
