@@ -74,7 +74,7 @@ if {[llength $registers] > 0} {
   # A branch is a load pin of the register's own output net with every sink
   # behind it, so only the two output nets and the clone's input nets change.
   # The clone joins the scan chain right after its register.
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   set changed_nets [dict create]
   foreach name $registers {
     set register [$block findInst $name]
@@ -265,7 +265,7 @@ if {[llength $registers] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $build_dir/5_4_congestion.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/5_4_congestion.rpt
   set route_layers {M2 M7}
   set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 

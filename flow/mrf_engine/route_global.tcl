@@ -24,16 +24,24 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # Legalize and route the changed nets again
+# Every call to global_route sets its resistance mode again, so the
+# incremental calls give the flag too.
 proc reroute {name} {
   global build_dir
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_$name.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/5_1_congestion_$name.rpt
   estimate_parasitics -global_routing
 }
 
-# Route globally
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+# Route globally, weighing layer resistance
+# Without it, run r21's routed tree put 50 ps of wire on clknet_3_3_0_clk_regs
+# to its far leaf buffers (17 ps on the clock stage's estimate), from a
+# chain through all eight loads at 3.5 kOhm, and its skew grew from 60 to
+# 123 ps at SS. The same clock-stage database read 108 ps of skew on the
+# global route without the flag and 56 ps with it.
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose \
+  -resistance_aware
 estimate_parasitics -global_routing
 stage_mark routed
 
@@ -69,9 +77,9 @@ stage_mark "design again"
 repair_timing -hold -hold_margin $hold_margin_ps -skip_gate_cloning -max_buffer_percent $hold_buffer_percent
 reroute hold
 set_case_analysis 0 [get_ports $scan_enable_port]
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_swaps.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/5_1_congestion_swaps.rpt
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports $scan_enable_port]
 stage_mark swapped
