@@ -62,48 +62,20 @@ proc sinks_behind {iterm} {
   return [list $count $scan]
 }
 
-# Find the nets on the detailed route's markers
-# The threshold swaps keep every wire, so a marker that the detailed route
-# left is still there. Its signal nets lose their wires and are routed again
-# with the clones' nets.
-set marker_nets [dict create]
-set handle [open $build_dir/5_2_route_drc.rpt]
-while {[gets $handle line] >= 0} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      stage_fail "no net $name for a marker of 5_2_route_drc.rpt"
-    }
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set marker_nets $name $net
-    }
-  }
-}
-close $handle
-puts "route_eco: [dict size $marker_nets] nets on the detailed route's markers"
-
-# Leave the routed database as it is when nothing needs a route
+# Nothing to clone leaves the routed database as it is
 # The clock stage clones the registers that drive split clock gates, so this
 # stage normally finds none; a detailed route of the unchanged block would
 # only cost time and risk new markers.
 set clones {}
 set list_rows {}
 file delete -force $build_dir/5_4_route_eco.violations
-if {[llength $registers] > 0 || [dict size $marker_nets] > 0} {
+if {[llength $registers] > 0} {
   # Clone each one and move whole branches of its output to the clone
   # A branch is a load pin of the register's own output net with every sink
   # behind it, so only the two output nets and the clone's input nets change.
   # The clone joins the scan chain right after its register.
   global_route -start_incremental -resistance_aware
-  set changed_nets $marker_nets
-
-  # Reconnect a pin of each marker net
-  # The incremental global route takes up only nets whose connections changed.
-  foreach net [dict values $marker_nets] {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set changed_nets [dict create]
   foreach name $registers {
     set register [$block findInst $name]
     set output [[$register findITerm QN] getNet]
