@@ -660,6 +660,12 @@ M5 to M7). With 0.25 on every layer (run r14), the route filled M2 and M3 to 50%
 11%, and detailed routing of it, tried on six threads outside the flow, ended its first pass after 41 minutes
 with 67,818 markers, 18,756 of them shorts on M3.
 
+Every global route weighs the resistance of the layers (``-resistance_aware``), incremental routes included.
+Without it, run r21's router chained the eight leaf buffers of one upper clock net from a driver at one end and
+put 3.5 kOhm in front of the last of them, and the tree's skew grew from the clock stage's 60.3 ps to 122.8 ps
+at SS once routed. On the same clock-stage database the first global route then read 55.8 ps of skew instead of
+107.9 ps, and setup before repair -24.2 ps instead of -154.5 ps (runs/r21_clock_routing.rst).
+
 Power grid
 ----------
 

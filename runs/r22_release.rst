@@ -1,0 +1,78 @@
+Release run with the resistance-weighed global route
+=====================================================
+
+Run r22 is the release run. It was started as ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``12800e9`` with an empty ``build/``, followed by ``make handoff``. Two causes found while it ran were fixed in
+the same checkout before the stages they touch began, so every stage ran once, from the commit named below:
+
+* While the clock stage ran, the checkout moved to ``2d50eb1``, which routes globally with layer resistance
+  weighed (runs/r21_clock_routing.rst). That commit changes only the scripts of the global route and the routed
+  clone stage, so the stages up to the clock tree have the same inputs at both commits, and their outputs equal
+  run r21's (the same synthesized netlist byte for byte, the same clock-stage report).
+* While the routed repair ran, the checkout moved to ``b72cc96``, whose routed clone stage routes again the nets
+  on the marker that the detailed route left, and to ``3b72cfb``, which removes the clock slew row from the
+  pending list after it was measured away (below). That route ran as a detailed route of the whole block and was
+  stopped. ``24dbe2d`` takes it back and ``d430cc8`` lists the marker, and ``make signoff`` was started again in
+  the same checkout, where only the routed clone stage and the stages after it were out of date.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r21
+     - Run r22
+   * - Setup at SS after the first global route, before repair
+     - -126.1 ps
+     - -23.3 ps
+   * - Hold buffers added by global routing's repair
+     - 1,011 and 24
+     - 133
+   * - Hold buffers in the global-route database
+     - 7,028
+     - 5,859
+   * - Setup and hold at the end of global routing
+     - 0.0 ps, +7.9 ps
+     - +0.2 ps, +12.0 ps
+   * - Usage of M2, M3, M6 and M7 after the first route
+     - 56.1%, 48.4%, 15.3%, 7.1%
+     - 53.5%, 45.9%, 19.6%, 10.5%
+   * - Global routing time
+     - 2,867 s
+     - 2,385 s
+
+Detailed routing
+----------------
+
+The router's passes left 14,499, 2,022, 1,309, 24, 8, 8, 1 and 1 markers (run r21: 16,615, 2,748, 1,970, 80, 4,
+3, 3 and 0) in 12,712 s on 14 threads with up to 36.3 GB of memory (run r21: 14,408 s). The one marker left is a
+Lef58EolKeepOut on M4 between ``net10196`` and ``u_road.layer_road[1].read_data[63]`` at that SRAM's pin column.
+The routed repair read -28.6 ps at SS on the flow's extraction (run r21: -9.4 ps) and brought it to +5.1 ps with 55
+threshold swaps, every wire kept.
+
+The routed clone stage found no datapath register above 32 sinks. With ``b72cc96`` it took the marker's two nets,
+reconnected a pin of each, destroyed their wires and started a detailed route. Its first pass reached 20% after
+10.5 minutes with 29.7 GB of memory, the pace of the full route, so it was stopped. The marker stays, listed in
+``signoff/pending`` under ``routing:rules``, and a route confined to the two nets is left for the next run.
+
+Clock tree on the routed block
+------------------------------
+
+``make clock-report`` on the detailed-route database with the routed repair's extraction (the clock nets are the
+final ones, since the later stages swap only data cells):
+
+.. code-block:: text
+
+   corner  reg min reg mean  reg max     skew sram min sram mean sram max    setup     hold     port
+   SS        316.8    338.5    376.6     59.7    283.8    296.7    305.1    181.3   -128.0     25.3
+   TT        238.6    256.1    288.9     50.4    214.4    225.5    232.8    144.4    -99.3     20.5
+   FF        191.4    209.3    242.3     50.8    174.2    184.4    191.5    123.7    -86.2     23.2
+
+Against run r21's 340.9, 432.3 and 122.8 ps at SS, the latest register comes 55.7 ps earlier and the skew halves
+to 59.7 ps, close to the clock stage's own estimate (60.3 ps). The port registers lie within 25.3, 20.5 and 23.2
+ps of the mean (run r21: 42.2, 36.5 and 33.3 ps), inside the plan's 30 ps at every corner. The plan's 300 ps of
+insertion and 30 ps of skew are still missed. The slowest register clock pin reads 47.65 ps at TT
+(``u_refit_chain.refit1.out_valid_reg``), so no pin is over the 60 ps limit, against five in run r21, and the
+clock slew row was removed from the pending list before sign-off.
