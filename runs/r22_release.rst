@@ -76,3 +76,95 @@ ps of the mean (run r21: 42.2, 36.5 and 33.3 ps), inside the plan's 30 ps at eve
 insertion and 30 ps of skew are still missed. The slowest register clock pin reads 47.65 ps at TT
 (``u_refit_chain.refit1.out_valid_reg``), so no pin is over the 60 ps limit, against five in run r21, and the
 clock slew row was removed from the pending list before sign-off.
+
+Final stage and sign-off
+------------------------
+
+The routed clone stage, run again with the marker route taken back, left the database as it was in 122 s. The
+final stage passed its fanout rule in 439 s and read +5.1 ps of setup at SS and +2.2 ps of hold at FF on the
+flow's extraction, the GDS took 20 s and the three views 109, 108 and 120 s.
+
+``signoff run signoff/mrf_engine.toml -j 8 --record --out build/signoff/full``, in 1,989 s:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1192 s
+   PASS  clocks       10 of 10 items passed, 1956 s
+   FAIL  routing      5 of 7 items passed, 1989 s
+           fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: net10196 and
+                u_road.layer_road[1].read_data[63] at 56.959 29.988 um
+           fail pending/rules: nothing fails under the pending row mrf_engine:routing:rules: remove the row
+   SIGNOFF FAIL mrf_engine (not signed off): 26 passed; failed: routing; open: rtl; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every other check passed. The pending row named the check item ``rules``, while sign-off names it
+``rules/Lef58EolKeepOut/M4``, so the marker was not caught by it. ``cb9a757`` keys the row ``rules/*``.
+
+.. list-table:: Sign-off figures, run r21 against run r22
+   :header-rows: 1
+
+   * - Figure
+     - Run r21
+     - Run r22
+   * - setup at SS, hold at FF
+     - +5.1 ps, +0.8 ps
+     - +5.1 ps, +2.2 ps
+   * - clock skew, mean arrival at SS (sign-off ``clocks``)
+     - 116.4 ps, 315.0 ps
+     - 57.5 ps, 313.1 ps
+   * - furthest functional port register from the mean at SS
+     - 41.5 ps
+     - 25.5 ps
+   * - slowest clock pin at TT
+     - 63.17 ps, 5 pins over 60 ps
+     - 47.65 ps
+   * - router markers
+     - 0
+     - 1
+   * - placed cells, cell area
+     - 88,873, 13,040 um2
+     - 87,529, 12,927 um2
+   * - wire length (M6 and M7)
+     - 642,085 um (56,507 and 28,371 um)
+     - 622,547 um (130,509 and 119,396 um)
+   * - IR drop on VDD, power at TT
+     - 1.73%, 60.2 mW
+     - 1.81%, 60.0 mW
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the final database in 24 minutes. The clock report and the
+stage report fail against the plan, both listed. Each broken twin failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run r22
+     - Run r21
+   * - clock report at SS (mean, latest, skew, port registers)
+     - 338.5, 376.6, 59.7, 25.3 ps, fails the plan's 300 ps and 30 ps
+     - 340.9, 432.3, 122.8, 42.2 ps
+   * - stage report
+     - 2 of 38 under the floor: link_decode 722.7 ps, out_format 761.6 ps, floor 765.4 ps below stub_count 943.6 ps
+     - 1 of 38: out_format 757.0 ps, floor 781.7 ps below bank_check 959.9 ps
+   * - SLVT share
+     - 12.8% of 87,529 cells, pass
+     - 12.8% of 88,873 cells, pass
+   * - floorplan and scan check
+     - 8 items pass
+     - 8 items pass
+   * - scan shift
+     - 16 chains (5 of 849 and 11 of 848 flops), pass
+     - the same, pass
+   * - reset simulation, bump map
+     - pass, pass
+     - pass, pass
+   * - lockstep against the RTL
+     - 3,123 cycles, 727 refined candidates, no mismatch
+     - the same
+
+Eight judged stages now take longer than the period (stub_count 943.6, stub_write 931.3, bank_check 918.5,
+stub_queue 908.5, refit2_s2 900.2, refit1_s2 899.6, score_mask 897.8 and refit1_s4 897.0 ps) and close on clock
+skew, so the floor rose above link_decode as well.

@@ -6,52 +6,54 @@ refits phi0 and curvature in two refit passes, the second of which drops the wor
 candidate every two cycles and returns every result 29 cycles after its input beat. The block is flat, in ASAP7,
 clocked at 891 ps (1.122 GHz), with nine SRAM macros.
 
-![Placement of run r21 by unit, with the SRAM macros named](runs/units.svg)
+![Placement of run r22 by unit, with the SRAM macros named](runs/units.svg)
 
-The picture shows the standard cells of the routed block of run r21 coloured by unit (`make unit-picture`);
+The picture shows the standard cells of the routed block of run r22 coloured by unit (`make unit-picture`);
 the routed and filled layout of the same run is in [runs/layout.png](runs/layout.png). The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um.
-Run r21 ([runs/r21_layout.rst](runs/r21_layout.rst)) built the block from an empty `build/` at commit `bbb3126`,
-and its sign-off run gave SIGNOFF FAIL with 25 checks passed. Setup (+5.1 ps) and hold (+0.8 ps) pass at every
-corner in both modes, and routing, DRC, LVS, IR drop, the bench, coverage, mutants, gate simulation and `equiv`
-pass. `clocks` and `electrical` failed only where the pending list held rows that nothing failed any more (data
-slew and port skew now pass); with those rows removed, what is left are the clock slew of 5 pins at TT (63.17 ps
-against 60 ps) and the `rtl` check's 64 folded registers, both in [signoff/pending](signoff/pending). The project's
-own checks fail the plan's clock targets and the stage balance, also listed there. After the two rows were removed,
-`signoff run --only electrical,clocks` gave PASS and OPEN; no full run followed. Figures below name their run.
+**Status: release 1.0, not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at
+213.84 x 142.56 um. Release run r22 ([runs/r22_release.rst](runs/r22_release.rst)) built the block with `make
+signoff` from a fresh clone and an empty `build/`, with the flow of commit `2d50eb1`, which routes globally with
+layer resistance weighed. Its sign-off run gave SIGNOFF FAIL with 26 checks passed: `routing` failed on one
+router marker (a Lef58EolKeepOut on M4 beside an SRAM's pins) and on its pending row, whose key named the check
+item wrongly, and `rtl` stayed open on its 64 folded registers. Setup (+5.1 ps) and hold (+2.2 ps) pass at every
+corner in both modes, and `clocks` now passes, with the clock slew down from 63.17 to 47.65 ps at TT and the skew
+halved. DRC, LVS, IR drop, power, the bench, coverage, mutants, gate simulation and `equiv` pass. What is open is
+listed in [signoff/pending](signoff/pending): the routing marker, the `rtl` check's fault, and the project's own
+rows for the plan's clock targets, the placed cell count, the stage balance and the full-rate candidates. Figures
+below name their run.
 
 ## Targets
 
 | Target | Required | Measured | State | Commit, run |
 |---|---|---|---|---|
-| Candidate interval | 2 cycles | 2 cycles | met | `bbb3126`, run r21 (sign-off `bench`), run workload; also in CI |
-| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `bbb3126`, run r21 (sign-off `bench`); also in CI |
+| Candidate interval | 2 cycles | 2 cycles | met | `2d50eb1`, run r22 (sign-off `bench`), run workload; also in CI |
+| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `2d50eb1`, run r22 (sign-off `bench`); also in CI |
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `bbb3126`, run r21 (sign-off `coverage`); also in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `bbb3126`, run r21 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | +5.1 ps in both modes at every corner (sign-off `slack`); run r18: +5.1 ps | met | `bbb3126`, run r21 (sign-off `slack`) |
-| Hold at FF | WNS 0 | +0.8 ps (sign-off `slack`); run r18: +2.7 ps | met | `bbb3126`, run r21 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r21: 340.9 ps mean, 432.3 ps latest, 122.8 ps skew, extracted (run r20: 339.9, 401.8, 93.7 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `bbb3126`, run r21, `make clock-report` on the final database |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | run r21: 42.2 ps at SS, 36.5 ps at TT, 33.3 ps at FF, chain ends included, extracted (own report; run r20: 25.7, 29.8, 31.9 ps) | open (over the plan at every corner) | `bbb3126`, run r21 |
-| Hold buffers (own aim) | at most 3,000 | run r21: 7,028 (5,726 from the clock stage, the rest from global routing); run r20: 6,278; run r18: 19,996 | open | `bbb3126`, run r21 (instances named hold* in the final database) |
-| SLVT share | at most 28% | 12.8% of 88,873 logic cells (`make vt-share` on the final database) | met | `bbb3126`, run r21 |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `2d50eb1`, run r22 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `2d50eb1`, run r22 (sign-off `mutants`); also in CI |
+| Setup at SS, 891 ps | WNS 0 | +5.1 ps (sign-off `slack`, both modes, every corner); run r21: +5.1 ps | met | `2d50eb1`, run r22 (sign-off `slack`) |
+| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r21: +0.8 ps | met | `2d50eb1`, run r22 (sign-off `slack`) |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r22: 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `2d50eb1`, run r22, `make clock-report` on the final database |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | run r22: 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `2d50eb1`, run r22 |
+| Hold buffers (own aim) | at most 3,000 | run r22: 5,859 (5,726 from the clock stage, 133 from global routing); run r21: 7,028; run r18: 19,996 | open | `2d50eb1`, run r22 (instances named hold* in the final database) |
+| SLVT share | at most 28% | 12.8% of 87,529 logic cells (`make vt-share` on the final database) | met | `2d50eb1`, run r22 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | 1 of 38 stages under the floor (out_format 757.0 ps, floor 781.7 ps below bank_check at 959.9 ps), extracted | open | `bbb3126`, run r21, runs/r21_final.stage.txt |
-| Datapath registers above 32 sinks | none, clones listed | none on run r21's routed netlist (final stage's check); the three valid bits that split clock gates took to 33 to 36 sinks in run r20 are cloned in the clock stage (clones in the hand-off clone list) | met | `bbb3126`, run r21 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 88,873 logic cells on the final database (run r20: 88,109; run r18: 101,484) | open | `bbb3126`, run r21 |
-| Static IR drop | 3% per rail | 1.73% (12.1 mV) on the worse rail (sign-off `ir`); run r18: VDD 1.77%, VSS 1.36% | met | `bbb3126`, run r21 (sign-off `ir`) |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.2 mW at TT (sign-off `power`); run r18: 59.0 mW | no bound | `bbb3126`, run r21 (sign-off `power`) |
-| Global route overflow | none | 0 on M2 to M7 | met | `bbb3126`, run r21 |
-| Routing, antennas, DRC, LVS | clean | sign-off `routing`, `drc` (66 of 330 windows) and `lvs` pass; ASAP7 has no antenna rules | met | `bbb3126`, run r21 (sign-off `routing, drc, lvs`) |
-| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit (sign-off `electrical`); 5 of 13,573 clock pins at up to 63.17 ps at TT (sign-off `clocks`) | open (clock pins) | `bbb3126`, run r21 (sign-off `electrical, clocks`) |
-| Scan chains | 16, shifted through | run r21: 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `bbb3126`, run r21, `make scan-shift` |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `bbb3126`, run r21 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `bbb3126`, run r21 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
+| Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 722.7 ps, out_format 761.6 ps, floor 765.4 ps below stub_count at 943.6 ps), extracted (run r21: 1 stage) | open | `2d50eb1`, run r22, `make stage-report` on the final database |
+| Datapath registers above 32 sinks | none, clones listed | none on run r22's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `2d50eb1`, run r22 |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database (run r21: 88,873; run r18: 101,484) | open | `2d50eb1`, run r22 (sign-off `placement`) |
+| Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`); run r21: 1.73% on VDD | met | `2d50eb1`, run r22 (sign-off `ir`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT (sign-off `power`); run r21: 60.2 mW | no bound | `2d50eb1`, run r22 (sign-off `power`) |
+| Global route overflow | none | 0 on M2 to M7 | met | `2d50eb1`, run r22 |
+| Routing, antennas, DRC, LVS | clean | `drc` and `lvs` pass; `routing` finds one Lef58EolKeepOut marker on M4 (run r21: none); ASAP7 has no antenna rules | open (one routing marker) | `2d50eb1`, run r22 (sign-off `routing, drc, lvs`) |
+| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins) | met | `2d50eb1`, run r22 (sign-off `electrical, clocks`) |
+| Scan chains | 16, shifted through | run r22: 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `2d50eb1`, run r22, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `2d50eb1`, run r22 (sign-off `gatesim`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `2d50eb1`, run r22 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
 
 ## Tools
 
@@ -71,8 +73,9 @@ passed from a fresh clone with an empty HOME at commit `abc33ff` in 14 minutes, 
 machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a sign-off run shared it, at commit
 `3571e81` in 13 minutes, at commit `432c1c5` in 14 minutes (with the changed synthesis script: 73,537 cells), at commit `b0ead93`
 in 14 minutes while detailed routing shared the machine, at commit `673f308` in 15 minutes while a detailed
-route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, and at commit
-`e89e6a2` in 23 minutes while a sign-off run shared it.
+route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, at commit
+`e89e6a2` in 23 minutes while a sign-off run shared it, and at commit `6bbccb7` in 20 minutes while the global
+route of run r22 shared it.
 
 ## Building
 
@@ -94,12 +97,11 @@ the SLVT share, the floorplan and scan-chain check, the scan shift simulation th
 reset simulation, the bump-map check, and the lockstep simulation of the RTL against the final netlist. The stage
 report, the clock report, the SLVT share, the floorplan check, the shift simulation, the reset simulation and the
 lockstep simulation each have a twin target ending in `-broken` that runs them on a damaged copy, where they must
-fail. The bump-map check was seen failing on a map left from an older floorplan. `make signoff` runs outside CI. In run r21,
-on a slower machine than the earlier runs, synthesis took 5 minutes, the steps to detailed placement 22, the
-clock stage 28, global routing with repair and fill 48, detailed routing 240 on 14 threads (eight passes, up to
-36 GB of memory), the repair on the routed database 5, the routed clone stage 2 (it found nothing to clone),
-the final stage 7 and the GDS under a minute. The sign-off run then took 31 minutes on 8 jobs, and the views and the
-hand-off together 15, side by side with the project's own checks (27 minutes).
+fail. The bump-map check was seen failing on a map left from an older floorplan. `make signoff` runs outside CI. In release run r22, on the same slow machine as run r21, synthesis took 4 minutes, the
+steps to detailed placement 19, the clock stage 29, global routing with repair and fill 40, detailed routing 212 on 14
+threads (eight passes, up to 36 GB of memory; run r21: 240), the repair on the routed database 5, the routed clone
+stage 2, the final stage 7, the GDS under a minute and the three views 5. The sign-off run then took 33 minutes on 8
+jobs, and the project's own checks after it 24.
 
 `make rtl-lockstep` stands in for sign-off's open `rtl` check. It simulates the RTL and the final netlist side by
 side in Icarus Verilog with the same inputs: the link_errors case of tests/cases, then 1,000 cycles of random stubs
