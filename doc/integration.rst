@@ -7,9 +7,10 @@ mode and 10 ns in scan shift, takes stubs and candidates on its west edge, retur
 edge, and carries the neighbouring track finder's 384-bit result bus from its north edge to its south edge. The
 behaviour at the ports is specified in the interface specification and the design plan.
 
-The figures below come from run r21 (commit ``bbb3126``), which built the block from an empty ``build/``
-folder, and each names the file or check that gave it. The hand-off summary of the run is committed as
-``runs/r21_handoff.timing.txt``. The block is not signed off. Its open items are listed at the end.
+The figures below come from run r22, the release run, which built the block from an empty ``build/`` folder
+with the flow of commit ``2d50eb1``. That flow routes globally with layer resistance weighed. Each figure names the
+run and the report or check that gave it, and the run's hand-off summary is kept as ``runs/r22_handoff.timing.txt``.
+The block is not signed off. Its open items are listed at the end.
 
 Hand-off views
 --------------
@@ -18,7 +19,7 @@ Hand-off views
 flow first where the database is missing or out of date. To write the views from a copy of the final files
 elsewhere, give that folder as ``HANDOFF_SOURCE`` and an output folder of your own as ``FLOW_OUT``::
 
-    make handoff HANDOFF_SOURCE=/path/to/r21 FLOW_OUT=/path/to/out
+    make handoff HANDOFF_SOURCE=/path/to/r22 FLOW_OUT=/path/to/out
 
 The copy must hold ``6_final.odb``, ``6_final.spef``, ``6_final.gds``, ``6_final.v`` and ``scan_chains.txt``,
 and make stops with an error when one of them is missing.
@@ -53,17 +54,17 @@ and make stops with an error when one of them is missing.
      - checksums of the files above
 
 Only one set of parasitics exists, because ASAP7 has one extraction rule set. Sign-off extracts the block once
-and reads the same file at SS, TT and FF. On run r21 the hand-off SPEF was equal to sign-off's extraction at
+and reads the same file at SS, TT and FF. On run r22 the hand-off SPEF was equal to sign-off's extraction at
 all three corners byte for byte apart from its date line, so you can read ``mrf_engine.spef`` at every corner.
 
 The committed constraints count the port budgets from the mean clock arrival at the registers through a helper
 of the sign-off tool. The hand-off SDC files are the same constraints read on the final layout with all three
 corners loaded and written out again, so every port delay names its reference register pin and no helper is
-needed. They belong to the database they were written from. The files of run r21 were not read back against
-sign-off, so their slack was not re-measured on run r21. When this was done on run r18, the functional file gave
+needed. They belong to the database they were written from. The files of run r22 were not read back against
+sign-off, so their slack was not measured on run r22. When this was done on run r18, the functional file gave
 the same setup and hold slack at SS as sign-off, and the shift file 0.4 ps more setup slack, because its
 reference register is chosen for the three corners together and sign-off chooses one for each corner. Sign-off of
-run r21 reads +5.1 ps of setup and +18.6 ps of hold slack at SS in the functional mode, and 6,173.4 ps of setup
+run r22 reads +5.1 ps of setup and +14.4 ps of hold slack at SS in the functional mode, and 6,276.3 ps of setup
 slack in scan shift.
 
 Note these properties of the timing models:
@@ -84,7 +85,7 @@ Outline and pins
 The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, and its abstract blocks every layer over
 the outline, so no chip wire may cross it. Every bus is in bit
 order, bit 0 at the south end of the west and east edges and at the west end of the north and south edges.
-Positions are from the abstract of run r21 (``mrf_engine.lef``).
+Positions are from the abstract of run r22 (``mrf_engine.lef``), which is equal to run r21's.
 
 .. list-table::
    :header-rows: 1
@@ -131,17 +132,17 @@ Clock
 -----
 
 ``clk`` is the only clock. Inside the block it reaches 13,573 registers, 402 clock gates and the 15 clock pins
-of the nine SRAM macros (the project's clock report, run r21). Balance your tree so that the logic that talks to
-the engine is clocked at the engine's mean insertion delay after the edge at the ``clk`` pin. The port budgets
-below count from that point.
+of the nine SRAM macros (``make clock-report`` on the final database of run r22). Balance your tree so that the
+logic that talks to the engine is clocked at the engine's mean insertion delay after the edge at the ``clk`` pin.
+The port budgets below count from that point.
 
 Insertion delay is given in two forms. The models and the summary measure from an ideal edge at the pin. Sign-off
 drives ``clk`` through a ``BUFx2_ASAP7_75t_L``, as it drives every input, and its mean arrival includes that
-buffer's delay into the block's root buffers. On run r21 the two means differ by 11.0 ps at SS, 7.7 ps at TT and
-5.8 ps at FF. The mean insertion is the mean over the registers of the midpoint between early and late arrival.
+buffer's delay into the block's root buffers. On run r22 the two means differ by 11.0 ps at SS, 7.7 ps at TT and
+5.7 ps at FF. The mean insertion is the mean over the registers of the midpoint between early and late arrival.
 Skew is the latest late arrival less the earliest.
 
-.. list-table:: Clock tree of run r21, in ps
+.. list-table:: Clock tree of run r22, in ps
    :header-rows: 1
 
    * - Figure
@@ -150,41 +151,40 @@ Skew is the latest late arrival less the earliest.
      - FF
      - Source
    * - mean insertion from an ideal edge at the pin
-     - 304.0
-     - 232.7
-     - 192.3
-     - hand-off summary of run r21
+     - 302.1
+     - 229.8
+     - 188.7
+     - hand-off summary of run r22
    * - earliest and latest register (late arrival)
-     - 296.6, 419.4
-     - 224.5, 333.1
-     - 183.7, 283.2
-     - hand-off summary of run r21
+     - 303.8, 363.6
+     - 229.6, 280.0
+     - 184.8, 235.6
+     - hand-off summary of run r22
    * - skew over the registers
-     - 122.8
-     - 108.6
-     - 99.5
-     - hand-off summary of run r21
+     - 59.7
+     - 50.4
+     - 50.9
+     - hand-off summary of run r22
    * - clock tree path arcs of the model, min and max
-     - 249.5, 426.6
-     - 190.1, 338.4
-     - 154.0, 288.1
-     - hand-off summary and models of run r21
+     - 250.6, 368.3
+     - 190.1, 281.4
+     - 155.2, 238.2
+     - hand-off summary and models of run r22
    * - mean arrival with the ``BUFx2`` driver
-     - 315.0
-     - 240.4
-     - 198.1
-     - sign-off ``clocks``, run r21
+     - 313.1
+     - 237.5
+     - 194.4
+     - sign-off ``clocks``, run r22
    * - furthest port register from that mean
-     - 41.5
-     - 36.6
-     - 37.3
-     - sign-off ``clocks``, run r21
+     - 25.5
+     - 26.9
+     - 27.9
+     - sign-off ``clocks``, run r22
 
-In the functional mode the furthest port register is ``u_link_rx.link_port_valid_reg`` at SS and
-``u_road.layer_road[0].u_bank.u_sram.write_data[11]_reg`` at TT and FF, all within sign-off's 44.6 ps. The
-project's clock report, which counts the scan chain ends among its 1,222 port registers and applies the
-constraints' derates, puts them within 42.2 ps of the mean at SS, 36.5 ps at TT and 33.3 ps at FF (run r21,
-``runs/r21_final.clock.txt``).
+In the functional mode the furthest port register is ``u_road.layer_road[0].u_bank.u_sram.write_data[12]_reg``
+at all three corners, well within sign-off's 44.6 ps. The project's clock report, which counts the scan chain ends
+among its 1,222 port registers and applies the constraints' derates, puts them within 25.3 ps of the mean at SS,
+20.5 ps at TT and 23.2 ps at FF (``make clock-report`` on the final database of run r22).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -200,7 +200,7 @@ The tables give what the models require, as the worst bit of each bus, in ps aft
 "hold". The figures carry no OCV derate and no uncertainty (27 ps setup and 8 ps hold in the functional mode).
 ``mrf_engine.timing.txt`` gives the same figures with the budget and margin of each bus.
 
-.. list-table:: Inputs, hand-off summary of run r21, ps after the edge at ``clk``
+.. list-table:: Inputs, hand-off summary of run r22, ps after the edge at ``clk``
    :header-rows: 1
 
    * - Bus
@@ -213,65 +213,65 @@ The tables give what the models require, as the worst bit of each bus, in ps aft
      - Hold FF
    * - ``stub_data``
      - 400
-     - 969.6
-     - 973.3
-     - 972.7
-     - 214.0
-     - 175.3
-     - 155.1
+     - 989.5
+     - 989.4
+     - 983.7
+     - 214.1
+     - 175.5
+     - 151.3
    * - ``stub_valid``, ``stub_sof``, ``stub_event``
      - 400
-     - 1020.7
-     - 1007.9
-     - 995.2
-     - 194.1
-     - 162.3
-     - 142.2
+     - 1039.0
+     - 1022.4
+     - 1007.7
+     - 203.6
+     - 169.9
+     - 149.4
    * - ``cand_data``
      - 400
-     - 994.5
-     - 994.1
-     - 989.7
-     - 196.2
-     - 165.6
-     - 145.9
+     - 990.6
+     - 989.2
+     - 984.3
+     - 190.6
+     - 156.5
+     - 138.0
    * - ``cand_valid``
      - 400
-     - 936.6
-     - 944.7
-     - 945.2
-     - 171.2
-     - 153.1
-     - 143.0
+     - 962.0
+     - 960.3
+     - 955.8
+     - 194.9
+     - 158.5
+     - 138.6
    * - ``pt_in``
      - 356
-     - 985.1
-     - 989.3
-     - 985.4
-     - 203.3
-     - 168.2
-     - 149.8
+     - 977.7
+     - 981.8
+     - 977.8
+     - 198.7
+     - 162.9
+     - 141.6
    * - ``rst_n``
      - 400
-     - 1038.3
-     - 1029.1
-     - 1019.4
-     - 196.2
-     - 166.0
-     - 153.1
+     - 1039.6
+     - 1022.2
+     - 1007.4
+     - 192.3
+     - 157.0
+     - 139.9
    * - ``scan_in``
      - 400
-     - 929.8
-     - 960.7
-     - 967.4
-     - 235.8
-     - 175.2
-     - 149.5
+     - 1004.3
+     - 986.1
+     - 966.3
+     - 254.1
+     - 191.7
+     - 160.0
 
 A row of several ports gives the worst of them. Against the budgets of the same run, the least setup margin is
-225.8 ps (``scan_in`` at SS) and the least hold margin 37.2 ps (``stub_data`` at FF).
+259.9 ps (``cand_valid`` at SS) and the least hold margin 28.7 ps (``scan_in`` at FF).
 
-.. list-table:: Outputs at 4 fF, hand-off summary of run r21, ps after the edge at ``clk``
+.. list-table:: Outputs at 4 fF, hand-off summary of run r22, ps after the edge at ``clk``
    :header-rows: 1
 
    * - Bus
@@ -284,46 +284,46 @@ A row of several ports gives the worst of them. Against the budgets of the same 
      - Earliest FF
    * - ``rc_data``
      - 445
-     - 502.6
-     - 361.4
-     - 282.1
-     - 420.2
-     - 309.1
-     - 245.8
+     - 505.8
+     - 364.7
+     - 285.4
+     - 426.5
+     - 314.5
+     - 250.0
    * - ``rc_valid``
      - 445
-     - 441.5
-     - 326.1
-     - 259.1
-     - 440.8
-     - 325.4
-     - 258.6
+     - 440.9
+     - 324.7
+     - 257.2
+     - 440.1
+     - 324.0
+     - 256.6
    * - ``pt_out``
      - 400
-     - 540.4
-     - 382.9
-     - 294.0
-     - 410.1
-     - 302.1
-     - 239.3
+     - 584.7
+     - 410.4
+     - 311.4
+     - 412.8
+     - 304.1
+     - 240.9
    * - ``mon_stub_drop``, ``mon_link_error``
      - 445
-     - 577.1
-     - 412.0
-     - 317.3
-     - 458.8
-     - 346.8
-     - 282.2
+     - 594.4
+     - 421.9
+     - 324.3
+     - 431.9
+     - 320.8
+     - 256.8
    * - ``scan_out``
      - 445
-     - 697.6
-     - 528.3
-     - 430.4
-     - 453.3
-     - 333.1
-     - 264.9
+     - 680.5
+     - 508.8
+     - 410.3
+     - 453.7
+     - 333.8
+     - 265.3
 
-The least output margin is 52.4 ps (``scan_out`` at SS) and the least hold margin 47.0 ps (``pt_out`` at FF),
+The least output margin is 67.6 ps (``scan_out`` at SS) and the least hold margin 52.2 ps (``pt_out`` at FF),
 both from the models' late arcs. ``scan_en`` has no functional arc. It is held low in the functional mode and
 has the 3 ns budget of the scan shift mode.
 
@@ -336,7 +336,7 @@ an inverting output, so a bit put on ``scan_in[i]`` before rising edge n appears
 n + L - 1, inverted when the chain length L is odd. ``mrf_engine.scan_chains.txt`` lists each chain in shift
 order.
 
-.. list-table:: Scan chains of run r21 (``mrf_engine.scan_chains.txt``)
+.. list-table:: Scan chains of run r22 (``mrf_engine.scan_chains.txt``)
    :header-rows: 1
 
    * - Chains
@@ -351,7 +351,7 @@ order.
 
 ``scan_en`` forces every clock gate open and every SRAM chip enable off, so a shift never writes a table. The
 capture cycles can still write one, so the tables are undefined after any scan operation and must be loaded
-again after the reset that follows it. ``make scan-shift`` shifted every chain of the final netlist of run r21
+again after the reset that follows it. ``make scan-shift`` shifted every chain of the final netlist of run r22
 with these lengths and inversions, with no SRAM enable active in any shift cycle.
 
 Reset and first accesses
@@ -402,9 +402,9 @@ Power
 
 The supply is one VDD and VSS pair. M1 and M2 followpin rails are tied through M5 straps to an M8 mesh (0.6 um
 straps, a pair every 3.6 um), which meets vertical M9 straps of 1.6 um, a pair every 10.8 um. The abstract of
-run r21 has 19 VDD and 20 VSS straps on M9. The SRAMs are fed by their own M5 grid up to M8.
+run r22 has 19 VDD and 20 VSS straps on M9. The SRAMs are fed by their own M5 grid up to M8.
 
-The drop analysis of run r21 assumed bumps directly over the block, each rail on a 50 um pitch in both
+The drop analysis of run r22 assumed bumps directly over the block, each rail on a 50 um pitch in both
 directions, with a 16 um pad. Each bump feeds the mesh at points 3 um apart on every M9 strap of its rail under
 the pad. Positions are from the block's lower left corner. If you place an engine mirrored, mirror the bumps
 with it, because the drop figures hold only for these positions.
@@ -423,30 +423,29 @@ with it, because the drop figures hold only for these positions.
      - 33.78, 83.78, 133.78
 
 The column at x = 48.35 um lies over the stub banks and the one at 98.35 um over the coefficient tables. The
-specification gives the block 3% of the supply on each rail, from the bumps to the cells, and run r21 uses 1.73%
-of it on VDD and 1.31% on VSS. The drops of the levels add. The drop ahead of the bumps, in the package and in
+specification gives the block 3% of the supply on each rail, from the bumps to the cells, and run r22 uses 1.81%
+of it on VDD and 1.30% on VSS. The drops of the levels add. The drop ahead of the bumps, in the package and in
 the chip's own distribution, is not part of the block's share and must fit in the chip's budget together with it.
 
-.. list-table:: Static drop and power at TT (0.7 V), sign-off ``ir`` and ``power`` of run r21
+.. list-table:: Static drop and power at TT (0.7 V), sign-off ``ir`` and ``power`` of run r22
    :header-rows: 1
 
    * - Figure
      - Value
    * - drop on VDD
-     - 1.73% (12.1 mV), worst at ``clkbuf_2_1__f_u_road.u_word0_gate.gated_clk_split1`` (x = 10.3 um,
-       y = 113.1 um)
+     - 1.81% (12.7 mV), worst at ``macro_clock_3`` (x = 36.9 um, y = 120.2 um)
    * - drop on VSS
-     - 1.31% (9.15 mV), worst at ``macro_clock_7`` (x = 36.9 um, y = 86.4 um)
+     - 1.30% (9.1 mV), worst at ``macro_clock_7`` (x = 36.9 um, y = 86.4 um)
    * - total power at sustained traffic
-     - 60.2 mW
+     - 60.0 mW
    * - clock tree
-     - 11.9 mW
+     - 12.0 mW
    * - registers
      - 14.2 mW
    * - SRAM macros
      - 15.3 mW, of which 13.5 mW is the assumed 1.5 mW for each of the nine
    * - other logic
-     - 18.7 mW
+     - 18.4 mW
    * - leakage, included above
      - 1.4 mW
 
@@ -465,16 +464,17 @@ Latency and throughput
      - Source
    * - candidate interval, sustained
      - 2 cycles
-     - sign-off's bench check, run r21
+     - sign-off's bench check, run r22
    * - latency from candidate beat to refined candidate
      - 29 cycles for every candidate (no spread)
-     - sign-off's bench check, run r21
+     - sign-off's bench check, run r22
    * - stage balance, routed
-     - 1 of 38 stages under the floor, ``out_format`` at 757.0 ps against 781.7 ps
-     - ``make stage-report`` on run r21, runs/r21_final.stage.txt
+     - 2 of 38 stages under the floor, ``link_decode`` at 722.7 ps and ``out_format`` at 761.6 ps against
+       765.4 ps
+     - ``make stage-report`` on the final database of run r22
    * - registers cloned by the clone stage and the clock stage
      - 327 clones of 213 datapath registers, none above 32 sinks on the routed netlist
-     - run r21, runs/r21_layout.clones.csv, and the final stage's fanout check
+     - hand-off clone list and the final stage's fanout check, run r22
 
 The clone list also names three reset registers, which are not cloned, and lists ``extrap_predict_valid_reg``
 twice, once for each stage that cloned it. The latency is fixed, so you can align the refined candidates of the
@@ -492,42 +492,46 @@ macro. The power, and the IR drop that follows from it, are therefore estimates 
 Open items
 ----------
 
-These items stand in ``signoff/pending`` with run r21's figures and may change what you see at the ports.
-Sign-off of run r21 ended in SIGNOFF FAIL with 25 checks passed. Its two failures were the pending rows of run
-r18's data slew and port registers, which no check failed any more. Run r21 has no data pin over 320 ps at any
-corner and no functional port register over 44.6 ps from the mean arrival, so both rows were removed. Run again on
-the same database with ``--only electrical,clocks``, sign-off gave PASS for ``electrical`` and OPEN for
-``clocks``. No full sign-off run followed, so the OPEN verdict of the whole block is inferred from the two runs.
+These items stand in ``signoff/pending`` with run r22's figures and may change what you see at the ports.
+Sign-off of run r22 ended in SIGNOFF FAIL with 26 checks passed, ``routing`` failing and ``rtl`` open. ``routing``
+failed on one router marker and on the pending row written for it, because the row named the check item
+``rules`` while sign-off names it ``rules/Lef58EolKeepOut/M4``. The row is now keyed ``rules/*``, and a second
+sign-off run on the same layout with that key gave SIGNOFF OPEN, with 26 checks passed and ``rtl`` and ``routing``
+open. Every other check passed, ``clocks`` among them. The slowest clock pin reads
+47.65 ps at TT (``u_refit_chain.refit1.out_valid_reg``), so no clock pin is over the 60 ps limit any more, and the
+clock slew row was removed from the pending list before sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run r21)
+     - Figure (run r22)
      - Effect at the chip
-   * - clock slew
-     - 63.17 ps at TT against 60 ps on 5 of 13,573 clock pins, worst
-       ``u_road.u_writer.bank[5].lane_queue[2].stub_queue_read_reg_clone2/CLK`` (sign-off ``clocks``)
-     - none at the ports
+   * - router marker
+     - 1 Lef58EolKeepOut marker on M4 between ``net10196`` and ``u_road.layer_road[1].read_data[63]`` at
+       x = 56.96 um, y = 29.99 um, at that SRAM's pin column (sign-off ``routing``)
+     - none at the ports. Sign-off's ``drc`` check passed on the same layout
    * - clock tree against the plan
-     - 340.9 ps mean and 432.3 ps latest late arrival at SS against 300 ps, skew 122.8 ps against 30 ps, port
-       registers up to 42.2 ps at SS, 36.5 ps at TT and 33.3 ps at FF against 30 ps (with the ``BUFx2`` driver
-       and the constraints' derates, ``make clock-report``)
+     - 338.5 ps mean and 376.6 ps latest late arrival at SS against 300 ps, skew 59.7 ps against 30 ps (with the
+       ``BUFx2`` driver and the constraints' derates, ``make clock-report``). The port registers, at 25.3 ps at
+       SS, 20.5 ps at TT and 23.2 ps at FF, now meet the plan's 30 ps
      - the chip's tree must reach the insertion delay in the clock table
    * - stage balance
-     - 1 of 38 stages under the floor (``out_format`` at 757.0 ps against 781.7 ps)
+     - 2 of 38 stages under the floor (``link_decode`` at 722.7 ps and ``out_format`` at 761.6 ps against
+       765.4 ps, ``make stage-report``)
      - none at the ports
    * - placed cells
-     - 88,873 against about 50,000 planned, of which 7,028 are hold buffers (the plan corrects its estimate to
-       about 90,000)
+     - 87,529 against about 50,000 planned, of which 5,859 are hold buffers (the plan corrects its estimate to
+       about 90,000, sign-off ``placement``)
      - none at the ports
    * - candidates without data at the full rate
      - 2 to 9 of the 252 candidates of an event (testbench run ``event_edge``, which sign-off's bench check of
-       run r21 passed)
+       run r22 passed)
      - the track finder sees ``no_data`` on those candidates
    * - rtl equivalence check
      - 64 of 13,910 register next states reported as differing, listed as a fault of the check, with
-       ``make rtl-lockstep`` on the final netlist (3,123 cycles, 727 refined candidates, no mismatch) in its place
+       ``make rtl-lockstep`` on the final netlist of run r22 (3,123 cycles, 727 refined candidates, no mismatch)
+       in its place
      - none at the ports
 
 The clock tree, the port timing and the slew figures will change with the next layout run. Take them again from

@@ -168,3 +168,35 @@ stage report fail against the plan, both listed. Each broken twin failed as it m
 Eight judged stages now take longer than the period (stub_count 943.6, stub_write 931.3, bank_check 918.5,
 stub_queue 908.5, refit2_s2 900.2, refit1_s2 899.6, score_mask 897.8 and refit1_s4 897.0 ps) and close on clock
 skew, so the floor rose above link_decode as well.
+
+Second sign-off run and hand-off
+--------------------------------
+
+With the row keyed ``routing:rules/*``, ``signoff run signoff/mrf_engine.toml -j 8 --record --out
+build/signoff/rerun`` on the same final database, side by side with the own checks, took 2,199 s:
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 1378 s
+   OPEN  routing      5 of 6 items passed, 2092 s
+   PASS  clocks       10 of 10 items passed, 2199 s
+   SIGNOFF OPEN mrf_engine (not signed off): 26 passed; open: rtl, routing; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Its figures equal the first run's, and ``runs/signoff.csv`` is the file it recorded. ``make handoff`` then wrote
+the 13 files of the hand-off into ``build/mrf_engine/handoff/``. Its timing summary is kept as
+``runs/r22_handoff.timing.txt``, the stage and clock reports as ``runs/r22_final.stage.txt`` and
+``runs/r22_final.clock.txt``, and the clone list as ``runs/r22_layout.clones.csv``. The hand-off LEF and clone
+list are byte for byte those of run r21.
+
+Not done or not checked
+-----------------------
+
+* The routing marker is not cleared. A route confined to its two nets needs an ECO stage that does not start a
+  detailed route of the whole block.
+* The ``route_repair`` stage's log ends with ``worst slack max -900.1`` after its hold and slew swaps, where run
+  r21's read +5.1 ps. A fresh single-corner session on its database with the extracted parasitics read +5.1 ps at
+  SS, as did the final stage and sign-off, so the stage's own last report is wrong. Its cause was not traced.
+* The handoff SDC files were not read back against sign-off on this run.
+* The release run was one clone and one empty ``build/``, but not one make invocation at one commit, for the
+  reasons above.

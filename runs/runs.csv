@@ -41,3 +41,4 @@ r21_route_detail,bbb3126,detailed route,-9.4,,,,0,,,eight router passes in 240 m
 r21_final,bbb3126,final,5.1,,0.8,0,0,13040,88873,sign-off: SIGNOFF FAIL with 25 passed (clocks and electrical on two pending rows that nothing failed any more; clock slew 63.17 ps on 5 pins at TT; rtl open); 18 threshold swaps; no datapath register above 32 sinks; clock 340.9 ps mean and 122.8 ps skew at SS extracted; port registers within 42.2/36.5/33.3 ps at SS/TT/FF; 1 stage under the floor,7028
 r22_route_global,2d50eb1,global route,0.2,0.0,12.0,0,,,,release run; global_route -resistance_aware; setup -23.3 ps before repair (r21 -126.1); M2 53.5% M3 45.9% M6 19.6% M7 10.5%; 133 hold buffers added (5859 instances named hold* in the database); 2385 s,5859
 r22_route_detail,2d50eb1,detailed route,-28.6,,,,1,,,release run; eight router passes in 212 min on 14 threads (14499 2022 1309 24 8 8 1 1 markers); one Lef58EolKeepOut left; setup from the flow extraction before 55 threshold swaps (+5.1 ps after); clock 338.5 ps mean and 59.7 ps skew at SS extracted; port registers within 25.3/20.5/23.2 ps,
+r22_final,2d50eb1,final,5.1,,2.2,0,1,12927,87529,release run; sign-off: SIGNOFF FAIL with 26 passed (routing on one Lef58EolKeepOut marker and its mis-keyed pending row; rtl open); rerun with the row keyed by item: SIGNOFF OPEN (rtl and routing open); clock 338.5 ps mean and 59.7 ps skew at SS extracted; port registers within 25.3/20.5/23.2 ps; clock slew 47.65 ps at TT; 2 stages under the floor,5859

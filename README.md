@@ -19,7 +19,8 @@ of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chi
 signoff` from a fresh clone and an empty `build/`, with the flow of commit `2d50eb1`, which routes globally with
 layer resistance weighed. Its sign-off run gave SIGNOFF FAIL with 26 checks passed: `routing` failed on one
 router marker (a Lef58EolKeepOut on M4 beside an SRAM's pins) and on its pending row, whose key named the check
-item wrongly, and `rtl` stayed open on its 64 folded registers. Setup (+5.1 ps) and hold (+2.2 ps) pass at every
+item wrongly, and `rtl` stayed open on its 64 folded registers. With the row keyed by its item, a second full
+sign-off run on the same layout gave **SIGNOFF OPEN** with 26 checks passed and `rtl` and `routing` open. Setup (+5.1 ps) and hold (+2.2 ps) pass at every
 corner in both modes, and `clocks` now passes, with the clock slew down from 63.17 to 47.65 ps at TT and the skew
 halved. DRC, LVS, IR drop, power, the bench, coverage, mutants, gate simulation and `equiv` pass. What is open is
 listed in [signoff/pending](signoff/pending): the routing marker, the `rtl` check's fault, and the project's own
@@ -54,6 +55,17 @@ below name their run.
 | Scan chains | 16, shifted through | run r22: 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `2d50eb1`, run r22, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `2d50eb1`, run r22 (sign-off `gatesim`) |
 | Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `2d50eb1`, run r22 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its layout is run r22's, built by `make signoff` from a fresh clone with an empty
+`build/` and the flow of commit `2d50eb1` (the record says how the checkout moved forward while it ran). The
+commits up to the tag change the documents, the records, the pending list and the diagnostic script
+`scripts/clock_wire_delays.tcl`, and leave every stage input as it was in `2d50eb1`. Signed off by `signoff run`:
+nothing, since its verdict is SIGNOFF OPEN. Open and listed with their figures in `signoff/pending`: one router
+marker, the `rtl` check's 64 folded registers (a fault of the check, with `make rtl-lockstep` in its place), the
+plan's clock insertion and skew, the placed cell count, the stage balance and the full-rate candidates. `make
+handoff` writes the 13 files of the hand-off described in [doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
