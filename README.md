@@ -61,9 +61,9 @@ below name their run.
 Release 1.0 is the tag `v1.0`. Its layout is run r22's, built by `make signoff` from a fresh clone with an empty
 `build/` and the flow of commit `2d50eb1` (the record says how the checkout moved forward while it ran). The
 commits up to the tag change the documents, the records, the pending list and the diagnostic script
-`scripts/clock_wire_delays.tcl`, and leave every stage input as it was in `2d50eb1`. Signed off by `signoff run`:
-nothing, since its verdict is SIGNOFF OPEN. Open and listed with their figures in `signoff/pending`: one router
-marker, the `rtl` check's 64 folded registers (a fault of the check, with `make rtl-lockstep` in its place), the
+`scripts/clock_wire_delays.tcl`, and leave every stage input as it was in `2d50eb1`. Nothing is signed off, since
+the verdict is SIGNOFF OPEN, although 26 checks pass. Open and listed with their figures in `signoff/pending`: one
+router marker, the `rtl` check's 64 folded registers (a fault of the check, with `make rtl-lockstep` in its place), the
 plan's clock insertion and skew, the placed cell count, the stage balance and the full-rate candidates. `make
 handoff` writes the 13 files of the hand-off described in [doc/integration.rst](doc/integration.rst).
 
@@ -86,8 +86,8 @@ machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a si
 `3571e81` in 13 minutes, at commit `432c1c5` in 14 minutes (with the changed synthesis script: 73,537 cells), at commit `b0ead93`
 in 14 minutes while detailed routing shared the machine, at commit `673f308` in 15 minutes while a detailed
 route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, at commit
-`e89e6a2` in 23 minutes while a sign-off run shared it, and at commit `6bbccb7` in 20 minutes while the global
-route of run r22 shared it.
+`e89e6a2` in 23 minutes while a sign-off run shared it, at commit `6bbccb7` in 20 minutes while the global
+route of run r22 shared it, and at the tag `v1.0` (`7d682b9`) in 19 minutes.
 
 ## Building
 
