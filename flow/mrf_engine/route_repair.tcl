@@ -124,8 +124,94 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Shorten the longest flop-to-flop paths
+# The stage rule holds every judged stage within a fifth of the period of the
+# slowest, and the lane-queue stages reached 944 ps of data delay on clock
+# skew (run r22) against 723 ps for link_decode. Each round takes the paths
+# from a flop whose data delay, the arrival less the launch clock's, exceeds
+# the target, and swaps their slowest LVT and RVT cells, the launching flop
+# included, to SLVT twins until the expected gain covers the excess. A cell
+# moves only when the hold slack through it keeps a margin. The points of
+# every path are read first, since a slack query frees the paths found.
+set route_repair_path_target_ps 880
+
+# Expect a small share of a cell's delay back from its SLVT twin
+# Set low, a round swaps more cells than it may need, so fewer rounds of path
+# search are spent.
+set route_repair_gain {R 0.2 L 0.08}
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    lappend flops $cell
+  }
+}
+for {set round 1} {$round <= 10} {incr round} {
+  set long_paths {}
+  set worst 0
+  foreach path_end [find_timing_paths -from $flops -path_delay max -scenes $setup_corner \
+      -group_path_count [expr {2 * [llength $flops]}] -endpoint_path_count 1 -slack_max 150] {
+    set launch [expr {([$path_end target_clk_delay] - [$path_end clk_skew]) * 1e12}]
+    set delay [expr {[$path_end data_arrival_time] * 1e12 - $launch}]
+    set worst [expr {max($worst, $delay)}]
+    if {$delay <= $route_repair_path_target_ps} {
+      continue
+    }
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        lappend stages [list $pin [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    lappend long_paths [list [expr {$delay - $route_repair_path_target_ps}] $stages]
+  }
+
+  set moves [dict create]
+  foreach long_path $long_paths {
+    lassign $long_path excess stages
+    set cells {}
+    foreach stage $stages {
+      lassign $stage pin cell_delay
+      set inst [get_cells -of_objects $pin]
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> stem flavor]} {
+        lappend cells [list $inst $pin $stem [expr {$cell_delay * [dict get $route_repair_gain $flavor]}]]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 3 $cells] {
+      if {$excess <= 0} {
+        break
+      }
+      lassign $entry inst pin stem gain
+      set name [get_full_name $inst]
+      if {![dict exists $moves $name]} {
+        set twin [get_lib_cells -quiet */${stem}SL]
+        if {[llength $twin] == 0 || [get_property $pin slack_min] < $route_repair_hold_keep_ps} {
+          continue
+        }
+        dict set moves $name [list $inst [lindex $twin 0]]
+      }
+      set excess [expr {$excess - $gain}]
+    }
+  }
+  dict for {name move} $moves {
+    replace_cell {*}$move
+  }
+  puts [format "route_repair: path round %d, %d paths over %d ps (longest %.1f ps), %d cells moved to SLVT" \
+    $round [llength $long_paths] $route_repair_path_target_ps $worst [dict size $moves]]
+  if {[dict size $moves] == 0} {
+    break
+  }
+}
+
+# Report the slack by path search
+# After replace_cell, report_worst_slack read -900.1 ps and report_tns -6262.4 ps
+# on run r22 where every path query read +5.1 ps and no path failed, so its
+# incremental tally is not used after the swaps.
+report_checks -path_delay max -format slack_only -digits 1
+report_checks -path_delay min -format slack_only -digits 1
 stage_mark repaired
 
 # Check that every cell kept its size and place
