@@ -1,0 +1,322 @@
+# mrf_engine route of the nets left on markers
+
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/stage.tcl
+source $root/scripts/route_fix_checks.tcl
+
+# Route the scratch copy on six threads
+# It routes a few nets among held wiring, so more threads gain little.
+set thread_count 6
+stage_begin 5_5_route_fix
+set work_dir $build_dir/route_fix
+file delete -force $work_dir $build_dir/5_5_route_fix.violations $build_dir/5_5_route_drc.rpt
+file mkdir $work_dir
+
+# Read the markers of the detailed route and of the ECO route
+# The ECO route writes its report only when it clones a register, so its
+# report counts only when it is newer than the detailed route's.
+set reports [list $build_dir/5_2_route_drc.rpt]
+set eco_report $build_dir/5_4_route_drc.rpt
+if {[file exists $eco_report] && [file mtime $eco_report] > [file mtime [lindex $reports 0]]} {
+  lappend reports $eco_report
+}
+set markers {}
+foreach report $reports {
+  if {![file exists $report]} {
+    stage_fail "no marker report $report"
+  }
+  if {[catch {route_markers $report} found]} {
+    stage_fail $found
+  }
+  puts "route_fix: [llength $found] markers in [file tail $report]"
+  lappend markers {*}$found
+}
+
+read_db $build_dir/5_4_route_eco.odb
+set block [ord::get_db_block]
+
+# Nothing to clear leaves the database as it is
+if {[llength $markers] == 0} {
+  set handle [open $build_dir/5_5_route_fix.violations w]
+  puts $handle 0
+  close $handle
+  puts "route_fix: no marker, database unchanged"
+  write_db $build_dir/5_5_route_fix.odb
+  exit
+}
+
+# Pick the nets to route again
+# A net without wires, such as one that holds only a macro pin, is held as
+# it is. Every marker needs at least one routed net of its own.
+set routed_names {}
+foreach marker $markers {
+  set picked 0
+  foreach source [dict get $marker sources] {
+    if {![string match net:* $source]} {
+      continue
+    }
+    set name [string range $source 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      stage_fail "marker net $name is not in 5_4_route_eco.odb"
+    }
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      puts "route_fix: $name is held"
+      continue
+    }
+    if {$name ni $routed_names} {
+      lappend routed_names $name
+    }
+    set picked 1
+  }
+  if {!$picked} {
+    stage_fail "the [dict get $marker type] marker on [dict get $marker layer] at [dict get $marker box] names\
+      no routed signal net"
+  }
+}
+puts "route_fix: [llength $routed_names] nets to route again: [join $routed_names {, }]"
+
+# Write the scratch copy and its net list
+write_def $work_dir/scratch.def
+set handle [open $work_dir/nets.txt w]
+puts $handle [join $routed_names \n]
+close $handle
+
+# Route them in a second session
+# The scratch session holds every other net as special wiring, which the
+# router leaves as it is, since a plain detailed route of the routed block
+# reroutes every net. It reads the block from DEF because, in sign-off's
+# closing guide (section ECOs), the router crashed on held nets made from
+# the .odb.
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set scratch_log $build_dir/logs/5_5_route_fix_scratch.log
+set scratch_start [clock seconds]
+set failed [catch {exec env ROUTE_FIX_THREADS=$thread_count $openroad -no_init -exit -threads $thread_count \
+  $root/flow/mrf_engine/route_fix_scratch.tcl > $scratch_log 2>@1} message]
+set scratch_seconds [expr {[clock seconds] - $scratch_start}]
+puts [exec tail -5 $scratch_log]
+if {$failed} {
+  stage_fail "the scratch route failed after $scratch_seconds s, see $scratch_log"
+}
+puts "route_fix: scratch route done in $scratch_seconds s"
+
+# Check the scratch route's markers
+if {![file exists $build_dir/5_5_route_fix.violations]} {
+  stage_fail "the scratch route wrote no marker count"
+}
+set handle [open $build_dir/5_5_route_fix.violations]
+set violations [string trim [read $handle]]
+close $handle
+if {[catch {route_markers $build_dir/5_5_route_drc.rpt} left]} {
+  stage_fail $left
+}
+if {![string is integer -strict $violations] || $violations != [llength $left]} {
+  stage_fail "the scratch route counts '$violations' markers, its report holds [llength $left]"
+}
+if {$violations > 0} {
+  stage_fail "$violations markers left after the scratch route, see 5_5_route_drc.rpt"
+}
+
+# Read the rule that follows a path's opcode, if any
+proc path_rule {decoder} {
+  if {[$decoder peek] != $odb::dbWireDecoder_RULE} {
+    return ""
+  }
+  $decoder next
+  return [[[$decoder getRule] getNonDefaultRule] getName]
+}
+
+# Read a wire's opcodes as text, with its centerline length
+# Patches are read from the wire's data words, since the decoder gives
+# their offsets to C++ only.
+proc wire_text {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  set length 0
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend text [list path [[$decoder getLayer] getName] [$decoder getWireType] \
+          [path_rule $decoder]]
+        set previous {}
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        lappend text [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] \
+          [$decoder getWireType] [path_rule $decoder]]
+        set previous {}
+      } \
+      $odb::dbWireDecoder_POINT {
+        set point [$decoder getPoint]
+        lappend text [list point [$decoder getJunctionId] {*}$point]
+        if {$previous ne ""} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+            + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [$decoder getPoint_ext]
+        lappend text [list point_ext [$decoder getJunctionId] {*}$point]
+        if {$previous ne ""} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+            + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous [lrange $point 0 1]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend text [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend text [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set word 0} {$word < 4} {incr word} {
+          lappend offsets [$wire getData [expr {$index + $word}]]
+        }
+        lappend text [list rect {*}$offsets]
+      } \
+      default {
+        error "opcode $opcode"
+      }
+  }
+  return [list $text $length]
+}
+
+# Copy a wire into a net of this block
+# Layers, rules and vias are found by name. A via that only the scratch block
+# holds is copied into this one. Junctions are mapped to the new wire's own.
+proc copy_wire {source_wire net} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $source_wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION {
+        set layer [$tech findLayer [[$decoder getLayer] getName]]
+        set type [$decoder getWireType]
+        if {$opcode == $odb::dbWireDecoder_JUNCTION} {
+          set junction [dict get $junctions [$decoder getJunctionValue]]
+        }
+        set rule_name [path_rule $decoder]
+        set rule NULL
+        if {$rule_name ne ""} {
+          set ndr [$block findNonDefaultRule $rule_name]
+          if {$ndr eq "NULL"} {
+            error "no rule $rule_name"
+          }
+          set rule [$ndr getLayerRule $layer]
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+          if {$rule eq "NULL"} {
+            $encoder newPath $layer $type
+          } else {
+            $encoder newPath $layer $type $rule
+          }
+        } else {
+          if {$rule eq "NULL"} {
+            $encoder newPath $junction $type
+          } else {
+            $encoder newPath $junction $type $rule
+          }
+        }
+      } \
+      $odb::dbWireDecoder_POINT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        set name [[$decoder getTechVia] getName]
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          error "no technology via $name"
+        }
+        dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+      } \
+      $odb::dbWireDecoder_VIA {
+        set source_via [$decoder getVia]
+        set via [$block findVia [$source_via getName]]
+        if {$via eq "NULL"} {
+          set via [odb::dbVia_copy $block $source_via]
+          puts "route_fix: via [$source_via getName] copied"
+        }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set word 0} {$word < 4} {incr word} {
+          lappend offsets [$source_wire getData [expr {$index + $word}]]
+        }
+        $encoder addRect {*}$offsets
+      } \
+      default {
+        error "opcode $opcode, which the copy does not handle"
+      }
+  }
+  $encoder end
+  return $wire
+}
+
+# Note every wire before the splice
+write_def $work_dir/before.def
+
+# Splice the new wires in place of the old
+set scratch_db [odb::dbDatabase_create]
+odb::read_db $scratch_db $work_dir/routed.odb
+set scratch_block [[$scratch_db getChip] getBlock]
+set lengths {}
+foreach name $routed_names {
+  set net [$block findNet $name]
+  set scratch_wire [[$scratch_block findNet $name] getWire]
+  lassign [wire_text [$net getWire]] old_text old_length
+  odb::dbWire_destroy [$net getWire]
+  if {[catch {copy_wire $scratch_wire $net} message]} {
+    stage_fail "copying the wire of $name: $message"
+  }
+  lassign [wire_text $scratch_wire] scratch_text new_length
+  lassign [wire_text [$net getWire]] copy_text
+  if {$copy_text ne $scratch_text} {
+    stage_fail "the copied wire of $name differs from the scratch route's"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "route_fix: %s %.3f um before, %.3f um after, %d opcodes" $name [expr {double($old_length) / $dbu}] \
+    [expr {double($new_length) / $dbu}] [llength $copy_text]]
+}
+stage_mark spliced
+
+# Check that only the routed nets changed
+write_def $work_dir/after.def
+if {[catch {changed_def_nets $work_dir/before.def $work_dir/after.def} changed]} {
+  stage_fail $changed
+}
+set others {}
+foreach name $changed {
+  if {$name ni $routed_names} {
+    lappend others $name
+  }
+}
+if {[llength $others] > 0} {
+  stage_fail "[llength $others] other nets changed: [join [lrange $others 0 9] {, }]"
+}
+puts "route_fix: [llength $changed] nets changed, all of them routed again; every other net is as it was"
+
+write_db $build_dir/5_5_route_fix.odb
