@@ -32,7 +32,7 @@ define flow_run
 	echo "flow: $(1) done in $$seconds s"
 endef
 
-.PHONY: synth floorplan place-global clone place clock route-global route-detail route-repair route-eco final gds views ci-place clone-list flow-clean FORCE
+.PHONY: synth floorplan place-global clone place clock route-global route-detail route-repair route-eco route-fix final gds views ci-place clone-list flow-clean FORCE
 FORCE:
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -45,6 +45,7 @@ route-global: $(FLOW_OUT)/5_1_route_global.odb
 route-detail: $(FLOW_OUT)/5_2_route_detail.odb
 route-repair: $(FLOW_OUT)/5_3_route_repair.odb
 route-eco: $(FLOW_OUT)/5_4_route_eco.odb
+route-fix: $(FLOW_OUT)/5_5_route_fix.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -131,9 +132,16 @@ $(FLOW_OUT)/5_4_route_eco.stamp: $(FLOW_OUT)/5_3_route_repair.odb FORCE
 $(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_OUT)/5_4_route_eco.stamp
 	$(call flow_run,5_4_route_eco,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_eco.tcl)
 
+# Route again the nets left on the router's markers, every other wire held
+$(FLOW_OUT)/5_5_route_fix.stamp: $(FLOW_OUT)/5_4_route_eco.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_fix.tcl $(FLOW_DIR)/route_fix_scratch.tcl \
+	  scripts/route_fix_checks.tcl $(FLOW_OUT)/5_2_route_drc.rpt $(FLOW_OUT)/5_4_route_eco.odb
+$(FLOW_OUT)/5_5_route_fix.odb: $(FLOW_OUT)/5_5_route_fix.stamp
+	$(call flow_run,5_5_route_fix,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/route_fix.tcl)
+
 # Final database, DEF, netlist, SDC and SPEF
-$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_4_route_eco.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_4_route_eco.odb
+$(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_5_route_fix.odb FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_5_route_fix.odb
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/final.tcl)
 

@@ -6,7 +6,7 @@ foreach script {stage checks} {
 }
 stage_begin 6_final
 set ::clock_tree_built 1
-load_stage 5_4_route_eco.odb
+load_stage 5_5_route_fix.odb
 global_connect
 
 # Check the cloning rule on the routed netlist

@@ -97,11 +97,23 @@ the clock tree with scan stitching and timing repair (`make clock`), global rout
 route-global`), detailed routing (`make route-detail`), threshold swaps on the failing setup and hold paths of
 the extracted layout (`make route-repair`), clones of any datapath register left above 32 sinks on the routed
 database (`make route-eco`, which routes only when it finds one, since the clock stage clones the registers
-that drive the enables of its split clock gates), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
+that drive the enables of its split clock gates), a route of the nets left on the router's markers with every
+other wire held (`make route-fix`, see below), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
 and the abstract LEF into `build/mrf_engine/views/`. `make handoff` collects them with the GDS, the netlist, the SPEF,
 the SDC of both modes and a timing summary into `build/mrf_engine/handoff/`, as described in
 [doc/integration.rst](doc/integration.rst). A stage is rebuilt when the content of its inputs changes.
 Link `build/` to a folder of its own first if the checkout should stay small.
+
+The detailed route can end with a few markers that its own passes do not clear, and a plain detailed route of the
+routed block reroutes every net. `make route-fix` therefore routes again only the nets named on the markers of
+`5_2_route_drc.rpt`, and of `5_4_route_drc.rpt` when the routed clone stage wrote one after the detailed route. A
+net without wires, such as one that holds only an SRAM output pin, is held with the rest. The nets are routed in
+a second OpenROAD session on a DEF copy of the block, in which every other net is turned into special wiring of
+the same shapes, so the router keeps it as it keeps the power grid. Their new wires are then copied into
+`5_5_route_fix.odb`, which the final stage reads. With no marker, the database is written unchanged. The stage
+fails when the scratch session crashes, leaves a net unrouted or a marker, when a report line cannot be read, and
+when any other net's DEF record differs after the copy. Its work files stay in `build/mrf_engine/route_fix/`,
+and `make route-fix-broken` runs the report reader and the comparison on damaged copies, where they must fail.
 
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
 checks on the routed block: the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
