@@ -283,7 +283,7 @@ write_def $work_dir/before.def
 set scratch_db [odb::dbDatabase_create]
 odb::read_db $scratch_db $work_dir/routed.odb
 set scratch_block [[$scratch_db getChip] getBlock]
-set lengths {}
+set dbu [$block getDbUnitsPerMicron]
 foreach name $routed_names {
   set net [$block findNet $name]
   set scratch_wire [[$scratch_block findNet $name] getWire]
@@ -297,7 +297,6 @@ foreach name $routed_names {
   if {$copy_text ne $scratch_text} {
     stage_fail "the copied wire of $name differs from the scratch route's"
   }
-  set dbu [$block getDbUnitsPerMicron]
   puts [format "route_fix: %s %.3f um before, %.3f um after, %d opcodes" $name [expr {double($old_length) / $dbu}] \
     [expr {double($new_length) / $dbu}] [llength $copy_text]]
 }
