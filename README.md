@@ -23,8 +23,11 @@ item wrongly, and `rtl` stayed open on its 64 folded registers. With the row key
 sign-off run on the same layout gave **SIGNOFF OPEN** with 26 checks passed and `rtl` and `routing` open. Setup (+5.1 ps) and hold (+2.2 ps) pass at every
 corner in both modes, and `clocks` now passes, with the clock slew down from 63.17 to 47.65 ps at TT and the skew
 halved. DRC, LVS, IR drop, power, the bench, coverage, mutants, gate simulation and `equiv` pass. What is open is
-listed in [signoff/pending](signoff/pending): the routing marker, the `rtl` check's fault, and the project's own
-rows for the plan's clock targets, the placed cell count, the stage balance and the full-rate candidates. Figures
+listed in [signoff/pending](signoff/pending): the `rtl` check's fault, and the project's own rows for the plan's
+clock targets, the placed cell count, the stage balance and the full-rate candidates. The routing marker's row
+was removed when the route fix stage cleared the marker on a copy of run r22's routed database
+([runs/r22_route_fix.rst](runs/r22_route_fix.rst)), so run r22's own layout now fails `routing` until the flow
+is run again. Figures
 below name their run.
 
 ## Targets
