@@ -114,7 +114,9 @@ Not done or not checked
 * The scratch router judges only the rerouted nets. A marker between two held nets would not show until
   sign-off's routing check.
 * The stage's failure on an unrouted net was not provoked. Its failures on a malformed report line, on a crashed
-  scratch session and on a marker with no routed net were seen, and ``make route-fix-broken`` shows the report
-  reader and the DEF comparison failing on damaged inputs.
+  scratch session and on a marker with no routed net were seen. The report reader stopped on a copy of the
+  report whose box line lacks its layer, and the DEF comparison named ``_000000_`` alone in a copy of the
+  spliced DEF with one of its x coordinates moved by one unit. The script that made these damaged copies
+  (commit ``bad19fa``) was not kept, since the project keeps no tests of its flow scripts.
 * A path with a junction or a nondefault rule is copied by code that was tried on three clock nets of the block
   (copied into a new net and compared opcode by opcode), not on a rerouted net.

@@ -210,14 +210,3 @@ UNIT_PICTURE ?= runs/units.svg
 # Placement coloured by top-level unit, with the SRAM macros named
 unit-picture:
 	$(PYTHON) scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) --out $(UNIT_PICTURE)
-
-# Route fix checks on damaged inputs
-# They read the comparison files that the route fix stage leaves in its work
-# folder, so the stage must have run.
-
-.PHONY: route-fix-broken
-
-# The marker reader must stop on a box line without a layer, and the wire
-# comparison must name a net with one point moved
-route-fix-broken:
-	tclsh scripts/route_fix_broken.tcl $(FLOW_OUT) $(CHECKS_OUT)/route_fix_broken

@@ -115,8 +115,7 @@ a second OpenROAD session on a DEF copy of the block, in which every other net i
 the same shapes, so the router keeps it as it keeps the power grid. Their new wires are then copied into
 `5_5_route_fix.odb`, which the final stage reads. With no marker, the database is written unchanged. The stage
 fails when the scratch session crashes, leaves a net unrouted or a marker, when a report line cannot be read, and
-when any other net's DEF record differs after the copy. Its work files stay in `build/mrf_engine/route_fix/`,
-and `make route-fix-broken` runs the report reader and the comparison on damaged copies, where they must fail.
+when any other net's DEF record differs after the copy. Its work files stay in `build/mrf_engine/route_fix/`.
 
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
 checks on the routed block: the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
