@@ -274,6 +274,10 @@ A candidate beat presented in cycle c gives its refined candidate on ``rc_valid`
 c + 38. The latency is the same for every candidate. The table below lists each stage by the cycle in which its
 registers hold the candidate. Stages that the stage-balance rule exempts are marked.
 
+The table and the fixed points below are those of three passes. The block is built with two (``N_PASSES`` = 2),
+in which pass 2 is the last and takes 8 stages (c+20 to c+27), ``out_format`` holds the candidate in c+28 and
+the output port registers in c+29, so the refined candidate leaves 29 cycles after its input beat.
+
 .. list-table::
    :header-rows: 1
 
