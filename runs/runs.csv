@@ -42,3 +42,6 @@ r21_final,bbb3126,final,5.1,,0.8,0,0,13040,88873,sign-off: SIGNOFF FAIL with 25 
 r22_route_global,2d50eb1,global route,0.2,0.0,12.0,0,,,,release run; global_route -resistance_aware; setup -23.3 ps before repair (r21 -126.1); M2 53.5% M3 45.9% M6 19.6% M7 10.5%; 133 hold buffers added (5859 instances named hold* in the database); 2385 s,5859
 r22_route_detail,2d50eb1,detailed route,-28.6,,,,1,,,release run; eight router passes in 212 min on 14 threads (14499 2022 1309 24 8 8 1 1 markers); one Lef58EolKeepOut left; setup from the flow extraction before 55 threshold swaps (+5.1 ps after); clock 338.5 ps mean and 59.7 ps skew at SS extracted; port registers within 25.3/20.5/23.2 ps,
 r22_final,2d50eb1,final,5.1,,2.2,0,1,12927,87529,release run; sign-off: SIGNOFF FAIL with 26 passed (routing on one Lef58EolKeepOut marker and its mis-keyed pending row; rtl open); rerun with the row keyed by item: SIGNOFF OPEN (rtl and routing open); clock 338.5 ps mean and 59.7 ps skew at SS extracted; port registers within 25.3/20.5/23.2 ps; clock slew 47.65 ps at TT; 2 stages under the floor,5859
+r23_route_repair,d690ea8,routed repair,22.1,,2.2,,,,,continues from run r22's detailed route; threshold swaps on every flop-to-flop path over 880 ps of data delay (1032 paths to 13 in ten rounds; 1419 swaps in all against 55); 581 s,5859
+r23_route_fix,d690ea8,route fix,,,,,0,,,run r22's one Lef58EolKeepOut marker cleared by routing net10196 again in a scratch session with every other net held (79.5 to 85.6 um; no other net changed); 307 s,
+r23_final,d690ea8,final,22.1,,2.2,,0,12927,87529,sign-off in make signoff: SIGNOFF OPEN with 27 passed (rtl open on its tool row); stage report passes (slowest judged stub_count 879.8 ps; floor 701.6 ps); clock report fails the plan with run r22's tree (338.5 ps mean; 59.7 ps skew); SLVT 14.3%; power 60.0 mW; IR 1.81%,5859

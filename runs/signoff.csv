@@ -8,11 +8,11 @@ mrf_engine,core_area_um2,29719.9
 mrf_engine,die_area_um2,30485
 mrf_engine,excepted_endpoints,0
 mrf_engine,exceptions,1
-mrf_engine,hold_slack_ns,0.002212
+mrf_engine,hold_slack_ns,0.002198
 mrf_engine,latency_spread_cycles,0
 mrf_engine,period_ns,0.891
-mrf_engine,power_mw,59.9608
-mrf_engine,setup_slack_ns,0.005113
+mrf_engine,power_mw,59.9942
+mrf_engine,setup_slack_ns,0.022148
 mrf_engine,synth_cells,73537
 mrf_engine,timed_endpoints,72905
-mrf_engine,wire_length_um,622547
+mrf_engine,wire_length_um,622553

@@ -9,55 +9,51 @@ clocked at 891 ps (1.122 GHz), with nine SRAM macros.
 ![Placement of run r22 by unit, with the SRAM macros named](runs/units.svg)
 
 The picture shows the standard cells of the routed block of run r22 coloured by unit (`make unit-picture`);
-the routed and filled layout of the same run is in [runs/layout.png](runs/layout.png). The specification is
+run r23 keeps every cell in place. The routed and filled layout of run r23 is in [runs/layout.png](runs/layout.png). The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: release 1.0, not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at
-213.84 x 142.56 um. Release run r22 ([runs/r22_release.rst](runs/r22_release.rst)) built the block with `make
-signoff` from a fresh clone and an empty `build/`, with the flow of commit `2d50eb1`, which routes globally with
-layer resistance weighed. Its sign-off run gave SIGNOFF FAIL with 26 checks passed: `routing` failed on one
-router marker (a Lef58EolKeepOut on M4 beside an SRAM's pins) and on its pending row, whose key named the check
-item wrongly, and `rtl` stayed open on its 64 folded registers. With the row keyed by its item, a second full
-sign-off run on the same layout gave **SIGNOFF OPEN** with 26 checks passed and `rtl` and `routing` open. Setup (+5.1 ps) and hold (+2.2 ps) pass at every
-corner in both modes, and `clocks` now passes, with the clock slew down from 63.17 to 47.65 ps at TT and the skew
-halved. DRC, LVS, IR drop, power, the bench, coverage, mutants, gate simulation and `equiv` pass. What is open is
-listed in [signoff/pending](signoff/pending): the `rtl` check's fault, and the project's own rows for the plan's
-clock targets, the placed cell count, the stage balance and the full-rate candidates. The routing marker's row
-was removed when the route fix stage cleared the marker on a copy of run r22's routed database
-([runs/r22_route_fix.rst](runs/r22_route_fix.rst)), so run r22's own layout now fails `routing` until the flow
-is run again. Figures
-below name their run.
+**Status: not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um.
+Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r23 ([runs/r23_stage_balance.rst](runs/r23_stage_balance.rst))
+continued from run r22's routed databases with the flow of commit `d690ea8`. The routed repair now shortens every
+flop-to-flop path longer than 880 ps by threshold swaps, and a new route fix stage cleared the detailed route's
+last marker by routing its net again with every other wire held. `make signoff` on run r23 gave **SIGNOFF OPEN**
+with 27 checks passed and only `rtl` open, on its pending row as a fault of the check. Routing, DRC, LVS, IR drop,
+power, setup (+22.1 ps) and hold (+2.2 ps) at every corner in both modes, the clocks, the bench, coverage,
+mutants, gate simulation and `equiv` pass. Every judged stage now meets the stage-balance rule. What stays open
+is listed in [signoff/pending](signoff/pending): the `rtl` check's fault, and the project's own rows for the
+plan's clock insertion and skew, the placed cell count and the full-rate candidates. Run r23 did not start from
+an empty `build/`, since its stages up to the detailed route are run r22's. Figures below name their run.
 
 ## Targets
 
 | Target | Required | Measured | State | Commit, run |
 |---|---|---|---|---|
-| Candidate interval | 2 cycles | 2 cycles | met | `2d50eb1`, run r22 (sign-off `bench`), run workload; also in CI |
-| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `2d50eb1`, run r22 (sign-off `bench`); also in CI |
+| Candidate interval | 2 cycles | 2 cycles | met | `d690ea8`, run r23 (sign-off `bench`), run workload; also in CI |
+| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `d690ea8`, run r23 (sign-off `bench`); also in CI |
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `2d50eb1`, run r22 (sign-off `coverage`); also in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `2d50eb1`, run r22 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | +5.1 ps (sign-off `slack`, both modes, every corner); run r21: +5.1 ps | met | `2d50eb1`, run r22 (sign-off `slack`) |
-| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r21: +0.8 ps | met | `2d50eb1`, run r22 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r22: 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `2d50eb1`, run r22, `make clock-report` on the final database |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | run r22: 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `2d50eb1`, run r22 |
-| Hold buffers (own aim) | at most 3,000 | run r22: 5,859 (5,726 from the clock stage, 133 from global routing); run r21: 7,028; run r18: 19,996 | open | `2d50eb1`, run r22 (instances named hold* in the final database) |
-| SLVT share | at most 28% | 12.8% of 87,529 logic cells (`make vt-share` on the final database) | met | `2d50eb1`, run r22 |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `d690ea8`, run r23 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d690ea8`, run r23 (sign-off `mutants`); also in CI |
+| Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps | met | `d690ea8`, run r23 (sign-off `slack`) |
+| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps | met | `d690ea8`, run r23 (sign-off `slack`) |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22 and r23 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `d690ea8`, run r23, `make clock-report` on the final database |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `d690ea8`, run r23 |
+| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made in run r22 and kept in run r23; run r21: 7,028; run r18: 19,996 | open | `2d50eb1`, run r22 (instances named hold* in the final database) |
+| SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8% | met | `d690ea8`, run r23 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | 2 of 38 stages under the floor (link_decode 722.7 ps, out_format 761.6 ps, floor 765.4 ps below stub_count at 943.6 ps), extracted (run r21: 1 stage) | open | `2d50eb1`, run r22, `make stage-report` on the final database |
-| Datapath registers above 32 sinks | none, clones listed | none on run r22's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `2d50eb1`, run r22 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database (run r21: 88,873; run r18: 101,484) | open | `2d50eb1`, run r22 (sign-off `placement`) |
-| Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`); run r21: 1.73% on VDD | met | `2d50eb1`, run r22 (sign-off `ir`) |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT (sign-off `power`); run r21: 60.2 mW | no bound | `2d50eb1`, run r22 (sign-off `power`) |
-| Global route overflow | none | 0 on M2 to M7 | met | `2d50eb1`, run r22 |
-| Routing, antennas, DRC, LVS | clean | `drc` and `lvs` pass; `routing` finds one Lef58EolKeepOut marker on M4 (run r21: none); ASAP7 has no antenna rules | open (one routing marker) | `2d50eb1`, run r22 (sign-off `routing, drc, lvs`) |
-| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins) | met | `2d50eb1`, run r22 (sign-off `electrical, clocks`) |
-| Scan chains | 16, shifted through | run r22: 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `2d50eb1`, run r22, `make scan-shift` |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `2d50eb1`, run r22 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `2d50eb1`, run r22 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
+| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 879.8 ps, floor 701.6 ps, link_decode 722.7 ps, extracted (run r22: 2 stages under a floor of 765.4 ps below 943.6 ps) | met | `d690ea8`, run r23, `make stage-report` on the final database |
+| Datapath registers above 32 sinks | none, clones listed | none on run r23's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `d690ea8`, run r23 |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database, as in run r22 (run r21: 88,873; run r18: 101,484) | open | `d690ea8`, run r23 (sign-off `placement`) |
+| Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`) | met | `d690ea8`, run r23 (sign-off `ir`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT, 1.38 mW of it leakage (sign-off `power`); run r22: 60.0 mW | no bound | `d690ea8`, run r23 (sign-off `power`) |
+| Global route overflow | none | 0 on M2 to M7 | met | `2d50eb1`, run r22 (run r23 starts after global routing) |
+| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the route fix stage cleared run r22's one Lef58EolKeepOut marker; ASAP7 has no antenna rules | met | `d690ea8`, run r23 (sign-off `routing, drc, lvs`) |
+| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins) | met | `d690ea8`, run r23 (sign-off `electrical, clocks`) |
+| Scan chains | 16, shifted through | 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `d690ea8`, run r23, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `d690ea8`, run r23 (sign-off `gatesim`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `d690ea8`, run r23 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
 
 ## Release 1.0
 
