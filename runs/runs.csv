@@ -45,3 +45,7 @@ r22_final,2d50eb1,final,5.1,,2.2,0,1,12927,87529,release run; sign-off: SIGNOFF 
 r23_route_repair,d690ea8,routed repair,22.1,,2.2,,,,,continues from run r22's detailed route; threshold swaps on every flop-to-flop path over 880 ps of data delay (1032 paths to 13 in ten rounds; 1419 swaps in all against 55); 581 s,5859
 r23_route_fix,d690ea8,route fix,,,,,0,,,run r22's one Lef58EolKeepOut marker cleared by routing net10196 again in a scratch session with every other net held (79.5 to 85.6 um; no other net changed); 307 s,
 r23_final,d690ea8,final,22.1,,2.2,,0,12927,87529,sign-off in make signoff: SIGNOFF OPEN with 27 passed (rtl open on its tool row); stage report passes (slowest judged stub_count 879.8 ps; floor 701.6 ps); clock report fails the plan with run r22's tree (338.5 ps mean; 59.7 ps skew); SLVT 14.3%; power 60.0 mW; IR 1.81%,5859
+r24_clock_tree,d9b169d,clock tree,,,,,,,,clean-checkout run; 725 s; balance target 343.3 ps with 306 balance buffers as in run r22; 5726 instances named hold* in the database,5726
+r24_route_global,d9b169d,global route,0.2,0.0,12.0,0,,,,clean-checkout run; 133 hold buffers added as in run r22; 1114 s,5859
+r24_route_detail,d9b169d,detailed route,,,,,1,,,clean-checkout run; eight router passes in 5064 s on 14 threads (21311 2294 1530 42 8 8 1 1 markers; peak 35.8 GB); the marker on net10196 as in run r22,
+r24_final,d9b169d,final,22.1,,2.2,,0,12927,87529,clean-checkout make signoff (runs/r24_clean_signoff.rst): SIGNOFF OPEN with 27 passed (rtl open on its tool row); runs/signoff.csv written again unchanged; own checks as in run r23 (stage report passes; clock report fails the plan at 376.6 ps latest and 59.7 ps skew); route fix cleared the one marker; 2 h 52 min in all,5859

@@ -9,51 +9,52 @@ clocked at 891 ps (1.122 GHz), with nine SRAM macros.
 ![Placement of run r22 by unit, with the SRAM macros named](runs/units.svg)
 
 The picture shows the standard cells of the routed block of run r22 coloured by unit (`make unit-picture`);
-run r23 keeps every cell in place. The routed and filled layout of run r23 is in [runs/layout.png](runs/layout.png). The specification is
+run r23 kept every cell in place. The routed and filled layout of run r24, drawn from its DEF and equal byte for byte to run r23's picture, is in [runs/layout.png](runs/layout.png). The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
 **Status: not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um.
-Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r23 ([runs/r23_stage_balance.rst](runs/r23_stage_balance.rst))
-continued from run r22's routed databases with the flow of commit `d690ea8`. The routed repair now shortens every
-flop-to-flop path longer than 880 ps by threshold swaps, and a new route fix stage cleared the detailed route's
-last marker by routing its net again with every other wire held. `make signoff` on run r23 gave **SIGNOFF OPEN**
-with 27 checks passed and only `rtl` open, on its pending row as a fault of the check. Routing, DRC, LVS, IR drop,
-power, setup (+22.1 ps) and hold (+2.2 ps) at every corner in both modes, the clocks, the bench, coverage,
-mutants, gate simulation and `equiv` pass. Every judged stage now meets the stage-balance rule. What stays open
-is listed in [signoff/pending](signoff/pending): the `rtl` check's fault, and the project's own rows for the
-plan's clock insertion and skew, the placed cell count and the full-rate candidates. Run r23 did not start from
-an empty `build/`, since its stages up to the detailed route are run r22's. Figures below name their run.
+Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r24 ([runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst))
+is `make signoff` from a fresh clone of commit `d9b169d` with an empty `build/`. It gave **SIGNOFF OPEN** with 27
+checks passed and only `rtl` open, on its pending row as a fault of the check, and it wrote the same sign-off
+figures as run r23, which had continued from run r22's routed databases
+([runs/r23_stage_balance.rst](runs/r23_stage_balance.rst)). The routed repair shortens every flop-to-flop path
+longer than 880 ps by threshold swaps, and the route fix stage clears the detailed route's last marker by routing
+its net again with every other wire held. Routing, DRC, LVS, IR drop, power, setup (+22.1 ps) and hold (+2.2 ps)
+at every corner in both modes, the clocks, the bench, coverage, mutants, gate simulation and `equiv` pass. Every
+judged stage meets the stage-balance rule. What stays open is listed in [signoff/pending](signoff/pending): the
+`rtl` check's fault, and the project's own rows for the plan's clock insertion and skew, the placed cell count
+and the full-rate candidates. Figures below name their run.
 
 ## Targets
 
 | Target | Required | Measured | State | Commit, run |
 |---|---|---|---|---|
-| Candidate interval | 2 cycles | 2 cycles | met | `d690ea8`, run r23 (sign-off `bench`), run workload; also in CI |
-| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `d690ea8`, run r23 (sign-off `bench`); also in CI |
+| Candidate interval | 2 cycles | 2 cycles | met | `d9b169d`, run r24 (sign-off `bench`), run workload; also in CI |
+| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `d9b169d`, run r24 (sign-off `bench`); also in CI |
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `d690ea8`, run r23 (sign-off `coverage`); also in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d690ea8`, run r23 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps | met | `d690ea8`, run r23 (sign-off `slack`) |
-| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps | met | `d690ea8`, run r23 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22 and r23 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `d690ea8`, run r23, `make clock-report` on the final database |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `d690ea8`, run r23 |
-| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made in run r22 and kept in run r23; run r21: 7,028; run r18: 19,996 | open | `2d50eb1`, run r22 (instances named hold* in the final database) |
-| SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8% | met | `d690ea8`, run r23 |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `d9b169d`, run r24 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d9b169d`, run r24 (sign-off `mutants`); also in CI |
+| Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
+| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `d9b169d`, run r24, `make clock-report` on the final database |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `d9b169d`, run r24 |
+| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996 | open | `d9b169d`, run r24 (instances named hold* in the database) |
+| SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8% | met | `d9b169d`, run r24 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 879.8 ps, floor 701.6 ps, link_decode 722.7 ps, extracted (run r22: 2 stages under a floor of 765.4 ps below 943.6 ps) | met | `d690ea8`, run r23, `make stage-report` on the final database |
-| Datapath registers above 32 sinks | none, clones listed | none on run r23's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `d690ea8`, run r23 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database, as in run r22 (run r21: 88,873; run r18: 101,484) | open | `d690ea8`, run r23 (sign-off `placement`) |
-| Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`) | met | `d690ea8`, run r23 (sign-off `ir`) |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT, 1.38 mW of it leakage (sign-off `power`); run r22: 60.0 mW | no bound | `d690ea8`, run r23 (sign-off `power`) |
-| Global route overflow | none | 0 on M2 to M7 | met | `2d50eb1`, run r22 (run r23 starts after global routing) |
-| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the route fix stage cleared run r22's one Lef58EolKeepOut marker; ASAP7 has no antenna rules | met | `d690ea8`, run r23 (sign-off `routing, drc, lvs`) |
-| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins) | met | `d690ea8`, run r23 (sign-off `electrical, clocks`) |
-| Scan chains | 16, shifted through | 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `d690ea8`, run r23, `make scan-shift` |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `d690ea8`, run r23 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `d690ea8`, run r23 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
+| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 879.8 ps, floor 701.6 ps, link_decode 722.7 ps, extracted (run r22: 2 stages under a floor of 765.4 ps below 943.6 ps) | met | `d9b169d`, run r24, `make stage-report` on the final database |
+| Datapath registers above 32 sinks | none, clones listed | none on run r24's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `d9b169d`, run r24 |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database, as in run r22 (run r21: 88,873; run r18: 101,484) | open | `d9b169d`, run r24 (sign-off `placement`) |
+| Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`) | met | `d9b169d`, run r24 (sign-off `ir`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT, 1.38 mW of it leakage (sign-off `power`); run r22: 60.0 mW | no bound | `d9b169d`, run r24 (sign-off `power`) |
+| Global route overflow | none | 0 on M2 to M7 | met | `d9b169d`, run r24 |
+| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the route fix stage cleared run r22's one Lef58EolKeepOut marker; ASAP7 has no antenna rules | met | `d9b169d`, run r24 (sign-off `routing, drc, lvs`) |
+| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins) | met | `d9b169d`, run r24 (sign-off `electrical, clocks`) |
+| Scan chains | 16, shifted through | 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `d9b169d`, run r24, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `d9b169d`, run r24 (sign-off `gatesim`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates | open (tool) | `d9b169d`, run r24 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
 
 ## Release 1.0
 
@@ -123,7 +124,8 @@ fail. The bump-map check was seen failing on a map left from an older floorplan.
 steps to detailed placement 19, the clock stage 29, global routing with repair and fill 40, detailed routing 212 on 14
 threads (eight passes, up to 36 GB of memory; run r21: 240), the repair on the routed database 5, the routed clone
 stage 2, the final stage 7, the GDS under a minute and the three views 5. The sign-off run then took 33 minutes on 8
-jobs, and the project's own checks after it 24.
+jobs, and the project's own checks after it 24. On the faster machine of run r24, a clean-checkout `make signoff`
+took 2 h 52 min: 2 h 20 min to the GDS (detailed routing 84 minutes), 15 minutes of sign-off and 13 of own checks.
 
 `make rtl-lockstep` stands in for sign-off's open `rtl` check. It simulates the RTL and the final netlist side by
 side in Icarus Verilog with the same inputs: the link_errors case of tests/cases, then 1,000 cycles of random stubs
