@@ -38,7 +38,7 @@ and the full-rate candidates. Figures below name their run.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d9b169d`, run r24 (sign-off `mutants`); also in CI |
 | Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
 | Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps) | open | `d9b169d`, run r24, `make clock-report` on the final database |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps); where the insertion goes, and a trial not adopted, in [runs/r25_clock_trials.rst](runs/r25_clock_trials.rst) | open | `d9b169d`, run r24, `make clock-report` on the final database |
 | Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `d9b169d`, run r24 |
 | Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996 | open | `d9b169d`, run r24 (instances named hold* in the database) |
 | SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8% | met | `d9b169d`, run r24 |
