@@ -9,10 +9,11 @@ layout was made from them, and the flow is unchanged.
 Each trial ran a scratch copy of ``flow/mrf_engine/clock.tcl`` that stops after the port registers are aligned,
 before the scan hops are buffered and before setup and hold repair, and writes that database. The copy reads
 the clock buffers, cluster limits and extra ``clock_tree_synthesis`` options from the environment, and was run
-on 4 threads (trial ``base``) and 2 threads (trial ``gates16``) while run r24 routed. ``scripts/
+on 2 to 4 threads, partly while run r24 routed. ``scripts/
 clock_tree_diagnosis.tcl`` (``DIAG_PAIRS=0``) then wrote every sink's arrival and every tree cell's input and
 output arrival at SS on the placement estimate. The means below were summed from its ``sinks.tsv`` and
-``tree_cells.tsv`` by a few lines of Python that are not kept. The figures are placement estimates before any
+``tree_cells.tsv`` by ``scripts/clock_tree_split.py``; the scratch copy is written by ``scripts/clock_trial.py``, which fails when the
+clock stage lacks a line it edits (seen on ``route_eco.tcl``). The figures are placement estimates before any
 repair, so they read higher than the final block's extracted mean (run r24: 338.5 ps) by the repair and
 routing that follow.
 
@@ -98,6 +99,18 @@ mean arrival at the gates' clock pins fell by 20 ps. The balance target, the thi
 means, moved only from 343.3 to 342.0 ps, so the late branches stayed late; the earliest flop came 39 ps earlier
 (294.2 ps) and the skew grew from 62.0 to 104.9 ps, with 432 balance buffers against 306. Why the balance left
 the early branches short of its target was not traced. The trial is not adopted.
+
+Trials ``flat4`` and ``flat4g16``
+---------------------------------
+
+Trial ``flat4`` (``TRIAL_FLATTEN=1 TRIAL_ICG=ICGx4_ASAP7_75t_L``) takes out the first buffer below each gate when it
+is the gate's only load, so the gate drives its leaf buffers, and swaps every gate to ICGx4. It removed 402
+buffers. The balance target fell to 330.7 ps (401 balance buffers); the flops' mean came to 343.7 ps at 65.0 ps of
+skew (base 357.8 and 62.0). The gate output sits 38.1 ps after its clock pin (ICGx1: 28.6 ps), and the flops 33.3
+ps after the gate output (base: 57.8 ps). Trial ``flat4g16`` adds the 16-gate clusters: mean 327.9 ps, target
+328.2 ps, but 98.2 ps of skew with 644 balance buffers, and round 4 of the balance still delayed 34 branches, so
+the balance may have stopped at its round limit (not traced). Neither is adopted yet; ``flat4`` is the first
+change with a gain at the same skew, and none reaches the plan's 300 ps before repair and routing.
 
 What follows from it
 --------------------

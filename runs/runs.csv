@@ -50,3 +50,4 @@ r24_route_global,d9b169d,global route,0.2,0.0,12.0,0,,,,clean-checkout run; 133 
 r24_route_detail,d9b169d,detailed route,,,,,1,,,clean-checkout run; eight router passes in 5064 s on 14 threads (21311 2294 1530 42 8 8 1 1 markers; peak 35.8 GB); the marker on net10196 as in run r22,
 r24_final,d9b169d,final,22.1,,2.2,,0,12927,87529,clean-checkout make signoff (runs/r24_clean_signoff.rst): SIGNOFF OPEN with 27 passed (rtl open on its tool row); runs/signoff.csv written again unchanged; own checks as in run r23 (stage report passes; clock report fails the plan at 376.6 ps latest and 59.7 ps skew); route fix cleared the one marker; 2 h 52 min in all,5859
 r25_clock_trials,cb868f2,clock tree trials,,,,,,,,scratch clock stage on run r24's placed database up to port alignment (runs/r25_clock_trials.rst); base: gated flops 358.4 ps mean and 62.0 ps skew at SS before repair; 16 gates a cluster: gates' clock pins 20 ps earlier but balance target 342.0 ps and skew 104.9 ps; not adopted,
+r25_clock_flatten,3b8a98e,clock tree trials,,,,,,,,first buffer below each gate taken out and gates at ICGx4: mean 343.7 ps and skew 65.0 ps at SS before repair (base 357.8 and 62.0); with 16 gates a cluster: 327.9 ps and 98.2 ps; not adopted (runs/r25_clock_trials.rst),
