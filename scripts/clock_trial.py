@@ -6,8 +6,13 @@ build/mrf_engine/trial_$TRIAL.odb. It reads from the environment:
 TRIAL (name), TRIAL_THREADS, and optionally TRIAL_CLUSTER, TRIAL_DIAMETER,
 TRIAL_BUFFERS, TRIAL_SHARE (balance quantile), TRIAL_CTS_ARGS (extra
 clock_tree_synthesis options), TRIAL_FLATTEN (take out the first buffer below
-each clock gate when it is the gate's only load) and TRIAL_ICG (a clock gate
-cell every gate is swapped to). Run it as
+each clock gate when it is the gate's only load), TRIAL_ICG (a clock gate
+cell every gate is swapped to), TRIAL_GATE_FLOPS and TRIAL_GATE_SPAN (the
+gate split's flop and span limits) and TRIAL_COLLAPSE (hang every sink below
+a gate on the gate's output, remove the buffers between, and size the gate
+by its sinks: three masters for at most 16, at most 32 and more sinks).
+Each trial writes its clone and scan files under build/mrf_engine/trial_$TRIAL,
+so that trials can run side by side, and prints the worst clock pin slew. Run it as
   openroad -no_init -exit -threads N <copy>
 from the checkout, with build/mrf_engine/3_3_place.odb, lib/ and sram/ present.
 The script fails when the clock stage no longer has the lines it edits.
@@ -38,6 +43,46 @@ if {[info exists ::env(TRIAL_FLATTEN)]} {
   }
   puts "trial: $flattened gate roots removed"
 }
+if {[info exists ::env(TRIAL_COLLAPSE)]} {
+  # Every sink below a gate hangs on the gate's own output; the buffers go
+  set collapsed 0
+  set gate_masters [split $::env(TRIAL_COLLAPSE) ,]
+  foreach gate [instances_of_master ICG*] {
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set buffers {}
+    foreach net [nets_through_repeaters $gclk] {
+      foreach it [$net getITerms] {
+        if {![$it isInputSignal]} continue
+        if {[is_repeater [$it getInst]]} { lappend buffers [$it getInst] } else { lappend sinks $it }
+      }
+    }
+    foreach it $sinks { $it disconnect; $it connect $gclk }
+    foreach buf $buffers {
+      set out [[output_iterm $buf] getNet]
+      odb::dbInst_destroy $buf
+      if {$out ne $gclk} { odb::dbNet_destroy $out }
+      incr collapsed
+    }
+    # gate size by sink count: thresholds in TRIAL_COLLAPSE as master,master,...
+    set n [llength $sinks]
+    set master [lindex $gate_masters [expr {$n <= 16 ? 0 : ($n <= 32 ? 1 : 2)}]]
+    $gate swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "trial: $collapsed buffers below the gates removed"
+}
+'''
+
+SLEW = r'''
+set worst 0.0
+set over 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+  set slew [get_property [sta::find_pin [$inst getName]/CLK] slew_max]
+  if {$slew > 60.0} {incr over}
+  if {$slew > $worst} {set worst $slew; set worst_pin [$inst getName]}
+}
+puts [format "trial: worst clock slew %.1f ps at %s, %d clock pins over 60 ps" $worst $worst_pin $over]
 '''
 
 
@@ -53,11 +98,16 @@ def main():
         ("source [file join [file dirname [info script]] setup.tcl]",
          f"source {setup_dir}/setup.tcl\n"
          "set thread_count $::env(TRIAL_THREADS)\n"
+         "set trial_dir $build_dir/trial_$::env(TRIAL)\nfile mkdir $trial_dir\n"
          "if {[info exists ::env(TRIAL_CLUSTER)]} {set clock_cluster_size $::env(TRIAL_CLUSTER)}\n"
          "if {[info exists ::env(TRIAL_DIAMETER)]} {set clock_cluster_diameter $::env(TRIAL_DIAMETER)}\n"
          "if {[info exists ::env(TRIAL_BUFFERS)]} {set clock_buffers $::env(TRIAL_BUFFERS)}\n"
          "set trial_cts_args [expr {[info exists ::env(TRIAL_CTS_ARGS)] ? $::env(TRIAL_CTS_ARGS) : {}}]\n"
          "if {[info exists ::env(TRIAL_SHARE)]} {set trial_share $::env(TRIAL_SHARE)}"),
+        ("set gate_flop_limit 48",
+         "set gate_flop_limit [expr {[info exists ::env(TRIAL_GATE_FLOPS)] ? $::env(TRIAL_GATE_FLOPS) : 48}]"),
+        ("set gate_span_limit_um 40",
+         "set gate_span_limit_um [expr {[info exists ::env(TRIAL_GATE_SPAN)] ? $::env(TRIAL_GATE_SPAN) : 40}]"),
         ("-repair_clock_nets -dont_use_dummy_load",
          "-repair_clock_nets -dont_use_dummy_load {*}$trial_cts_args"),
         ("set balance_share 0.75",
@@ -73,7 +123,13 @@ def main():
     if text.count(cut) != 1:
         sys.exit("clock_trial: the clock stage does not write 4_cts_tree.odb once")
     text = text[:text.index(cut)]
-    text += 'write_db $build_dir/trial_$::env(TRIAL).odb\nputs "trial: done"\nexit\n'
+    # Files the stage writes go to a folder of the trial's own, so that
+    # trials can run side by side
+    for written in ("$build_dir/clone", "$build_dir/scan_chains.txt"):
+        if written not in text:
+            sys.exit(f"clock_trial: the clock stage no longer writes {written}")
+        text = text.replace(written, written.replace("$build_dir", "$trial_dir"))
+    text += SLEW + 'write_db $build_dir/trial_$::env(TRIAL).odb\nputs "trial: done"\nexit\n'
     pathlib.Path(args.out).write_text(text)
     print(f"clock_trial: wrote {args.out}")
 
