@@ -163,6 +163,153 @@ proc align_port_registers {mean_ps limit_ps delay_cell per_buffer_ps reach_um} {
   return [dict keys $registers]
 }
 
+# Hang every sink below each clock gate on the gate's output
+# The buffers between the gate and its sinks are removed with their nets.
+# Returns the number of buffers removed.
+proc collapse_gated_branches {} {
+  set removed 0
+  foreach gate [instances_of_master ICG*] {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set buffers {}
+    foreach net [nets_through_repeaters $gated] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[is_repeater [$iterm getInst]]} {
+          lappend buffers [$iterm getInst]
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $gated} {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+    }
+    foreach buffer $buffers {
+      set net [[output_iterm $buffer] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne $gated} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Feed the latest gated branches from higher up the tree
+# Each gate whose branch mean lies more than tolerance_ps after the target
+# (that quantile of the branch means) gets a buffer of its own from the tree
+# net, within reach_um of the gate, whose arrival with the buffer and half a
+# picosecond a micron of wire comes nearest the target. A re-tap that leaves
+# its branch no nearer the target is undone. Returns the re-taps kept.
+proc retap_late_branches {root_net buffer_cell per_buffer_ps tolerance_ps reach_um target_share} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  sta::worst_slack_cmd max
+  set branches [clock_branches $root_net]
+  set means [dict create]
+  dict for {entry sinks} $branches {
+    dict set means $entry [mean_arrival_ps $sinks]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
+
+  # The tree's nets, each with the arrival at its first load
+  set tree {}
+  foreach net [nets_through_repeaters $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sink ""
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set sink "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        break
+      }
+    }
+    if {$sink eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lappend tree [list $net $dx $dy [clock_arrival_ps $sink]]
+  }
+
+  set taps [dict create]
+  set index [llength [instances_named clock_retap_*]]
+  dict for {entry mean} $means {
+    if {$mean - $target <= $tolerance_ps} {
+      continue
+    }
+    set iterm [$block findITerm $entry]
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set below [expr {$mean - [clock_arrival_ps $entry]}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach item $tree {
+      lassign $item net dx dy arrival
+      if {$net eq [$iterm getNet]} {
+        continue
+      }
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+      if {$distance > $reach_um} {
+        continue
+      }
+      set estimate [expr {$arrival + $per_buffer_ps + 0.5 * $distance + $below}]
+      if {$best eq "" || abs($estimate - $target) < abs($best_estimate - $target)} {
+        set best $net
+        set best_estimate $estimate
+      }
+    }
+    if {$best eq "" || abs($best_estimate - $target) >= $mean - $target} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master clock_retap_$index]
+    set out [odb::dbNet_create $block clock_retap_net_$index]
+    $out setSigType CLOCK
+    set old_net [$iterm getNet]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $out
+    $iterm disconnect
+    $iterm connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set taps $entry [list $old_net $buffer $out $mean]
+    incr index
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set undone 0
+  dict for {entry tap} $taps {
+    lassign $tap old_net buffer out mean
+    set now [mean_arrival_ps [dict get $branches $entry]]
+    if {abs($now - $target) >= abs($mean - $target)} {
+      set iterm [$block findITerm $entry]
+      $iterm disconnect
+      $iterm connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr undone
+    }
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+  }
+  puts [format "retap_late_branches: target %.1f ps, %d late gates re-tapped, %d of them undone" \
+    $target [dict size $taps] $undone]
+  return [expr {[dict size $taps] - $undone}]
+}
+
 # Print the port register furthest from the mean
 proc report_port_offsets {names mean_ps limit_ps} {
   set worst 0
@@ -199,25 +346,29 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # The tree builder gives each gate a tree of its own and delays the other
 # gates to match the slowest. In run r18 the count gate's 1,152 flops spanned
 # 320 um, its tree took 213 ps below the gate, and the mean insertion reached
-# 509 ps. A gate with more flops or a wider spread than two leaf clusters is
-# cloned, one copy for each compact group of its flops, on the same enable.
-proc split_flops {points count} {
-  if {$count <= 1 || [llength $points] <= 1} {
-    return [list $points]
-  }
+# 509 ps. Each gate's flops are halved along the wider side of their box
+# until a group has at most gate_flop_limit flops within gate_span_limit_um
+# of width plus height, and each group gets a copy of the gate, on the same
+# enable, at the group's centre. The gate then drives its group directly
+# (below, after the tree is built): in run r26's trials, a gate output
+# loaded by 32 flops over more than 50 um of box read up to 131 ps of clock
+# slew at SS, and one within 30 um at most 45 ps.
+proc split_compact {points flop_limit span_um} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set points [lsort -real -index [expr {$wide ? 1 : 2}] $points]
-  set first_count [expr {$count / 2}]
-  set cut [expr {int(round([llength $points] * double($first_count) / $count))}]
-  return [concat [split_flops [lrange $points 0 [expr {$cut - 1}]] $first_count] \
-    [split_flops [lrange $points $cut end] [expr {$count - $first_count}]]]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= 1 || ([llength $points] <= $flop_limit && $width + $height <= $span_um)} {
+    return [list $points]
+  }
+  set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set cut [expr {[llength $points] / 2}]
+  return [concat [split_compact [lrange $points 0 [expr {$cut - 1}]] $flop_limit $span_um] \
+    [split_compact [lrange $points $cut end] $flop_limit $span_um]]
 }
 
-set gate_flop_limit 48
-set gate_span_limit_um 40
+set gate_flop_limit 32
+set gate_span_limit_um 30
 set dbu [$block getDbUnitsPerMicron]
 set split_gates 0
 set gate_copies 0
@@ -238,13 +389,9 @@ foreach gate [instances_of_master ICG*] {
   set ys [lmap point $points {lindex $point 2}]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [expr {max(int(ceil([llength $points] / double($gate_flop_limit))), \
-    int(ceil($span / $gate_span_limit_um)))}]
-  if {$count <= 1} {
-    continue
-  }
+  set groups [split_compact $points $gate_flop_limit $gate_span_limit_um]
   set index 0
-  foreach group [split_flops $points $count] {
+  foreach group $groups {
     set gx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
     set gy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
     if {$index == 0} {
@@ -268,10 +415,36 @@ foreach gate [instances_of_master ICG*] {
     $copy setPlacementStatus PLACED
     incr index
   }
-  puts [format "clock: %s split in %d, %d flops over %.0f um" [$gate getName] $count [llength $points] $span]
-  incr split_gates
+  if {[llength $groups] > 1} {
+    puts [format "clock: %s split in %d, %d flops over %.0f um" [$gate getName] [llength $groups] \
+      [llength $points] $span]
+    incr split_gates
+  }
 }
 puts "clock: $split_gates clock gates split, $gate_copies copies added"
+
+# Size each gate for the flops it drives
+# ICGx1 drove the tree builder's first buffer below the gate. Driving up to
+# 32 flops and their wire (about 25 fF at SS on the placement estimate) an
+# ICGx8DC gives about 40 ps of slew; an ICGx5 serves up to 12 flops.
+set gate_sizes {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}
+set sized [dict create]
+foreach gate [instances_of_master ICG*] {
+  set sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  foreach {most master} $gate_sizes {
+    if {$sinks <= $most} {
+      break
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  dict incr sized $master
+}
+puts "clock: clock gates sized: $sized"
 
 # Clone the registers that the gate copies took above the fanout limit
 # Each copy of a gate adds a sink to the register that drives its enable. In
@@ -327,6 +500,12 @@ foreach buffer [instances_named delaybuf_*] {
 }
 puts "clock: $removed delay buffers of the tree builder removed"
 
+# Hang each gate's flops on the gate's output
+# The tree builder puts an H-tree of two buffer levels below each gate, 63 ps
+# of run r25's 358 ps mean at SS. The gates stand at their groups' centres,
+# sized for their load, so the buffers below them go.
+puts "clock: [collapse_gated_branches] buffers below the clock gates removed"
+
 # Buffer the clock port
 # The port's driving cell in the constraints (BUFx2) drove the wire to the two
 # tree roots, 26 fF, with 171 ps of slew and 92 ps of delay. A root-size
@@ -363,7 +542,10 @@ estimate_parasitics -placement
 # Delaying all to the latest gave 395 ps of mean insertion; the third
 # quartile of the branch means as the target gave 348 ps, with 98% of the
 # flops within 35 ps of one another.
+set clock_retap_buffer BUFx4_ASAP7_75t_L
 set balance_share 0.75
+retap_late_branches $root_net $clock_retap_buffer 25 $clock_balance_tolerance_ps 40 $balance_share
+estimate_parasitics -placement
 balance_clock_branches $root_net $clock_delay_buffer $clock_balance_tolerance_ps 4 $balance_share
 estimate_parasitics -placement
 stage_mark balanced
