@@ -104,10 +104,10 @@ def main():
          "if {[info exists ::env(TRIAL_BUFFERS)]} {set clock_buffers $::env(TRIAL_BUFFERS)}\n"
          "set trial_cts_args [expr {[info exists ::env(TRIAL_CTS_ARGS)] ? $::env(TRIAL_CTS_ARGS) : {}}]\n"
          "if {[info exists ::env(TRIAL_SHARE)]} {set trial_share $::env(TRIAL_SHARE)}"),
-        ("set gate_flop_limit 32",
-         "set gate_flop_limit [expr {[info exists ::env(TRIAL_GATE_FLOPS)] ? $::env(TRIAL_GATE_FLOPS) : 32}]"),
-        ("set gate_span_limit_um 30",
-         "set gate_span_limit_um [expr {[info exists ::env(TRIAL_GATE_SPAN)] ? $::env(TRIAL_GATE_SPAN) : 30}]"),
+        ("set gate_flop_limit 40",
+         "set gate_flop_limit [expr {[info exists ::env(TRIAL_GATE_FLOPS)] ? $::env(TRIAL_GATE_FLOPS) : 40}]"),
+        ("set gate_span_limit_um 36",
+         "set gate_span_limit_um [expr {[info exists ::env(TRIAL_GATE_SPAN)] ? $::env(TRIAL_GATE_SPAN) : 36}]"),
         ("-repair_clock_nets -dont_use_dummy_load",
          "-repair_clock_nets -dont_use_dummy_load {*}$trial_cts_args"),
         ("set balance_share 0.75",

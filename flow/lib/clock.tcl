@@ -33,9 +33,11 @@ proc clock_sinks_below {net} {
 }
 
 # Branches of the tree that can be delayed as a whole
-# Each clock gate heads a branch, entered at its CLK pin. The flops and
-# macros that the root reaches through repeaters alone form one more branch,
-# entered at the input of the buffer that drives the register tree.
+# Each clock gate heads a branch, entered at its CLK pin. Each leaf net of the
+# register tree, the flops and macros that the root reaches through
+# repeaters alone, heads one more, entered at the input of its buffer: in run
+# r26's trials the register tree's own leaves spread over 38 to 43 ps at SS,
+# which one branch for the whole register tree could not take out.
 proc clock_branches {root_net} {
   set branches {}
   foreach inst [instances_of_master ICG*] {
@@ -49,14 +51,78 @@ proc clock_branches {root_net} {
   if {$register_net eq "NULL"} {
     error "clock_branches: the tree has no register net [$root_net getName]_regs"
   }
-  set driver [$register_net getFirstOutput]
-  foreach iterm [[$driver getInst] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set entry "[[$driver getInst] getName]/[[$iterm getMTerm] getName]"
+  set register_sinks [clock_sinks_below $register_net]
+  set covered 0
+  foreach net [nets_through_repeaters $register_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      continue
     }
+    set leaf 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[is_repeater [$iterm getInst]]} {
+        set leaf 0
+      } elseif {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {!$leaf || [llength $sinks] == 0} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set branches "[$inst getName]/[[$iterm getMTerm] getName]" $sinks
+      }
+    }
+    incr covered [llength $sinks]
   }
-  dict set branches $entry [clock_sinks_below $register_net]
+  if {$covered != [llength $register_sinks]} {
+    error "clock_branches: leaf nets of the register tree hold $covered of its [llength $register_sinks] sinks"
+  }
   return $branches
+}
+
+# Upsize the buffers that feed the latest branches
+# The tree builder drives up to four gates from a BUFx8 leaf; on the long
+# west branches of run r26's trials such a leaf took 46 to 55 ps. The buffer
+# driving each branch whose mean lies more than tolerance_ps after the target
+# (that quantile of the branch means) becomes buffer_cell. Returns the
+# number of buffers swapped.
+proc upsize_late_feeds {root_net buffer_cell tolerance_ps target_share} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  sta::worst_slack_cmd max
+  set branches [clock_branches $root_net]
+  set means [dict create]
+  dict for {entry sinks} $branches {
+    dict set means $entry [mean_arrival_ps $sinks]
+  }
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
+  set swapped [dict create]
+  dict for {entry mean} $means {
+    if {$mean - $target <= $tolerance_ps} {
+      continue
+    }
+    set iterm [$block findITerm $entry]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set inst [[[$iterm getNet] getFirstOutput] getInst]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getMaster] eq $master} {
+      continue
+    }
+    $inst swapMaster $master
+    dict set swapped [$inst getName] 1
+  }
+  puts [format "upsize_late_feeds: target %.1f ps, %d buffers swapped to %s" $target [dict size $swapped] $buffer_cell]
+  return [dict size $swapped]
 }
 
 # Mean arrival over a list of clock pins, in ps
@@ -74,12 +140,18 @@ proc mean_arrival_ps {pins} {
 # stays at the first round's latest mean, since the added buffers load the
 # tree and move every branch a little later. Given a share below one, the
 # target is that quantile of the branch means instead, and later branches
-# are left as they are.
+# are left as they are. A branch that a round's buffers pushed more than
+# twice tolerance_ps past the target gives back its last buffer in the next
+# round and gets no more: in run r26's trials a register leaf ended with
+# four buffers, 56 ps late.
 proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_share 1.0}} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set branches [clock_branches $root_net]
   set step [dict create]
+  set delays [dict create]
+  set settled [dict create]
   set added 0
+  set taken 0
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
     set means [dict create]
@@ -91,9 +163,38 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
       set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
     }
     set moved 0
+    # Take back the last buffer of each branch pushed past the target
+    # The buffers go before any is inserted, and the parasitics are estimated
+    # again in between, or insert_buffer stops on EST-0104.
+    dict for {entry mean} $means {
+      if {$mean - $target <= 2 * $tolerance_ps || ![dict exists $delays $entry] || \
+          [llength [dict get $delays $entry]] == 0} {
+        continue
+      }
+      set buffer [[ord::get_db_block] findInst [lindex [dict get $delays $entry] end]]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      dict set delays $entry [lrange [dict get $delays $entry] 0 end-1]
+      dict unset step $entry
+      dict set settled $entry 1
+      dict set means $entry $target
+      incr taken
+      incr moved
+    }
+    if {$moved > 0} {
+      estimate_parasitics -placement
+    }
     dict for {entry mean} $means {
       set shortfall [expr {$target - $mean}]
-      if {$shortfall <= $tolerance_ps} {
+      if {$shortfall <= $tolerance_ps || [dict exists $settled $entry]} {
         continue
       }
       if {[dict exists $step $entry]} {
@@ -110,19 +211,20 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
         insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list $entry] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name clock_delay_${added} -net_name clock_delay_net_${added}
+        dict lappend delays $entry [[[[$iterm getNet] getFirstOutput] getInst] getName]
         incr added
       }
       dict set step $entry [list $mean $count]
       incr moved
     }
-    puts [format "balance_clock_branches: round %d, target %.1f ps, %d branches delayed, %d buffers so far" \
-      $round $target $moved $added]
+    puts [format "balance_clock_branches: round %d, target %.1f ps, %d branches moved, %d buffers added and %d taken back so far" \
+      $round $target $moved $added $taken]
     if {$moved == 0} {
       break
     }
     estimate_parasitics -placement
   }
-  return $added
+  return [expr {$added - $taken}]
 }
 
 # Clock a macro pin from the register tree through a buffer of its own

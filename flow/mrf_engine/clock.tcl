@@ -202,114 +202,6 @@ proc collapse_gated_branches {} {
   return $removed
 }
 
-# Feed the latest gated branches from higher up the tree
-# Each gate whose branch mean lies more than tolerance_ps after the target
-# (that quantile of the branch means) gets a buffer of its own from the tree
-# net, within reach_um of the gate, whose arrival with the buffer and half a
-# picosecond a micron of wire comes nearest the target. A re-tap that leaves
-# its branch no nearer the target is undone. Returns the re-taps kept.
-proc retap_late_branches {root_net buffer_cell per_buffer_ps tolerance_ps reach_um target_share} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  sta::worst_slack_cmd max
-  set branches [clock_branches $root_net]
-  set means [dict create]
-  dict for {entry sinks} $branches {
-    dict set means $entry [mean_arrival_ps $sinks]
-  }
-  set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
-
-  # The tree's nets, each with the arrival at its first load
-  set tree {}
-  foreach net [nets_through_repeaters $root_net] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set sink ""
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        set sink "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        break
-      }
-    }
-    if {$sink eq ""} {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    lappend tree [list $net $dx $dy [clock_arrival_ps $sink]]
-  }
-
-  set taps [dict create]
-  set index [llength [instances_named clock_retap_*]]
-  dict for {entry mean} $means {
-    if {$mean - $target <= $tolerance_ps} {
-      continue
-    }
-    set iterm [$block findITerm $entry]
-    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    set below [expr {$mean - [clock_arrival_ps $entry]}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach item $tree {
-      lassign $item net dx dy arrival
-      if {$net eq [$iterm getNet]} {
-        continue
-      }
-      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-      if {$distance > $reach_um} {
-        continue
-      }
-      set estimate [expr {$arrival + $per_buffer_ps + 0.5 * $distance + $below}]
-      if {$best eq "" || abs($estimate - $target) < abs($best_estimate - $target)} {
-        set best $net
-        set best_estimate $estimate
-      }
-    }
-    if {$best eq "" || abs($best_estimate - $target) >= $mean - $target} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block $master clock_retap_$index]
-    set out [odb::dbNet_create $block clock_retap_net_$index]
-    $out setSigType CLOCK
-    set old_net [$iterm getNet]
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $out
-    $iterm disconnect
-    $iterm connect $out
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set taps $entry [list $old_net $buffer $out $mean]
-    incr index
-  }
-
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set undone 0
-  dict for {entry tap} $taps {
-    lassign $tap old_net buffer out mean
-    set now [mean_arrival_ps [dict get $branches $entry]]
-    if {abs($now - $target) >= abs($mean - $target)} {
-      set iterm [$block findITerm $entry]
-      $iterm disconnect
-      $iterm connect $old_net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
-      incr undone
-    }
-  }
-  if {$undone > 0} {
-    estimate_parasitics -placement
-  }
-  puts [format "retap_late_branches: target %.1f ps, %d late gates re-tapped, %d of them undone" \
-    $target [dict size $taps] $undone]
-  return [expr {[dict size $taps] - $undone}]
-}
-
 # Print the port register furthest from the mean
 proc report_port_offsets {names mean_ps limit_ps} {
   set worst 0
@@ -352,7 +244,10 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # enable, at the group's centre. The gate then drives its group directly
 # (below, after the tree is built): in run r26's trials, a gate output
 # loaded by 32 flops over more than 50 um of box read up to 131 ps of clock
-# slew at SS, and one within 30 um at most 45 ps.
+# slew at SS, and one within 30 um at most 45 ps. Limits of 32 flops and
+# 30 um gave 1,117 gates and one more tree level above them; 40 flops and
+# 36 um gave 878 gates, 10 ps less mean insertion and no clock pin over
+# 60 ps; 48 flops and 40 um put 139 clock pins over 60 ps.
 proc split_compact {points flop_limit span_um} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -367,8 +262,8 @@ proc split_compact {points flop_limit span_um} {
     [split_compact [lrange $points $cut end] $flop_limit $span_um]]
 }
 
-set gate_flop_limit 32
-set gate_span_limit_um 30
+set gate_flop_limit 40
+set gate_span_limit_um 36
 set dbu [$block getDbUnitsPerMicron]
 set split_gates 0
 set gate_copies 0
@@ -424,9 +319,10 @@ foreach gate [instances_of_master ICG*] {
 puts "clock: $split_gates clock gates split, $gate_copies copies added"
 
 # Size each gate for the flops it drives
-# ICGx1 drove the tree builder's first buffer below the gate. Driving up to
-# 32 flops and their wire (about 25 fF at SS on the placement estimate) an
-# ICGx8DC gives about 40 ps of slew; an ICGx5 serves up to 12 flops.
+# ICGx1 drove the tree builder's first buffer below the gate. Driving 32
+# flops and their wire within 30 um (about 25 fF at SS on the placement
+# estimate) an ICGx8DC gave about 40 ps of slew in run r26's trials; an
+# ICGx5 serves up to 12 flops.
 set gate_sizes {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}
 set sized [dict create]
 foreach gate [instances_of_master ICG*] {
@@ -542,11 +438,11 @@ estimate_parasitics -placement
 # Delaying all to the latest gave 395 ps of mean insertion; the third
 # quartile of the branch means as the target gave 348 ps, with 98% of the
 # flops within 35 ps of one another.
-set clock_retap_buffer BUFx4_ASAP7_75t_L
 set balance_share 0.75
-retap_late_branches $root_net $clock_retap_buffer 25 $clock_balance_tolerance_ps 40 $balance_share
-estimate_parasitics -placement
-balance_clock_branches $root_net $clock_delay_buffer $clock_balance_tolerance_ps 4 $balance_share
+if {[upsize_late_feeds $root_net $clock_root_buffer $clock_balance_tolerance_ps $balance_share] > 0} {
+  estimate_parasitics -placement
+}
+balance_clock_branches $root_net $clock_delay_buffer $clock_balance_tolerance_ps 6 $balance_share
 estimate_parasitics -placement
 stage_mark balanced
 
