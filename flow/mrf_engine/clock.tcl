@@ -244,7 +244,7 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # enable, at the group's centre. The gate then drives its group directly
 # (below, after the tree is built): in run r26's trials, a gate output
 # loaded by 32 flops over more than 50 um of box read up to 131 ps of clock
-# slew at SS, and one within 30 um at most 45 ps. Limits of 32 flops and
+# slew at SS, and one within 35 um at most 45 ps. Limits of 32 flops and
 # 30 um gave 1,117 gates and one more tree level above them; 40 flops and
 # 36 um gave 878 gates, 10 ps less mean insertion and no clock pin over
 # 60 ps; 48 flops and 40 um put 139 clock pins over 60 ps.
