@@ -51,3 +51,4 @@ r24_route_detail,d9b169d,detailed route,,,,,1,,,clean-checkout run; eight router
 r24_final,d9b169d,final,22.1,,2.2,,0,12927,87529,clean-checkout make signoff (runs/r24_clean_signoff.rst): SIGNOFF OPEN with 27 passed (rtl open on its tool row); runs/signoff.csv written again unchanged; own checks as in run r23 (stage report passes; clock report fails the plan at 376.6 ps latest and 59.7 ps skew); route fix cleared the one marker; 2 h 52 min in all,5859
 r25_clock_trials,cb868f2,clock tree trials,,,,,,,,scratch clock stage on run r24's placed database up to port alignment (runs/r25_clock_trials.rst); base: gated flops 358.4 ps mean and 62.0 ps skew at SS before repair; 16 gates a cluster: gates' clock pins 20 ps earlier but balance target 342.0 ps and skew 104.9 ps; not adopted,
 r25_clock_flatten,3b8a98e,clock tree trials,,,,,,,,first buffer below each gate taken out and gates at ICGx4: mean 343.7 ps and skew 65.0 ps at SS before repair (base 357.8 and 62.0); with 16 gates a cluster: 327.9 ps and 98.2 ps; not adopted (runs/r25_clock_trials.rst),
+r26_clock_trials,2503a4c,clock tree trials,,,,,,,,scratch clock stage on this session's placed database up to port alignment (runs/r26_clock_trials.rst); gates driving their flops in compact groups of at most 40 flops within 36 um as ICGx5 or ICGx8DC; register leaves balanced one by one; late feeds upsized; overshooting branches given back a buffer: mean 357.8 -> 310.2 ps and skew 62.0 -> 69.8 ps at SS before repair with 878 gates; adopted,
