@@ -145,7 +145,8 @@ proc mean_arrival_ps {pins} {
 # round and gets no more: in run r26's trials a register leaf ended with
 # four buffers, 56 ps late.
 proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_share 1.0}} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
   set branches [clock_branches $root_net]
   set step [dict create]
   set delays [dict create]
@@ -164,14 +165,17 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
     }
     set moved 0
     # Take back the last buffer of each branch pushed past the target
-    # The buffers go before any is inserted, and the parasitics are estimated
-    # again in between, or insert_buffer stops on EST-0104.
+    # The buffers are made and taken out in the database itself, as the port
+    # registers' taps are: a buffer that insert_buffer made and odb removed
+    # stopped the next repair_design with a segmentation fault (run r27).
+    # They go before any is added, with the parasitics estimated again in
+    # between.
     dict for {entry mean} $means {
       if {$mean - $target <= 2 * $tolerance_ps || ![dict exists $delays $entry] || \
           [llength [dict get $delays $entry]] == 0} {
         continue
       }
-      set buffer [[ord::get_db_block] findInst [lindex [dict get $delays $entry] end]]
+      set buffer [$block findInst [lindex [dict get $delays $entry] end]]
       set input [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm Y] getNet]
       foreach iterm [$output getITerms] {
@@ -204,14 +208,19 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
         set per_buffer 20.0
       }
       set count [expr {max(1, int(round($shortfall / $per_buffer)))}]
-      set iterm [[ord::get_db_block] findITerm $entry]
+      set iterm [$block findITerm $entry]
       lassign [$iterm getAvgXY] found x y
       for {set index 0} {$index < $count} {incr index} {
-        set net [$iterm getNet]
-        insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [list $entry] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clock_delay_${added} -net_name clock_delay_net_${added}
-        dict lappend delays $entry [[[[$iterm getNet] getFirstOutput] getInst] getName]
+        set buffer [odb::dbInst_create $block $master clock_delay_$added]
+        set out [odb::dbNet_create $block clock_delay_net_$added]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $out
+        $iterm disconnect
+        $iterm connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict lappend delays $entry clock_delay_$added
         incr added
       }
       dict set step $entry [list $mean $count]
