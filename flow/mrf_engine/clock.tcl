@@ -164,42 +164,41 @@ proc align_port_registers {mean_ps limit_ps delay_cell per_buffer_ps reach_um} {
 }
 
 # Hang every sink below each clock gate on the gate's output
-# The buffers between the gate and its sinks are removed with their nets.
-# Returns the number of buffers removed.
+# The buffers between each gate and its sinks are removed by the resizer,
+# which joins their nets across the module boundaries: the same nets
+# destroyed in the database left the hierarchy's pins dangling, and the
+# stage's repair_design then stopped with a segmentation fault (run r27,
+# first tries). Returns the number of buffers removed; a buffer left below a
+# gate stops the stage.
 proc collapse_gated_branches {} {
-  set removed 0
+  set names {}
   foreach gate [instances_of_master ICG*] {
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    set buffers {}
-    foreach net [nets_through_repeaters $gated] {
+    foreach net [nets_through_repeaters [[$gate findITerm GCLK] getNet]] {
       foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[is_repeater [$iterm getInst]]} {
-          lappend buffers [$iterm getInst]
-        } else {
-          lappend sinks $iterm
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+          lappend names [[$iterm getInst] getName]
         }
       }
-    }
-    foreach iterm $sinks {
-      if {[$iterm getNet] ne $gated} {
-        $iterm disconnect
-        $iterm connect $gated
-      }
-    }
-    foreach buffer $buffers {
-      set net [[output_iterm $buffer] getNet]
-      odb::dbInst_destroy $buffer
-      if {$net ne $gated} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
     }
   }
-  return $removed
+  if {[llength $names] == 0} {
+    return 0
+  }
+  remove_buffers {*}[lmap name $names {get_cells $name}]
+  set left 0
+  foreach gate [instances_of_master ICG*] {
+    foreach net [nets_through_repeaters [[$gate findITerm GCLK] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+          incr left
+        }
+      }
+    }
+  }
+  if {$left > 0} {
+    stage_fail "$left of [llength $names] buffers below the clock gates were not removed"
+  }
+  return [llength $names]
 }
 
 # Print the port register furthest from the mean
