@@ -729,24 +729,27 @@ port registers within 30 ps of the mean arrival.
 
 The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in these steps:
 
-#. The SRAM clock pins are taken off the clock net. A clock gate whose flops number more than 48 or span more
-   than 40 um (half perimeter, two leaf clusters) is split into copies on the same enable and scan enable, one
-   for each compact group of its flops, placed at the group's centre. The 147 gates of the RTL become about
-   400. One gate in the RTL (the count gate of the stub writer) clocks 1,152 flops over 320 um, and the tree
+#. The SRAM clock pins are taken off the clock net. Each clock gate's flops are halved along the wider side of
+   their box until a group has at most 40 flops within 36 um of width plus height, and each group gets a copy of
+   the gate on the same enable and scan enable, at the group's centre. The 147 gates of the RTL become about
+   880. One gate in the RTL (the count gate of the stub writer) clocks 1,152 flops over 320 um, and the tree
    below it took 213 ps in run r18, which set the insertion of every other branch. Every copy adds an enable
    load to the register that drives the gate's enable, so a register taken above 32 sinks is then cloned as in
-   the clone stage (three valid bits in run r21).
+   the clone stage. Each gate is sized for its flops: an ICGx5 up to 12, an ICGx8DC above.
 #. The tree builder builds the tree with its wires estimated on M5. It clocks the gates from a tree of their
    own and builds a tree below each gate. The root nets get a non-default rule of double spacing. The delay
-   buffers that the tree builder adds from its own estimate of the gates' insertion are removed, and a
-   root-size buffer is placed at the clock port, because the port's driving cell in the constraints (BUFx2)
-   cannot drive the wire to the tree roots (171 ps of slew in run r18). A leaf buffer whose farthest sink lies
-   more than 40 um away, and which the centre of its sinks would bring more than 10 um closer, is moved to that
-   centre.
-#. The mean arrival below each gate, and below the register tree that clocks the ungated flops, is brought up to
-   the third quartile of the branch means, within 8 ps, by buffers ahead of the early branches. The later
-   quarter of the branches is left as built. Balancing to the latest branch instead kept the mean insertion near
-   380 ps whatever the gate limits (``runs/r19_clock_trials.rst``).
+   buffers that the tree builder adds from its own estimate of the gates' insertion are removed, and so is every
+   buffer below a gate: each gate drives its flops itself, which took the two buffer levels below the gates (63
+   ps at SS in run r25) out of the path (``runs/r26_clock_trials.rst``). A root-size buffer is placed at the
+   clock port, because the port's driving cell in the constraints (BUFx2) cannot drive the wire to the tree
+   roots (171 ps of slew in run r18). A leaf buffer whose farthest sink lies more than 40 um away, and which the
+   centre of its sinks would bring more than 10 um closer, is moved to that centre.
+#. The buffer that feeds each branch (a gate, or a leaf of the register tree that clocks the ungated flops)
+   whose mean arrival lies more than 8 ps after the third quartile of the branch means becomes a BUFx16f. The
+   mean arrival of each branch is then brought up to that third quartile, within 8 ps, by buffers ahead of the
+   early branches, in up to six rounds; a branch pushed more than 16 ps past it gives its last buffer back. The
+   later quarter of the branches is left as built. Balancing to the latest branch instead kept the mean
+   insertion near 380 ps whatever the gate limits (``runs/r19_clock_trials.rst``).
 #. Each SRAM clock pin is hung on the register tree through a buffer of its own, at the tree net whose arrival
    comes nearest 50 ps ahead of the flops' mean. The macros need 50 ps of hold on every input, while their
    inputs have over 180 ps of setup slack and their read paths only a few picoseconds, so the early clock moves

@@ -186,7 +186,13 @@ ICGx5 (up to 12 flops) or an ICGx8DC at its group's centre, every buffer below a
 built (2,640 here), the feeds of late branches upsized, the register tree's leaves balanced one by one, and
 the give-back. On the placement estimate the mean fell from 357.8 to 310.2 ps and the balance buffers from 306 to
 474 with 878 gates in place of 402; the skew rose from 62.0 to 69.8 ps, and the plan's 30 ps is not in reach of
-this balance, which delays early branches and cannot hasten late ones. Not run for these trials: any repair,
+this balance, which delays early branches and cannot hasten late ones. The first two runs of the adopted stage in the flow (run r27) stopped in the
+stage's ``repair_design`` with a segmentation fault in ``odb::dbModITerm::getParent``: the trials had removed the
+buffers below the gates, and the balance had taken back its buffers, by destroying them and their nets in the
+database, and the trials stopped before any repair. Commit ``e8a03e9`` makes and takes out the balance buffers in
+the database itself, as the port registers' taps are; that alone did not help. Commit ``e436143`` removes the
+buffers below the gates with ``remove_buffers``, which joins the nets across the module boundaries, and the stage
+then ran through with the trial's figures (2,640 buffers removed, the same balance rounds). Not run for these trials: any repair,
 routing or extraction of a trial, and any corner but SS. The trial states ``q``, ``s`` and ``t`` were run from an
 uncommitted checkout between commits ``2516dd9`` (which holds the re-tap of the ``r`` trials) and ``2503a4c``; each
 differs from ``2503a4c`` only as described above.
