@@ -39,6 +39,27 @@ tree before: 355.8 ps and 60.1 ps). A gated flop's path is now 275.3 ps to its g
 1.7 ps of wire; the skew inside one gate's flops is at most 8.8 ps. The tree has 878 gates (402 before) with 1 to
 40 flops each, a median of 12.
 
+``make clock-report`` on the same database (``scripts/clock_tree_report.py --db build/mrf_engine/4_cts.odb``, one
+session a corner, placement estimate; ``runs/r27_cts.clock.txt``):
+
+.. code-block:: text
+
+   corner  reg min reg mean  reg max     skew sram min sram mean sram max    setup     hold     port
+   SS        286.3    309.4    352.6     66.3    238.1    273.9    296.1    149.0   -129.0     18.2
+   TT        218.3    238.7    281.5     63.2    183.7    210.9    227.5    120.2   -102.8     13.0
+   FF        179.9    199.0    243.2     63.2    152.3    175.1    188.7    104.1    -89.0     12.2
+
+   SS   insertion delay at most 300 ps               FAIL  352.6 ps
+   SS   register skew at most 30 ps                  FAIL  66.3 ps
+   SS   port registers within 30 ps of the mean      PASS  18.2 ps (u_road.u_writer.stub_port_data[171]_reg)
+   TT   port registers within 30 ps of the mean      PASS  13.0 ps (u_road.u_writer.stub_port_data[171]_reg)
+   FF   port registers within 30 ps of the mean      PASS  12.2 ps (pt_out[296]_reg)
+
+The report judges insertion by the latest register (352.6 ps), so the plan's 300 ps is missed at the clock stage
+already, by the latest quarter of the branches that the balance leaves as built. Run r24's final database read
+376.6 ps latest, 338.5 ps mean and 59.7 ps skew, extracted, with its port registers at 25.3, 20.5 and 23.2 ps;
+the routed and extracted figures of run r27 are not known.
+
 Global route
 ------------
 
