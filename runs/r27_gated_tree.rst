@@ -80,3 +80,15 @@ than half of the buffers are set by the input ports' hold budgets, which count f
 the tree, and the aim of 3,000 is not reached.
 
 FINAL
+
+Detailed route, to the stop
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 20:02 UTC with the detailed route on 14 threads. By 22:38 UTC its
+passes had left 30,126, 4,162, 3,135, 132, 25, 14 and 14 violations (run r24: 21,311, 2,294, 1,530, 42, 8, 8, 1
+and 1 in 84 minutes), with a peak of 35.8 GB, and the next pass was running. The session then had to stop, which
+ended the run. Why the first passes left more violations than run r24's was not traced; the 878 gates at their
+groups' centres, each with a clock net of its own, are a guess. Not run: the routed repair, the final stage, the
+GDS, the views, ``signoff run`` and the project's own checks, so the new tree has no routed and extracted clock
+figures, no sign-off and no final hold-buffer count. The layout picture and ``runs/signoff.csv`` stay run r24's.
+

@@ -54,3 +54,4 @@ r25_clock_flatten,3b8a98e,clock tree trials,,,,,,,,first buffer below each gate 
 r26_clock_trials,2503a4c,clock tree trials,,,,,,,,scratch clock stage on this session's placed database up to port alignment (runs/r26_clock_trials.rst); gates driving their flops in compact groups of at most 40 flops within 36 um as ICGx5 or ICGx8DC; register leaves balanced one by one; late feeds upsized; overshooting branches given back a buffer: mean 357.8 -> 310.2 ps and skew 62.0 -> 69.8 ps at SS before repair with 878 gates; adopted,
 r27_clock_tree,e436143,clock tree,-1.4,-3.7,10.2,,,12755,86186,gates drive their flops (878 gates; 2640 buffers below them removed); 474 balance buffers; flops 309.4 ps mean and 66.3 ps skew at SS on the placement estimate (runs/r27_gated_tree.rst); 827 s; 5490 instances named hold* in the database,5490
 r27_route_global,e436143,global route,0.5,0.0,12.0,0,,22071,143656,235 hold buffers added; 1048 s; hold buffers at FF: 3083 on paths from input ports and 2636 on paths whose clocks part above the gates; cells include fillers,5725
+r27_route_detail,e436143,detailed route,,,,,14,,,stopped by the end of the session in its eighth pass: 30126 4162 3135 132 25 14 14 violations after the first seven passes on 14 threads (peak 35.8 GB); nothing after it ran,
