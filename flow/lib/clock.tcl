@@ -88,6 +88,37 @@ proc clock_branches {root_net} {
   return $branches
 }
 
+# Mean arrival of each branch of a clock_branches dictionary, in ps
+proc branch_means {branches} {
+  set means [dict create]
+  dict for {entry sinks} $branches {
+    dict set means $entry [mean_arrival_ps $sinks]
+  }
+  return $means
+}
+
+# The value at a share (0 to 1) of a list sorted upward
+proc quantile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($share * [llength $sorted])))}]]
+}
+
+# Take a buffer out of a clock net
+# Its loads go back on its input net, and the buffer and its output net are
+# destroyed in the database.
+proc bypass_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # Upsize the buffers that feed the latest branches
 # The tree builder drives up to four gates from a BUFx8 leaf; on the long
 # west branches of run r26's trials such a leaf took 46 to 55 ps. The buffer
@@ -98,13 +129,8 @@ proc upsize_late_feeds {root_net buffer_cell tolerance_ps target_share} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   sta::worst_slack_cmd max
-  set branches [clock_branches $root_net]
-  set means [dict create]
-  dict for {entry sinks} $branches {
-    dict set means $entry [mean_arrival_ps $sinks]
-  }
-  set sorted [lsort -real [dict values $means]]
-  set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
+  set means [branch_means [clock_branches $root_net]]
+  set target [quantile [dict values $means] $target_share]
   set swapped [dict create]
   dict for {entry mean} $means {
     if {$mean - $target <= $tolerance_ps} {
@@ -155,13 +181,9 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
   set taken 0
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
-    set means [dict create]
-    dict for {entry sinks} $branches {
-      dict set means $entry [mean_arrival_ps $sinks]
-    }
+    set means [branch_means $branches]
     if {$round == 1} {
-      set sorted [lsort -real [dict values $means]]
-      set target [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($target_share * [llength $sorted])))}]]
+      set target [quantile [dict values $means] $target_share]
     }
     set moved 0
     # Take back the last buffer of each branch pushed past the target
@@ -175,21 +197,10 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
           [llength [dict get $delays $entry]] == 0} {
         continue
       }
-      set buffer [$block findInst [lindex [dict get $delays $entry] end]]
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
+      bypass_buffer [$block findInst [lindex [dict get $delays $entry] end]]
       dict set delays $entry [lrange [dict get $delays $entry] 0 end-1]
       dict unset step $entry
       dict set settled $entry 1
-      dict set means $entry $target
       incr taken
       incr moved
     }

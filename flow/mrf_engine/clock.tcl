@@ -163,14 +163,8 @@ proc align_port_registers {mean_ps limit_ps delay_cell per_buffer_ps reach_um} {
   return [dict keys $registers]
 }
 
-# Hang every sink below each clock gate on the gate's output
-# The buffers between each gate and its sinks are removed by the resizer,
-# which joins their nets across the module boundaries: the same nets
-# destroyed in the database left the hierarchy's pins dangling, and the
-# stage's repair_design then stopped with a segmentation fault (run r27,
-# first tries). Returns the number of buffers removed; a buffer left below a
-# gate stops the stage.
-proc collapse_gated_branches {} {
+# Names of the buffers between the clock gates and their sinks
+proc buffers_below_gates {} {
   set names {}
   foreach gate [instances_of_master ICG*] {
     foreach net [nets_through_repeaters [[$gate findITerm GCLK] getNet]] {
@@ -181,20 +175,23 @@ proc collapse_gated_branches {} {
       }
     }
   }
+  return $names
+}
+
+# Hang every sink below each clock gate on the gate's output
+# The buffers between each gate and its sinks are removed by the resizer,
+# which joins their nets across the module boundaries: the same nets
+# destroyed in the database left the hierarchy's pins dangling, and the
+# stage's repair_design then stopped with a segmentation fault (run r27,
+# first tries). Returns the number of buffers removed; a buffer left below a
+# gate stops the stage.
+proc collapse_gated_branches {} {
+  set names [buffers_below_gates]
   if {[llength $names] == 0} {
     return 0
   }
   remove_buffers {*}[lmap name $names {get_cells $name}]
-  set left 0
-  foreach gate [instances_of_master ICG*] {
-    foreach net [nets_through_repeaters [[$gate findITerm GCLK] getNet]] {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-          incr left
-        }
-      }
-    }
-  }
+  set left [llength [buffers_below_gates]]
   if {$left > 0} {
     stage_fail "$left of [llength $names] buffers below the clock gates were not removed"
   }
@@ -381,16 +378,7 @@ stage_mark tree
 # run r18 placement. The balancing below does that from timed arrivals.
 set removed 0
 foreach buffer [instances_named delaybuf_*] {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  bypass_buffer $buffer
   incr removed
 }
 puts "clock: $removed delay buffers of the tree builder removed"
