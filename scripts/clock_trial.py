@@ -5,13 +5,14 @@ buffered and before setup and hold repair, and writes
 build/mrf_engine/trial_$TRIAL.odb. It reads from the environment:
 TRIAL (name), TRIAL_THREADS, and optionally TRIAL_CLUSTER, TRIAL_DIAMETER,
 TRIAL_BUFFERS, TRIAL_SHARE (balance quantile), TRIAL_CTS_ARGS (extra
-clock_tree_synthesis options), TRIAL_FLATTEN (take out the first buffer below
-each clock gate when it is the gate's only load), TRIAL_ICG (a clock gate
-cell every gate is swapped to), TRIAL_GATE_FLOPS and TRIAL_GATE_SPAN (the
-gate split's flop and span limits) and TRIAL_COLLAPSE (hang every sink below
-a gate on the gate's output, remove the buffers between, and size the gate
-by its sinks: three masters for at most 16, at most 32 and more sinks).
-Each trial writes its clone and scan files under build/mrf_engine/trial_$TRIAL,
+clock_tree_synthesis options), TRIAL_GATE_FLOPS and TRIAL_GATE_SPAN (the
+gate split's flop and span limits), and TRIAL_VT (a threshold flavour, L, R or
+SL, for the tree's buffers, its root and port buffer, the SRAM clock buffers
+and the clock gates; the balance's delay buffers keep theirs). The hooks of the earlier trials that took
+the buffers below the clock gates out (TRIAL_FLATTEN, TRIAL_COLLAPSE) are gone,
+since the clock stage itself now hangs each gate's flops on its output.
+Each trial writes its clone, clone-list and scan files under
+build/mrf_engine/trial_$TRIAL,
 so that trials can run side by side, and prints the worst clock pin slew. Run it as
   openroad -no_init -exit -threads N <copy>
 from the checkout, with build/mrf_engine/3_3_place.odb, lib/ and sram/ present.
@@ -20,58 +21,6 @@ The script fails when the clock stage no longer has the lines it edits.
 import argparse
 import pathlib
 import sys
-
-FLATTEN = r'''
-if {[info exists ::env(TRIAL_FLATTEN)]} {
-  set flattened 0
-  foreach gate [instances_of_master ICG*] {
-    set gclk [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach it [$gclk getITerms] { if {[$it isInputSignal]} {lappend loads $it} }
-    if {[llength $loads] != 1} continue
-    set buf [[lindex $loads 0] getInst]
-    if {![string match clkbuf_0_* [$buf getName]]} continue
-    set out [[$buf findITerm Y] getNet]
-    foreach it [$out getITerms] { if {[$it isInputSignal]} { $it disconnect; $it connect $gclk } }
-    odb::dbInst_destroy $buf
-    odb::dbNet_destroy $out
-    incr flattened
-  }
-  if {[info exists ::env(TRIAL_ICG)]} {
-    set master [[ord::get_db] findMaster $::env(TRIAL_ICG)]
-    foreach gate [instances_of_master ICG*] { $gate swapMaster $master }
-  }
-  puts "trial: $flattened gate roots removed"
-}
-if {[info exists ::env(TRIAL_COLLAPSE)]} {
-  # Every sink below a gate hangs on the gate's own output; the buffers go
-  set collapsed 0
-  set gate_masters [split $::env(TRIAL_COLLAPSE) ,]
-  foreach gate [instances_of_master ICG*] {
-    set gclk [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    set buffers {}
-    foreach net [nets_through_repeaters $gclk] {
-      foreach it [$net getITerms] {
-        if {![$it isInputSignal]} continue
-        if {[is_repeater [$it getInst]]} { lappend buffers [$it getInst] } else { lappend sinks $it }
-      }
-    }
-    foreach it $sinks { $it disconnect; $it connect $gclk }
-    foreach buf $buffers {
-      set out [[output_iterm $buf] getNet]
-      odb::dbInst_destroy $buf
-      if {$out ne $gclk} { odb::dbNet_destroy $out }
-      incr collapsed
-    }
-    # gate size by sink count: thresholds in TRIAL_COLLAPSE as master,master,...
-    set n [llength $sinks]
-    set master [lindex $gate_masters [expr {$n <= 16 ? 0 : ($n <= 32 ? 1 : 2)}]]
-    $gate swapMaster [[ord::get_db] findMaster $master]
-  }
-  puts "trial: $collapsed buffers below the gates removed"
-}
-'''
 
 SLEW = r'''
 set worst 0.0
@@ -103,7 +52,11 @@ def main():
          "if {[info exists ::env(TRIAL_DIAMETER)]} {set clock_cluster_diameter $::env(TRIAL_DIAMETER)}\n"
          "if {[info exists ::env(TRIAL_BUFFERS)]} {set clock_buffers $::env(TRIAL_BUFFERS)}\n"
          "set trial_cts_args [expr {[info exists ::env(TRIAL_CTS_ARGS)] ? $::env(TRIAL_CTS_ARGS) : {}}]\n"
-         "if {[info exists ::env(TRIAL_SHARE)]} {set trial_share $::env(TRIAL_SHARE)}"),
+         "if {[info exists ::env(TRIAL_SHARE)]} {set trial_share $::env(TRIAL_SHARE)}\n"
+         "set trial_vt [expr {[info exists ::env(TRIAL_VT)] ? [list _75t_L _75t_$::env(TRIAL_VT)] : {}}]\n"
+         "foreach name {clock_buffers clock_root_buffer clock_macro_buffer} {set $name [string map $trial_vt [set $name]]}"),
+        ("set gate_sizes {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}",
+         "set gate_sizes [string map $trial_vt {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}]"),
         ("set gate_flop_limit 40",
          "set gate_flop_limit [expr {[info exists ::env(TRIAL_GATE_FLOPS)] ? $::env(TRIAL_GATE_FLOPS) : 40}]"),
         ("set gate_span_limit_um 36",
@@ -112,8 +65,6 @@ def main():
          "-repair_clock_nets -dont_use_dummy_load {*}$trial_cts_args"),
         ("set balance_share 0.75",
          "set balance_share [expr {[info exists trial_share] ? $trial_share : 0.75}]"),
-        ('puts "clock: $removed delay buffers of the tree builder removed"\n',
-         'puts "clock: $removed delay buffers of the tree builder removed"\n' + FLATTEN),
     ]
     for old, new in edits:
         if text.count(old) != 1:
