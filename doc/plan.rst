@@ -736,24 +736,32 @@ The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in these steps:
    below it took 213 ps in run r18, which set the insertion of every other branch. Every copy adds an enable
    load to the register that drives the gate's enable, so a register taken above 32 sinks is then cloned as in
    the clone stage. Each gate is sized for its flops: an ICGx5 up to 12, an ICGx8DC above.
-#. The tree builder builds the tree with its wires estimated on M5. It clocks the gates from a tree of their
-   own and builds a tree below each gate. The root nets get a non-default rule of double spacing. The delay
-   buffers that the tree builder adds from its own estimate of the gates' insertion are removed, and so is every
-   buffer below a gate: each gate drives its flops itself, which took the two buffer levels below the gates (63
-   ps at SS in run r25) out of the path (``runs/r26_clock_trials.rst``). A root-size buffer is placed at the
-   clock port, because the port's driving cell in the constraints (BUFx2) cannot drive the wire to the tree
-   roots (171 ps of slew in run r18). A leaf buffer whose farthest sink lies more than 40 um away, and which the
-   centre of its sinks would bring more than 10 um closer, is moved to that centre.
-#. The buffer that feeds each branch (a gate, or a leaf of the register tree that clocks the ungated flops)
-   whose mean arrival lies more than 8 ps after the third quartile of the branch means becomes a BUFx16f. The
-   mean arrival of each branch is then brought up to that third quartile, within 8 ps, by buffers ahead of the
-   early branches, in up to six rounds; a branch pushed more than 16 ps past it gives its last buffer back. The
-   later quarter of the branches is left as built. Balancing to the latest branch instead kept the mean
-   insertion near 380 ps whatever the gate limits (``runs/r19_clock_trials.rst``).
-#. Each SRAM clock pin is hung on the register tree through a buffer of its own, at the tree net whose arrival
-   comes nearest 50 ps ahead of the flops' mean. The macros need 50 ps of hold on every input, while their
-   inputs have over 180 ps of setup slack and their read paths only a few picoseconds, so the early clock moves
-   slack to where it is short and saves hold buffers at the macro pins.
+#. The tree builder builds the tree with its wires estimated on M5, from SLVT buffers. It clocks the gates
+   from a tree of their own and builds a tree below each gate. The root nets get a non-default rule of double
+   spacing. The delay buffers that the tree builder adds from its own estimate of the gates' insertion are
+   removed, and so is every buffer below a gate: each gate drives its flops itself, which took the two buffer
+   levels below the gates (63 ps at SS in run r25) out of the path (``runs/r26_clock_trials.rst``). A root-size
+   buffer is placed at the clock port, because the port's driving cell in the constraints (BUFx2) cannot drive
+   the wire to the tree roots (171 ps of slew in run r18). The gates and the tree's buffers are SLVT, which took
+   43 ps off the mean insertion in run r28's trials (``runs/r28_clock_trials.rst``).
+#. Every tree buffer whose farthest load lies more than 40 um away, and which the centre of its loads would bring
+   more than 10 um closer, is moved to that centre, from the leaves up, and a centre on an SRAM macro goes to the
+   macro's nearest edge. The tree builder places its upper levels at the points of an H-tree: in run r28's trials
+   one level-4 buffer stood 82 um from the farthest of its 13 loads, and its branches were the latest of the
+   tree. The moved buffers are legalized before the branches are timed.
+#. Each SRAM clock pin is hung on the tree through a buffer of its own, at the tree net whose arrival comes
+   nearest 50 ps ahead of the balance target (the latest branch's mean arrival). The macros need 50 ps of hold
+   on every input, while their inputs have over 180 ps of setup slack and their read paths only a few
+   picoseconds, so the early clock moves slack to where it is short and saves hold buffers at the macro pins.
+   They are hung before the balance, so that it times the tree with their buffers' load.
+#. The mean arrival of each branch (a gate, or a leaf of the register tree that clocks the ungated flops) is
+   brought up to the latest branch's, within 8 ps, by buffers ahead of the early branches, in up to six rounds.
+   A branch pushed more than 16 ps past it has its last buffer made SLVT, and gives that buffer back when it is
+   SLVT already. Balancing to the latest branch kept the mean insertion near 380 ps in run r19, when the branches
+   spread over 70 ps (``runs/r19_clock_trials.rst``), so runs r19 to r27 balanced to the third quartile and left
+   the latest quarter as built; with the tree on SLVT and its buffers at their loads, the branches spread over
+   about 30 ps before the balance, and balancing to the latest gave 26.6 ps of skew at 280.8 ps mean on the
+   clock stage's estimate in run r28's trials.
 #. The scan chains are stitched (see scan chains above). A port register, chain ends included, more than 25 ps
    from the flops' mean arrival is then moved: an early one gets delay buffers ahead of its clock pin, a late one
    a buffer of its own from the tree net of its clock domain whose arrival comes nearest the mean. A move that

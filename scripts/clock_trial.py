@@ -11,8 +11,10 @@ SL, for the tree's buffers, its root and port buffer, the SRAM clock buffers
 and the clock gates; the balance's delay buffers keep theirs). The hooks of the earlier trials that took
 the buffers below the clock gates out (TRIAL_FLATTEN, TRIAL_COLLAPSE) are gone,
 since the clock stage itself now hangs each gate's flops on its output.
-Each trial writes its clone, clone-list and scan files under
-build/mrf_engine/trial_$TRIAL,
+It prints the spread of the branch means right after the balance and at the
+end, and writes each branch's mean to branches_balanced.tsv and
+branches_final.tsv. Each trial writes these and its clone, clone-list and scan
+files under build/mrf_engine/trial_$TRIAL,
 so that trials can run side by side, and prints the worst clock pin slew. Run it as
   openroad -no_init -exit -threads N <copy>
 from the checkout, with build/mrf_engine/3_3_place.odb, lib/ and sram/ present.
@@ -21,6 +23,22 @@ The script fails when the clock stage no longer has the lines it edits.
 import argparse
 import pathlib
 import sys
+
+BRANCHES = r'''
+proc trial_branches {label} {
+  sta::worst_slack_cmd max
+  set means [branch_means [clock_branches [[[ord::get_db_block] findBTerm clk] getNet]]]
+  global trial_dir
+  set handle [open $trial_dir/branches_$label.tsv w]
+  dict for {entry mean} $means {
+    puts $handle [format "%s\t%.1f" $entry $mean]
+  }
+  close $handle
+  set values [lsort -real [dict values $means]]
+  puts [format "trial: branches %s: %d, min %.1f q25 %.1f q50 %.1f q75 %.1f max %.1f ps" $label [llength $values] \
+    [lindex $values 0] [quantile $values 0.25] [quantile $values 0.5] [quantile $values 0.75] [lindex $values end]]
+}
+'''
 
 SLEW = r'''
 set worst 0.0
@@ -53,18 +71,22 @@ def main():
          "if {[info exists ::env(TRIAL_BUFFERS)]} {set clock_buffers $::env(TRIAL_BUFFERS)}\n"
          "set trial_cts_args [expr {[info exists ::env(TRIAL_CTS_ARGS)] ? $::env(TRIAL_CTS_ARGS) : {}}]\n"
          "if {[info exists ::env(TRIAL_SHARE)]} {set trial_share $::env(TRIAL_SHARE)}\n"
-         "set trial_vt [expr {[info exists ::env(TRIAL_VT)] ? [list _75t_L _75t_$::env(TRIAL_VT)] : {}}]\n"
-         "foreach name {clock_buffers clock_root_buffer clock_macro_buffer} {set $name [string map $trial_vt [set $name]]}"),
-        ("set gate_sizes {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}",
-         "set gate_sizes [string map $trial_vt {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}]"),
+         "proc trial_vt {cells} {\n"
+         "  if {![info exists ::env(TRIAL_VT)]} {return $cells}\n"
+         "  regsub -all {_75t_(SL|L|R)\\M} $cells _75t_$::env(TRIAL_VT)\n"
+         "}\n"
+         "foreach name {clock_buffers clock_root_buffer clock_macro_buffer} {set $name [trial_vt [set $name]]}"),
+        ("set sized [dict create]\n",
+         "set gate_sizes [trial_vt $gate_sizes]\nset sized [dict create]\n"),
         ("set gate_flop_limit 40",
          "set gate_flop_limit [expr {[info exists ::env(TRIAL_GATE_FLOPS)] ? $::env(TRIAL_GATE_FLOPS) : 40}]"),
         ("set gate_span_limit_um 36",
          "set gate_span_limit_um [expr {[info exists ::env(TRIAL_GATE_SPAN)] ? $::env(TRIAL_GATE_SPAN) : 36}]"),
         ("-repair_clock_nets -dont_use_dummy_load",
          "-repair_clock_nets -dont_use_dummy_load {*}$trial_cts_args"),
-        ("set balance_share 0.75",
-         "set balance_share [expr {[info exists trial_share] ? $trial_share : 0.75}]"),
+        ("stage_mark balanced\n", "stage_mark balanced\n" + BRANCHES + "trial_branches balanced\n"),
+        ("set balance_share 1.0",
+         "set balance_share [expr {[info exists trial_share] ? $trial_share : 1.0}]"),
     ]
     for old, new in edits:
         if text.count(old) != 1:
@@ -80,7 +102,7 @@ def main():
         if written not in text:
             sys.exit(f"clock_trial: the clock stage no longer writes {written}")
         text = text.replace(written, written.replace("$build_dir", "$trial_dir"))
-    text += SLEW + 'write_db $build_dir/trial_$::env(TRIAL).odb\nputs "trial: done"\nexit\n'
+    text += "estimate_parasitics -placement\ntrial_branches final\n" + SLEW + 'write_db $build_dir/trial_$::env(TRIAL).odb\nputs "trial: done"\nexit\n'
     pathlib.Path(args.out).write_text(text)
     print(f"clock_trial: wrote {args.out}")
 

@@ -65,11 +65,19 @@ proc clock_branches {root_net} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[is_repeater [$iterm getInst]]} {
+      if {[string match macro_clock_* [[$iterm getInst] getName]]} {
+        continue
+      } elseif {[is_repeater [$iterm getInst]]} {
         set leaf 0
       } elseif {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
         lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
+    }
+    # An SRAM clock pin's own buffer is no branch: the SRAMs are clocked
+    # ahead of the flops on purpose
+    if {[string match macro_clock_* [[$driver getInst] getName]]} {
+      incr covered [llength $sinks]
+      continue
     }
     if {!$leaf || [llength $sinks] == 0} {
       continue
@@ -103,6 +111,19 @@ proc quantile {values share} {
   return [lindex $sorted [expr {min([llength $sorted] - 1, int(floor($share * [llength $sorted])))}]]
 }
 
+# The master of the next faster threshold flavour (R, L, SL), or NULL
+proc faster_flavour {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name all base flavour]} {
+    return NULL
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq ""} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base$next]
+}
+
 # Take a buffer out of a clock net
 # Its loads go back on its input net, and the buffer and its output net are
 # destroyed in the database.
@@ -117,38 +138,6 @@ proc bypass_buffer {buffer} {
   }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-}
-
-# Upsize the buffers that feed the latest branches
-# The tree builder drives up to four gates from a BUFx8 leaf; on the long
-# west branches of run r26's trials such a leaf took 46 to 55 ps. The buffer
-# driving each branch whose mean lies more than tolerance_ps after the target
-# (that quantile of the branch means) becomes buffer_cell. Returns the
-# number of buffers swapped.
-proc upsize_late_feeds {root_net buffer_cell tolerance_ps target_share} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  sta::worst_slack_cmd max
-  set means [branch_means [clock_branches $root_net]]
-  set target [quantile [dict values $means] $target_share]
-  set swapped [dict create]
-  dict for {entry mean} $means {
-    if {$mean - $target <= $tolerance_ps} {
-      continue
-    }
-    set iterm [$block findITerm $entry]
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set inst [[[$iterm getNet] getFirstOutput] getInst]
-    }
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getMaster] eq $master} {
-      continue
-    }
-    $inst swapMaster $master
-    dict set swapped [$inst getName] 1
-  }
-  puts [format "upsize_late_feeds: target %.1f ps, %d buffers swapped to %s" $target [dict size $swapped] $buffer_cell]
-  return [dict size $swapped]
 }
 
 # Mean arrival over a list of clock pins, in ps
@@ -167,9 +156,11 @@ proc mean_arrival_ps {pins} {
 # tree and move every branch a little later. Given a share below one, the
 # target is that quantile of the branch means instead, and later branches
 # are left as they are. A branch that a round's buffers pushed more than
-# twice tolerance_ps past the target gives back its last buffer in the next
-# round and gets no more: in run r26's trials a register leaf ended with
-# four buffers, 56 ps late.
+# twice tolerance_ps past the target has its last buffer made one threshold
+# flavour faster in the next round (R to L to SL); once that buffer is SLVT,
+# it gives the buffer back and gets no more. In run r26's trials a register
+# leaf ended with four buffers, 56 ps late; taking the buffer out at once left
+# branches up to 19 ps early in run r28's trials.
 proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_share 1.0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
@@ -179,6 +170,7 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
   set settled [dict create]
   set added 0
   set taken 0
+  set swapped 0
   for {set round 1} {$round <= $rounds} {incr round} {
     sta::worst_slack_cmd max
     set means [branch_means $branches]
@@ -197,7 +189,18 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
           [llength [dict get $delays $entry]] == 0} {
         continue
       }
-      bypass_buffer [$block findInst [lindex [dict get $delays $entry] end]]
+      # A last buffer of a slower threshold flavour first becomes the next
+      # faster one, a step finer than taking it out
+      set last [$block findInst [lindex [dict get $delays $entry] end]]
+      set faster [faster_flavour [$last getMaster]]
+      if {$faster ne "NULL"} {
+        $last swapMaster $faster
+        dict unset step $entry
+        incr swapped
+        incr moved
+        continue
+      }
+      bypass_buffer $last
       dict set delays $entry [lrange [dict get $delays $entry] 0 end-1]
       dict unset step $entry
       dict set settled $entry 1
@@ -237,8 +240,8 @@ proc balance_clock_branches {root_net buffer_cell tolerance_ps rounds {target_sh
       dict set step $entry [list $mean $count]
       incr moved
     }
-    puts [format "balance_clock_branches: round %d, target %.1f ps, %d branches moved, %d buffers added and %d taken back so far" \
-      $round $target $moved $added $taken]
+    puts [format "balance_clock_branches: round %d, target %.1f ps, %d branches moved, %d buffers added, %d made faster and %d taken back so far" \
+      $round $target $moved $added $swapped $taken]
     if {$moved == 0} {
       break
     }
@@ -296,28 +299,84 @@ proc hang_macro_clock {pin root_net target_ps buffer_cell reach_um} {
   return [list $best $best_estimate]
 }
 
-# Move leaf buffers that stand off their sinks to the sinks' centre
-# A leaf is a clock net driven by a buffer that clocks at least one flop. Where
-# the farthest sink lies more than reach_um from the buffer, and the centre of
-# the sinks' bounding box would bring it closer by more than gain_um, the
-# buffer moves to that centre. Legalization follows later in the stage.
-proc center_leaf_buffers {reach_um gain_um} {
+# Move the clock tree buffers that stand off their loads to the loads' centre
+# Where a buffer's farthest load lies more than reach_um away, and the centre
+# of its loads' bounding box would bring it more than gain_um closer, the
+# buffer moves to that centre. The buffers are taken from the leaves up, so
+# that each moves to the centre of its loads' final places, and a centre on
+# an SRAM macro goes to the macro's nearest edge. The clock port's buffer
+# stays at the port. The tree builder places its upper levels at the points
+# of an H-tree: in run r28's trials two level-4 buffers stood together at the
+# south-west, 82 um from the farthest of their 13 and 20 loads, with 46 ps of
+# wire delay on one net. Legalization follows in the stage.
+proc center_tree_buffers {reach_um gain_um} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set moved 0
+  set buffers [dict create]
   foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       continue
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$net getSigType] ne "CLOCK"} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_port_buffer* [$inst getName]]} {
       continue
     }
-    set points {}
-    set flops 0
+    set children {}
     foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} {
+      if {$iterm ne $driver && [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend children [[$iterm getInst] getName]
+      }
+    }
+    dict set buffers [$inst getName] [list $inst $net $driver $children]
+  }
+  # Height above the sinks: 0 for a buffer that drives no buffer
+  set height [dict create]
+  set pending [dict keys $buffers]
+  while {[llength $pending]} {
+    set next {}
+    foreach name $pending {
+      set level 0
+      set ready 1
+      foreach child [lindex [dict get $buffers $name] 3] {
+        if {![dict exists $buffers $child]} {
+          continue
+        }
+        if {![dict exists $height $child]} {
+          set ready 0
+          break
+        }
+        set level [expr {max($level, [dict get $height $child] + 1)}]
+      }
+      if {$ready} {
+        dict set height $name $level
+      } else {
+        lappend next $name
+      }
+    }
+    if {[llength $next] == [llength $pending]} {
+      error "center_tree_buffers: the clock buffers form a loop"
+    }
+    set pending $next
+  }
+  set macro_boxes {}
+  set halo [expr {2 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach name [lsort -command [list apply {{height a b} {expr {[dict get $height $a] - [dict get $height $b]}}} $height] [dict keys $buffers]] {
+    lassign [dict get $buffers $name] inst net driver children
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -325,11 +384,8 @@ proc center_leaf_buffers {reach_um gain_um} {
         lassign [[$iterm getInst] getLocation] x y
       }
       lappend points [list $x $y]
-      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-        incr flops
-      }
     }
-    if {$flops == 0} {
+    if {[llength $points] == 0} {
       continue
     }
     lassign [$driver getAvgXY] found dx dy
@@ -347,11 +403,21 @@ proc center_leaf_buffers {reach_um gain_um} {
     if {$from_driver <= $reach_um * $dbu || $from_driver - $from_centre <= $gain_um * $dbu} {
       continue
     }
-    # The instance origin moves by the same offset as its output pin
+    # A centre on a macro goes to the macro's nearest edge, so that the
+    # buffers above see the place that legalization will give
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$cx > $x0 && $cx < $x1 && $cy > $y0 && $cy < $y1} {
+        set best [lindex [lsort -real -index 0 [list \
+          [list [expr {$cx - $x0}] $x0 $cy] [list [expr {$x1 - $cx}] $x1 $cy] \
+          [list [expr {$cy - $y0}] $cx $y0] [list [expr {$y1 - $cy}] $cx $y1]]] 0]
+        lassign $best gap cx cy
+      }
+    }
     lassign [$inst getLocation] ix iy
     $inst setLocation [expr {int($ix + $cx - $dx)}] [expr {int($iy + $cy - $dy)}]
-    puts [format "center_leaf_buffers: %s (%s, %d sinks) moved %.1f um, farthest sink %.1f -> %.1f um" \
-      [$inst getName] [$net getName] [llength $points] \
+    puts [format "center_tree_buffers: %s (height %d, %d loads) moved %.1f um, farthest load %.1f -> %.1f um" \
+      $name [dict get $height $name] [llength $points] \
       [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}] \
       [expr {$from_driver / double($dbu)}] [expr {$from_centre / double($dbu)}]]
     incr moved

@@ -319,7 +319,7 @@ puts "clock: $split_gates clock gates split, $gate_copies copies added"
 # flops and their wire within 30 um (about 25 fF at SS on the placement
 # estimate) an ICGx8DC gave about 40 ps of slew in run r26's trials; an
 # ICGx5 serves up to 12 flops.
-set gate_sizes {12 ICGx5_ASAP7_75t_L 1000000 ICGx8DC_ASAP7_75t_L}
+set gate_sizes {12 ICGx5_ASAP7_75t_SL 1000000 ICGx8DC_ASAP7_75t_SL}
 set sized [dict create]
 foreach gate [instances_of_master ICG*] {
   set sinks 0
@@ -409,37 +409,56 @@ set port_buffer [lindex [instances_named clock_port_buffer*] 0]
 [[$port_buffer findITerm Y] getNet] setSigType CLOCK
 puts "clock: [$port_buffer getName] drives [llength $clock_loads] tree roots from the clock port"
 
-# Bring off-centre leaf buffers to their sinks
+# Bring off-centre tree buffers to their loads
 # The tree builder left the buffer of a small gated leaf up to 70 um from its
-# farthest flop; run r16 read 62.3 ps of clock slew at TT there, against 60.
-puts "clock: [center_leaf_buffers 40 10] leaf buffers moved to their sinks' centre"
+# farthest flop (run r16: 62.3 ps of clock slew at TT there, against 60), and
+# its upper levels at the points of an H-tree, up to 82 um from their loads.
+# Moving the buffers of every level took the latest flop from 313.1 to 298.2
+# ps at SS and the skew from 74.2 to 47.6 ps in run r28's trials. They are
+# legalized before the branches are timed, so that the balance sees their
+# final places.
+puts "clock: [center_tree_buffers 40 10] tree buffers moved to their loads' centre"
+detailed_placement
 
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hang each SRAM clock pin on the clock tree
+# Each pin gets a buffer of its own, because two macro clock pins on one leaf
+# slowed it by 100 ps. The tap is chosen so the macro is clocked 50 ps ahead
+# of the balance target below, the flops' mean arrival to be. The macros need
+# 50 ps of hold on every input, which took 3,140 hold buffers in run r18,
+# while their inputs had 186 ps of setup slack or more and their read paths
+# only 5 ps. They are hung before the balance, so that it times the tree with
+# their buffers' load: hung after it, they made the gates on their tap nets up
+# to 12 ps later (runs/r28_clock_trials.rst).
+set balance_share 1.0
+set sram_clock_advance_ps 50
+sta::worst_slack_cmd max
+set balance_target [quantile [dict values [branch_means [clock_branches $root_net]]] $balance_share]
+foreach pin $sram_clock_pins {
+  set target [expr {$balance_target - $sram_clock_advance_ps}]
+  lassign [hang_macro_clock $pin $root_net $target $clock_macro_buffer 60] tap estimate
+  puts [format "clock: %s/%s from %s, estimated %.1f ps against a target of %.1f ps" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] [$tap getName] $estimate $target]
+}
+estimate_parasitics -placement
+
 # Balance the gated branches
 # Buffers ahead of the early gates, and ahead of the register tree, bring
-# each branch's mean arrival to the target. On the run r18 placement the
-# branch means lay from 310 to 382 ps, and the ungated registers at 271 ps.
-# Delaying all to the latest gave 395 ps of mean insertion; the third
-# quartile of the branch means as the target gave 348 ps, with 98% of the
-# flops within 35 ps of one another.
-set balance_share 0.75
-if {[upsize_late_feeds $root_net $clock_root_buffer $clock_balance_tolerance_ps $balance_share] > 0} {
-  estimate_parasitics -placement
-}
+# each branch's mean arrival to the latest branch's. On the run r18
+# placement the branch means lay from 310 to 382 ps, and delaying all to the
+# latest gave 395 ps of mean insertion, so runs r19 to r27 balanced to the
+# third quartile and left the latest quarter as built (66.3 ps of skew in
+# run r27). With the tree's cells on SLVT and its buffers at their loads'
+# centre, the branch means before the balance lie within about 30 ps, and
+# balancing to the latest gave 280.8 ps mean, 293.7 ps latest and 26.6 ps of
+# skew at SS in run r28's trials (269.9, 285.9 and 33.9 ps to the third
+# quartile).
 balance_clock_branches $root_net $clock_delay_buffer $clock_balance_tolerance_ps 6 $balance_share
 estimate_parasitics -placement
 stage_mark balanced
-
-# Hang each SRAM clock pin on the register tree
-# Each pin gets a buffer of its own, because two macro clock pins on one leaf
-# slowed it by 100 ps. The tap is chosen so the macro is clocked 50 ps ahead
-# of the flops' mean arrival. The macros need 50 ps of hold on every input,
-# which took 3,140 hold buffers in run r18, while their inputs had 186 ps of
-# setup slack or more and their read paths only 5 ps.
-set sram_clock_advance_ps 50
 sta::worst_slack_cmd max
 set flop_pins {}
 foreach inst [$block getInsts] {
@@ -448,12 +467,6 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_mean [mean_arrival_ps $flop_pins]
-foreach pin $sram_clock_pins {
-  set target [expr {$flop_mean - $sram_clock_advance_ps}]
-  lassign [hang_macro_clock $pin $root_net $target $clock_macro_buffer 60] tap estimate
-  puts [format "clock: %s/%s from %s, estimated %.1f ps against a target of %.1f ps" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] [$tap getName] $estimate $target]
-}
 
 # Stitch the scan chains leaf by leaf
 # Stitched flop by flop by clock arrival (run r18), a QN to SI hop mostly

@@ -93,12 +93,16 @@ set slew_margin 10
 set cap_margin 10
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The tree's buffers and gates are SLVT: in run r28's trials they took the
+# flops' mean clock arrival at SS from 310.2 to 267.2 ps against LVT, for
+# about 1,600 of the block's cells (runs/r28_clock_trials.rst). The balance's
+# delay buffers start on LVT, so that an overshoot can step to SLVT.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_delay_buffer BUFx2_ASAP7_75t_L
-set clock_macro_buffer BUFx8_ASAP7_75t_L
+set clock_macro_buffer BUFx8_ASAP7_75t_SL
 set clock_balance_tolerance_ps 8
 set hold_margin_ps 12
 
