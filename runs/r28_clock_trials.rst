@@ -162,11 +162,13 @@ at its clock stage).
 What was adopted
 ----------------
 
-The commit that adds this record puts ``cq100`` into the clock stage: SLVT tree cells, ``center_tree_buffers`` in
+Commit ``fad9497``, which adds this record, puts ``cq100`` into the clock stage: SLVT tree cells, ``center_tree_buffers`` in
 place of ``center_leaf_buffers``, the faster-flavour step in ``balance_clock_branches``, the SRAM clock pins hung
 before the balance, and the balance target at the latest branch. ``upsize_late_feeds`` goes: with the target at
-the latest branch no branch lies past it. The clock-tree cells that the change puts on SLVT are about 1,600 of
-some 85,000 cells; run r24's final database had 14.3% of its cells on SLVT against the requirements' 28%.
+the latest branch no branch lies past it. The change puts about 1,300 clock-tree cells on SLVT (1,269 on the global-route database
+of run r28: 878 gates, 345 buffers of the tree and 46 balance buffers made faster; its other 1,158 balance
+buffers are LVT), of some 85,000 cells; run r24's final database had 14.3% of its cells on SLVT against the
+requirements' 28%. The setup comment of commit ``fad9497`` said about 1,600; the next commit corrects it.
 
 Run r28 is the adopted clock stage and global route, run by hand (``openroad -no_init -exit -threads 8
 flow/mrf_engine/clock.tcl``, then ``route_global.tcl``; the stages set 8 threads themselves) from that commit's

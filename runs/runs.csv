@@ -55,3 +55,7 @@ r26_clock_trials,2503a4c,clock tree trials,,,,,,,,scratch clock stage on this se
 r27_clock_tree,e436143,clock tree,-1.4,-3.7,10.2,,,12755,86186,gates drive their flops (878 gates; 2640 buffers below them removed); 474 balance buffers; flops 309.4 ps mean and 66.3 ps skew at SS on the placement estimate (runs/r27_gated_tree.rst); 827 s; 5490 instances named hold* in the database,5490
 r27_route_global,e436143,global route,0.5,0.0,12.0,0,,22071,143656,235 hold buffers added; 1048 s; hold buffers at FF: 3083 on paths from input ports and 2636 on paths whose clocks part above the gates; cells include fillers,5725
 r27_route_detail,e436143,detailed route,,,,,14,,,stopped by the end of the session in its eighth pass: 30126 4162 3135 132 25 14 14 violations after the first seven passes on 14 threads (peak 35.8 GB); nothing after it ran,
+r28_clock_trials,fad9497,clock tree trials,,,,,,,,scratch clock stage on this session's placed database up to port alignment (runs/r28_clock_trials.rst); tree cells on SLVT; every tree buffer at its loads' centre; SRAM clocks hung before the balance; balance to the latest branch: mean 310.2 -> 280.8 ps; latest 355.8 -> 293.7 ps; skew 69.8 -> 26.6 ps at SS before repair; adopted,
+r28_slvt_route_global,b2578d8,global route,0.1,0.0,12.0,0,,,142779,tree cells on SLVT alone (uncommitted change on b2578d8); clock stage 550 s with wns 0.2 and hold 6.8 ps; global route 1019 s with 87 hold buffers added; cells include fillers,4541
+r28_clock_tree,fad9497,clock tree,0.6,0.0,6.2,,,,85412,run by hand on this session's placed database; 797 s; flops 280.8 ps mean; 293.7 ps latest; 26.6 ps skew at SS on the placement estimate; port registers within 12.4 ps; 4012 instances named hold* in the database,4012
+r28_route_global,fad9497,global route,0.0,0.0,12.0,0,,,143145,1359 s; 177 hold buffers added; hold buffers at FF: 2615 on paths from input ports and 1573 on paths whose clocks part above the gates; 3401 data 463 scan_in 287 sram 37 mixed 1 scan_enable; not routed in detail; cells include fillers,4189

@@ -95,7 +95,7 @@ set cap_margin 10
 # Clock tree
 # The tree's buffers and gates are SLVT: in run r28's trials they took the
 # flops' mean clock arrival at SS from 310.2 to 267.2 ps against LVT, for
-# about 1,600 of the block's cells (runs/r28_clock_trials.rst). The balance's
+# about 1,300 of the block's cells (runs/r28_clock_trials.rst). The balance's
 # delay buffers start on LVT, so that an overshoot can step to SLVT.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
