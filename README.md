@@ -27,13 +27,14 @@ judged stage meets the stage-balance rule. What stays open is listed in [signoff
 `rtl` check's fault, and the project's own rows for the plan's clock insertion and skew, the placed cell count
 and the full-rate candidates. Figures below name their run.
 
-The clock stage has since changed (commits `2503a4c` to `e436143`, [runs/r26_clock_trials.rst](runs/r26_clock_trials.rst)):
-each clock gate now drives its flops directly, in compact groups of at most 40 flops, sized ICGx5 or ICGx8DC, and
-the register tree's leaves are balanced one by one. On the clock stage's placement estimate at SS the mean
-insertion fell from 357.8 to 309.4 ps at 66.3 ps of skew (run r27, [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)),
-and global routing met setup (+0.5 ps) and hold (+12.0 ps) with no overflow. Run r27 stopped in detailed routing
-when the session ended, so no layout of the current flow has been signed off: the sign-off figures in the table
-are run r24's, of commit `d9b169d`.
+The clock stage has since changed twice. Commits `2503a4c` to `e436143` ([runs/r26_clock_trials.rst](runs/r26_clock_trials.rst))
+let each clock gate drive its flops directly, in compact groups of at most 40 flops, and balance the register
+tree's leaves one by one: 309.4 ps mean insertion at 66.3 ps of skew on the clock stage's placement estimate at SS
+(run r27, [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)). Commit `fad9497` ([runs/r28_clock_trials.rst](runs/r28_clock_trials.rst))
+puts the tree's cells on SLVT, moves every tree buffer to its loads' centre, hangs the SRAM clocks before the
+balance and balances to the latest branch: 280.8 ps mean, 293.7 ps latest and 26.6 ps of skew on the same
+estimate, with global routing met (setup 0.0 ps, hold +12.0 ps, no overflow) and 4,189 hold buffers (run r28).
+Run r28 has not been routed in detail, so the current clock stage is not signed off. The sign-off figures in the table are run r24's, of commit `d9b169d`.
 
 ## Targets
 
@@ -46,9 +47,9 @@ are run r24's, of commit `d9b169d`.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d9b169d`, run r24 (sign-off `mutants`); also in CI |
 | Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
 | Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps); where the insertion goes, and a trial not adopted, in [runs/r25_clock_trials.rst](runs/r25_clock_trials.rst); the changed clock stage of commit `e436143` reads 309.4 ps mean, 352.6 ps latest and 66.3 ps skew on its own placement estimate (run r27, not routed to the end, [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)) | open | `d9b169d`, run r24, `make clock-report` on the final database |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps); where the insertion goes, and a trial not adopted, in [runs/r25_clock_trials.rst](runs/r25_clock_trials.rst); the changed clock stage of commit `e436143` reads 309.4 ps mean, 352.6 ps latest and 66.3 ps skew on its own placement estimate (run r27, not routed to the end, [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)); the clock stage of commit `fad9497` reads 280.8 ps mean, 293.7 ps latest and 26.6 ps skew on its placement estimate (run r28, to global routing, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)) | open | `d9b169d`, run r24, `make clock-report` on the final database |
 | Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps) | met | `d9b169d`, run r24 |
-| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996; with the changed clock stage of commit `e436143`, 5,490 from the clock stage and 5,725 after global routing (run r27), 3,083 of them on paths from input ports | open | `d9b169d`, run r24 (instances named hold* in the database) |
+| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996; with the changed clock stage of commit `e436143`, 5,490 from the clock stage and 5,725 after global routing (run r27), 3,083 of them on paths from input ports; with that of commit `fad9497`, 4,012 and 4,189 (run r28), 2,615 of them on paths from input ports | open | `d9b169d`, run r24 (instances named hold* in the database) |
 | SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8% | met | `d9b169d`, run r24 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
