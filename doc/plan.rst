@@ -775,10 +775,13 @@ registers within 25.7 ps of the mean at SS, 29.8 ps at TT and 31.9 ps at FF. On 
 clock stage the same tree read 355.8 ps and 60.1 ps, so routing the tree added about 34 ps of skew. The plan's
 300 ps and 30 ps are not reached. The top of the tree still takes about 260 ps to the gates, of which about 60 ps
 is the wire from the west-edge port to the root and a leaf level that drives up to four gates. With the gates
-driving their flops (run r27, commit ``e436143``), the clock stage's estimate reads 309.4 ps mean, 352.6 ps latest
-and 66.3 ps of skew at SS, with the port registers within 18.2, 13.0 and 12.2 ps of the mean at SS, TT and FF;
-that layout has not been routed to the end. The latest quarter of the branches, which the balance leaves as
-built, sets the latest arrival and the skew.
+driving their flops (run r27, commit ``e436143``), the clock stage's estimate read 309.4 ps mean, 352.6 ps latest
+and 66.3 ps of skew at SS, and the routed and extracted block 292.2, 338.6 and 78.2 ps, with the port registers
+within 28.1, 31.4 and 34.2 ps of the mean at SS, TT and FF (``runs/r27_final.clock.txt``): routing added 12 ps of
+skew, and the latest quarter of the branches, which that balance left as built, set the latest arrival. The
+clock stage described above (run r28, commit ``fad9497``) reads 280.8 ps mean, 293.7 ps latest and 26.6 ps of skew
+on its estimate at SS, with the port registers within 12.4 ps; it has been taken to global routing and not yet
+routed in detail, so its routed figures, and whether routing again adds skew, are not known.
 
 ``make clock-report`` measures a database with a built tree (``CLOCK_DB``, by default ``4_cts.odb``) at SS, TT
 and FF, one corner per OpenROAD session, because with several corners loaded the arrivals mix. It judges insertion

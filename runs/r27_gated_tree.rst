@@ -79,10 +79,9 @@ matched. The flatter tree took 236 buffers out of the clock stage's count and 13
 than half of the buffers are set by the input ports' hold budgets, which count from the mean clock arrival, not by
 the tree, and the aim of 3,000 is not reached.
 
-FINAL
 
-Detailed route, to the stop
----------------------------
+Detailed route of the first session, to the stop
+-------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` started at 20:02 UTC with the detailed route on 14 threads. By 22:38 UTC its
 passes had left 30,126, 4,162, 3,135, 132, 25, 14 and 14 violations (run r24: 21,311, 2,294, 1,530, 42, 8, 8, 1
@@ -90,5 +89,85 @@ and 1 in 84 minutes), with a peak of 35.8 GB, and the next pass was running. The
 ended the run. Why the first passes left more violations than run r24's was not traced; the 878 gates at their
 groups' centres, each with a clock net of its own, are a guess. Not run: the routed repair, the final stage, the
 GDS, the views, ``signoff run`` and the project's own checks, so the new tree has no routed and extracted clock
-figures, no sign-off and no final hold-buffer count. The layout picture and ``runs/signoff.csv`` stay run r24's.
+figures, no sign-off and no final hold-buffer count. The layout picture and ``runs/signoff.csv`` stayed run r24's then.
 
+
+Run r27 made again, to sign-off
+-------------------------------
+
+In the next session the build folder was gone, so run r27 was made again: ``make signoff SIGNOFF_ARGS=--record``
+in a fresh clone of commit ``e75023f`` (whose flow equals ``e436143``'s) with ``build/`` linked to a new, empty
+folder, from 22:56 to 02:51 UTC. The checkout did not change while it ran. For most of its detailed route it
+shared the machine with the clock trials of run r28 and their clock stage and global route on 8 threads
+(``runs/r28_clock_trials.rst``) and with one CI run. Stage times (``logs/times.txt``, s):
+
+.. code-block:: text
+
+   1_synth 108  2_floorplan 85  3_1_place_global 148  3_2_clone 57  3_3_place 150  4_cts 652
+   5_1_route_global 913  5_2_route_detail 9681  5_3_route_repair 244  5_4_route_eco 49  5_5_route_fix 106
+   6_final 187  6_gds 10  7_views_SS 45  7_views_TT 40  7_views_FF 40
+
+The clock stage and global route repeated the first session's figures (2,640 buffers removed, 594 balance
+buffers added and 120 taken back, wns -1.4 ps and hold +10.2 ps; global route +0.5 ps and +12.0 ps, 235 hold
+buffers), and the detailed route the same markers pass by pass: 30,126, 4,162, 3,135, 132, 25, 14, 14 and, in the
+eighth pass, 6. The routed repair made 831 threshold swaps (round 10: 3 paths over 880 ps, longest 908.5 ps). The
+routed clone stage found no datapath register above 32 sinks. The route fix stage read 6 markers, all on
+``net12556``, routed it again with 0 markers, and left every other net as it was. The final stage read setup
++12.3 ps and hold +0.3 ps. Instances named ``hold*`` in the final database: 5,725, as after global routing.
+
+Sign-off (``build/signoff/full``, 8 jobs, about 15 minutes):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 140 s
+           fail slew/func/SS: 4 pins over; worst u_link_rx.u_refit1_s8_coef_gate.u_icg_split2/SE 0.3251 ns (at most 0.32), u_link_rx.u_refit1_s8_coef_gate.u_icg_split3/SE 0.325 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 140 s
+           fail hold/func/FF: -0.004734 ns (at least 0), scan_in[5] to phi_window[0]_reg/SI; 3 of 29449 endpoints miss, by 0.00796 ns in all
+           fail hold/shift/FF: -0.004734 ns (at least 0), scan_in[5] to phi_window[0]_reg/SI; 7 of 43906 endpoints miss, by 0.02117 ns in all
+   OPEN  rtl          5 of 6 items passed, 315 s
+           fail registers: 64 of 13916 registers' next states differ from the RTL: u_refit_chain.refit1.s3_dcurv[0], ...
+   FAIL  clocks       9 of 10 items passed, 738 s
+           fail port_skew/func/SS/clk: 0.044655 ns (at most 0.04455), u_config_regs.bank_check_z_window[11]_reg/CLK at 0.3136, mean 0.2689; 1 of 1236 port registers over
+   FAIL  routing      5 of 6 items passed, 798 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net12556 and u_road.u_writer.bank[2].lane_queue[5].entry0_clk_split1 at 7.839 63.259 um
+   SIGNOFF FAIL mrf_engine (not signed off): 23 passed; failed: routing, slack, clocks, electrical; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other class passed (DRC, LVS, IR drop, power, gate simulation, equiv, the bench, coverage, mutants and the
+rest). The figures that ``--record`` wrote are in ``runs/signoff.csv``: setup +1.2 ps, hold -4.7 ps, power 58.77
+mW (run r24: 59.99), wire length 625,545 um, cell area 12,801.3 um2.
+
+The four misses, each small and each on a cause that the clock stage of run r27 brought in, were read from the
+sign-off lines and not traced further in this session:
+
+* ``electrical``: four SE pins of the split copies of one clock gate (``u_refit1_s8_coef_gate``) read 325 ps of
+  slew against 320 at SS: the gate copies load the scan-enable nets, and the flow's repair on the estimate left
+  them just under its limit.
+* ``slack``: hold at FF misses by 4.7 ps on three endpoints, from ``scan_in[5]`` to an SI pin; the routed repair
+  swaps thresholds and adds no buffer.
+* ``clocks``: one port register, ``u_config_regs.bank_check_z_window[11]_reg``, lies 44.66 ps after the mean at
+  SS on the extracted layout, 0.1 ps over sign-off's 5% of the period; the clock stage aligns port registers to
+  25 ps on the placement estimate.
+* ``routing``: one Corner_Spacing marker on M3 between ``net12556``, the net the route fix stage routed again,
+  and a clock net of a split gate. The route fix stage checks the router's markers, which were 0 after it.
+
+The ``rtl`` item fails on the same 64 register next states as in runs r21 to r24 (13,916 registers here), on its
+pending row. None of the four misses is in ``signoff/pending``: they are misses of run r27, to be mended at their
+causes in the next run of the flow (a scripted stage on the routed database for what the clock stage of commit
+``fad9497`` still leaves).
+
+The project's own checks, on the final database with its SPEF:
+
+* Clock report (``runs/r27_final.clock.txt``): fails against the plan: 292.2 ps mean, 338.6 ps latest and 78.2 ps
+  skew at SS (the clock stage's estimate read 309.4, 352.6 and 66.3 ps, so routing took 17 ps off the mean and
+  added 12 ps of skew); port registers within 28.1 ps at SS, 31.4 ps at TT and 34.2 ps at FF, so TT and FF miss
+  the plan's 30 ps (run r24: 25.3, 20.5 and 23.2 ps). Its broken twins failed.
+* Stage report (``runs/r27_final.stage.txt``): passes; slowest judged stage ``stub_write`` at 879.9 ps, floor
+  701.7 ps; 11,779 registers placed by their clock gate and 1,800 ungated ones by name. Its broken twin failed.
+* SLVT share 13.7% (11,913 of 86,642 logic cells): passes; the broken twin failed.
+* Floorplan and scan-chain check, scan shift through 16 chains, reset simulation, bump map: pass; each broken
+  twin failed.
+* Lockstep simulation of the RTL against the final netlist: 3,123 cycles, 727 refined candidates, no mismatch;
+  the broken twin failed.
+
+``make signoff`` exited 1. The layout picture of run r27, from its ``6_final.def`` with
+``scripts/layout_picture.py``, is ``runs/r27_layout.png``. ``make handoff`` was not run.

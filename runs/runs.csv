@@ -59,3 +59,5 @@ r28_clock_trials,fad9497,clock tree trials,,,,,,,,scratch clock stage on this se
 r28_slvt_route_global,b2578d8,global route,0.1,0.0,12.0,0,,,142779,tree cells on SLVT alone (uncommitted change on b2578d8); clock stage 550 s with wns 0.2 and hold 6.8 ps; global route 1019 s with 87 hold buffers added; cells include fillers,4541
 r28_clock_tree,fad9497,clock tree,0.6,0.0,6.2,,,,85412,run by hand on this session's placed database; 797 s; flops 280.8 ps mean; 293.7 ps latest; 26.6 ps skew at SS on the placement estimate; port registers within 12.4 ps; 4012 instances named hold* in the database,4012
 r28_route_global,fad9497,global route,0.0,0.0,12.0,0,,,143145,1359 s; 177 hold buffers added; hold buffers at FF: 2615 on paths from input ports and 1573 on paths whose clocks part above the gates; 3401 data 463 scan_in 287 sram 37 mixed 1 scan_enable; not routed in detail; cells include fillers,4189
+r27_route_detail_again,e75023f,detailed route,,,,,6,,,run r27 made again from an empty build/ (flow of e436143): 30126 4162 3135 132 25 14 14 6 violations in eight passes on 14 threads; 9681 s; route fix then routed net12556 again with 0 markers,
+r27_final,e75023f,final and sign-off,1.2,,-4.7,,1,12801,86642,signoff run: SIGNOFF FAIL (23 passed; failed routing: 1 Corner_Spacing on M3 at net12556; slack: hold -4.7 ps at FF from scan_in[5]; clocks: port skew 44.66 ps over 44.55 at SS; electrical: 4 SE pins at 325 ps slew; rtl open); own clock report extracted: 292.2 ps mean; 338.6 ps latest; 78.2 ps skew at SS; ports 28.1 31.4 34.2 ps; power 58.77 mW (runs/r27_gated_tree.rst),5725
