@@ -217,3 +217,32 @@ set more than half of the buffers.
 Not run for these trials: any repair, routing or extraction of a trial, and any corner but SS. The trial states
 between ``b2578d8`` and the adopting commit were run from an uncommitted checkout; each differs from the next as
 the table says. Run r28 has not been routed in detail, extracted or signed off.
+
+A trial not adopted: input port registers clocked early (run r29)
+-----------------------------------------------------------------
+
+Of run r28's 4,189 hold buffers, 2,615 protect paths launched from input ports, whose input delay is 0 ps at the
+mean clock arrival for hold and 356 to 400 ps for setup. Run r29 balanced each branch that clocks only input port
+registers to a target 15 ps before the common one (``balance_clock_branches`` given a per-branch advance; the
+change was run from an uncommitted checkout of commit ``3cae5f7`` and is kept out of the flow), and ran the clock
+stage and global route by hand as run r28 was, on the same placed database, alone on the machine:
+
+.. code-block:: text
+
+   clock: 23 branches of 719 input port registers balanced 15 ps early
+   clock: furthest port register -29.6 ps from the mean at u_link_rx.link_port_data\[34\]_reg, 32 beyond 25 ps
+   clock: furthest port register -23.2 ps from the mean at u_passthru.passthru_north_data\[68\]_reg, 0 beyond 25 ps
+   [INFO RSZ-0032] Inserted 3765 hold buffers.
+   wns_ps 0.5
+   hold_wns_ps 6.2
+
+   corner  reg min reg mean  reg max     skew sram min sram mean sram max    setup     hold     port
+   SS        256.8    280.4    293.7     36.9    211.9    223.9    236.4    124.6   -123.2     23.6
+
+Only 23 branches clock nothing but input port registers; the port alignment then brought 32 registers that lay
+beyond 25 ps back towards the mean, and the clock stage's hold buffers fell from 4,012 to 3,765. The early port
+registers took the skew from 26.6 to 36.9 ps and the port registers' distance from the mean from 12.4 to 23.6 ps,
+where run r27 showed 10 ps more once routed (port registers at 28.1, 31.4 and 34.2 ps, and one over sign-off's
+limit). A saving of 247 buffers does not pay for the plan's skew and the port margin, so the change was not
+adopted. Its global route (947 s) met setup (+0.8 ps) and hold (+12.0 ps) with no overflow, with 3,976
+instances named ``hold*`` against run r28's 4,189.
