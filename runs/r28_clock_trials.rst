@@ -214,6 +214,11 @@ part above the gates; 1 was not matched (run r27: 3,083 and 2,636). The paths be
 buffers and the SRAM inputs 502; the input ports' hold budgets, which count from the mean clock arrival, still
 set more than half of the buffers.
 
+Run r30, ``make route-global`` in a fresh clone of commit ``ccb5ea5`` with an empty ``build/``, made every stage
+from synthesis and gave run r28's clock stage and global route again: the same balance line, 4,012 hold buffers
+at the clock stage, 85,412 cells, and at global routing setup 0.0 ps, hold +12.0 ps, 143,145 cells and 4,189
+instances named ``hold*``.
+
 Not run for these trials: any repair, routing or extraction of a trial, and any corner but SS. The trial states
 between ``b2578d8`` and the adopting commit were run from an uncommitted checkout; each differs from the next as
 the table says. Run r28 has not been routed in detail, extracted or signed off.
