@@ -151,9 +151,9 @@ sign-off lines and not traced further in this session:
   and a clock net of a split gate. The route fix stage checks the router's markers, which were 0 after it.
 
 The ``rtl`` item fails on the same 64 register next states as in runs r21 to r24 (13,916 registers here), on its
-pending row. None of the four misses is in ``signoff/pending``: they are misses of run r27, to be mended at their
-causes in the next run of the flow (a scripted stage on the routed database for what the clock stage of commit
-``fad9497`` still leaves).
+pending row. The four misses are listed in ``signoff/pending``, item by item, with their figures and causes;
+they are misses of run r27, to be mended at their causes in the next run of the flow (a scripted stage on the
+routed database for what the clock stage of commit ``fad9497`` still leaves).
 
 The project's own checks, on the final database with its SPEF:
 

@@ -36,7 +36,7 @@ balance and balances to the latest branch: 280.8 ps mean, 293.7 ps latest and 26
 estimate, with global routing met (setup 0.0 ps, hold +12.0 ps, no overflow) and 4,189 hold buffers (run r28).
 Run r27, `make signoff` from a fresh clone of commit `e75023f` (the clock stage of `e436143`) with an empty
 `build/`, gave **SIGNOFF FAIL**: 23 checks passed, `rtl` open as before, and four small misses, each brought in by
-that clock stage and none in `signoff/pending`: hold at FF by 4.7 ps from `scan_in[5]`, one port register 0.1 ps
+that clock stage and each listed in `signoff/pending` with its figure and cause: hold at FF by 4.7 ps from `scan_in[5]`, one port register 0.1 ps
 over sign-off's port skew at SS, slew of 325 ps on four scan-enable pins of one split clock gate, and one
 Corner_Spacing marker at a net that the route fix stage routed again ([runs/r27_gated_tree.rst](runs/r27_gated_tree.rst),
 layout picture [runs/r27_layout.png](runs/r27_layout.png)). Its tree read 292.2 ps mean, 338.6 ps latest and 78.2
@@ -53,25 +53,25 @@ them; `runs/signoff.csv` holds run r27's.
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
 | Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `d9b169d`, run r24 (sign-off `coverage`); also in CI |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d9b169d`, run r24 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps; run r27 (`e75023f`, the clock stage of `e436143`): +1.2 ps | met | `d9b169d`, run r24 (sign-off `slack`) |
-| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps; run r27 (`e75023f`, the clock stage of `e436143`): -4.7 ps on 3 endpoints from `scan_in[5]`, a miss ([runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)) | met | `d9b169d`, run r24 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps); where the insertion goes, and a trial not adopted, in [runs/r25_clock_trials.rst](runs/r25_clock_trials.rst); the changed clock stage of commit `e436143` reads 309.4 ps mean, 352.6 ps latest and 66.3 ps skew on its own placement estimate and 292.2, 338.6 and 78.2 ps routed and extracted (run r27, [runs/r27_final.clock.txt](runs/r27_final.clock.txt)); the clock stage of commit `fad9497` reads 280.8 ps mean, 293.7 ps latest and 26.6 ps skew on its placement estimate (run r28, to global routing, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)) | open | `d9b169d`, run r24, `make clock-report` on the final database |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps); run r27 (`e75023f`, the clock stage of `e436143`): 28.1, 31.4 and 34.2 ps (own report), and sign-off `clocks` fails at SS by 0.1 ps (44.66 ps) on one register | met | `d9b169d`, run r24 |
-| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996; with the changed clock stage of commit `e436143`, 5,490 from the clock stage and 5,725 after global routing (run r27), 3,083 of them on paths from input ports, and 5,725 in its final database; with that of commit `fad9497`, 4,012 and 4,189 (run r28), 2,615 of them on paths from input ports | open | `d9b169d`, run r24 (instances named hold* in the database) |
-| SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8%; run r27: 13.7% of 86,642 | met | `d9b169d`, run r24 |
+| Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps; run r27 (`e75023f`, the clock stage of `e436143`): +1.2 ps | met | `d9b169d`, run r24 (sign-off `slack`); `e75023f`, run r27 |
+| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps; run r27 (`e75023f`, the clock stage of `e436143`): -4.7 ps on 3 endpoints from `scan_in[5]`, a miss ([runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)) | met in run r24, missed in run r27 | `d9b169d`, run r24 (sign-off `slack`); `e75023f`, run r27 |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps); where the insertion goes, and a trial not adopted, in [runs/r25_clock_trials.rst](runs/r25_clock_trials.rst); the changed clock stage of commit `e436143` reads 309.4 ps mean, 352.6 ps latest and 66.3 ps skew on its own placement estimate and 292.2, 338.6 and 78.2 ps routed and extracted (run r27, [runs/r27_final.clock.txt](runs/r27_final.clock.txt)); the clock stage of commit `fad9497` reads 280.8 ps mean, 293.7 ps latest and 26.6 ps skew on its placement estimate (run r28, to global routing, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)) | open | `d9b169d`, run r24, `make clock-report` on the final database; `e75023f`, run r27; `fad9497`, run r28 (to global routing) |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps); run r27 (`e75023f`, the clock stage of `e436143`): 28.1, 31.4 and 34.2 ps (own report), and sign-off `clocks` fails at SS by 0.1 ps (44.66 ps) on one register | met in run r24, missed in run r27 | `d9b169d`, run r24; `e75023f`, run r27 |
+| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996; with the changed clock stage of commit `e436143`, 5,490 from the clock stage and 5,725 after global routing (run r27), 3,083 of them on paths from input ports, and 5,725 in its final database; with that of commit `fad9497`, 4,012 and 4,189 (run r28), 2,615 of them on paths from input ports | open | `d9b169d`, run r24 (instances named hold* in the database); `e75023f`, run r27; `fad9497`, run r28 (to global routing) |
+| SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8%; run r27: 13.7% of 86,642 | met | `d9b169d`, run r24; `e75023f`, run r27 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 879.8 ps, floor 701.6 ps, link_decode 722.7 ps, extracted (run r22: 2 stages under a floor of 765.4 ps below 943.6 ps); run r27: passes, slowest stub_write at 879.9 ps, floor 701.7 ps ([runs/r27_final.stage.txt](runs/r27_final.stage.txt)) | met | `d9b169d`, run r24, `make stage-report` on the final database |
+| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 879.8 ps, floor 701.6 ps, link_decode 722.7 ps, extracted (run r22: 2 stages under a floor of 765.4 ps below 943.6 ps); run r27: passes, slowest stub_write at 879.9 ps, floor 701.7 ps ([runs/r27_final.stage.txt](runs/r27_final.stage.txt)) | met | `d9b169d`, run r24, `make stage-report` on the final database; `e75023f`, run r27 |
 | Datapath registers above 32 sinks | none, clones listed | none on run r24's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `d9b169d`, run r24 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database, as in run r22 (run r21: 88,873; run r18: 101,484); run r27: 86,642 | open | `d9b169d`, run r24 (sign-off `placement`) |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database, as in run r22 (run r21: 88,873; run r18: 101,484); run r27: 86,642 | open | `d9b169d`, run r24 (sign-off `placement`); `e75023f`, run r27 |
 | Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`) | met | `d9b169d`, run r24 (sign-off `ir`) |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT, 1.38 mW of it leakage (sign-off `power`); run r22: 60.0 mW; run r27: 58.77 mW | no bound | `d9b169d`, run r24 (sign-off `power`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT, 1.38 mW of it leakage (sign-off `power`); run r22: 60.0 mW; run r27: 58.77 mW | no bound | `d9b169d`, run r24 (sign-off `power`); `e75023f`, run r27 |
 | Global route overflow | none | 0 on M2 to M7 | met | `d9b169d`, run r24 |
-| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the route fix stage cleared run r22's one Lef58EolKeepOut marker; ASAP7 has no antenna rules; run r27: `routing` fails on one Corner_Spacing marker on M3 at the net that its route fix stage routed again | met | `d9b169d`, run r24 (sign-off `routing, drc, lvs`) |
-| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins); run r27: 4 scan-enable pins of one split clock gate at 325 ps, a miss | met | `d9b169d`, run r24 (sign-off `electrical, clocks`) |
+| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the route fix stage cleared run r22's one Lef58EolKeepOut marker; ASAP7 has no antenna rules; run r27: `routing` fails on one Corner_Spacing marker on M3 at the net that its route fix stage routed again | met in run r24, missed in run r27 | `d9b169d`, run r24 (sign-off `routing, drc, lvs`); `e75023f`, run r27 |
+| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins); run r27: 4 scan-enable pins of one split clock gate at 325 ps, a miss | met in run r24, missed in run r27 | `d9b169d`, run r24 (sign-off `electrical, clocks`); `e75023f`, run r27 |
 | Scan chains | 16, shifted through | 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `d9b169d`, run r24, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `d9b169d`, run r24 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates; the same 64 of 13,916 and the same lockstep result on run r27's netlist | open (tool) | `d9b169d`, run r24 (sign-off `equiv, rtl`), and `make rtl-lockstep` |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates; the same 64 of 13,916 and the same lockstep result on run r27's netlist | open (tool) | `d9b169d`, run r24 (sign-off `equiv, rtl`), and `make rtl-lockstep`; `e75023f`, run r27 |
 
 ## Release 1.0
 
