@@ -122,26 +122,28 @@ $(FLOW_OUT)/5_2_route_detail.odb: $(FLOW_OUT)/5_2_route_detail.stamp
 
 # Timing repair on the routed database
 $(FLOW_OUT)/5_3_route_repair.stamp: $(FLOW_OUT)/5_2_route_detail.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_OUT)/5_2_route_detail.odb
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_repair.tcl scripts/routed_timing.tcl $(FLOW_OUT)/5_2_route_detail.odb
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/5_3_route_repair.stamp
 	$(call flow_run,5_3_route_repair,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_repair.tcl)
 
-# Register clones on the routed database
+# Register clones and hold buffers on the routed database
 $(FLOW_OUT)/5_4_route_eco.stamp: $(FLOW_OUT)/5_3_route_repair.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_eco.tcl scripts/clone_registers.tcl $(FLOW_OUT)/5_3_route_repair.odb
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_eco.tcl scripts/clone_registers.tcl $(FLOW_OUT)/5_3_route_repair.odb \
+	  $(FLOW_OUT)/5_3_hold_eco.tsv $(FLOW_OUT)/5_3_slew_eco.tsv
 $(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_OUT)/5_4_route_eco.stamp
 	$(call flow_run,5_4_route_eco,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_eco.tcl)
 
 # Route again the nets left on the router's markers, every other wire held
 $(FLOW_OUT)/5_5_route_fix.stamp: $(FLOW_OUT)/5_4_route_eco.odb FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_fix.tcl $(FLOW_DIR)/route_fix_scratch.tcl \
-	  scripts/route_fix_checks.tcl $(FLOW_OUT)/5_2_route_drc.rpt $(FLOW_OUT)/5_4_route_eco.odb
+	  scripts/route_fix_checks.tcl $(FLOW_OUT)/5_2_route_drc.rpt $(FLOW_OUT)/5_4_route_eco.odb \
+	  $(FLOW_OUT)/5_4_eco_nets.txt
 $(FLOW_OUT)/5_5_route_fix.odb: $(FLOW_OUT)/5_5_route_fix.stamp
 	$(call flow_run,5_5_route_fix,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/route_fix.tcl)
 
 # Final database, DEF, netlist, SDC and SPEF
 $(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_5_route_fix.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_OUT)/5_5_route_fix.odb
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl scripts/routed_timing.tcl $(FLOW_OUT)/5_5_route_fix.odb
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/final.tcl)
 
@@ -183,7 +185,8 @@ $(VIEW_DIR)/$(FLOW_DESIGN).lef: $(VIEW_DIR)/$(FLOW_DESIGN)_SS.lib
 
 # Files that the final stage and the clock stage write beside their database
 $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb ;
-$(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/5_4_route_eco.odb ;
+$(FLOW_OUT)/5_3_hold_eco.tsv $(FLOW_OUT)/5_3_slew_eco.tsv: $(FLOW_OUT)/5_3_route_repair.odb ;
+$(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/5_4_eco_nets.txt: $(FLOW_OUT)/5_4_route_eco.odb ;
 $(FLOW_OUT)/clones_routed.csv: $(FLOW_OUT)/5_4_route_eco.odb ;
 $(FLOW_OUT)/clones_cts.csv: $(FLOW_OUT)/4_cts.odb ;
 $(FLOW_OUT)/clones.csv: $(FLOW_OUT)/3_2_clone.odb ;

@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 foreach script {stage checks} {
   source $root/flow/lib/$script.tcl
 }
+source $root/scripts/routed_timing.tcl
 stage_begin 6_final
 set ::clock_tree_built 1
-load_stage 5_5_route_fix.odb
+load_routed_db 5_5_route_fix.odb
 global_connect
 
 # Check the cloning rule on the routed netlist
@@ -30,13 +31,11 @@ check_supply_grid
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final.v
+
+# Extract, then read the SDC
+# One rule set serves every corner. The SDC written here carries the
+# reference register chosen on the extracted layout.
+read_routed_timing $build_dir/6_final.spef
 write_sdc $build_dir/6_final.sdc
 
-# Extract and report
-# One rule set serves every corner.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
 stage_report 6_final

@@ -1,4 +1,4 @@
-# mrf_engine register clones on the routed database
+# mrf_engine register clones and hold buffers on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
 foreach script {stage checks query} {
@@ -62,99 +62,283 @@ proc sinks_behind {iterm} {
   return [list $count $scan]
 }
 
-# Nothing to clone leaves the routed database as it is
+# Nothing to change leaves the routed database as it is
 # The clock stage clones the registers that drive split clock gates, so this
-# stage normally finds none; a detailed route of the unchanged block would
-# only cost time and risk new markers.
-set clones {}
+# stage normally finds none to clone; a detailed route of the unchanged block
+# would only cost time and risk new markers. Each new cell goes into the list
+# of ECO cells with the place it should go near, and each net whose pins
+# change into the changed nets.
+set eco_cells {}
+set changed_nets [dict create]
 set list_rows {}
-file delete -force $build_dir/5_4_route_eco.violations
-if {[llength $registers] > 0} {
-  # Clone each one and move whole branches of its output to the clone
-  # A branch is a load pin of the register's own output net with every sink
-  # behind it, so only the two output nets and the clone's input nets change.
-  # The clone joins the scan chain right after its register.
-  global_route -start_incremental -resistance_aware
-  set changed_nets [dict create]
-  foreach name $registers {
-    set register [$block findInst $name]
-    set output [[$register findITerm QN] getNet]
-    set branches {}
-    set successor ""
-    set total 0
-    set taken 0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $register} {
-        continue
-      }
-      lassign [sinks_behind $iterm] count scan
-      incr total $count
-      if {$scan} {
-        if {$successor ne ""} {
-          stage_fail "$name feeds two scan inputs"
-        }
-        set successor $iterm
-        set taken $count
-      } else {
-        lappend branches [list $iterm $count]
-      }
-    }
-    if {[llength [$output getBTerms]] > 0} {
-      stage_fail "$name drives a port directly"
-    }
-    if {$successor eq ""} {
-      stage_fail "$name has no scan successor on its output net"
-    }
-
-    # Move the largest branches that fit the clone
-    # The branch to the next scan input goes with the clone.
-    set moved {}
-    set kept [expr {$total - $taken}]
-    foreach branch [lsort -integer -decreasing -index 1 $branches] {
-      lassign $branch iterm count
-      if {$kept <= $clone_fanout_limit} {
-        break
-      }
-      if {$taken + $count <= $clone_fanout_limit} {
-        lappend moved $iterm
-        incr taken $count
-        incr kept -$count
-      }
-    }
-    if {$kept > $clone_fanout_limit} {
-      stage_fail "$name keeps $kept sinks after its branches are split"
-    }
-
-    # Name the clone after the register that the clone stage cloned
-    regsub {_clone[0-9]+$} $name "" base
-    set index 1
-    while {[$block findInst "${base}_clone$index"] ne "NULL"} {
-      incr index
-    }
-    set clone_name "${base}_clone$index"
-    set clone [odb::dbInst_create $block [$register getMaster] $clone_name]
-    set clone_net [odb::dbNet_create $block "${clone_name}_QN"]
-    foreach pin {D CLK SE} {
-      set net [[$register findITerm $pin] getNet]
-      [$clone findITerm $pin] connect $net
-      dict set changed_nets [$net getName] $net
-    }
-    [$clone findITerm QN] connect $clone_net
-    [$clone findITerm SI] connect $output
-    foreach iterm [concat $moved [list $successor]] {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    dict set changed_nets [$output getName] $output
-    dict set changed_nets [$clone_net getName] $clone_net
-
-    # Place the clone at its branches' first load
-    lassign [[lindex [concat $moved [list $successor]] 0] getAvgXY] found x y
-    lappend clones [list $clone $x $y]
-    lappend list_rows [join [list $name [[$register getMaster] getName] datapath \
-      [format %.1f [get_property [sta::find_pin "$name/QN"] slack_max]] $total 2 $clone_name "$kept $taken"] ,]
-    puts "route_eco: $name ($total sinks) keeps $kept, $clone_name takes $taken and its scan successor"
+set eco_open 0
+proc eco_open {} {
+  if {!$::eco_open} {
+    global_route -start_incremental -resistance_aware
+    set ::eco_open 1
   }
+}
+file delete -force $build_dir/5_4_route_eco.violations $build_dir/5_4_route_drc.rpt
+
+# Clone each register and move whole branches of its output to the clone
+# A branch is a load pin of the register's own output net with every sink
+# behind it, so only the two output nets and the clone's input nets change.
+# The clone joins the scan chain right after its register.
+foreach name $registers {
+  eco_open
+  set register [$block findInst $name]
+  set output [[$register findITerm QN] getNet]
+  set branches {}
+  set successor ""
+  set total 0
+  set taken 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $register} {
+      continue
+    }
+    lassign [sinks_behind $iterm] count scan
+    incr total $count
+    if {$scan} {
+      if {$successor ne ""} {
+        stage_fail "$name feeds two scan inputs"
+      }
+      set successor $iterm
+      set taken $count
+    } else {
+      lappend branches [list $iterm $count]
+    }
+  }
+  if {[llength [$output getBTerms]] > 0} {
+    stage_fail "$name drives a port directly"
+  }
+  if {$successor eq ""} {
+    stage_fail "$name has no scan successor on its output net"
+  }
+
+  # Move the largest branches that fit the clone
+  # The branch to the next scan input goes with the clone.
+  set moved {}
+  set kept [expr {$total - $taken}]
+  foreach branch [lsort -integer -decreasing -index 1 $branches] {
+    lassign $branch iterm count
+    if {$kept <= $clone_fanout_limit} {
+      break
+    }
+    if {$taken + $count <= $clone_fanout_limit} {
+      lappend moved $iterm
+      incr taken $count
+      incr kept -$count
+    }
+  }
+  if {$kept > $clone_fanout_limit} {
+    stage_fail "$name keeps $kept sinks after its branches are split"
+  }
+
+  # Name the clone after the register that the clone stage cloned
+  regsub {_clone[0-9]+$} $name "" base
+  set index 1
+  while {[$block findInst "${base}_clone$index"] ne "NULL"} {
+    incr index
+  }
+  set clone_name "${base}_clone$index"
+  set clone [odb::dbInst_create $block [$register getMaster] $clone_name]
+  set clone_net [odb::dbNet_create $block "${clone_name}_QN"]
+  foreach pin {D CLK SE} {
+    set net [[$register findITerm $pin] getNet]
+    [$clone findITerm $pin] connect $net
+    dict set changed_nets [$net getName] $net
+  }
+  [$clone findITerm QN] connect $clone_net
+  [$clone findITerm SI] connect $output
+  foreach iterm [concat $moved [list $successor]] {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  dict set changed_nets [$output getName] $output
+  dict set changed_nets [$clone_net getName] $clone_net
+
+  # Place the clone at its branches' first load
+  lassign [[lindex [concat $moved [list $successor]] 0] getAvgXY] found x y
+  lappend eco_cells [list $clone $x $y]
+  lappend list_rows [join [list $name [[$register getMaster] getName] datapath \
+    [format %.1f [get_property [sta::find_pin "$name/QN"] slack_max]] $total 2 $clone_name "$kept $taken"] ,]
+  puts "route_eco: $name ($total sinks) keeps $kept, $clone_name takes $taken and its scan successor"
+}
+
+# Add hold buffers before the endpoints that the routed repair left
+# The routed repair judged hold on the extracted layout, as sign-off does,
+# and listed the endpoints that no threshold swap could lift over its target.
+# Each gets a chain of RVT buffers, the cell that hold repair uses, in front
+# of its pin: one buffer for every 10 ps short of the target (a BUFx2 gave
+# 11 to 20 ps at FF on run r27's hold paths). An endpoint whose setup
+# slack at SS would not keep 20 ps after 25 ps a buffer is left and reported.
+set route_eco_hold_target_ps 2
+set route_eco_hold_step_ps 10
+set route_eco_setup_keep_ps 20
+set route_eco_setup_cost_ps 25
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_list $build_dir/5_3_hold_eco.tsv
+if {![file exists $hold_list]} {
+  stage_fail "no hold list $hold_list from the routed repair"
+}
+set handle [open $hold_list]
+set hold_lines [split [string trim [read $handle]] "\n"]
+close $handle
+if {[lindex $hold_lines 1] ne "pin\thold_ps\tsetup_ps"} {
+  stage_fail "$hold_list has no header line"
+}
+set hold_added 0
+set hold_left 0
+foreach line [lrange $hold_lines 2 end] {
+  if {![regexp {^(\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> pin_name hold setup]} {
+    stage_fail "unparsed line in $hold_list: $line"
+  }
+  if {$hold >= $route_eco_hold_target_ps} {
+    continue
+  }
+  set count [expr {int(ceil(($route_eco_hold_target_ps - $hold) / $route_eco_hold_step_ps))}]
+  if {$setup - $count * $route_eco_setup_cost_ps < $route_eco_setup_keep_ps} {
+    puts [format "route_eco: hold at %s is %.2f ps, left: setup slack %.1f ps cannot take %d buffers" $pin_name $hold $setup $count]
+    incr hold_left
+    continue
+  }
+  set load [sta::find_pin $pin_name]
+  if {$load eq "NULL" || $load eq ""} {
+    stage_fail "no pin $pin_name"
+  }
+  set iterm [sta::sta_to_db_pin $load]
+  eco_open
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [$iterm getNet]
+    dict set changed_nets [$net getName] $net
+    # insert_buffer appends a number to the names it is given
+    set made [insert_buffer -buffer_cell $hold_buffer_cell -load_pins $load -location $location \
+      -buffer_name hold_eco -net_name hold_eco_net]
+    if {$made eq "" || $made eq "NULL"} {
+      stage_fail "insert_buffer made no buffer before $pin_name"
+    }
+    set buffer [sta::sta_to_db_inst $made]
+    set new_net [[$buffer findITerm Y] getNet]
+    dict set changed_nets [$new_net getName] $new_net
+    set net [[$buffer findITerm A] getNet]
+    dict set changed_nets [$net getName] $net
+    lappend eco_cells [list $buffer $x $y]
+    set iterm [$buffer findITerm A]
+    set load [sta::find_pin [$buffer getName]/A]
+    incr hold_added
+  }
+  puts [format "route_eco: hold at %s is %.2f ps, %d buffers added, the last %s" $pin_name $hold $count [$buffer getName]]
+}
+puts "route_eco: $hold_added hold buffers added, $hold_left endpoints left under $route_eco_hold_target_ps ps"
+
+# Give the far loads of each net over the slew limit a buffer of their own
+# A net whose far loads are over the limit while its driver is already swapped
+# is too long for its driver: run r27's scan-enable net of 57 loads reached
+# clock gates 50 to 71 um from its BUFx6f. The loads at least 0.8 times as
+# far from the driver as the nearest pin over the limit move to a new SLVT
+# buffer beside the driver, so the old net keeps its near loads on short wire
+# and the long wire has a driver of its own with a fifth of the pins. A net
+# whose moved loads would not keep 20 ps of setup slack after 15 ps more is
+# left and reported.
+set slew_buffer_cell BUFx6f_ASAP7_75t_SL
+set route_eco_far_share 0.8
+set route_eco_slew_cost_ps 15
+set slew_list $build_dir/5_3_slew_eco.tsv
+if {![file exists $slew_list]} {
+  stage_fail "no slew list $slew_list from the routed repair"
+}
+set handle [open $slew_list]
+set slew_lines [split [string trim [read $handle]] "\n"]
+close $handle
+if {[lindex $slew_lines 1] ne "net\tpin\tslew_ps\tlimit_ps\tsetup_ps\tover"} {
+  stage_fail "$slew_list has no header line"
+}
+set slew_loads [dict create]
+foreach line [lrange $slew_lines 2 end] {
+  if {![regexp {^(\S+)\t(\S+)\t(-?[0-9.]+)\t(-?[0-9.]*)\t(-?[0-9.]+)\t([01])$} $line -> net_name pin_name slew limit setup flag]} {
+    stage_fail "unparsed line in $slew_list: $line"
+  }
+  dict lappend slew_loads $net_name [list $pin_name $setup $flag]
+}
+set slew_added 0
+set slew_left 0
+dict for {net_name loads} $slew_loads {
+  set sta_net [sta::find_net $net_name]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    stage_fail "no net $net_name"
+  }
+  set net [sta::sta_to_db_net $sta_net]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "route_eco: $net_name over the slew limit has no cell driver, left"
+    incr slew_left
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set iterms [dict create]
+  set nearest ""
+  foreach load $loads {
+    lassign $load pin_name setup flag
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      stage_fail "no pin $pin_name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    dict set iterms $pin_name [list $distance $setup]
+    if {$flag && ($nearest eq "" || $distance < $nearest)} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq ""} {
+    # Only the driver's own output is over the limit: move the far half
+    set distances [lsort -real [lmap {name entry} $iterms {lindex $entry 0}]]
+    set nearest [lindex $distances [expr {[llength $distances] / 2}]]
+  }
+  set far {}
+  set worst_setup 1e6
+  dict for {pin_name entry} $iterms {
+    lassign $entry distance setup
+    if {$distance >= $route_eco_far_share * $nearest} {
+      lappend far $pin_name
+      set worst_setup [expr {min($worst_setup, $setup)}]
+    }
+  }
+  if {[llength $far] == [dict size $iterms] || $worst_setup - $route_eco_slew_cost_ps < $route_eco_setup_keep_ps} {
+    puts [format "route_eco: %s over the slew limit left: %d of %d loads far, worst setup slack %.1f ps" \
+      $net_name [llength $far] [dict size $iterms] $worst_setup]
+    incr slew_left
+    continue
+  }
+  eco_open
+  dict set changed_nets [$net getName] $net
+  set made [insert_buffer -buffer_cell $slew_buffer_cell -load_pins [lmap name $far {sta::find_pin $name}] \
+    -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] \
+    -buffer_name slew_eco -net_name slew_eco_net]
+  if {$made eq "" || $made eq "NULL"} {
+    stage_fail "insert_buffer made no buffer on $net_name"
+  }
+  set buffer [sta::sta_to_db_inst $made]
+  set buffer_name [$buffer getName]
+  set new_net [[$buffer findITerm Y] getNet]
+  dict set changed_nets [$new_net getName] $new_net
+  lappend eco_cells [list $buffer $x0 $y0]
+  incr slew_added
+  puts [format "route_eco: %s keeps %d loads, %s takes the %d loads from %.1f um" $net_name \
+    [expr {[dict size $iterms] - [llength $far]}] $buffer_name [llength $far] \
+    [expr {$route_eco_far_share * $nearest / $dbu}]]
+}
+puts "route_eco: $slew_added nets over the slew limit split, $slew_left left"
+
+if {[llength $eco_cells] > 0} {
 
   # Put each clone in the filler run nearest its branches
   # Only fillers and decaps give way, so no placed cell or wire moves. The
@@ -194,7 +378,7 @@ if {[llength $registers] > 0} {
   set runs [filler_runs]
   set site_width [[lindex [$block getRows] 0] getSpacing]
   set gap [expr {2 * $site_width}]
-  foreach entry $clones {
+  foreach entry $eco_cells {
     lassign $entry clone x y
     set width [expr {[[$clone getMaster] getWidth] + 2 * $gap}]
     set best ""
@@ -231,34 +415,18 @@ if {[llength $registers] > 0} {
     $clone setLocation [expr {$run_x + $gap}] $run_y
     $clone setPlacementStatus PLACED
     set runs [lsearch -all -inline -not -exact $runs $best]
-    puts [format "route_eco: %s placed %.1f um from its branches" [$clone getName] [expr {double($best_distance) / $dbu}]]
+    puts [format "route_eco: %s placed %.1f um from its loads" [$clone getName] [expr {double($best_distance) / $dbu}]]
   }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
 
-  # Route the changed nets again
-  # Each net whose pins changed loses its wires, and the router fills them in
-  # around the rest of the routed block. So do the nets of the cells within
-  # 3 um of a clone, whose pin access the clone can change.
-  foreach entry $clones {
-    set box [[lindex $entry 0] getBBox]
-    set margin [expr {3 * $dbu}]
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
-          [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          dict set changed_nets [$net getName] $net
-        }
-      }
-    }
-  }
-  puts "route_eco: [dict size $changed_nets] nets routed again"
+  # Leave the changed nets without wires for the route fix stage
+  # A detailed route of the whole block took more than 17 minutes for three
+  # clones in run r20, and stopped once on a pin the ECO had not touched
+  # (DRT-1231). The route fix stage routes these nets in a scratch session
+  # with every other net held as it is, as it does for the nets on the
+  # router's markers.
   foreach net [dict values $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -266,45 +434,13 @@ if {[llength $registers] > 0} {
     }
   }
   global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/5_4_congestion.rpt
-  set route_layers {M2 M7}
-  set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-
-  # Route in detail
-  # An ECO route can stop on a pin that lost its access point (DRT-1231), on a
-  # net that was not touched. That net loses its wires too, and the route
-  # starts again, three times at most.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/5_4_route_drc.rpt -droute_end_iter 7 -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-      stage_fail "detailed route: $message"
-    }
-    set handle [open $build_dir/logs/5_4_route_eco.log]
-    set text [read $handle]
-    close $handle
-    set freed 0
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr freed
-        }
-      }
-    }
-    if {$freed == 0} {
-      stage_fail "detailed route stopped on DRT-1231, and no net of the pin in the log had wires left"
-    }
-    puts "route_eco: attempt $attempt stopped on DRT-1231, $freed nets freed"
-  }
-  write_route_violations 5_4_route_eco 5_4_route_drc.rpt
 }
+set handle [open $build_dir/5_4_eco_nets.txt w]
+foreach name [lsort [dict keys $changed_nets]] {
+  puts $handle $name
+}
+close $handle
+puts "route_eco: [dict size $changed_nets] nets left for the route fix stage, listed in 5_4_eco_nets.txt"
 
 # List the new clones
 set handle [open $build_dir/clones_routed.csv w]

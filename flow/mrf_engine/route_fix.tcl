@@ -1,4 +1,4 @@
-# mrf_engine route of the nets left on markers
+# mrf_engine route of the nets left on markers and of the routed ECO's nets
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/stage.tcl
@@ -12,14 +12,10 @@ set work_dir $build_dir/route_fix
 file delete -force $work_dir $build_dir/5_5_route_fix.violations $build_dir/5_5_route_drc.rpt
 file mkdir $work_dir
 
-# Read the markers of the detailed route and of the ECO route
-# The ECO route writes its report only when it clones a register, so its
-# report counts only when it is newer than the detailed route's.
+# Read the markers of the detailed route
+# The routed ECO stage routes nothing itself, so the detailed route's
+# markers are the only ones.
 set reports [list $build_dir/5_2_route_drc.rpt]
-set eco_report $build_dir/5_4_route_drc.rpt
-if {[file exists $eco_report] && [file mtime $eco_report] > [file mtime [lindex $reports 0]]} {
-  lappend reports $eco_report
-}
 set markers {}
 foreach report $reports {
   if {![file exists $report]} {
@@ -35,8 +31,31 @@ foreach report $reports {
 read_db $build_dir/5_4_route_eco.odb
 set block [ord::get_db_block]
 
+# Read the nets that the routed ECO stage left without wires
+set eco_list $build_dir/5_4_eco_nets.txt
+if {![file exists $eco_list]} {
+  stage_fail "no net list $eco_list from the routed ECO stage"
+}
+set eco_names {}
+set handle [open $eco_list]
+while {[gets $handle line] >= 0} {
+  if {$line eq ""} {
+    continue
+  }
+  set net [$block findNet $line]
+  if {$net eq "NULL"} {
+    stage_fail "net $line of 5_4_eco_nets.txt is not in 5_4_route_eco.odb"
+  }
+  if {[$net getWire] ne "NULL"} {
+    stage_fail "net $line of 5_4_eco_nets.txt still has wires"
+  }
+  lappend eco_names $line
+}
+close $handle
+puts "route_fix: [llength $eco_names] nets from the routed ECO stage"
+
 # Nothing to clear leaves the database as it is
-if {[llength $markers] == 0} {
+if {[llength $markers] == 0 && [llength $eco_names] == 0} {
   set handle [open $build_dir/5_5_route_fix.violations w]
   puts $handle 0
   close $handle
@@ -48,7 +67,7 @@ if {[llength $markers] == 0} {
 # Pick the nets to route again
 # A net without wires, such as one that holds only a macro pin, is held as
 # it is. Every marker needs at least one routed net of its own.
-set routed_names {}
+set routed_names $eco_names
 foreach marker $markers {
   set picked 0
   foreach source [dict get $marker sources] {
@@ -59,6 +78,10 @@ foreach marker $markers {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       stage_fail "marker net $name is not in 5_4_route_eco.odb"
+    }
+    if {$name in $eco_names} {
+      set picked 1
+      continue
     }
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
       puts "route_fix: $name is held"
@@ -74,7 +97,7 @@ foreach marker $markers {
       no routed signal net"
   }
 }
-puts "route_fix: [llength $routed_names] nets to route again: [join $routed_names {, }]"
+puts "route_fix: [llength $routed_names] nets to route: [join [lrange $routed_names 0 49] {, }]"
 
 # Write the scratch copy and its net list
 write_def $work_dir/scratch.def
@@ -287,8 +310,11 @@ set dbu [$block getDbUnitsPerMicron]
 foreach name $routed_names {
   set net [$block findNet $name]
   set scratch_wire [[$scratch_block findNet $name] getWire]
-  lassign [wire_text [$net getWire]] old_text old_length
-  odb::dbWire_destroy [$net getWire]
+  set old_length 0
+  if {[$net getWire] ne "NULL"} {
+    lassign [wire_text [$net getWire]] old_text old_length
+    odb::dbWire_destroy [$net getWire]
+  }
   if {[catch {copy_wire $scratch_wire $net} message]} {
     stage_fail "copying the wire of $name: $message"
   }

@@ -4,19 +4,17 @@ source [file join [file dirname [info script]] setup.tcl]
 foreach script {stage checks} {
   source $root/flow/lib/$script.tcl
 }
+source $root/scripts/routed_timing.tcl
 stage_begin 5_3_route_repair
 set ::clock_tree_built 1
-load_stage 5_2_route_detail.odb
-set block [ord::get_db_block]
 
-# Read the extracted parasitics
+# Read the extracted parasitics, then the SDC
 # The flow's extraction gave the same worst setup slack as sign-off on run
-# r15 (-20.4 ps), so repair works on the figures that sign-off will judge.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_3_route_repair_in.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_3_route_repair_in.spef
-}
+# r15 (-20.4 ps), and the same hold path slack as sign-off's parasitics on
+# run r27, so repair works on the figures that sign-off will judge.
+load_routed_db 5_2_route_detail.odb
+read_routed_timing $build_dir/5_3_route_repair_in.spef
+set block [ord::get_db_block]
 set_case_analysis 0 [get_ports $scan_enable_port]
 report_worst_slack -max -digits 1
 stage_mark extracted
@@ -212,6 +210,80 @@ for {set round 1} {$round <= 10} {incr round} {
 # incremental tally is not used after the swaps.
 report_checks -path_delay max -format slack_only -digits 1
 report_checks -path_delay min -format slack_only -digits 1
+
+# List the hold misses that no swap could mend
+# A path whose cells have no slower twin, such as an input port's chain of
+# RVT hold buffers, is left for the routed ECO stage, which adds a buffer
+# before its endpoint. Each endpoint under the hold target at FF, with the
+# scan enable free so that shift paths count too, is written with its hold
+# slack and its setup slack with the enable held low, in ps.
+unset_case_analysis [get_ports $scan_enable_port]
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -scenes $hold_corner \
+    -slack_max $route_repair_hold_target_ps -group_path_count 1000 -endpoint_path_count 1] {
+  lappend hold_ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+set handle [open $build_dir/5_3_hold_eco.tsv w]
+puts $handle "# hold misses left after the routed repair, for the routed ECO stage"
+puts $handle "pin\thold_ps\tsetup_ps"
+foreach end $hold_ends {
+  lassign $end pin hold
+  set setup [get_property [sta::find_pin $pin] slack_max]
+  puts $handle [format "%s\t%.2f\t%.2f" $pin $hold [expr {min($setup, 1e6)}]]
+}
+close $handle
+puts "route_repair: [llength $hold_ends] endpoints under the hold target of $route_repair_hold_target_ps ps left for the routed ECO stage"
+
+# List the slew misses that no swap could mend
+# A driver that is SLVT already, or whose hold slack is too small to swap,
+# leaves its far loads over the limit (four scan-enable pins of split clock
+# gates on run r27, at 322 to 325 ps against 320, on a net of 57 loads that
+# spans 65 um). The routed ECO stage gives the far loads of such a net a
+# buffer of their own. Every load of each such net is written with its slew,
+# the limit where it is over, and its setup slack with the enable held low.
+report_check_types -max_slew -violators -digits 2 > $slew_report
+set handle [open $slew_report]
+set lines [split [read $handle] "\n"]
+close $handle
+set slew_pins {}
+foreach line $lines {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
+    lappend slew_pins [list $name $slew $limit]
+  }
+}
+if {[llength $slew_pins] != [llength [lsearch -all $lines "*VIOLATED*"]]} {
+  stage_fail "unparsed lines in $slew_report"
+}
+set over [dict create]
+foreach entry $slew_pins {
+  lassign $entry name slew limit
+  dict set over $name [list $slew $limit]
+}
+set handle [open $build_dir/5_3_slew_eco.tsv w]
+puts $handle "# loads of the nets with pins over the slew limit after the routed repair, for the routed ECO stage"
+puts $handle "net\tpin\tslew_ps\tlimit_ps\tsetup_ps\tover"
+set slew_nets [dict create]
+foreach name [dict keys $over] {
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  dict set slew_nets [get_full_name $net] $net
+}
+dict for {net_name net} $slew_nets {
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    set limit ""
+    set flag 0
+    if {[dict exists $over $name]} {
+      lassign [dict get $over $name] slew limit
+      set flag 1
+    }
+    puts $handle [format "%s\t%s\t%s\t%s\t%.2f\t%d" $net_name $name $slew $limit \
+      [expr {min([get_property $pin slack_max], 1e6)}] $flag]
+  }
+}
+close $handle
+puts "route_repair: [llength $slew_pins] pins over the slew limit left for the routed ECO stage"
 stage_mark repaired
 
 # Check that every cell kept its size and place
