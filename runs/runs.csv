@@ -63,3 +63,4 @@ r27_route_detail_again,e75023f,detailed route,,,,,6,,,run r27 made again from an
 r27_final,e75023f,final and sign-off,1.2,,-4.7,,1,12801,86642,signoff run: SIGNOFF FAIL (23 passed; failed routing: 1 Corner_Spacing on M3 at net12556; slack: hold -4.7 ps at FF from scan_in[5]; clocks: port skew 44.66 ps over 44.55 at SS; electrical: 4 SE pins at 325 ps slew; rtl open); own clock report extracted: 292.2 ps mean; 338.6 ps latest; 78.2 ps skew at SS; ports 28.1 31.4 34.2 ps; power 58.77 mW (runs/r27_gated_tree.rst),5725
 r29_input_advance,3cae5f7,clock tree and global route,0.8,0.0,12.0,0,,,143063,trial not adopted (uncommitted change): branches of input port registers only balanced 15 ps early (23 branches); clock stage 3765 hold buffers (r28: 4012); skew 26.6 -> 36.9 ps and port registers 12.4 -> 23.6 ps at SS on the placement estimate; global route 947 s (runs/r28_clock_trials.rst); cells include fillers,3976
 r30_route_global,ccb5ea5,global route,0.0,0.0,12.0,0,,,143145,make route-global in a fresh clone with an empty build/: every stage from synthesis; the clock stage and global route gave run r28's figures (4012 hold buffers at the clock stage; 85412 and 143145 cells); 963 s; not routed in detail; cells include fillers,4189
+r32_routed_eco,e8aab38,routed repair to final on run r27's detailed route,6.6,,2.6,,,,,trial on a copy of run r27's 5_2_route_detail.odb (not from an empty build/): SDC read after the parasitics; routed ECO added 8 hold buffers and 1 slew buffer and the route fix stage routed 16 nets with 0 markers; signoff --only slack and electrical: every timing and slew item passes (setup +6.6 ps; hold +2.6 ps at FF; worst slew 318.9 ps) and only run r27's pending rows fail as unneeded (runs/r32_routed_eco.rst),5733
