@@ -103,11 +103,31 @@ Sign-off on that final database (``signoff run signoff/mrf_engine.toml --only sl
 
 Every timing and slew item passes: setup +6.6 ps (an output path to ``scan_out[2]`` at SS), hold +2.6 ps at FF
 in both modes, worst slew 318.9 ps at SS. The only failures are the four pending rows of run r27's misses, which
-no longer fail. The other classes were not run on run r32's layout in this record except where stated below.
+no longer fail.
+
+Sign-off's routing check on the same layout, and the route fix stage's check rounds
+-----------------------------------------------------------------------------------
+
+``signoff run signoff/mrf_engine.toml --only routing -j 1`` on run r32's final database failed on seven corner
+spacing markers on M2 and M3, each between a net that the scratch session routed and a net that it held
+(``net12808``, ``net12869``, ``slew_eco_net20051`` and ``net12556`` against ``_002252_``, ``_015453_``,
+``_003385_``, ``net16049``, ``net13923``, ``u_link_rx.link_decode_coef1_write`` and the clock net
+``u_road.u_writer.bank[2].lane_queue[5].entry0_clk_split1``); the fourth is run r27's marker again. The scratch
+route's own count was 0: the router does not judge corner spacing against the special wiring that holds the
+other nets. The tool noted that nets with a non-default rule were held to the LEF's spacing.
+
+The route fix stage now reads the router's own checker (``drt::check_drc``) on the spliced block, where every net
+is a routed net again, in a box around each routed net, and routes again with the other net of each marker freed
+too, three rounds at most (this commit). On run r32's ``5_4_route_eco.odb`` its first round found the same seven
+markers as sign-off and freed seven more nets; the second scratch route of 23 nets ended with 0 markers after
+779 s on 4 cores. The stage's own session was then stopped by the kernel for memory (11 GB, beside run r31's
+detailed route of 36 GB), before its second check, so the rounds' end was not seen on run r32.
 
 What was not run or not shown
 -----------------------------
 
+* The route fix stage's second check and its database were not reached on run r32 (see above); sign-off's
+  routing check was not run on a layout from the rounds.
 * Run r32 is a trial on run r27's routed database with run r27's clock tree; it is not the sign-off of the
   current clock stage (run r31 is).
 * The guards of the new list readers (missing list, missing header, unparsed line) were not provoked on a

@@ -2,7 +2,8 @@
 
 # Read a detailed route report into a list of markers
 # Each marker is a dict of type, sources, box and layer. The router writes
-# three lines for each: the type, a tab and its sources, a tab and its box.
+# three lines for each: the type (some, such as Corner Spacing, in two
+# words), a tab and its sources, a tab and its box.
 # Any other line stops the read.
 proc route_markers {report} {
   set handle [open $report]
@@ -18,7 +19,7 @@ proc route_markers {report} {
     }
     switch -- $expect {
       type {
-        if {![regexp {^violation type: (\S+)$} $line -> type]} {
+        if {![regexp {^violation type: (\S+(?: \S+)*)$} $line -> type]} {
           error "$report line $number: expected a violation type, read '$line'"
         }
         set expect srcs

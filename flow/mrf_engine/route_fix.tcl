@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/stage.tcl
 source $root/scripts/route_fix_checks.tcl
 
-# Route the scratch copy on six threads
-# It routes a few nets among held wiring, so more threads gain little.
-set thread_count 6
+# Route the scratch copy on 14 threads
+# Its router still sweeps the whole block in its first pass: on run r32 that
+# pass took 35 minutes of processor time for 23 nets. The stage runs alone.
+set thread_count 14
 stage_begin 5_5_route_fix
 set work_dir $build_dir/route_fix
 file delete -force $work_dir $build_dir/5_5_route_fix.violations $build_dir/5_5_route_drc.rpt
@@ -98,47 +99,6 @@ foreach marker $markers {
   }
 }
 puts "route_fix: [llength $routed_names] nets to route: [join [lrange $routed_names 0 49] {, }]"
-
-# Write the scratch copy and its net list
-write_def $work_dir/scratch.def
-set handle [open $work_dir/nets.txt w]
-puts $handle [join $routed_names \n]
-close $handle
-
-# Route them in a second session
-# The scratch session holds every other net as special wiring, which the
-# router leaves as it is, since a plain detailed route of the routed block
-# reroutes every net. It reads the block from DEF because, in sign-off's
-# closing guide (section ECOs), the router crashed on held nets made from
-# the .odb.
-set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-set scratch_log $build_dir/logs/5_5_route_fix_scratch.log
-set scratch_start [clock seconds]
-set failed [catch {exec env ROUTE_FIX_THREADS=$thread_count $openroad -no_init -exit -threads $thread_count \
-  $root/flow/mrf_engine/route_fix_scratch.tcl > $scratch_log 2>@1} message]
-set scratch_seconds [expr {[clock seconds] - $scratch_start}]
-puts [exec tail -5 $scratch_log]
-if {$failed} {
-  stage_fail "the scratch route failed after $scratch_seconds s, see $scratch_log"
-}
-puts "route_fix: scratch route done in $scratch_seconds s"
-
-# Check the scratch route's markers
-if {![file exists $build_dir/5_5_route_fix.violations]} {
-  stage_fail "the scratch route wrote no marker count"
-}
-set handle [open $build_dir/5_5_route_fix.violations]
-set violations [string trim [read $handle]]
-close $handle
-if {[catch {route_markers $build_dir/5_5_route_drc.rpt} left]} {
-  stage_fail $left
-}
-if {![string is integer -strict $violations] || $violations != [llength $left]} {
-  stage_fail "the scratch route counts '$violations' markers, its report holds [llength $left]"
-}
-if {$violations > 0} {
-  stage_fail "$violations markers left after the scratch route, see 5_5_route_drc.rpt"
-}
 
 # Read the rule that follows a path's opcode, if any
 proc path_rule {decoder} {
@@ -299,49 +259,162 @@ proc copy_wire {source_wire net} {
   return $wire
 }
 
-# Note every wire before the splice
-write_def $work_dir/before.def
+# Route, splice and check, in rounds
+# The scratch session holds the other nets as special wiring, and the router
+# does not judge corner spacing against special wiring: on run r32 five of
+# the 16 nets it routed ended in Corner_Spacing markers against held nets,
+# which sign-off's routing check found and the scratch route's own count
+# did not. After each splice, the router's checker reads the spliced block,
+# where every net is a routed net again, around each routed net. A marker
+# between a routed net and another routed signal or clock net frees that net
+# too, and the round repeats, three rounds at most; markers left then are
+# reported and left to sign-off.
+set round_limit 3
+for {set round 1} {1} {incr round} {
+  # Write the scratch copy and its net list
+  write_def $work_dir/scratch.def
+  set handle [open $work_dir/nets.txt w]
+  puts $handle [join $routed_names \n]
+  close $handle
 
-# Splice the new wires in place of the old
-set scratch_db [odb::dbDatabase_create]
-odb::read_db $scratch_db $work_dir/routed.odb
-set scratch_block [[$scratch_db getChip] getBlock]
-set dbu [$block getDbUnitsPerMicron]
-foreach name $routed_names {
-  set net [$block findNet $name]
-  set scratch_wire [[$scratch_block findNet $name] getWire]
-  set old_length 0
-  if {[$net getWire] ne "NULL"} {
-    lassign [wire_text [$net getWire]] old_text old_length
-    odb::dbWire_destroy [$net getWire]
+  # Route them in a second session
+  # The scratch session holds every other net as special wiring, which the
+  # router leaves as it is, since a plain detailed route of the routed block
+  # reroutes every net. It reads the block from DEF because, in sign-off's
+  # closing guide (section ECOs), the router crashed on held nets made from
+  # the .odb.
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set scratch_log $build_dir/logs/5_5_route_fix_scratch_$round.log
+  set scratch_start [clock seconds]
+  set failed [catch {exec env ROUTE_FIX_THREADS=$thread_count $openroad -no_init -exit -threads $thread_count \
+    $root/flow/mrf_engine/route_fix_scratch.tcl > $scratch_log 2>@1} message]
+  set scratch_seconds [expr {[clock seconds] - $scratch_start}]
+  puts [exec tail -5 $scratch_log]
+  if {$failed} {
+    stage_fail "the scratch route failed after $scratch_seconds s, see $scratch_log"
   }
-  if {[catch {copy_wire $scratch_wire $net} message]} {
-    stage_fail "copying the wire of $name: $message"
-  }
-  lassign [wire_text $scratch_wire] scratch_text new_length
-  lassign [wire_text [$net getWire]] copy_text
-  if {$copy_text ne $scratch_text} {
-    stage_fail "the copied wire of $name differs from the scratch route's"
-  }
-  puts [format "route_fix: %s %.3f um before, %.3f um after, %d opcodes" $name [expr {double($old_length) / $dbu}] \
-    [expr {double($new_length) / $dbu}] [llength $copy_text]]
-}
-stage_mark spliced
+  puts "route_fix: round $round, scratch route done in $scratch_seconds s"
 
-# Check that only the routed nets changed
-write_def $work_dir/after.def
-if {[catch {changed_def_nets $work_dir/before.def $work_dir/after.def} changed]} {
-  stage_fail $changed
-}
-set others {}
-foreach name $changed {
-  if {$name ni $routed_names} {
-    lappend others $name
+  # Check the scratch route's markers
+  if {![file exists $build_dir/5_5_route_fix.violations]} {
+    stage_fail "the scratch route wrote no marker count"
   }
+  set handle [open $build_dir/5_5_route_fix.violations]
+  set violations [string trim [read $handle]]
+  close $handle
+  if {[catch {route_markers $build_dir/5_5_route_drc.rpt} left]} {
+    stage_fail $left
+  }
+  if {![string is integer -strict $violations] || $violations != [llength $left]} {
+    stage_fail "the scratch route counts '$violations' markers, its report holds [llength $left]"
+  }
+  if {$violations > 0} {
+    stage_fail "$violations markers left after the scratch route, see 5_5_route_drc.rpt"
+  }
+
+  # Note every wire before the splice
+  write_def $work_dir/before_$round.def
+
+  # Splice the new wires in place of the old
+  set scratch_db [odb::dbDatabase_create]
+  odb::read_db $scratch_db $work_dir/routed.odb
+  set scratch_block [[$scratch_db getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $routed_names {
+    set net [$block findNet $name]
+    set scratch_wire [[$scratch_block findNet $name] getWire]
+    set old_length 0
+    if {[$net getWire] ne "NULL"} {
+      lassign [wire_text [$net getWire]] old_text old_length
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[catch {copy_wire $scratch_wire $net} message]} {
+      stage_fail "copying the wire of $name: $message"
+    }
+    lassign [wire_text $scratch_wire] scratch_text new_length
+    lassign [wire_text [$net getWire]] copy_text
+    if {$copy_text ne $scratch_text} {
+      stage_fail "the copied wire of $name differs from the scratch route's"
+    }
+    puts [format "route_fix: %s %.3f um before, %.3f um after, %d opcodes" $name [expr {double($old_length) / $dbu}] \
+      [expr {double($new_length) / $dbu}] [llength $copy_text]]
+  }
+  stage_mark "spliced, round $round"
+
+  # Check that only the routed nets changed
+  write_def $work_dir/after_$round.def
+  if {[catch {changed_def_nets $work_dir/before_$round.def $work_dir/after_$round.def} changed]} {
+    stage_fail $changed
+  }
+  set others {}
+  foreach name $changed {
+    if {$name ni $routed_names} {
+      lappend others $name
+    }
+  }
+  if {[llength $others] > 0} {
+    stage_fail "[llength $others] other nets changed: [join [lrange $others 0 9] {, }]"
+  }
+  puts "route_fix: [llength $changed] nets changed, all of them routed again; every other net is as it was"
+
+  # Read the router's checker around each routed net
+  # Each box is the net's wire, from its points, 1 um wider on every side.
+  set found {}
+  set index 0
+  foreach name $routed_names {
+    set points {}
+    foreach item [lindex [wire_text [[$block findNet $name] getWire]] 0] {
+      if {[lindex $item 0] in {point point_ext}} {
+        lappend points [lrange $item 2 3]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set margin $dbu
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    incr index
+    set report $work_dir/check_${round}_$index.rpt
+    drt::check_drc -box $box -output_file $report -marker_name route_fix_${round}_$index
+    if {[catch {route_markers $report} markers]} {
+      stage_fail $markers
+    }
+    foreach marker $markers {
+      if {"net:$name" in [dict get $marker sources] && $marker ni $found} {
+        lappend found $marker
+      }
+    }
+  }
+  puts "route_fix: round $round, [llength $found] markers on the routed nets by the router's checker"
+  set added {}
+  foreach marker $found {
+    puts "route_fix:   [dict get $marker type] on [dict get $marker layer] at [dict get $marker box]: [dict get $marker sources]"
+    foreach source [dict get $marker sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {$name ni $routed_names && $name ni $added} {
+        lappend added $name
+      }
+    }
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+  if {[llength $added] == 0 || $round >= $round_limit} {
+    puts "flow: WARNING: [llength $found] markers left on the routed nets after round $round"
+    break
+  }
+  lappend routed_names {*}$added
+  puts "route_fix: round $round frees [llength $added] more nets: [join $added {, }]"
 }
-if {[llength $others] > 0} {
-  stage_fail "[llength $others] other nets changed: [join [lrange $others 0 9] {, }]"
-}
-puts "route_fix: [llength $changed] nets changed, all of them routed again; every other net is as it was"
 
 write_db $build_dir/5_5_route_fix.odb
