@@ -64,3 +64,5 @@ r27_final,e75023f,final and sign-off,1.2,,-4.7,,1,12801,86642,signoff run: SIGNO
 r29_input_advance,3cae5f7,clock tree and global route,0.8,0.0,12.0,0,,,143063,trial not adopted (uncommitted change): branches of input port registers only balanced 15 ps early (23 branches); clock stage 3765 hold buffers (r28: 4012); skew 26.6 -> 36.9 ps and port registers 12.4 -> 23.6 ps at SS on the placement estimate; global route 947 s (runs/r28_clock_trials.rst); cells include fillers,3976
 r30_route_global,ccb5ea5,global route,0.0,0.0,12.0,0,,,143145,make route-global in a fresh clone with an empty build/: every stage from synthesis; the clock stage and global route gave run r28's figures (4012 hold buffers at the clock stage; 85412 and 143145 cells); 963 s; not routed in detail; cells include fillers,4189
 r32_routed_eco,e8aab38,routed repair to final on run r27's detailed route,6.6,,2.6,,,,,trial on a copy of run r27's 5_2_route_detail.odb (not from an empty build/): SDC read after the parasitics; routed ECO added 8 hold buffers and 1 slew buffer and the route fix stage routed 16 nets with 0 markers; signoff --only slack and electrical: every timing and slew item passes (setup +6.6 ps; hold +2.6 ps at FF; worst slew 318.9 ps) and only run r27's pending rows fail as unneeded (runs/r32_routed_eco.rst),5733
+r31_route_detail,c8ff67d,detailed route,,,,,0,,,make route-detail in the checkout of run r30 (flow of fad9497 to global route): 29639 4274 3075 160 25 15 15 0 violations in eight passes on 14 threads; 10390 s; a first try was stopped by the kernel for memory at 1 h 26 min beside a trial (runs/r32_routed_eco.rst),4189
+r31_final,c8ff67d,final and sign-off,11.2,,3.3,,0,12735,85810,make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN (27 passed; open: rtl only); routed repair listed no hold or slew miss so the routed ECO added nothing; own clock report extracted: 268.1 ps mean; 290.0 ps latest; 41.6 ps skew at SS; ports 15.6 13.1 12.1 ps; stage report passes; SLVT 14.8%; power 60.68 mW (runs/r31_signoff.rst),4189

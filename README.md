@@ -14,68 +14,59 @@ run r23 kept every cell in place. The routed and filled layout of run r24, drawn
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: not signed off.** The RTL is frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um.
-Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r24 ([runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst))
-is `make signoff` from a fresh clone of commit `d9b169d` with an empty `build/`. It gave **SIGNOFF OPEN** with 27
-checks passed and only `rtl` open, on its pending row as a fault of the check, and it wrote the same sign-off
-figures as run r23, which had continued from run r22's routed databases
-([runs/r23_stage_balance.rst](runs/r23_stage_balance.rst)). The routed repair shortens every flop-to-flop path
-longer than 880 ps by threshold swaps, and the route fix stage clears the detailed route's last marker by routing
-its net again with every other wire held. Routing, DRC, LVS, IR drop, power, setup (+22.1 ps) and hold (+2.2 ps)
-at every corner in both modes, the clocks, the bench, coverage, mutants, gate simulation and `equiv` pass. Every
-judged stage meets the stage-balance rule. What stays open is listed in [signoff/pending](signoff/pending): the
-`rtl` check's fault, and the project's own rows for the plan's clock insertion and skew, the placed cell count
-and the full-rate candidates. Figures below name their run.
+**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at commit `fe01ab0`, with the outline fixed at
+213.84 x 142.56 um. Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r31
+([runs/r31_signoff.rst](runs/r31_signoff.rst)) is `make signoff` at commit `c8ff67d` in the checkout of run r30,
+whose stages to global routing were built from an empty `build/` and reused by their content stamps. It gave
+**SIGNOFF OPEN** with 27 checks passed and only `rtl` open, on its pending row as a fault of the check. Routing,
+DRC, LVS, IR drop, power, setup (+11.2 ps) and hold (+3.3 ps) at every corner in both modes, the clocks (port
+registers within 20.3 ps of the mean), slew, the bench, coverage, mutants, gate simulation and `equiv` pass.
+Every judged stage meets the stage-balance rule. What stays open is listed in [signoff/pending](signoff/pending):
+the `rtl` check's fault, and the project's own rows for the plan's clock skew (41.6 ps at SS against 30 ps; the
+insertion, 290.0 ps latest, is met), the placed cell count and the full-rate candidates; the hold buffers (4,189)
+stay over the project's own aim of 3,000. The routed layout of run r31 is drawn in
+[runs/r31_layout.png](runs/r31_layout.png). Figures below name their run.
 
-The clock stage has since changed twice. Commits `2503a4c` to `e436143` ([runs/r26_clock_trials.rst](runs/r26_clock_trials.rst))
-let each clock gate drive its flops directly, in compact groups of at most 40 flops, and balance the register
-tree's leaves one by one: 309.4 ps mean insertion at 66.3 ps of skew on the clock stage's placement estimate at SS
-(run r27, [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)). Commit `fad9497` ([runs/r28_clock_trials.rst](runs/r28_clock_trials.rst))
-puts the tree's cells on SLVT, moves every tree buffer to its loads' centre, hangs the SRAM clocks before the
-balance and balances to the latest branch: 280.8 ps mean, 293.7 ps latest and 26.6 ps of skew on the same
-estimate, with global routing met (setup 0.0 ps, hold +12.0 ps, no overflow) and 4,189 hold buffers (run r28).
-Run r27, `make signoff` from a fresh clone of commit `e75023f` (the clock stage of `e436143`) with an empty
-`build/`, gave **SIGNOFF FAIL**: 23 checks passed, `rtl` open as before, and four small misses, each brought in by
-that clock stage: hold at FF by 4.7 ps from `scan_in[5]`, one port register 0.1 ps
-over sign-off's port skew at SS, slew of 325 ps on four scan-enable pins of one split clock gate, and one
-Corner_Spacing marker at a net that the route fix stage routed again ([runs/r27_gated_tree.rst](runs/r27_gated_tree.rst),
-layout picture [runs/r27_layout.png](runs/r27_layout.png)). Its tree read 292.2 ps mean, 338.6 ps latest and 78.2
-ps of skew once routed and extracted. Run r28 has not been routed in detail, so the current clock stage is not
-signed off. Commit `e8aab38` makes the routed stages read the SDC after the parasitics, so that the port
-budgets count from the register that sign-off chooses, and adds a routed ECO for the hold and slew misses that
-threshold swaps leave; on run r27's routed database it passes sign-off's slack and electrical classes (run r32,
-[runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)), and run r27's four pending rows were taken out, since the next
-sign-off run replaces that clock stage and route fix. The table gives run r24's sign-off figures, of commit `d9b169d`, the best so far, with run r27's beside
-them; `runs/signoff.csv` holds run r27's.
+Run r31 is the first sign-off of the clock stage of commit `fad9497` ([runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)),
+which puts the tree's cells on SLVT, moves every tree buffer to its loads' centre, hangs the SRAM clocks before
+the balance and balances to the latest branch, and of the routed stages of commits `e8aab38` and `c8ff67d`
+([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)): they read the SDC after the parasitics, so that the port
+budgets count from the register that sign-off chooses, add an ECO for the hold and slew misses that threshold
+swaps leave, and check the ECO's routes with the router's own checker. Run r27 (the clock stage of `e436143`)
+had failed sign-off on four small misses (hold 4.7 ps, a port register 0.1 ps, four slew pins, one corner
+spacing marker; [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)); run r32 showed the routed stages mend the
+first and third on run r27's own routed database, and run r31 has none of them. Run r24 (commit `d9b169d`,
+[runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst)) was the last SIGNOFF OPEN before, with the older clock
+stage. `runs/signoff.csv` holds run r31's figures.
 
 ## Targets
 
 | Target | Required | Measured | State | Commit, run |
 |---|---|---|---|---|
-| Candidate interval | 2 cycles | 2 cycles | met | `d9b169d`, run r24 (sign-off `bench`), run workload; also in CI |
-| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `d9b169d`, run r24 (sign-off `bench`); also in CI |
+| Candidate interval | 2 cycles | 2 cycles | met | `c8ff67d`, run r31 (sign-off `bench`), run workload; also in CI |
+| Latency, every candidate | constant, at most 29 cycles | 29 cycles, no spread | met | `c8ff67d`, run r31 (sign-off `bench`); also in CI |
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
-| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `d9b169d`, run r24 (sign-off `coverage`); also in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `d9b169d`, run r24 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | +22.1 ps (sign-off `slack`, both modes, every corner); run r22: +5.1 ps; run r27 (`e75023f`, the clock stage of `e436143`): +1.2 ps | met | `d9b169d`, run r24 (sign-off `slack`); `e75023f`, run r27 |
-| Hold at FF | WNS 0 | +2.2 ps (sign-off `slack`); run r22: +2.2 ps; run r27 (`e75023f`, the clock stage of `e436143`): -4.7 ps on 3 endpoints from `scan_in[5]`, a miss ([runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)) | met in run r24, missed in run r27 | `d9b169d`, run r24 (sign-off `slack`); `e75023f`, run r27 |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 338.5 ps mean, 376.6 ps latest, 59.7 ps skew, extracted, the same in runs r22, r23 and r24 (run r21: 340.9, 432.3, 122.8 ps; run r18: 508.9, 592.5, 145.3 ps); where the insertion goes, and a trial not adopted, in [runs/r25_clock_trials.rst](runs/r25_clock_trials.rst); the changed clock stage of commit `e436143` reads 309.4 ps mean, 352.6 ps latest and 66.3 ps skew on its own placement estimate and 292.2, 338.6 and 78.2 ps routed and extracted (run r27, [runs/r27_final.clock.txt](runs/r27_final.clock.txt)); the clock stage of commit `fad9497` reads 280.8 ps mean, 293.7 ps latest and 26.6 ps skew on its placement estimate (run r28, to global routing, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)) | open | `d9b169d`, run r24, `make clock-report` on the final database; `e75023f`, run r27; `fad9497`, run r28 (to global routing) |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 25.3 ps at SS, 20.5 ps at TT, 23.2 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 25.5, 26.9 and 27.9 ps (run r21: 42.2, 36.5, 33.3 ps); run r27 (`e75023f`, the clock stage of `e436143`): 28.1, 31.4 and 34.2 ps (own report), and sign-off `clocks` fails at SS by 0.1 ps (44.66 ps) on one register | met in run r24, missed in run r27 | `d9b169d`, run r24; `e75023f`, run r27 |
-| Hold buffers (own aim) | at most 3,000 | 5,859 (5,726 from the clock stage, 133 from global routing), made again in the same places by run r24 (5,726 in its clock-stage database, 5,859 after global routing and in the final database); run r21: 7,028; run r18: 19,996; with the changed clock stage of commit `e436143`, 5,490 from the clock stage and 5,725 after global routing (run r27), 3,083 of them on paths from input ports, and 5,725 in its final database; with that of commit `fad9497`, 4,012 and 4,189 (run r28), 2,615 of them on paths from input ports | open | `d9b169d`, run r24 (instances named hold* in the database); `e75023f`, run r27; `fad9497`, run r28 (to global routing) |
-| SLVT share | at most 28% | 14.3% of 87,529 logic cells (`make vt-share` on the final database); run r22: 12.8%; run r27: 13.7% of 86,642 | met | `d9b169d`, run r24; `e75023f`, run r27 |
+| Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `c8ff67d`, run r31 (sign-off `coverage`); also in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `c8ff67d`, run r31 (sign-off `mutants`); also in CI |
+| Setup at SS, 891 ps | WNS 0 | +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
+| Hold at FF | WNS 0 | +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `slack`) |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | insertion met, skew open | `c8ff67d`, run r31, `make clock-report` on the final database |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `c8ff67d`, run r31 |
+| Hold buffers (own aim) | at most 3,000 | 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
+| SLVT share | at most 28% | 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `c8ff67d`, run r31 |
 | Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 879.8 ps, floor 701.6 ps, link_decode 722.7 ps, extracted (run r22: 2 stages under a floor of 765.4 ps below 943.6 ps); run r27: passes, slowest stub_write at 879.9 ps, floor 701.7 ps ([runs/r27_final.stage.txt](runs/r27_final.stage.txt)) | met | `d9b169d`, run r24, `make stage-report` on the final database; `e75023f`, run r27 |
-| Datapath registers above 32 sinks | none, clones listed | none on run r24's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `d9b169d`, run r24 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 87,529 logic cells on the final database, as in run r22 (run r21: 88,873; run r18: 101,484); run r27: 86,642 | open | `d9b169d`, run r24 (sign-off `placement`); `e75023f`, run r27 |
-| Static IR drop | 3% per rail | VDD 1.81% (12.7 mV), VSS 1.30% (sign-off `ir`) | met | `d9b169d`, run r24 (sign-off `ir`) |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.0 mW at TT, 1.38 mW of it leakage (sign-off `power`); run r22: 60.0 mW; run r27: 58.77 mW | no bound | `d9b169d`, run r24 (sign-off `power`); `e75023f`, run r27 |
-| Global route overflow | none | 0 on M2 to M7 | met | `d9b169d`, run r24 |
-| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the route fix stage cleared run r22's one Lef58EolKeepOut marker; ASAP7 has no antenna rules; run r27: `routing` fails on one Corner_Spacing marker on M3 at the net that its route fix stage routed again | met in run r24, missed in run r27 | `d9b169d`, run r24 (sign-off `routing, drc, lvs`); `e75023f`, run r27 |
-| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 314.8 ps at SS (sign-off `electrical`); clock pins at most 47.65 ps at TT (sign-off `clocks`; run r21: 63.17 ps on 5 pins); run r27: 4 scan-enable pins of one split clock gate at 325 ps, a miss | met in run r24, missed in run r27 | `d9b169d`, run r24 (sign-off `electrical, clocks`); `e75023f`, run r27 |
+| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | met | `c8ff67d`, run r31, `make stage-report` on the final database |
+| Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | 85,810 logic cells on the final database (run r24: 87,529; run r21: 88,873; run r18: 101,484); sign-off `size` counts 69,550 cells, buffers and ties aside | open | `c8ff67d`, run r31 |
+| Static IR drop | 3% per rail | VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`) | met | `c8ff67d`, run r31 (sign-off `ir`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.68 mW at TT (sign-off `power`); run r24: 60.0 mW; run r27: 58.77 mW | no bound | `c8ff67d`, run r31 (sign-off `power`) |
+| Global route overflow | none | 0 on M2 to M7 | met | `ccb5ea5`, run r30 (used by run r31) |
+| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
+| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
 | Scan chains | 16, shifted through | 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `d9b169d`, run r24, `make scan-shift` |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `d9b169d`, run r24 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers, listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates; the same 64 of 13,916 and the same lockstep result on run r27's netlist | open (tool) | `d9b169d`, run r24 (sign-off `equiv, rtl`), and `make rtl-lockstep`; `e75023f`, run r27 |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `c8ff67d`, run r31 (sign-off `gatesim`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r24's netlist | open (tool) | `c8ff67d`, run r31 (sign-off `equiv, rtl`); `d9b169d`, run r24 (`make rtl-lockstep`) |
 
 ## Release 1.0
 
@@ -116,22 +107,26 @@ route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at 
 floorplan with its power grid, global placement, register cloning, repair and detailed placement (`make place`),
 the clock tree with scan stitching and timing repair (`make clock`), global routing with repair and fill (`make
 route-global`), detailed routing (`make route-detail`), threshold swaps on the failing setup and hold paths of
-the extracted layout (`make route-repair`), clones of any datapath register left above 32 sinks on the routed
-database (`make route-eco`, which routes only when it finds one, since the clock stage clones the registers
-that drive the enables of its split clock gates), a route of the nets left on the router's markers with every
-other wire held (`make route-fix`, see below), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
+the extracted layout, read with the SDC after the parasitics (`make route-repair`), an ECO on the routed
+database (`make route-eco`: clones of any datapath register left above 32 sinks, hold buffers before the
+endpoints that the swaps left under 2 ps at FF, and a buffer for the far loads of any net left over the slew
+limit, placed in filler space and left unrouted), a route of the ECO's nets and of the nets left on the router's
+markers with every other wire held (`make route-fix`, see below), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
 and the abstract LEF into `build/mrf_engine/views/`. `make handoff` collects them with the GDS, the netlist, the SPEF,
 the SDC of both modes and a timing summary into `build/mrf_engine/handoff/`, as described in
 [doc/integration.rst](doc/integration.rst). A stage is rebuilt when the content of its inputs changes.
 Link `build/` to a folder of its own first if the checkout should stay small.
 
 The detailed route can end with a few markers that its own passes do not clear, and a plain detailed route of the
-routed block reroutes every net. `make route-fix` therefore routes again only the nets named on the markers of
-`5_2_route_drc.rpt`, and of `5_4_route_drc.rpt` when the routed clone stage wrote one after the detailed route. A
+routed block reroutes every net. `make route-fix` therefore routes only the nets that the routed ECO left
+without wires and the nets named on the markers of `5_2_route_drc.rpt`. A
 net without wires, such as one that holds only an SRAM output pin, is held with the rest. The nets are routed in
 a second OpenROAD session on a DEF copy of the block, in which every other net is turned into special wiring of
 the same shapes, so the router keeps it as it keeps the power grid. Their new wires are then copied into
-`5_5_route_fix.odb`, which the final stage reads. With no marker, the database is written unchanged. The stage
+`5_5_route_fix.odb`, which the final stage reads. The router does not judge corner spacing against special
+wiring, so the router's checker (`drt::check_drc`) then reads the spliced block around each routed net, and a
+marker's other net is freed and routed too, in up to three rounds. With no marker and no ECO net, the database is
+written unchanged. The stage
 fails when the scratch session crashes, leaves a net unrouted or a marker, when a report line cannot be read, and
 when any other net's DEF record differs after the copy. Its work files stay in `build/mrf_engine/route_fix/`.
 
