@@ -72,8 +72,12 @@ Own checks on the final database with its SPEF
   gates, 1 unmatched.
 * Layout picture from the final DEF: ``runs/r31_layout.png``.
 
-The lines of the remaining own checks (floorplan and scan-chain check, scan shift, reset simulation, bump map,
-lockstep simulation) are in the run's log; they are named in the README with this run only where they were read.
+* Floorplan and scan-chain check: 8 items pass (16 chains of 848 to 849 flops, every flop an SDFH). Scan shift
+  through the 16 chains with their listed lengths and inversions, no SRAM enable in shift: passes. Reset
+  simulation: passes. The committed bump map matches the database. Lockstep simulation of the RTL against the
+  final netlist: 3,123 cycles, 727 refined candidates, no mismatch. Each broken twin failed as it should.
+
+``make signoff`` exited 2: the own clock report fails on the plan's skew, as above; every other own check passed.
 
 What is open after run r31
 --------------------------

@@ -64,9 +64,9 @@ stage. `runs/signoff.csv` holds run r31's figures.
 | Global route overflow | none | 0 on M2 to M7 | met | `ccb5ea5`, run r30 (used by run r31) |
 | Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
 | Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
-| Scan chains | 16, shifted through | 16 chains (5 of 849 and 11 of 848 flops) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `d9b169d`, run r24, `make scan-shift` |
+| Scan chains | 16, shifted through | 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `c8ff67d`, run r31, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `c8ff67d`, run r31 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r24's netlist | open (tool) | `c8ff67d`, run r31 (sign-off `equiv, rtl`); `d9b169d`, run r24 (`make rtl-lockstep`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r31's netlist | open (tool) | `c8ff67d`, run r31 (sign-off `equiv, rtl`, and `make rtl-lockstep`) |
 
 ## Release 1.0
 
