@@ -88,3 +88,14 @@ What is open after run r31
   from the mean clock arrival while the capturing registers' clocks lie up to 15.6 ps after it.
 * Placed cells: 85,810 logic cells against the requirements' estimate of about 50,000 (the plan's corrected
   estimate is about 90,000).
+
+Noticed and left as it is
+-------------------------
+
+* The global route stage still reads the SDC in ``load_stage`` before any parasitics, so its hold repair, which
+  adds 177 buffers, times the input ports from a register chosen on arrivals without wires. ``load_stage`` is an
+  input of every stage, so the change would rebuild the block from the floorplan; it was not made in this run.
+* ``make views`` reads its model SDC before the SPEF, so the hand-off views may count port budgets from such a
+  register too; not checked.
+* The routed ECO and the route fix stage's check rounds had nothing to do on run r31; they were exercised only on
+  run r27's routed database (run r32), where the second round's check was not reached.
