@@ -72,6 +72,23 @@ set eco_cells {}
 set changed_nets [dict create]
 set list_rows {}
 set eco_open 0
+
+# Read a list that the routed repair wrote for this stage
+# Its first line is a comment and its second the header; returns the lines
+# after them, and stops the stage on a missing file or another header.
+proc read_eco_list {path header} {
+  if {![file exists $path]} {
+    stage_fail "no list $path from the routed repair"
+  }
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[lindex $lines 1] ne $header} {
+    stage_fail "$path has no header line"
+  }
+  return [lrange $lines 2 end]
+}
+
 proc eco_open {} {
   if {!$::eco_open} {
     global_route -start_incremental -resistance_aware
@@ -178,18 +195,9 @@ set route_eco_setup_keep_ps 20
 set route_eco_setup_cost_ps 25
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_list $build_dir/5_3_hold_eco.tsv
-if {![file exists $hold_list]} {
-  stage_fail "no hold list $hold_list from the routed repair"
-}
-set handle [open $hold_list]
-set hold_lines [split [string trim [read $handle]] "\n"]
-close $handle
-if {[lindex $hold_lines 1] ne "pin\thold_ps\tsetup_ps"} {
-  stage_fail "$hold_list has no header line"
-}
 set hold_added 0
 set hold_left 0
-foreach line [lrange $hold_lines 2 end] {
+foreach line [read_eco_list $hold_list "pin\thold_ps\tsetup_ps"] {
   if {![regexp {^(\S+)\t(-?[0-9.]+)\t(-?[0-9.]+)$} $line -> pin_name hold setup]} {
     stage_fail "unparsed line in $hold_list: $line"
   }
@@ -246,17 +254,8 @@ set slew_buffer_cell BUFx6f_ASAP7_75t_SL
 set route_eco_far_share 0.8
 set route_eco_slew_cost_ps 15
 set slew_list $build_dir/5_3_slew_eco.tsv
-if {![file exists $slew_list]} {
-  stage_fail "no slew list $slew_list from the routed repair"
-}
-set handle [open $slew_list]
-set slew_lines [split [string trim [read $handle]] "\n"]
-close $handle
-if {[lindex $slew_lines 1] ne "net\tpin\tslew_ps\tlimit_ps\tsetup_ps\tover"} {
-  stage_fail "$slew_list has no header line"
-}
 set slew_loads [dict create]
-foreach line [lrange $slew_lines 2 end] {
+foreach line [read_eco_list $slew_list "net\tpin\tslew_ps\tlimit_ps\tsetup_ps\tover"] {
   if {![regexp {^(\S+)\t(\S+)\t(-?[0-9.]+)\t(-?[0-9.]*)\t(-?[0-9.]+)\t([01])$} $line -> net_name pin_name slew limit setup flag]} {
     stage_fail "unparsed line in $slew_list: $line"
   }

@@ -270,6 +270,7 @@ proc copy_wire {source_wire net} {
 # too, and the round repeats, three rounds at most; markers left then are
 # reported and left to sign-off.
 set round_limit 3
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 for {set round 1} {1} {incr round} {
   # Write the scratch copy and its net list
   write_def $work_dir/scratch.def
@@ -283,7 +284,6 @@ for {set round 1} {1} {incr round} {
   # reroutes every net. It reads the block from DEF because, in sign-off's
   # closing guide (section ECOs), the router crashed on held nets made from
   # the .odb.
-  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
   set scratch_log $build_dir/logs/5_5_route_fix_scratch_$round.log
   set scratch_start [clock seconds]
   set failed [catch {exec env ROUTE_FIX_THREADS=$thread_count $openroad -no_init -exit -threads $thread_count \
@@ -379,10 +379,10 @@ for {set round 1} {1} {incr round} {
     incr index
     set report $work_dir/check_${round}_$index.rpt
     drt::check_drc -box $box -output_file $report -marker_name route_fix_${round}_$index
-    if {[catch {route_markers $report} markers]} {
-      stage_fail $markers
+    if {[catch {route_markers $report} checked]} {
+      stage_fail $checked
     }
-    foreach marker $markers {
+    foreach marker $checked {
       if {"net:$name" in [dict get $marker sources] && $marker ni $found} {
         lappend found $marker
       }

@@ -84,18 +84,31 @@ for {set round 1} {$round <= 3} {incr round} {
 # the hold slack through it keeps a margin.
 set route_repair_hold_keep_ps 10
 set slew_report $build_dir/5_3_route_repair_slew.rpt
-for {set round 1} {$round <= 3} {incr round} {
-  report_check_types -max_slew -violators -digits 1 > $slew_report
-  set handle [open $slew_report]
+
+# Write the pins over the slew limit to report and read them back
+# Returns a dict of each pin's name to its slew and limit, in ps, and stops
+# the stage on a violation line that it cannot read.
+proc slew_violators {report digits} {
+  report_check_types -max_slew -violators -digits $digits > $report
+  set handle [open $report]
   set lines [split [read $handle] "\n"]
   close $handle
-  set moves [dict create]
-  set over 0
+  set over [dict create]
   foreach line $lines {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-      continue
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
+      dict set over $name [list $slew $limit]
     }
-    incr over
+  }
+  if {[dict size $over] != [llength [lsearch -all $lines "*VIOLATED*"]]} {
+    stage_fail "unparsed lines in $report"
+  }
+  return $over
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set over [slew_violators $slew_report 1]
+  set moves [dict create]
+  foreach name [dict keys $over] {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
@@ -113,10 +126,7 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {name move} $moves {
     replace_cell {*}$move
   }
-  if {$over != [llength [lsearch -all $lines "*VIOLATED*"]]} {
-    stage_fail "unparsed lines in $slew_report"
-  }
-  puts "route_repair: slew round $round, $over pins over the limit, [dict size $moves] drivers moved to SLVT"
+  puts "route_repair: slew round $round, [dict size $over] pins over the limit, [dict size $moves] drivers moved to SLVT"
   if {[dict size $moves] == 0} {
     break
   }
@@ -242,24 +252,7 @@ puts "route_repair: [llength $hold_ends] endpoints under the hold target of $rou
 # spans 65 um). The routed ECO stage gives the far loads of such a net a
 # buffer of their own. Every load of each such net is written with its slew,
 # the limit where it is over, and its setup slack with the enable held low.
-report_check_types -max_slew -violators -digits 2 > $slew_report
-set handle [open $slew_report]
-set lines [split [read $handle] "\n"]
-close $handle
-set slew_pins {}
-foreach line $lines {
-  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
-    lappend slew_pins [list $name $slew $limit]
-  }
-}
-if {[llength $slew_pins] != [llength [lsearch -all $lines "*VIOLATED*"]]} {
-  stage_fail "unparsed lines in $slew_report"
-}
-set over [dict create]
-foreach entry $slew_pins {
-  lassign $entry name slew limit
-  dict set over $name [list $slew $limit]
-}
+set over [slew_violators $slew_report 2]
 set handle [open $build_dir/5_3_slew_eco.tsv w]
 puts $handle "# loads of the nets with pins over the slew limit after the routed repair, for the routed ECO stage"
 puts $handle "net\tpin\tslew_ps\tlimit_ps\tsetup_ps\tover"
@@ -283,7 +276,7 @@ dict for {net_name net} $slew_nets {
   }
 }
 close $handle
-puts "route_repair: [llength $slew_pins] pins over the slew limit left for the routed ECO stage"
+puts "route_repair: [dict size $over] pins over the slew limit left for the routed ECO stage"
 stage_mark repaired
 
 # Check that every cell kept its size and place
