@@ -19,7 +19,7 @@ MACRO_COUNTS = {"fakeregfile_128x64": 6, "fakeram7_128x64": 1, "fakeram7_64x256"
 NORTH_EDGE_GAP = 1.0
 CLOCK_OFFSET_SHARE = 0.01
 SIGNAL_LAYERS = ["M1", "M7"]
-SUPPLY_LAYERS = {"M5", "M8", "M9"}
+SUPPLY_LAYERS = {"M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
 SCAN_CHAINS = 16
 CHAIN_SPREAD = 3
@@ -417,7 +417,7 @@ def check_layers(facts, results):
         wiring = "%d signal nets wired on %s" % (facts.wired_nets, ", ".join(sorted(facts.wire_layers)))
     else:
         wiring = "signal nets not routed yet, so only the flow setting is read"
-    results.judge("routing layers", problems, "signals %s to %s, supply straps on M5, M8 and M9, %d via-stack pads, %s"
+    results.judge("routing layers", problems, "signals %s to %s, supply straps on M8 and M9, %d via-stack pads, %s"
                   % (SIGNAL_LAYERS[0], SIGNAL_LAYERS[1], pads, wiring))
 
 
