@@ -39,7 +39,7 @@
       "+test=config_order",
       "+test=shared_guard",
       "+test=event_edge",
-      "+test=stub_burst",
+      "+test=stub_burst,half_reuse",
       "+test=full_bins",
       "+test=edge_copies",
       "+test=saturation",

@@ -217,7 +217,7 @@ class StubWriter:
             if layer >= LAYERS:
                 continue
             phi = field(stub, 16, 13)
-            entries = [(stub, phi_bin, half) for phi_bin in bin_requests(phi, edge_window)]
+            entries = [[stub, phi_bin, half, False] for phi_bin in bin_requests(phi, edge_window)]
             binned.append((layer, lane, entries))
         return binned
 
@@ -239,17 +239,26 @@ class StubWriter:
         # measure room before the drain
         rooms = [[QUEUE_DEPTH - len(queue) for queue in bank_queues] for bank_queues in self.queues]
 
-        # Drain one entry per bank. A head of the other half than the last stub_sof goes first, which bounds
-        # the drain of an ended window.
+        # Drain one entry per bank. A stale head, or a head of the other half than the last stub_sof, goes
+        # first, which bounds the drain of an ended window.
+        valid, data, sof, event = self.port
         window_half = self.window[1] if self.window is not None else 0
         writes = []
         for bank, bank_queues in enumerate(self.queues):
             held = [queue for queue in bank_queues if queue]
             if not held:
                 continue
-            ended = [queue for queue in held if queue[0][2] != window_half]
-            stub, phi_bin, half = (ended or held)[0].popleft()
+            ended = [queue for queue in held if queue[0][2] != window_half or queue[0][3]]
+            stub, phi_bin, half, stale = (ended or held)[0].popleft()
+            if stale:
+                drops |= 1 << bank
+                continue
             self.queued[half] -= 1
+
+            # Drop an entry of a half whose stub_sof is captured in this cycle
+            if sof and half == event & 1:
+                drops |= 1 << bank
+                continue
             count = self.counts[bank][half][phi_bin]
             if count >= SLOTS:
                 drops |= 1 << bank
@@ -271,7 +280,6 @@ class StubWriter:
                     drops |= 1 << layer
 
         # bin the stubs of the previous cycle
-        valid, data, sof, event = self.port
         stub_cycle = cycle - 1
         if sof:
             self.window = (stub_cycle, event & 1, edge_window)
@@ -289,6 +297,14 @@ class StubWriter:
             half = event & 1
             for bank in range(LAYERS):
                 self.counts[bank][half] = [0] * BINS
+
+            # Mark the entries of the half stale, the pushes of this cycle included
+            for bank_queues in self.queues:
+                for queue in bank_queues:
+                    for entry in queue:
+                        if entry[2] == half:
+                            entry[3] = True
+            self.queued[half] = 0
             self.half_event[half] = event
             self.half_start[half] = stub_cycle
             self.complete[half] = False

@@ -166,6 +166,12 @@ module mrf_stub_writer (
     assign half_clear[0] = sof_capture & ~stub_port_event[0];
     assign half_clear[1] = sof_capture & stub_port_event[0];
 
+    // Find whether a push of this cycle drains first
+    // At a capture every entry is either of the other half or stale, so the capture alone puts it first.
+    logic binned_ended;
+
+    assign binned_ended = (stub_binned_half ^ window_half_next) | sof_capture;
+
     // Gate the counts and write data
     logic       count_clk;
     logic       write_clk;
@@ -196,6 +202,7 @@ module mrf_stub_writer (
         logic [LANES-1:0] lane_drop;
         logic [LANES-1:0] lane_pending [2];
         stub_entry_t      lane_head [LANES];
+        logic [LANES-1:0] lane_stale;
         logic [4:0]       lane_bin [LANES];
 
         for (genvar lane = 0; lane < LANES; lane++) begin : lane_queue
@@ -273,39 +280,66 @@ module mrf_stub_writer (
                 end
             end
 
-            // Find the head half of the next cycle
+            // Mark the entries of a half stale when its sof is captured
+            logic [1:0] stub_queue_stale;
+            logic [1:0] stale_next;
+
+            assign stale_next[0] = (load_stub[0] | load_copy[0]) ? half_clear[stub_binned_half]
+                                 : stub_queue_stale[0] | half_clear[stub_queue_entry0.half];
+            assign stale_next[1] = (load_stub[1] | load_copy[1]) ? half_clear[stub_binned_half]
+                                 : stub_queue_stale[1] | half_clear[stub_queue_entry1.half];
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    stub_queue_stale <= '0;
+                end else begin
+                    stub_queue_stale <= stale_next;
+                end
+            end
+
+            // Find whether the head of the next cycle drains first
+            // The load selects between two early terms, which keeps the half compare off the drain choice path.
             logic read_next;
-            logic entry0_half_next;
-            logic entry1_half_next;
-            logic head_half_next;
+            logic entry0_ended;
+            logic entry1_ended;
+            logic entry0_ended_next;
+            logic entry1_ended_next;
+            logic head_ended_next;
 
             assign read_next             = stub_queue_read ^ lane_pop[lane];
-            assign entry0_half_next      = (load_stub[0] | load_copy[0]) ? stub_binned_half : stub_queue_entry0.half;
-            assign entry1_half_next      = (load_stub[1] | load_copy[1]) ? stub_binned_half : stub_queue_entry1.half;
-            assign head_half_next        = read_next ? entry1_half_next : entry0_half_next;
+            assign entry0_ended          = (stub_queue_entry0.half ^ window_half_next) | sof_capture | stub_queue_stale[0];
+            assign entry1_ended          = (stub_queue_entry1.half ^ window_half_next) | sof_capture | stub_queue_stale[1];
+            assign entry0_ended_next     = (load_stub[0] | load_copy[0]) ? binned_ended : entry0_ended;
+            assign entry1_ended_next     = (load_stub[1] | load_copy[1]) ? binned_ended : entry1_ended;
+            assign head_ended_next       = read_next ? entry1_ended_next : entry0_ended_next;
             assign lane_held_next[lane]  = |valid_next;
-            assign lane_ended_next[lane] = (|valid_next) & (head_half_next ^ window_half_next);
+            assign lane_ended_next[lane] = (|valid_next) & head_ended_next;
 
-            // Report the halves still held
-            assign lane_pending[0][lane] = (stub_queue_valid[0] & ~stub_queue_entry0.half)
-                                         | (stub_queue_valid[1] & ~stub_queue_entry1.half);
-            assign lane_pending[1][lane] = (stub_queue_valid[0] & stub_queue_entry0.half)
-                                         | (stub_queue_valid[1] & stub_queue_entry1.half);
+            // Report the halves still held, leaving out stale entries
+            logic [1:0] live;
+
+            assign live[0] = stub_queue_valid[0] & ~stub_queue_stale[0];
+            assign live[1] = stub_queue_valid[1] & ~stub_queue_stale[1];
+
+            assign lane_pending[0][lane] = (live[0] & ~stub_queue_entry0.half) | (live[1] & ~stub_queue_entry1.half);
+            assign lane_pending[1][lane] = (live[0] & stub_queue_entry0.half) | (live[1] & stub_queue_entry1.half);
 
             // Restore the bin of the head
             stub_entry_t head;
             logic [4:0]  head_step;
 
-            assign head            = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
-            assign head_step       = {{4{head.copy & ~head.stub[23]}}, head.copy};
-            assign lane_head[lane] = head;
-            assign lane_bin[lane]  = head.stub[28:24] + head_step;
+            assign head             = stub_queue_read ? stub_queue_entry1 : stub_queue_entry0;
+            assign head_step        = {{4{head.copy & ~head.stub[23]}}, head.copy};
+            assign lane_head[lane]  = head;
+            assign lane_stale[lane] = stub_queue_read ? stub_queue_stale[1] : stub_queue_stale[0];
+            assign lane_bin[lane]   = head.stub[28:24] + head_step;
         end
 
         // Choose the next lane to drain, the ended half first
-        // A head of the other half than the last stub_sof is taken before the lowest held lane. The
-        // entries of an ended window then drain within the 16 cycles that the full queues take. The
-        // choice is made a cycle ahead from the next queue state, which keeps it out of the count path.
+        // A stale head, or a head of the other half than the last stub_sof, is taken before the lowest
+        // held lane. The entries of an ended window then drain within the 16 cycles that the full queues
+        // take. The choice is made a cycle ahead from the next queue state, which keeps it out of the count
+        // path.
         logic [LANES-1:0] lane_ready;
         logic [LANES-1:0] stub_queue_drain;
 
@@ -334,15 +368,22 @@ module mrf_stub_writer (
             end
         end
 
+        // Drop a stale entry, and an entry of the half cleared in this cycle
+        logic drain_valid;
+        logic drain_marked;
+        logic drain_stale;
+
+        assign drain_valid  = |stub_queue_drain;
+        assign drain_marked = |(stub_queue_drain & lane_stale);
+        assign drain_stale  = drain_marked | (drain_valid & half_clear[drained.half]);
+
         // Read the occupancy of the drained bin
         logic [63:0][2:0] count_array;
         logic [2:0]       drain_slot;
-        logic             drain_valid;
         logic             drain_write;
 
-        assign drain_valid = |stub_queue_drain;
         assign drain_slot  = count_array[{drained.half, drained_bin}];
-        assign drain_write = drain_valid & ~drain_slot[2];
+        assign drain_write = drain_valid & ~drain_stale & ~drain_slot[2];
 
         // Keep a copy of the drain flag for the clock gates
         // The count and write gates sit early on the clock tree, so their enable
@@ -358,12 +399,14 @@ module mrf_stub_writer (
         end
 
         assign bank_draining[layer] = stub_queue_draining;
-        assign layer_drop[layer]    = (|lane_drop) | (drain_valid & drain_slot[2]);
+        assign layer_drop[layer]    = (|lane_drop) | drain_stale | (drain_valid & drain_slot[2]);
 
         // Decode the drained bin
+        // Only a marked entry is left out here. The clear of a capture cycle wins over the count anyway,
+        // and the half of the drained entry would lengthen the count path.
         logic [63:0] drain_target;
 
-        assign drain_target = drain_valid ? 64'(1) << {drained.half, drained_bin} : '0;
+        assign drain_target = (drain_valid & ~drain_marked) ? 64'(1) << {drained.half, drained_bin} : '0;
 
         // Clear a half at its sof ahead of any increment. Each count increments and stops at 4
         // by itself, which keeps the occupancy read out of the update path.

@@ -66,7 +66,11 @@ module mrf_engine_tb;
     logic         error_at[];
     int           sources[$];
 
+    string        test_list;
+    string        test_names[$];
     string        test_name;
+    int           case_clock = 0;
+    int           case_first_output;
     real          period_ns = 1.0;
     int           high_ps;
     int           low_ps;
@@ -100,6 +104,17 @@ module mrf_engine_tb;
         forever
             @(posedge clk);
     endtask
+
+    // Split a comma-separated list of cases
+    function automatic void split_names(input string list);
+        int first = 0;
+        for (int index = 0; index <= list.len(); index++) begin
+            if (index == list.len() || list[index] == ",") begin
+                test_names.push_back(list.substr(first, index - 1));
+                first = index + 1;
+            end
+        end
+    endfunction
 
     task automatic allocate();
         reset_low    = new[cycles];
@@ -153,6 +168,8 @@ module mrf_engine_tb;
         if (file == 0)
             fail($sformatf("cannot open %s", path));
         cycles = 0;
+        traffic_start = -1;
+        sources.delete();
         while ($fgets(line, file) != 0) begin
             line_number++;
             if (line_number == 1 && line[0] == "#")
@@ -313,16 +330,21 @@ module mrf_engine_tb;
         end
     end
 
-    // Stop a stalled run
+    // Stop a stalled case
     initial begin
         wait (cycles > 0);
-        #((cycles + 200) * period_ns);
-        fail($sformatf("run %s: watchdog after %0d cycles", test_name, cycles + 200));
+        forever begin
+            @(posedge clk);
+            case_clock++;
+            if (case_clock > cycles + 200)
+                fail($sformatf("run %s: watchdog after %0d cycles", test_name, cycles + 200));
+        end
     end
 
     initial begin
-        if (!$value$plusargs("test=%s", test_name))
+        if (!$value$plusargs("test=%s", test_list))
             fail("no +test=NAME given");
+        split_names(test_list);
 
         // Tie off scan and idle the inputs
         scan_en    = 1'b0;
@@ -338,37 +360,46 @@ module mrf_engine_tb;
         pt_history[0] = '0;
         pt_history[1] = '0;
 
-        // Load the vectors
-        load({"tests/cases/", test_name, ".vec"});
+        // Run the cases in turn
+        // Each case starts with its own reset. The SRAMs keep what the case before wrote, which no checked
+        // output depends on, because the generator rejects a result that reads a word the case did not write.
+        foreach (test_names[index]) begin
+            test_name = test_names[index];
+            load({"tests/cases/", test_name, ".vec"});
+            case_clock = 0;
+            case_first_output = outputs;
+            first_output = -1;
 
-        // Check and drive a quarter period after each edge
-        for (int cycle = 0; cycle < cycles; cycle++) begin
-            @(posedge clk);
-            #(period_ns / 4.0);
-            check(cycle);
-            drive(cycle);
-            if (cycle == traffic_start)
-                $display("FIGURE traffic_start_ns %0.3f", $realtime);
-            if ((cycle + 1) % PROGRESS_CYCLES == 0)
-                $display("run %s: %0d cycles, %0d refined candidates checked", test_name, cycle + 1, outputs);
+            // Check and drive a quarter period after each edge
+            for (int cycle = 0; cycle < cycles; cycle++) begin
+                @(posedge clk);
+                #(period_ns / 4.0);
+                check(cycle);
+                drive(cycle);
+                if (cycle == traffic_start)
+                    $display("FIGURE traffic_start_ns %0.3f", $realtime);
+                if ((cycle + 1) % PROGRESS_CYCLES == 0)
+                    $display("run %s: %0d cycles, %0d refined candidates checked", test_name, cycle + 1,
+                             outputs - case_first_output);
+            end
+
+            // Report the case
+            $display("run %s: %0d cycles, %0d refined candidates checked, %0d mismatches",
+                     test_name, cycles, outputs - case_first_output, mismatches);
+            if (test_name == "workload" && outputs - case_first_output > 1)
+                $display("FIGURE candidate_interval_cycles %0.3f",
+                         real'(last_output - first_output) / real'(outputs - case_first_output - 1));
+            if (outputs == case_first_output)
+                fail($sformatf("run %s: no refined candidate observed", test_name));
+            if (sources.size() != 0)
+                fail($sformatf("run %s: %0d accepted candidates never left", test_name, sources.size()));
+            if (mismatches != 0)
+                fail($sformatf("run %s: %0d mismatches", test_name, mismatches));
         end
 
         // Report figures and verdict
-        $display("run %s: %0d cycles, %0d refined candidates checked, %0d mismatches",
-                 test_name, cycles, outputs, mismatches);
-        if (outputs > 0) begin
-            $display("FIGURE latency_min_cycles %0d", latency_min);
-            $display("FIGURE latency_max_cycles %0d", latency_max);
-        end
-        if (test_name == "workload" && outputs > 1)
-            $display("FIGURE candidate_interval_cycles %0.3f",
-                     real'(last_output - first_output) / real'(outputs - 1));
-        if (outputs == 0)
-            fail($sformatf("run %s: no refined candidate observed", test_name));
-        if (sources.size() != 0)
-            fail($sformatf("run %s: %0d accepted candidates never left", test_name, sources.size()));
-        if (mismatches != 0)
-            fail($sformatf("run %s: %0d mismatches", test_name, mismatches));
+        $display("FIGURE latency_min_cycles %0d", latency_min);
+        $display("FIGURE latency_max_cycles %0d", latency_max);
         $display("BENCH PASS");
         $finish;
     end

@@ -1958,6 +1958,100 @@ def random_mix(case):
     case.stream(t0, end, pick)
 
 
+def half_reuse_tables(contents):
+    # Give straight predictions at eta 64
+    contents.fields[64] = [0] * 6
+
+
+def half_reuse(case):
+    # A stub_sof of the half that an earlier event still holds in the writer marks that event's entries
+    # stale. They drain first, are dropped with a drop report, and never reach the new event's bins or hold
+    # back its complete bit.
+    cycle = case.t0
+    for layer in ALL_LAYERS:
+        cycle = case.write_register(cycle, PHI_WINDOW + layer, 30) + 2
+        cycle = case.write_register(cycle, Z_WINDOW + layer, 4095) + 2
+    cycle = case.write_register(cycle, MIN_HITS, 7) + 2
+    cycle = case.write_register(cycle, EDGE_WINDOW, 0) + 2
+    aims = [(1000 + 256 * lane, 100 + lane) for lane in range(LANES)]
+
+    def last_stubs(start):
+        for lane, (phi, z) in enumerate(aims):
+            case.stub(start + 29, stub_word(0, phi, z), lane)
+
+    def serve_reused(first, number):
+        # Expect empty bins for the event that took the half over
+        tracks = [straight_track(case, phi, z) for phi, z in aims]
+        for track in tracks:
+            first = case.candidate(first, track, number) + 2
+        for beat in case.candidates(first - 2 * LANES, first):
+            case.expect(beat, no_data=False, hit_mask=0, fit_mask=0)
+
+    # Follow event 1 with event 3 in the same half
+    # The stubs of s+29 are pushed in the capture cycle of event 3, so all eight are stale and dropped.
+    s = cycle + 20
+    case.event(s, 1)
+    last_stubs(s)
+    case.event(s + 30, 3)
+    case.event(s + 50, 4)
+    case.drops(s, s + 31, present=False)
+    case.drops(s + 32, s + 39, layers=0x01, every=True)
+    case.drops(s + 40, s + 79, present=False)
+    serve_reused(s + 80, 3)
+
+    # Put event 2 between them
+    # Four entries drain into event 1 before the capture of event 3, one is dropped in the capture cycle and
+    # the last three are dropped as stale.
+    s += 150
+    case.event(s, 1)
+    last_stubs(s)
+    case.event(s + 30, 2)
+    case.event(s + 35, 3)
+    case.event(s + 55, 4)
+    case.drops(s, s + 35, present=False)
+    case.drops(s + 36, s + 39, layers=0x01, every=True)
+    case.drops(s + 40, s + 79, present=False)
+    serve_reused(s + 80, 3)
+
+    # Drain stale heads before the new event's entries
+    # The stale entries sit in lanes 4 to 7 and event 7 pushes into lanes 0 to 3 behind them in the bank order,
+    # so the drops come in eight cycles in a row and event 7 keeps its own stubs.
+    s += 150
+    case.event(s, 5)
+    for cycle in (s + 18, s + 19):
+        for lane in range(4, LANES):
+            case.stub(cycle, stub_word(0, bin_phi(16 + lane + 4 * (cycle - s - 18), 128), 0), lane)
+    case.event(s + 20, 7)
+    kept = [bin_phi(10 + lane, 128) for lane in range(4)]
+    for lane, phi in enumerate(kept):
+        case.stub(s + 21, stub_word(0, phi, 0), lane)
+    case.event(s + 40, 0)
+    case.drops(s + 21, s + 28, layers=0x01, every=True)
+    case.drops(s + 29, s + 79, present=False)
+    first = s + 80
+    for phi in kept:
+        first = case.candidate(first, straight_track(case, phi), 7) + 2
+    for beat in case.candidates(s + 80, first):
+        case.expect(beat, no_data=False, hit_mask=0b1, fit_mask=0b1)
+
+    # Complete the new event while stale entries still drain
+    # Event 5 owns half 1 for one cycle and ends with the stub_sof of event 6. Sixteen stale entries of event 3
+    # take until s+36 to drain, but event 5 is complete at the end of s+23.
+    s += 150
+    case.event(s, 3)
+    for cycle in (s + 18, s + 19):
+        for lane in range(LANES):
+            case.stub(cycle, stub_word(0, bin_phi(lane + 8 * (cycle - s - 18), 128), 0), lane)
+    case.event(s + 20, 5)
+    case.event(s + 21, 6)
+    case.drops(s + 21, s + 36, layers=0x01, every=True)
+    case.drops(s + 37, s + 79, present=False)
+    track = straight_track(case, bin_phi(20, 128))
+    case.stream(s + 12, s + 40, lambda _cycle: (track, 5))
+    for beat in case.candidates(s + 12, s + 40):
+        case.expect(beat, no_data=beat + 6 <= s + 23, hit_mask=0)
+
+
 RUNS = [
     Run("workload", workload, 1, junk=False),
     Run("reset_slot", reset_slot, 2),
@@ -1971,6 +2065,7 @@ RUNS = [
     Run("saturation", saturation, 10, style="extreme", tables=saturation_tables),
     Run("link_errors", link_errors, 11),
     Run("random_mix", random_mix, 12),
+    Run("half_reuse", half_reuse, 13, tables=half_reuse_tables),
 ]
 
 

@@ -562,3 +562,54 @@ def test_ended_window_drains_first():
     assert bench.result(end + 12)["no_data"] == 1
     assert bench.result(end + 14)["no_data"] == 0
     assert bench.result(end + 14)["hit_mask"] == 0b1
+
+
+@pytest.mark.parametrize("between, reused, kept", [(None, 30, 0), (2, 35, 4)])
+def test_reused_half_drops_stale_entries(between, reused, kept):
+    # Eight layer-0 stubs of event 1 in cycle s+29 are still in the writer when the stub_sof of event 3
+    # is captured. Those drained before the capture go to event 1, the rest are dropped and never reach
+    # the bins of event 3, which become complete with nothing in them.
+    bench = Bench(n_passes=2)
+    word = coef_word([0] * 6, [0] * 6, [0] * 6)
+    start = bench.configure(10, fields=[(64, 0)], tables=[(COEF_TABLE_0, 0b1, word), (COEF_TABLE_1, 0b1, word)],
+                            registers=[(EDGE_WINDOW, 0)])
+    s = start + 20
+    bench.sof(s, 1)
+    for lane in range(8):
+        bench.stub(s + 29, lane, stub(0, 1000 + 256 * lane, 100 + lane))
+    if between is not None:
+        bench.sof(s + 30, between)
+    bench.sof(s + reused, 3)
+    bench.sof(s + reused + 20, 4)
+    first = s + reused + 50 + (s + reused) % 2
+    for lane in range(8):
+        bench.beat(first + 2 * lane, candidate(event=3, phi0=1000 + 256 * lane, z0=100 + lane))
+    bench.run(first + 60)
+
+    # the drain of cycle t shows in cycle t+1
+    assert bench.output_cycles("mon_stub_drop") == list(range(s + 33 + kept, s + 41))
+    for lane in range(8):
+        result = bench.result(first + 2 * lane)
+        assert (result["no_data"], result["hit_mask"]) == (0, 0), f"candidate of lane {lane}"
+
+
+def test_stale_entries_do_not_hold_back_complete():
+    # Sixteen entries of event 3 fill the layer-0 queues when event 5 takes half 1 over for one cycle. They
+    # drain as stale until s+36, but event 5 is complete at the end of s+23.
+    bench = Bench(n_passes=2)
+    word = coef_word([0] * 6, [0] * 6, [0] * 6)
+    start = bench.configure(10, fields=[(64, 0)], tables=[(COEF_TABLE_0, 0b1, word), (COEF_TABLE_1, 0b1, word)])
+    s = start + 20 + start % 2
+    bench.sof(s, 3)
+    for cycle in (s + 18, s + 19):
+        for lane in range(8):
+            bench.stub(cycle, lane, stub(0, 256 * (lane + 8 * (cycle - s - 18)) + 128))
+    bench.sof(s + 20, 5)
+    bench.sof(s + 21, 6)
+    bench.beat(s + 16, candidate(event=5))
+    bench.beat(s + 18, candidate(event=5))
+    bench.run(s + 80)
+
+    assert bench.output_cycles("mon_stub_drop") == list(range(s + 22, s + 38))
+    assert bench.result(s + 16)["no_data"] == 1
+    assert bench.result(s + 18)["no_data"] == 0
