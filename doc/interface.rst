@@ -262,8 +262,8 @@ Where requests meet
    * - two requests of one lane in one cycle
      - stub first, then copy; each enters only if the lane queue has room at the start of the cycle
    * - several lane queues of one bank non-empty
-     - one entry a cycle: the lowest-numbered lane whose head is of the other half than the last ``stub_sof``,
-       else the lowest-numbered non-empty lane
+     - one entry a cycle: the lowest-numbered lane whose head is stale or of the other half than the last
+       ``stub_sof``, else the lowest-numbered non-empty lane
    * - window end and candidates of its event
      - the complete bit is set at the end of cycle T, at most 18 cycles after the window ends; a candidate of event
        k in cycle c has data when ``T - 5 <= c <= s(k+2) - 5`` (design plan, Candidates and events), so at the
@@ -272,6 +272,11 @@ Where requests meet
      - dropped at the drain, ``mon_stub_drop`` of its layer in the next cycle
    * - ``stub_sof`` during an open window
      - the old window ends, the new event starts in its half
+   * - ``stub_sof`` of a half whose stubs the writer still holds
+     - Every entry of that half in the queues when the ``stub_sof`` is captured becomes stale, including the
+       requests pushed in the capture cycle. Stale entries drain ahead of the new event's and are dropped with
+       ``mon_stub_drop`` of their layer in the next cycle. An entry of that half drained in the capture cycle is
+       dropped the same way. The new event's complete bit does not wait for stale entries (design plan, Drain).
    * - reset during traffic
      - every candidate in flight is lost; queues and half state are cleared; the tables keep their contents
    * - first beat after reset

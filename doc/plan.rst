@@ -443,7 +443,7 @@ writer. The complete bit of half h is set at the end of the first cycle t in whi
 
 * a ``stub_sof`` for half h has been captured since reset
 * its window has ended (cycle t is 505 or more cycles after s, or another ``stub_sof`` was captured after it)
-* no binned request and no queue entry of half h is present in cycle t.
+* no binned request and no queue entry of half h is present in cycle t, apart from stale entries (see Drain).
 
 After reset both complete bits are 0, so a window that was already running when reset ended is never used.
 
@@ -464,13 +464,22 @@ that does not fit is dropped.
 Drain
 ~~~~~
 
-In every cycle each bank takes the head of one lane queue. A head whose half differs from the half of the last
-captured ``stub_sof`` belongs to an ended window and goes first. The bank takes the lowest-numbered lane with such
-a head, and otherwise the lowest-numbered non-empty lane. After reset the half of the last ``stub_sof`` counts as
-0. The slot is the occupancy count of the entry's half and bin, read in that cycle. When the count is 4 the bin is
-full and the entry is dropped. Otherwise the entry is written to slot n = count, the count becomes n+1, and the
-bank's write port writes the stub at the end of the next cycle. Slot n lies in word ``n >> 1``, in bits 31:0 for
-an even n and 63:32 for an odd n. The bank address is ``64h + 2 bin + (n >> 1)``.
+In every cycle each bank takes the head of one lane queue. A head goes first when its half differs from the half
+of the last captured ``stub_sof``, because it belongs to an ended window, and when it is stale. The bank takes the
+lowest-numbered lane with such a head, and otherwise the lowest-numbered non-empty lane. After reset the half of
+the last ``stub_sof`` counts as 0. The slot is the occupancy count of the entry's half and bin, read in that
+cycle. When the count is 4 the bin is full and the entry is dropped. Otherwise the entry is written to slot
+n = count, the count becomes n+1, and the bank's write port writes the stub at the end of the next cycle. Slot n
+lies in word ``n >> 1``, in bits 31:0 for an even n and 63:32 for an odd n. The bank address is
+``64h + 2 bin + (n >> 1)``.
+
+When an event number is lost upstream, or a window is short, the writer can still hold stubs of one event when
+the ``stub_sof`` of the next event of the same half is captured in cycle s+1. Those stubs must not reach the bins
+of the new event. Every entry of half h that is in a queue at the end of cycle s+1 is therefore marked stale,
+including the requests that enter the queues at the end of that cycle. A stale entry is drained like any other
+but is dropped, with no count and no write. An entry of half h that is drained in cycle s+1 itself is dropped in
+the same way, because the clear of the counts in that cycle leaves it no slot. Stale entries do not hold back the
+complete bit of the new event.
 
 A bank drains one entry a cycle, so a bank whose eight lane queues are full empties in 16 cycles. A stub that was
 pushed in cycle u+2 can be drained in cycle u+3 at the earliest and written at the end of cycle u+4.
@@ -478,18 +487,23 @@ pushed in cycle u+2 can be drained in cycle u+3 at the earliest and written at t
 The order bounds the time that an ended window takes to drain. Let e be the first cycle after the window of event
 k, which is s+504 for a window that runs its full length, or the cycle of the ``stub_sof`` that ends it. The last
 stub of the event is presented in cycle e-1 and pushed at the end of cycle e+1, so in cycle e+2 each bank holds at
-most 16 entries of event k and no request of it is left before the queues. From cycle e+2 an entry of the next
-event is either behind the entries of event k in its own lane or at the head of a lane of the last ``stub_sof``'s
-half, so the bank drains an entry of event k in every cycle until none is left. The last one is drained in cycle
-e+17 at the latest and written at the end of cycle e+18, and the complete bit of its half is set at the end of
-that cycle. The bound needs the ``stub_sof`` of event k+2 to come in cycle e+17 or later, which every window of
-17 cycles or more gives.
+most 16 entries that are of event k or stale, and no request of event k is left before the queues. From cycle e+2
+an entry of the next event is either behind those entries in its own lane or at the head of a lane of the last
+``stub_sof``'s half, so the bank drains an entry of event k or a stale entry in every cycle until none is left.
+The last one is drained in cycle e+17 at the latest and written at the end of cycle e+18, and the complete bit of
+its half is set at the end of that cycle. The bound needs the next event to be of the other half and the
+``stub_sof`` after it to come in cycle e+17 or later, which every window of 17 cycles or more gives. A ``stub_sof``
+of half h before that makes the rest of event k stale, and event k is then never complete. An earlier one of the
+other half makes the entries of the next event stale, and they can go ahead of the last entries of event k.
 
 Drops
 ~~~~~
 
-``mon_stub_drop[l]`` is 1 in cycle t+1 when layer l drops a request in cycle t, either at the queue input or at
-the drain. Requirement 1 allows exactly these two drops, so no other rule limits the requests of one cycle.
+``mon_stub_drop[l]`` is 1 in cycle t+1 when layer l drops a request in cycle t. A request is dropped at the queue
+input when its lane queue is full, at the drain when its bin is full, and at the drain when it is stale or of the
+half cleared in that cycle. The first two are the drops that Requirement 1 allows for a full bin or write queue,
+so no other rule limits the requests of one cycle. The third keeps the stubs of an earlier event out of the bins
+of a later one, because a candidate is refined only with stubs of its own event.
 
 Candidates and events
 ~~~~~~~~~~~~~~~~~~~~~
