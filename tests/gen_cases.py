@@ -2035,21 +2035,25 @@ def half_reuse(case):
         case.expect(beat, no_data=False, hit_mask=0b1, fit_mask=0b1)
 
     # Complete the new event while stale entries still drain
-    # Event 5 owns half 1 for one cycle and ends with the stub_sof of event 6. Sixteen stale entries of event 3
-    # take until s+36 to drain, but event 5 is complete at the end of s+23.
-    s += 150
-    case.event(s, 3)
-    for cycle in (s + 18, s + 19):
-        for lane in range(LANES):
-            case.stub(cycle, stub_word(0, bin_phi(lane + 8 * (cycle - s - 18), 128), 0), lane)
-    case.event(s + 20, 5)
-    case.event(s + 21, 6)
-    case.drops(s + 21, s + 36, layers=0x01, every=True)
-    case.drops(s + 37, s + 79, present=False)
-    track = straight_track(case, bin_phi(20, 128))
-    case.stream(s + 12, s + 40, lambda _cycle: (track, 5))
-    for beat in case.candidates(s + 12, s + 40):
-        case.expect(beat, no_data=beat + 6 <= s + 23, hit_mask=0)
+    # In the first round event 5 owns half 1 for one cycle and ends with the stub_sof of event 6. Sixteen stale
+    # entries of event 3 take until s+36 to drain, but event 5 is complete at the end of s+23. The rounds go
+    # through every layer, with stale entries in both entries of every lane queue, in alternate halves.
+    s += 50
+    for layer in ALL_LAYERS:
+        s += 100
+        number = 3 + 5 * layer
+        case.event(s, number)
+        for cycle in (s + 18, s + 19):
+            for lane in range(LANES):
+                case.stub(cycle, stub_word(layer, bin_phi(lane + 8 * (cycle - s - 18), 128), 0), lane)
+        case.event(s + 20, number + 2)
+        case.event(s + 21, number + 3)
+        case.drops(s + 21, s + 36, layers=1 << layer, every=True)
+        case.drops(s + 37, s + 79, present=False)
+        track = straight_track(case, bin_phi(20, 128))
+        case.stream(s + 12, s + 40, lambda _cycle, track=track, number=number: (track, number + 2))
+        for beat in case.candidates(s + 12, s + 40):
+            case.expect(beat, no_data=beat + 6 <= s + 23, hit_mask=0)
 
 
 RUNS = [
