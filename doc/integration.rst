@@ -363,7 +363,10 @@ with ``rst_n`` at 0 clears every control register, the configuration registers t
 tables keep their contents through reset, and the pass-through bus keeps running.
 
 After ``rst_n`` returns to 1 in cycle r, the first stub and the first link beat accepted are those of cycle r+1.
-While reset is active, no stub or beat is accepted and ``rc_valid`` is 0. A reset loses every candidate in flight.
+While reset is active, no stub or beat is accepted. ``rc_valid`` can still be 1 in the cycle in which ``rst_n``
+falls and the two after it, and is then 0 until a candidate accepted after the reset leaves. A reset loses every
+candidate in flight and can lose a configuration write that has not landed, so send again any packet whose last
+beat came in the cycle in which ``rst_n`` fell or in the 16 cycles before it.
 
 After power-up, and after any scan operation, follow this order:
 

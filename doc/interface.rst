@@ -160,6 +160,8 @@ The type field in bits 63:62 of ``cand_data`` selects the beat.
      - reserved
      - always rejected
 
+Bits that a beat's format does not name are ignored, as are payload bits above a register's width.
+
 Configuration packets
 ---------------------
 
@@ -217,7 +219,7 @@ Configuration registers
      - ``refit_threshold``
      - 16
      - 64
-     - drop threshold on ``qmax >> 8``
+     - unsigned drop threshold on ``qmax >> 8``
    * - 17
      - ``min_hits``
      - 3
@@ -278,7 +280,10 @@ Where requests meet
        ``mon_stub_drop`` of their layer in the next cycle. An entry of that half drained in the capture cycle is
        dropped the same way. The new event's complete bit does not wait for stale entries (design plan, Drain).
    * - reset during traffic
-     - every candidate in flight is lost; queues and half state are cleared; the tables keep their contents
+     - every candidate in flight is lost; queues and half state are cleared; the tables keep their contents, but
+       a configuration packet whose last beat came in cycle b is written only when the internal reset is
+       inactive from b+1 to the cycle before its write (b+2 field table, b+11 table 0, b+19 table 1, b+7
+       register), and a register write also needs its write cycle
    * - first beat after reset
      - starts a new slot grid, whatever its parity on the sender's count
    * - scan operation

@@ -445,7 +445,9 @@ writer. The complete bit of half h is set at the end of the first cycle t in whi
 * its window has ended (cycle t is 505 or more cycles after s, or another ``stub_sof`` was captured after it)
 * no binned request and no queue entry of half h is present in cycle t, apart from stale entries (see Drain).
 
-After reset both complete bits are 0, so a window that was already running when reset ended is never used.
+When the setting of a half's complete bit and the capture of a ``stub_sof`` for that half fall in one cycle, the
+capture wins. After reset both complete bits are 0, so a window that was already running when reset ended is
+never used.
 
 Binning and queues
 ~~~~~~~~~~~~~~~~~~
@@ -546,8 +548,12 @@ reset.
 A beat or a stub presented in cycle t is accepted only when the internal reset is inactive in cycle t+1, that is
 when ``rst_n`` was 1 in cycle t-1. After ``rst_n`` returns to 1 in cycle r, the first beat and the first stub
 accepted are those of cycle r+1. A candidate accepted in cycle c reaches the output only when the internal reset
-is inactive in every cycle from c+1 to c+37. A reset therefore loses every candidate in flight. The pass-through
-bus is not reset and keeps passing data.
+is inactive in every cycle from c+1 to c+37. A reset therefore loses every candidate in flight. A reset also
+loses a configuration write that has not landed. A packet whose last beat came in cycle b is written only when the
+internal reset is inactive in every cycle from b+1 to the cycle before its write (the write comes in cycle b+2 for
+the field table, b+11 for table 0, b+19 for table 1 and b+7 for a register), and a register write also needs the
+reset inactive in its write cycle, because the reset value wins. The pass-through bus is not reset and keeps
+passing data.
 
 Pass-through bus
 ----------------
@@ -628,7 +634,8 @@ core. The outline was fixed at RTL freeze (commit ``fe01ab0``) from the synthesi
    * - die width, 1.5 h on the 0.054 um site grid
      - 213.84 um
    * - core
-     - 211.68 x 140.40 um (29,720 um2, 53.7% at freeze)
+     - 211.68 x 140.40 um (29,720 um2, 54.2% at freeze in the floorplan report, which also counts the port
+       buffers and tie cells)
 
 ``flow/mrf_engine/setup.tcl`` holds the outline as a fixed setting, and the floorplan reports the utilization
 that the current netlist gives in it.

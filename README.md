@@ -54,7 +54,7 @@ stage. `runs/signoff.csv` holds run r31's figures.
 | Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `c8ff67d`, run r31 |
 | Hold buffers (own aim) | at most 3,000 | 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
 | SLVT share | at most 28% | 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `c8ff67d`, run r31 |
-| Utilization at the floorplan | 54% | 54.3% | met | `fe01ab0` |
+| Utilization at the floorplan | 54% | 54.2% (floorplan report, port buffers and tie cells counted) | met | `fe01ab0`, floorplan rebuilt at that commit |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
 | Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | met | `c8ff67d`, run r31, `make stage-report` on the final database |
 | Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
@@ -131,9 +131,10 @@ fails when the scratch session crashes, leaves a net unrouted or a marker, when 
 when any other net's DEF record differs after the copy. Its work files stay in `build/mrf_engine/route_fix/`.
 
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
-checks on the routed block: the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
-the SLVT share, the floorplan and scan-chain check, the scan shift simulation through every chain, the four-state
-reset simulation, the bump-map check, and the lockstep simulation of the RTL against the final netlist. The stage
+checks: on the routed block the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
+the SLVT share, the floorplan and scan-chain check, the scan shift simulation through every chain, the bump-map
+check, and the lockstep simulation of the RTL against the final netlist, and on the RTL and the synthesized netlist
+(`1_synth.v`) the four-state reset simulation. The stage
 report, the clock report, the SLVT share, the floorplan check, the shift simulation, the reset simulation and the
 lockstep simulation each have a twin target ending in `-broken` that runs them on a damaged copy, where they must
 fail. The bump-map check was seen failing on a map left from an older floorplan. `make signoff` runs outside CI. In release run r22, on the same slow machine as run r21, synthesis took 4 minutes, the
