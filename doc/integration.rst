@@ -403,9 +403,9 @@ read by one pass, so no packet is dropped by the shared-table guard. A new edge 
 Power
 -----
 
-The supply is one VDD and VSS pair. M1 and M2 followpin rails are tied through M5 straps to an M8 mesh (0.6 um
-straps, a pair every 3.6 um), which meets vertical M9 straps of 1.6 um, a pair every 10.8 um. The abstract of
-run r22 has 19 VDD and 20 VSS straps on M9. The SRAMs are fed by their own M5 grid up to M8.
+The supply is one VDD and VSS pair. M1 and M2 followpin rails rise by via stacks to vertical M9 straps of 1.6 um,
+one of each net every 5.4 um, which an M8 mesh (0.6 um straps, a pair every 3.6 um) joins. The SRAMs' M4 supply
+pins rise to the same M9 straps. No supply strap lies below M8.
 
 The drop analysis of run r22 assumed bumps directly over the block, each rail on a 50 um pitch in both
 directions, with a 16 um pad. Each bump feeds the mesh at points 3 um apart on every M9 strap of its rail under

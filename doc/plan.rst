@@ -694,14 +694,16 @@ at SS once routed. On the same clock-stage database the first global route then 
 Power grid
 ----------
 
-The rows take M1 and M2 followpin rails. Vertical M5 straps of 0.12 um, a VDD and VSS pair every 5.4 um, tie the
-rails to horizontal M8 straps of 0.6 um, a pair every 3.6 um, and these meet vertical M9 straps of 1.6 um, a pair
-every 10.8 um. Over the SRAMs the macro grid lays its own M5 pairs every 3.6 um across their M4 supply pins and
-takes them up to M8. M3, M4, M6 and M7 carry no strap, and the narrow via stacks from the rails to M5 block only
-a few M3 tracks. Run r15 had stacked each rail straight to M9 under the 1.6 um straps, and those stacks blocked
-30% of the M3 tracks, gave 6,127 shorts on M3 after detailed routing and broke the deck's M7 width and V8 rules.
-The M8 straps stay below 0.64 um because the M5 to M8 stacks leave pads of their width on M6, whose maximum
-width is 0.64 um. The supply enters through
+The rows take M1 and M2 followpin rails, and only M8 and M9 carry supply straps. Vertical M9 straps of 1.6 um,
+one of each net every 5.4 um, cross the rails, and each crossing has a via stack from M2 to M9 two cuts wide
+(0.114 um cut pitch). A stack leaves a pad 0.14 to 0.19 um wide on each layer from M3 to M8, so it blocks a few
+tracks under the strap and no more. Horizontal M8 straps of 0.6 um, a pair every 3.6 um, join the M9 straps into
+a mesh. The SRAMs' M4 supply pins rise to the M9 straps above them by the same narrow stacks. A rail meets a
+strap of its net every 5.4 um because a rail (28 ohm/um) that ends at a macro is fed from one side only. Run r15
+had stacked each rail to M9 through the strap's whole width, and those stacks blocked 30% of the M3 tracks, gave
+6,127 shorts on M3 after detailed routing and broke the deck's M7 width and V8 rules. The M8 straps keep the
+0.6 um width whose V8 arrays have passed the deck, since r15's 1.6 um M8 straps broke its V8 rules. The supply
+enters through
 bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
 its 16 um pad. A bump of each rail sits over the stub-bank wall and over the coefficient column. The drop limit is
 3% per rail.
