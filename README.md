@@ -14,7 +14,7 @@ run r23 kept every cell in place. The routed and filled layout of run r24, drawn
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: not signed off (SIGNOFF OPEN).** The RTL is frozen at commit `fe01ab0`, with the outline fixed at
+**Status: not signed off (SIGNOFF OPEN).** Commit `6d06532` changed the stub writer, which now drops the entries of a half whose `stub_sof` is captured, and commit `de66064` moved every supply strap to M8 and M9. No layout of these commits has been signed off yet, so every layout figure below is run r31's, made with the former stub writer and with supply straps on M5 as well. The RTL is frozen at commit `fe01ab0`, with the outline fixed at
 213.84 x 142.56 um. Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r31
 ([runs/r31_signoff.rst](runs/r31_signoff.rst)) is `make signoff` at commit `c8ff67d` in the checkout of run r30,
 whose stages to global routing were built from an empty `build/` and reused by their content stamps. It gave
