@@ -66,3 +66,6 @@ r30_route_global,ccb5ea5,global route,0.0,0.0,12.0,0,,,143145,make route-global 
 r32_routed_eco,e8aab38,routed repair to final on run r27's detailed route,6.6,,2.6,,,,,trial on a copy of run r27's 5_2_route_detail.odb (not from an empty build/): SDC read after the parasitics; routed ECO added 8 hold buffers and 1 slew buffer and the route fix stage routed 16 nets with 0 markers; signoff --only slack and electrical: every timing and slew item passes (setup +6.6 ps; hold +2.6 ps at FF; worst slew 318.9 ps) and only run r27's pending rows fail as unneeded (runs/r32_routed_eco.rst),5733
 r31_route_detail,c8ff67d,detailed route,,,,,0,,,make route-detail in the checkout of run r30 (flow of fad9497 to global route): 29639 4274 3075 160 25 15 15 0 violations in eight passes on 14 threads; 10390 s; a first try was stopped by the kernel for memory at 1 h 26 min beside a trial (runs/r32_routed_eco.rst),4189
 r31_final,c8ff67d,final and sign-off,11.2,,3.3,,0,12735,85810,make signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN (27 passed; open: rtl only); routed repair listed no hold or slew miss so the routed ECO added nothing; own clock report extracted: 268.1 ps mean; 290.0 ps latest; 41.6 ps skew at SS; ports 15.6 13.1 12.1 ps; stage report passes; SLVT 14.8%; power 60.68 mW (runs/r31_signoff.rst),4189
+r33_grid_trial,de66064,floorplan to global route,,,,0,,,,trial of the M8 and M9 grid on the former netlist in a scratch build: pdngen and check_power_grid clean; analyze_power_grid at TT on legalized global placements (default activity; every M9 strap fed): VDD 25.7 mV and VSS 21.4 mV worst against 24.3 and 20.0 mV with the M5 grid; global route first pass without overflow; the stage was stopped before repair (runs/r33_writer_and_grid.rst),
+r33_clock_tree,6d06532,clock tree,2.0,0.0,11.1,,,12793,86207,make signoff from an empty build/ with the stale-entry stub writer and the M8 and M9 grid; 815 s,3875
+r33_route_global,6d06532,global route,0.5,0.0,12.0,0,,,143727,839 s; M2 53.2% M3 47.0% M4 30.3% M5 23.8% M6 21.7% M7 10.9%; cells include fillers,3936

@@ -1,0 +1,85 @@
+Stale stub-writer entries and a supply grid on M8 and M9 (run r33)
+==================================================================
+
+Run r33 is the first layout of two changes made together, so that the block is laid out once: the stub writer
+drops the entries of a half whose ``stub_sof`` is captured (commit ``6d06532``), and every supply strap lies on
+M8 or M9 (commit ``de66064``). It is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty
+``build/``, started at commit ``6d06532``. While synthesis ran, the checkout moved to ``0dcd2d8``, which adds
+only test vectors and documents and changes no input of a flow stage.
+
+Stub writer
+-----------
+
+A queue entry carried only its half bit. The capture of a ``stub_sof`` cleared the counts of its half, but the
+entries of that half still in the queues, and the requests pushed in the capture cycle, stayed. From the next
+cycle their half equalled the new event's, so they were counted into its bins, written there and held back its
+complete bit. Two events of one half in a row (an event number lost upstream) or a window shorter than 17 cycles
+between them led to it. With the input sequence of the new testbench case ``half_reuse`` (event 1, then event 3
+in cycle s+30, event 4 in s+50), all eight candidates of event 3 were refined with event 1's stubs, and three of
+eight with event 2 started in between. The entry drained in the capture cycle itself lost its count to the
+clear and vanished with no drop shown.
+
+Each queue entry now has a stale bit, set for every entry of half h when the ``stub_sof`` of half h is captured,
+the pushes of that cycle included. A stale head drains first and is dropped with ``mon_stub_drop`` of its layer,
+as is an entry of half h drained in the capture cycle, and stale entries are left out of the complete test. The
+reference model has the same rule. On the former RTL the bench fails::
+
+   mismatch run half_reuse cycle 195 mon_stub_drop: got 000000, expected 000001
+   mismatch run half_reuse cycle 271 rc_data: got 00170008207d000000000064, expected 00170000007d000000000064
+   mismatch run event_edge cycle 5687 mon_stub_drop: got 000000, expected 100000
+
+and on the new RTL ``make test-rtl`` passes: coverage 99.76% of lines and 98.61% of branches, mutants 30 of 30
+and 20 of 20 control (commit ``0dcd2d8``; at ``6d06532`` one mutant of the new logic survived, and the case was
+widened to every layer). The case ``event_edge`` already had two events of one half in a row, and its vectors
+changed by one line, the drop of the entry drained in the capture cycle.
+
+Supply grid
+-----------
+
+The grid had M5 straps (0.12 um, a pair every 5.4 um, and a pair every 3.6 um over the SRAMs) between the rails
+and the M8 mesh, against the requirements' layers (M8 and M9 for power), and the floorplan check had been widened
+to accept them. The check again holds the straps to M8 and M9. On a floorplan with the former grid it fails::
+
+   check_floorplan: routing layers     FAIL        91 stripe shapes of VSS on M5; 84 stripe shapes of VDD on M5
+
+The new grid takes the M1 and M2 rails straight to M9 straps of 1.6 um, one of each net every 5.4 um, by via
+stacks limited to two cuts (``add_pdn_connect -max_columns 2``, 0.114 um cut pitch). Run r15 had stacked the
+rails through the whole 1.6 um width of each strap, with pads that blocked 30% of the M3 tracks. The narrow
+stacks leave pads 0.14 to 0.19 um wide on M5 to M8 (read from the floorplan database: 9,308 of them on M5 for
+VDD). The SRAMs' M4 supply pins reach the same M9 straps by the same stacks, and M8 keeps its 0.6 um straps every
+3.6 um. pdngen built it with no warning, and ``check_power_grid`` found both nets connected.
+
+Before the run, the drop was estimated on one netlist (the former RTL) with both grids, each on its own legalized
+global placement: ``analyze_power_grid`` at TT, default activity (132 mW, more than the workload's), every M9
+strap fed. This is a comparison and not sign-off's figure, which feeds the grid at the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD worst
+     - VSS worst
+     - VDD average
+   * - M5 straps to M8 (former)
+     - 24.3 mV
+     - 20.0 mV
+     - 2.1 mV
+   * - rails stacked to M9 every 5.4 um
+     - 25.7 mV
+     - 21.4 mV
+     - 1.3 mV
+
+A global route of the former netlist on the new grid (the clock stage and global route of a scratch build, not
+kept) had no overflow in its first pass, with M3 at 46.1% and M5 at 22.5% of their capacity, so the run went
+ahead on this grid, the first attempt.
+
+Flow
+----
+
+.. code-block:: text
+
+   1_synth 101  2_floorplan 103  3_1_place_global 181  3_2_clone 82  3_3_place 194  4_cts 815  5_1_route_global 839
+
+* Clock stage: setup +2.0 ps and hold +11.1 ps on the placement estimate, 3,875 hold buffers (run r31: 4,012).
+* Global route: setup +0.5 ps, hold +12.0 ps, no overflow on M2 to M7 (M2 53.2%, M3 47.0%, M4 30.3%, M5 23.8%,
+  M6 21.7%, M7 10.9% of capacity), 3,936 hold buffers in all (run r31: 4,189), 143,727 cells with the fill.
