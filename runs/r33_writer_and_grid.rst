@@ -83,3 +83,7 @@ Flow
 * Clock stage: setup +2.0 ps and hold +11.1 ps on the placement estimate, 3,875 hold buffers (run r31: 4,012).
 * Global route: setup +0.5 ps, hold +12.0 ps, no overflow on M2 to M7 (M2 53.2%, M3 47.0%, M4 30.3%, M5 23.8%,
   M6 21.7%, M7 10.9% of capacity), 3,936 hold buffers in all (run r31: 4,189), 143,727 cells with the fill.
+* Detailed route on 14 threads: 34,459, 5,315, 4,169, 368, 94, 42 and 38 markers after its first seven passes
+  (run r31: 29,639, 4,274, 3,075, 160, 25, 15 and 15), with a peak of 37.2 GB by the third pass. The first pass
+  took 33 minutes and the second 57. After the seventh pass 14 of the 38 markers are M6 spacing markers and 10 are
+  M2 spacing markers, which were not yet traced to the stack pads.
