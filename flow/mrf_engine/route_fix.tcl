@@ -259,6 +259,29 @@ proc copy_wire {source_wire net} {
   return $wire
 }
 
+# List the routed signal and clock nets on markers that are not routed yet
+proc marker_nets {markers routed_names} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach marker $markers {
+    puts "route_fix:   [dict get $marker type] on [dict get $marker layer] at [dict get $marker box]: [dict get $marker sources]"
+    foreach source [dict get $marker sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {$name ni $routed_names && $name ni $added} {
+        lappend added $name
+      }
+    }
+  }
+  return $added
+}
+
 # Route, splice and check, in rounds
 # The scratch session holds the other nets as special wiring, and the router
 # does not judge corner spacing against special wiring: on run r32 five of
@@ -308,8 +331,17 @@ for {set round 1} {1} {incr round} {
   if {![string is integer -strict $violations] || $violations != [llength $left]} {
     stage_fail "the scratch route counts '$violations' markers, its report holds [llength $left]"
   }
+  # Free the other nets on the scratch route's own markers
+  # A marker there lies between a routed net and a held one, which the
+  # scratch route cannot move, so the held net is routed too in the next round.
   if {$violations > 0} {
-    stage_fail "$violations markers left after the scratch route, see 5_5_route_drc.rpt"
+    set added [marker_nets $left $routed_names]
+    if {[llength $added] == 0 || $round >= $round_limit} {
+      stage_fail "$violations markers left after the scratch route, see 5_5_route_drc.rpt"
+    }
+    lappend routed_names {*}$added
+    puts "route_fix: round $round, $violations markers in the scratch route free [llength $added] more nets: [join $added {, }]"
+    continue
   }
 
   # Note every wire before the splice
@@ -389,23 +421,7 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "route_fix: round $round, [llength $found] markers on the routed nets by the router's checker"
-  set added {}
-  foreach marker $found {
-    puts "route_fix:   [dict get $marker type] on [dict get $marker layer] at [dict get $marker box]: [dict get $marker sources]"
-    foreach source [dict get $marker sources] {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set name [string range $source 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-        continue
-      }
-      if {$name ni $routed_names && $name ni $added} {
-        lappend added $name
-      }
-    }
-  }
+  set added [marker_nets $found $routed_names]
   if {[llength $found] == 0} {
     break
   }
