@@ -83,7 +83,19 @@ Flow
 * Clock stage: setup +2.0 ps and hold +11.1 ps on the placement estimate, 3,875 hold buffers (run r31: 4,012).
 * Global route: setup +0.5 ps, hold +12.0 ps, no overflow on M2 to M7 (M2 53.2%, M3 47.0%, M4 30.3%, M5 23.8%,
   M6 21.7%, M7 10.9% of capacity), 3,936 hold buffers in all (run r31: 4,189), 143,727 cells with the fill.
-* Detailed route on 14 threads: 34,459, 5,315, 4,169, 368, 94, 42 and 38 markers after its first seven passes
-  (run r31: 29,639, 4,274, 3,075, 160, 25, 15 and 15), with a peak of 37.2 GB by the third pass. The first pass
-  took 33 minutes and the second 57. After the seventh pass 14 of the 38 markers are M6 spacing markers and 10 are
-  M2 spacing markers, which were not yet traced to the stack pads.
+* Detailed route on 14 threads: 34,459, 5,315, 4,169, 368, 94, 42, 38 and 7 markers in its eight passes (run
+  r31: 29,639, 4,274, 3,075, 160, 25, 15, 15 and 0), 15,119 s (run r31: 10,390 s), with a peak of 42.4 GB in
+  the last pass. The first pass took 33 minutes and the second 57. Every one of the 7 markers left is an M6
+  spacing marker between a signal wire and a VSS stack pad (0.168 um wide on M6, centred on a rail), for example
+  ``net9870`` and VSS at (56.512, 42.336) um. The pads lie off the M6 tracks, and the router did not clear the
+  last of them. Pads on the tracks (``add_pdn_connect -ongrid``) were not tried.
+* Routed repair: 146 threshold swaps; its path rounds ended with the longest path at 892.9 ps against the
+  880 ps target; no hold endpoint under 2 ps; 26 pins over the slew limit. The routed ECO split 2 nets with a slew
+  buffer each and left 4 nets to the route fix stage.
+* Route fix: it routed the 7 markers' signal nets and the 4 ECO nets (10 nets) in a scratch session. The
+  router's checker then found 18 corner spacing markers on M2 to M4 between them and held nets, which freed
+  18 more. The second round's scratch route left one M3 spacing marker between the routed clock net
+  ``u_road.u_writer.bank[2].lane_queue[0].entry0_clk`` and the held net ``net13632``, and the stage stopped on it,
+  since it freed nets only for the checker's markers. Commit ``88a8267`` frees the held net of a scratch route's
+  marker in the same way, and ``make signoff`` was started again from the route fix stage, every stage before it
+  reused by its content stamp.
