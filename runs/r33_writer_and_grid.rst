@@ -99,3 +99,60 @@ Flow
   since it freed nets only for the checker's markers. Commit ``88a8267`` frees the held net of a scratch route's
   marker in the same way, and ``make signoff`` was started again from the route fix stage, every stage before it
   reused by its content stamp.
+* Route fix, again (1,406 s): round 2 freed ``net13632`` and round 3 routed 28 nets with no marker of its own,
+  but the router's checker then read 28 markers on them (corner spacing on M2 to M4, EOL keep-out, one M5
+  spacing), which were left to sign-off after the third round.
+* Final stage: setup +15.1 ps at SS, hold +4.9 ps at FF.
+
+Sign-off
+--------
+
+``build/signoff/full`` of the second ``make signoff``, 8 jobs::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 59 pins over; worst u_road.u_writer.bank[2].lane_queue[3].stub_queue_entry1[16]_reg/SE 0.4972 ns (at most 0.32)
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: VDD to VSS
+   FAIL  ir           0 of 2 items passed
+           fail drop/VSS: 3.3166 % (at most 3), 23.2 mV at macro_clock_11 (36.882, 52.92)
+           fail drop/VDD: 3.522 % (at most 3), 24.7 mV at macro_clock_6 (36.882, 86.67)
+   FAIL  drc          3 of 8 items passed
+           fail rule/M8.S.1: 412 of 'Min. spacing between two M8' ...
+           fail rule/V8.S.1-2: 1038 of 'Min. spacing between V8 : 57.nm' ...
+           fail rule/V8.W.1: 1980 of 'Exact width of a V8 instance' ...
+           (and 4 M2 and 11 M3 corner-to-corner markers by the route fix stage's nets)
+   FAIL  routing      4 of 8 items passed
+           fail rules/Corner_Spacing/M2: 6, M3: 26, M4: 2
+           fail shorts: 1 shorts: VDD to VSS on M8 at 5.780 1.890 um
+   OPEN  rtl          5 of 6 items passed (64 of 14016 register next states, the 'tool:' pending row)
+   SIGNOFF FAIL mrf_engine (not signed off): 22 passed; failed: routing, ir, drc, lvs, electrical; open: rtl
+
+Slack (setup +15.1 ps, hold +4.9 ps), clocks, bench (with ``half_reuse``), coverage, mutants, equiv, gatesim,
+power (61.29 mW) and the grid's connectivity pass. ``--record`` wrote ``runs/signoff.csv`` with this run's
+figures.
+
+Diagnosis
+---------
+
+The first grid on M8 and M9 fails four ways, three of them in the grid itself. These causes are read from the
+reports. None was tried in a layout.
+
+* Short and M8 and V8 rules. Each stack from a rail to M9 leaves a pad on M8, and the M8 mesh, which is a grid of
+  its own, lays 0.6 um straps across the rails of both nets. Where a stack of one net meets an M8 strap of the
+  other, the pad shorts to it (VDD to VSS at 5.780, 1.890 um) or sits too close to it (412 M8 spacing markers),
+  and its V8 cuts break the V8 spacing and width rules (1,038 and 1,980 markers, all near x = 20 to 28 um in the
+  deck's sampled windows). The next grid must keep the M8 straps off the stacks of the other net, for example
+  with M8 straps of one net only over rails of that net, or put M8 into the rail grid so that pdngen sees both.
+* Drop. Both worst points are SRAM clock buffers at x = 36.88 um, beside the stub-bank column, where a rail is fed
+  from one side. The two-cut stacks have more resistance than the M5 straps they replace, and the estimate made
+  before the run (every M9 strap fed) did not show it. The next grid needs more stacks there, or wider ones along
+  the macro edge.
+* Slew. 59 scan-enable pins in the writer queues of banks 2 and 4 read 478 to 497 ps at every corner. The routed
+  ECO had split the two scan-enable nets over the limit (``slew_eco18318`` and ``slew_eco18319``), and the route
+  fix stage rerouted their nets. The nearly equal figure at every corner points at wire resistance on the rerouted
+  nets. It was not traced.
+* Routing and corner-to-corner DRC. The 34 corner spacing markers lie on nets of the route fix stage's third round,
+  which the router's checker had reported and which no round was left to free.
+
+Not run: the project's own checks on this database (``make own-checks`` had started when this record was written
+and its results are not in it).

@@ -69,3 +69,5 @@ r31_final,c8ff67d,final and sign-off,11.2,,3.3,,0,12735,85810,make signoff SIGNO
 r33_grid_trial,de66064,floorplan to global route,,,,0,,,,trial of the M8 and M9 grid on the former netlist in a scratch build: pdngen and check_power_grid clean; analyze_power_grid at TT on legalized global placements (default activity; every M9 strap fed): VDD 25.7 mV and VSS 21.4 mV worst against 24.3 and 20.0 mV with the M5 grid; global route first pass without overflow; the stage was stopped before repair (runs/r33_writer_and_grid.rst),
 r33_clock_tree,6d06532,clock tree,2.0,0.0,11.1,,,12793,86207,make signoff from an empty build/ with the stale-entry stub writer and the M8 and M9 grid; 815 s,3875
 r33_route_global,6d06532,global route,0.5,0.0,12.0,0,,,143727,839 s; M2 53.2% M3 47.0% M4 30.3% M5 23.8% M6 21.7% M7 10.9%; cells include fillers,3936
+r33_route_detail,6d06532,detailed route,,,,,7,,,34459 5315 4169 368 94 42 38 7 violations in eight passes on 14 threads; 15119 s; peak 42.4 GB; all 7 left are M6 spacing at VSS stack pads (runs/r33_writer_and_grid.rst),3936
+r33_final,88a8267,final and sign-off,15.1,,4.9,,,12826,,make signoff SIGNOFF_ARGS=--record (route fix again at 88a8267): SIGNOFF FAIL (22 passed; failed: routing 34 corner spacing and 1 VDD-VSS short; ir VDD 3.52% VSS 3.32%; drc M8 and V8 rules at the grid's stacks; lvs the same short; electrical 59 scan-enable pins up to 497 ps; rtl open); power 61.29 mW (runs/r33_writer_and_grid.rst),
