@@ -154,5 +154,9 @@ reports. None was tried in a layout.
 * Routing and corner-to-corner DRC. The 34 corner spacing markers lie on nets of the route fix stage's third round,
   which the router's checker had reported and which no round was left to free.
 
-Not run: the project's own checks on this database (``make own-checks`` had started when this record was written
+The floorplan check, run by hand on the final database, passes every item, its routing layers among them::
+
+   check_floorplan: routing layers     pass        signals M1 to M7, supply straps on M8 and M9, 56361 via-stack pads, 87953 signal nets wired on M1, M2, M3, M4, M5, M6, M7
+
+Not run: the rest of the project's own checks on this database (``make own-checks`` had started when this record was written
 and its results are not in it).

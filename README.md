@@ -14,18 +14,24 @@ run r23 kept every cell in place. The routed and filled layout of run r24, drawn
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: not signed off (SIGNOFF OPEN).** Commit `6d06532` changed the stub writer, which now drops the entries of a half whose `stub_sof` is captured, and commit `de66064` moved every supply strap to M8 and M9. No layout of these commits has been signed off yet, so every layout figure below is run r31's, made with the former stub writer and with supply straps on M5 as well. The RTL is frozen at commit `fe01ab0`, with the outline fixed at
-213.84 x 142.56 um. Release 1.0 (tag `v1.0`) is run r22's layout, described below. Run r31
-([runs/r31_signoff.rst](runs/r31_signoff.rst)) is `make signoff` at commit `c8ff67d` in the checkout of run r30,
-whose stages to global routing were built from an empty `build/` and reused by their content stamps. It gave
-**SIGNOFF OPEN** with 27 checks passed and only `rtl` open, on its pending row as a fault of the check. Routing,
-DRC, LVS, IR drop, power, setup (+11.2 ps) and hold (+3.3 ps) at every corner in both modes, the clocks (port
-registers within 20.3 ps of the mean), slew, the bench, coverage, mutants, gate simulation and `equiv` pass.
-Every judged stage meets the stage-balance rule. What stays open is listed in [signoff/pending](signoff/pending):
-the `rtl` check's fault, and the project's own rows for the plan's clock skew (41.6 ps at SS against 30 ps; the
-insertion, 290.0 ps latest, is met), the placed cell count and the full-rate candidates; the hold buffers (4,189)
-stay over the project's own aim of 3,000. The routed layout of run r31 is drawn in
-[runs/r31_layout.png](runs/r31_layout.png). Figures below name their run.
+**Status: not signed off (SIGNOFF FAIL).** Commit `6d06532` changed the stub writer, which now drops the entries
+of a half whose `stub_sof` is captured, and commit `de66064` moved every supply strap to M8 and M9. Their layout,
+run r33 ([runs/r33_writer_and_grid.rst](runs/r33_writer_and_grid.rst)), is `make signoff` from an empty `build/`
+with the route fix stage of commit `88a8267`. It gave **SIGNOFF FAIL** with 22 checks passed. Setup (+15.1 ps),
+hold (+4.9 ps), clocks, the bench with the new case `half_reuse`, coverage, mutants, `equiv`, gate simulation and
+power pass. The first grid on M8 and M9 fails: where a rail's via stack meets an M8 strap of the other net it
+shorts VDD to VSS (`lvs`, `routing`) and breaks the M8 and V8 rules (`drc`), and the drop reaches 3.52% on VDD
+and 3.32% on VSS at SRAM clock buffers (`ir`). 59 scan-enable pins read up to 497 ps of slew (`electrical`), and
+34 corner spacing markers remain on nets that the route fix stage rerouted (`routing`). These are the next work,
+and the record gives their causes. `rtl` stays open on its pending row as a fault of the check. The routed layout of
+run r33 is drawn in [runs/r33_layout.png](runs/r33_layout.png), and `runs/signoff.csv` holds its figures.
+
+The last SIGNOFF OPEN is run r31 ([runs/r31_signoff.rst](runs/r31_signoff.rst)), `make signoff` at commit
+`c8ff67d`, with the former stub writer and supply straps on M5 as well, which the requirements' layers do not
+allow. It passed every check but `rtl`. What stays open from it is listed in [signoff/pending](signoff/pending).
+The RTL was frozen at commit `fe01ab0`, with the outline fixed at 213.84 x 142.56 um, and the stub writer change
+is the one RTL change since, made for a failing test. Release 1.0 (tag `v1.0`) is run r22's layout, described
+below. Figures below name their run.
 
 Run r31 is the first sign-off of the clock stage of commit `fad9497` ([runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)),
 which puts the tree's cells on SLVT, moves every tree buffer to its loads' centre, hangs the SRAM clocks before
@@ -37,7 +43,7 @@ had failed sign-off on four small misses (hold 4.7 ps, a port register 0.1 ps, f
 spacing marker; [runs/r27_gated_tree.rst](runs/r27_gated_tree.rst)); run r32 showed the routed stages mend the
 first and third on run r27's own routed database, and run r31 has none of them. Run r24 (commit `d9b169d`,
 [runs/r24_clean_signoff.rst](runs/r24_clean_signoff.rst)) was the last SIGNOFF OPEN before, with the older clock
-stage. `runs/signoff.csv` holds run r31's figures.
+stage.
 
 ## Targets
 
@@ -48,8 +54,8 @@ stage. `runs/signoff.csv` holds run r31's figures.
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
 | Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `c8ff67d`, run r31 (sign-off `coverage`); also in CI |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `c8ff67d`, run r31 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
-| Hold at FF | WNS 0 | +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `slack`) |
+| Setup at SS, 891 ps | WNS 0 | run r33: +15.1 ps (sign-off `slack`); run r31: +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
+| Hold at FF | WNS 0 | run r33: +4.9 ps (sign-off `slack`); run r31: +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`) |
 | Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | insertion met, skew open | `c8ff67d`, run r31, `make clock-report` on the final database |
 | Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `c8ff67d`, run r31 |
 | Hold buffers (own aim) | at most 3,000 | 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
@@ -59,11 +65,12 @@ stage. `runs/signoff.csv` holds run r31's figures.
 | Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | met | `c8ff67d`, run r31, `make stage-report` on the final database |
 | Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | 85,810 logic cells on the final database (run r24: 87,529; run r21: 88,873; run r18: 101,484); sign-off `size` counts 69,550 cells, buffers and ties aside | open | `c8ff67d`, run r31 |
-| Static IR drop | 3% per rail | VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`) | met | `c8ff67d`, run r31 (sign-off `ir`) |
+| Static IR drop | 3% per rail | run r33 (supply straps on M8 and M9 only): VDD 3.52%, VSS 3.32% at SRAM clock buffers, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`) |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.68 mW at TT (sign-off `power`); run r24: 60.0 mW; run r27: 58.77 mW | no bound | `c8ff67d`, run r31 (sign-off `power`) |
 | Global route overflow | none | 0 on M2 to M7 | met | `ccb5ea5`, run r30 (used by run r31) |
-| Routing, antennas, DRC, LVS | clean | `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
-| Slew | 320 ps on data pins, 60 ps on clock pins | no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
+| Routing, antennas, DRC, LVS | clean | run r33: `routing`, `drc` and `lvs` fail (one VDD to VSS short on M8 at a rail stack, 412 M8 and 3,018 V8 markers at the grid's stacks, 34 corner spacing markers on route fix nets); run r31: `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
+| Layers | M1 to M7 for signals, M8 and M9 for power | run r33: signals on M1 to M7 and supply straps on M8 and M9 only, rails and SRAM pins reaching M9 by via stacks (the floorplan check's `routing layers` passes on run r33's final database and fails on the former grid's M5 straps); that grid fails `drc`, `lvs` and `ir` (rows above); run r31 had supply straps on M5 as well | open | `88a8267`, run r33 |
+| Slew | 320 ps on data pins, 60 ps on clock pins | run r33: 59 scan-enable pins over, up to 497.2 ps at SS; run r31: no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
 | Scan chains | 16, shifted through | 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `c8ff67d`, run r31, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `c8ff67d`, run r31 (sign-off `gatesim`) |
 | Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r31's netlist | open (tool) | `c8ff67d`, run r31 (sign-off `equiv, rtl`, and `make rtl-lockstep`) |
