@@ -154,9 +154,23 @@ reports. None was tried in a layout.
 * Routing and corner-to-corner DRC. The 34 corner spacing markers lie on nets of the route fix stage's third round,
   which the router's checker had reported and which no round was left to free.
 
-The floorplan check, run by hand on the final database, passes every item, its routing layers among them::
+Own checks
+----------
 
-   check_floorplan: routing layers     pass        signals M1 to M7, supply straps on M8 and M9, 56361 via-stack pads, 87953 signal nets wired on M1, M2, M3, M4, M5, M6, M7
+``make own-checks`` on the final database with its SPEF, after the sign-off run:
 
-Not run: the rest of the project's own checks on this database (``make own-checks`` had started when this record was written
-and its results are not in it).
+* Clock report: 273.2 ps mean, 300.3 ps latest and 45.8 ps skew at SS, so the plan's 300 ps insertion is missed
+  by 0.3 ps and its 30 ps skew by 15.8 ps (run r31: 268.1, 290.0 and 41.6 ps); port registers within 15.2, 11.5 and
+  12.0 ps of the mean at SS, TT and FF. The report fails, as on run r31.
+* Stage report: passes, slowest judged stage ``refit1_s2`` at 879.4 ps, floor 701.2 ps.
+* SLVT share 15.2% of 86,458 logic cells, passes.
+* Floorplan and scan check: every item passes, the routing layers among them::
+
+     check_floorplan: routing layers     pass        signals M1 to M7, supply straps on M8 and M9, 56361 via-stack pads, 87953 signal nets wired on M1, M2, M3, M4, M5, M6, M7
+
+* Scan shift: 16 chains (15 of 855 and 1 of 854 flops) shift with their listed lengths and inversions, no SRAM
+  enable in any shift cycle.
+* Four-state reset simulation on the RTL and on ``1_synth.v``: passes.
+* Lockstep of the RTL against the final netlist: 3,123 cycles, 727 refined candidates, no mismatch.
+* Each broken twin seen in the log (stage, clock, SLVT, scan shift, reset) failed as it must. The bump-map check
+  and the lockstep twin had not ended when this record was written.

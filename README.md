@@ -56,13 +56,13 @@ stage.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `c8ff67d`, run r31 (sign-off `mutants`); also in CI |
 | Setup at SS, 891 ps | WNS 0 | run r33: +15.1 ps (sign-off `slack`); run r31: +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
 | Hold at FF | WNS 0 | run r33: +4.9 ps (sign-off `slack`); run r31: +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | insertion met, skew open | `c8ff67d`, run r31, `make clock-report` on the final database |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r33: 273.2 ps mean, 300.3 ps latest, 45.8 ps skew, extracted; run r31: 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | open (run r33: insertion 0.3 ps over, skew) | `88a8267`, run r33; `c8ff67d`, run r31, `make clock-report` on the final database |
 | Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `c8ff67d`, run r31 |
-| Hold buffers (own aim) | at most 3,000 | 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
-| SLVT share | at most 28% | 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `c8ff67d`, run r31 |
+| Hold buffers (own aim) | at most 3,000 | run r33: 3,936 (3,875 from the clock stage, 61 from global routing, none after); run r31: 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `6d06532`, run r33; `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
+| SLVT share | at most 28% | run r33: 15.2% of 86,458 logic cells; run r31: 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `88a8267`, run r33; `c8ff67d`, run r31 |
 | Utilization at the floorplan | 54% | 54.2% (floorplan report, port buffers and tie cells counted) | met | `fe01ab0`, floorplan rebuilt at that commit |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | met | `c8ff67d`, run r31, `make stage-report` on the final database |
+| Stage balance | every stage within 20% of the period of the slowest | run r33: every judged stage passes, slowest refit1_s2 at 879.4 ps, floor 701.2 ps; run r31: every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | met | `88a8267`, run r33; `c8ff67d`, run r31, `make stage-report` on the final database |
 | Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | 85,810 logic cells on the final database (run r24: 87,529; run r21: 88,873; run r18: 101,484); sign-off `size` counts 69,550 cells, buffers and ties aside | open | `c8ff67d`, run r31 |
 | Static IR drop | 3% per rail | run r33 (supply straps on M8 and M9 only): VDD 3.52%, VSS 3.32% at SRAM clock buffers, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`) |
@@ -71,7 +71,7 @@ stage.
 | Routing, antennas, DRC, LVS | clean | run r33: `routing`, `drc` and `lvs` fail (one VDD to VSS short on M8 at a rail stack, 412 M8 and 3,018 V8 markers at the grid's stacks, 34 corner spacing markers on route fix nets); run r31: `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
 | Layers | M1 to M7 for signals, M8 and M9 for power | run r33: signals on M1 to M7 and supply straps on M8 and M9 only, rails and SRAM pins reaching M9 by via stacks (the floorplan check's `routing layers` passes on run r33's final database and fails on the former grid's M5 straps); that grid fails `drc`, `lvs` and `ir` (rows above); run r31 had supply straps on M5 as well | open | `88a8267`, run r33 |
 | Slew | 320 ps on data pins, 60 ps on clock pins | run r33: 59 scan-enable pins over, up to 497.2 ps at SS; run r31: no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
-| Scan chains | 16, shifted through | 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `c8ff67d`, run r31, `make scan-shift` |
+| Scan chains | 16, shifted through | run r33: 16 chains (15 of 855 and 1 of 854 flops) shift, no SRAM enable in shift; run r31: 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `88a8267`, run r33; `c8ff67d`, run r31, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `c8ff67d`, run r31 (sign-off `gatesim`) |
 | Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r31's netlist | open (tool) | `c8ff67d`, run r31 (sign-off `equiv, rtl`, and `make rtl-lockstep`) |
 
@@ -106,7 +106,7 @@ machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a si
 in 14 minutes while detailed routing shared the machine, at commit `673f308` in 15 minutes while a detailed
 route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, at commit
 `e89e6a2` in 23 minutes while a sign-off run shared it, at commit `6bbccb7` in 20 minutes while the global
-route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at commit `e436143` in 10 minutes while a global route shared the machine, at commit `b2cef44` in 13 minutes while a detailed route shared it, at commit `8b9ef06` in 10 minutes, and at commit `24b3fc1` in 14 minutes while run r31's own checks shared the machine.
+route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at commit `e436143` in 10 minutes while a global route shared the machine, at commit `b2cef44` in 13 minutes while a detailed route shared it, at commit `8b9ef06` in 10 minutes, at commit `24b3fc1` in 14 minutes while run r31's own checks shared the machine, at commit `6642f5a` in 11 minutes while run r33's clock stage shared it, and at commit `6ed7682` in 12 minutes while run r33's own checks shared it.
 
 ## Building
 
