@@ -172,5 +172,6 @@ Own checks
   enable in any shift cycle.
 * Four-state reset simulation on the RTL and on ``1_synth.v``: passes.
 * Lockstep of the RTL against the final netlist: 3,123 cycles, 727 refined candidates, no mismatch.
-* Each broken twin seen in the log (stage, clock, SLVT, scan shift, reset) failed as it must. The bump-map check
-  and the lockstep twin had not ended when this record was written.
+* Bump map: the committed map matches the floorplan.
+* Every broken twin (stage, clock, SLVT, scan shift, reset, lockstep) failed as it must. ``make signoff`` ended
+  with an error from the clock report alone.
