@@ -22,8 +22,8 @@ hold (+4.9 ps), clocks, the bench with the new case `half_reuse`, coverage, muta
 power pass. The first grid on M8 and M9 fails: where a rail's via stack meets an M8 strap of the other net it
 shorts VDD to VSS (`lvs`, `routing`) and breaks the M8 and V8 rules (`drc`), and the drop reaches 3.52% on VDD
 and 3.32% on VSS at SRAM clock buffers (`ir`). 59 scan-enable pins read up to 497 ps of slew (`electrical`), and
-34 corner spacing markers remain on nets that the route fix stage rerouted (`routing`). These are the next work,
-and the record gives their causes. `rtl` stays open on its pending row as a fault of the check. The routed layout of
+34 corner spacing markers remain on nets that the route fix stage rerouted (`routing`). These are the next work.
+They stand in [signoff/pending](signoff/pending) with their figures, and the record gives their causes. `rtl` stays open on its pending row as a fault of the check. The routed layout of
 run r33 is drawn in [runs/r33_layout.png](runs/r33_layout.png), and `runs/signoff.csv` holds its figures.
 
 The last SIGNOFF OPEN is run r31 ([runs/r31_signoff.rst](runs/r31_signoff.rst)), `make signoff` at commit
