@@ -38,4 +38,11 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_final.v
 read_routed_timing $build_dir/6_final.spef
 write_sdc $build_dir/6_final.sdc
 
+# Count the pins over the slew limit
+report_check_types -max_slew -violators -digits 1 > $build_dir/6_final_slew.rpt
+set handle [open $build_dir/6_final_slew.rpt]
+set slew_over [regexp -all {\(VIOLATED\)} [read $handle]]
+close $handle
+puts "final: $slew_over pins over the slew limit, see 6_final_slew.rpt"
+
 stage_report 6_final

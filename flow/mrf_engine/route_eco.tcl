@@ -311,7 +311,24 @@ dict for {net_name loads} $slew_loads {
       set worst_setup [expr {min($worst_setup, $setup)}]
     }
   }
-  if {[llength $far] == [dict size $iterms] || $worst_setup - $route_eco_slew_cost_ps < $route_eco_setup_keep_ps} {
+
+  # Take only the loads over the limit when most of the net is far
+  # On run r33 the nearest pin over the limit on net12603 was 9.9 um from its
+  # BUFx10, so the rule moved 93 of 95 loads behind the weaker BUFx6f, and the
+  # worst scan-enable slew went from 327 ps to 497 ps at sign-off.
+  if {2 * [llength $far] > [dict size $iterms]} {
+    puts "route_eco: $net_name has [llength $far] of [dict size $iterms] loads far, only its loads over the limit move"
+    set far {}
+    set worst_setup 1e6
+    foreach load $loads {
+      lassign $load pin_name setup flag
+      if {$flag} {
+        lappend far $pin_name
+        set worst_setup [expr {min($worst_setup, $setup)}]
+      }
+    }
+  }
+  if {[llength $far] in [list 0 [dict size $iterms]] || $worst_setup - $route_eco_slew_cost_ps < $route_eco_setup_keep_ps} {
     puts [format "route_eco: %s over the slew limit left: %d of %d loads far, worst setup slack %.1f ps" \
       $net_name [llength $far] [dict size $iterms] $worst_setup]
     incr slew_left

@@ -171,6 +171,14 @@ stage_mark held
 set route_layers {M2 M7}
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+
+# Keep M2 and M3 for short wires, as the global route does
+# With 0.25 on every layer, run r33's scratch route put 199 of the 257 um of
+# slew_eco_net18319 on M2 and M3 (the detailed route had 81 of 240 um there),
+# and the path resistance to its worst load rose from 1.26 to 3.38 kOhm.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -resistance_aware -congestion_report_file $work_dir/congestion.rpt
 stage_mark "global route"
 detailed_route -output_drc $work_dir/route_drc.rpt -droute_end_iter 7 -verbose 1
