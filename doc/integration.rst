@@ -404,8 +404,9 @@ Power
 -----
 
 The supply is one VDD and VSS pair. M1 and M2 followpin rails rise by via stacks to vertical M9 straps of 1.6 um,
-one of each net every 5.4 um, which an M8 mesh (0.6 um straps, a pair every 3.6 um) joins. The SRAMs' M4 supply
-pins rise to the same M9 straps. No supply strap lies below M8.
+one of each net every 5.4 um. Every rail has an M8 strap of its own net above it (0.2 um wide), and the M8 straps
+join the M9 straps across the block and over the SRAMs, whose M4 supply pins rise to them. No supply strap lies
+below M8.
 
 The drop analysis of run r22 assumed bumps directly over the block, each rail on a 50 um pitch in both
 directions, with a 16 um pad. Each bump feeds the mesh at points 3 um apart on every M9 strap of its rail under
