@@ -716,9 +716,7 @@ nets, so a rail's stack met a strap of the other net (one VDD to VSS short, 412 
 wide straps) and the two grids' V8 cuts overlapped (3,018 V8 markers). Its drop reached 3.52% on VDD, mostly in
 the block's west part, which lies 40 um from the nearest bump column.
 
-The supply
-enters through
-bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
+The supply enters through bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
 its 16 um pad. A bump of each rail sits over the stub-bank wall and over the coefficient column. The drop limit is
 3% per rail.
 
