@@ -14,17 +14,25 @@ run r23 kept every cell in place. The routed and filled layout of run r24, drawn
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: not signed off (SIGNOFF FAIL).** Commit `6d06532` changed the stub writer, which now drops the entries
-of a half whose `stub_sof` is captured, and commit `de66064` moved every supply strap to M8 and M9. Their layout,
-run r33 ([runs/r33_writer_and_grid.rst](runs/r33_writer_and_grid.rst)), is `make signoff` from an empty `build/`
-with the route fix stage of commit `88a8267`. It gave **SIGNOFF FAIL** with 22 checks passed. Setup (+15.1 ps),
-hold (+4.9 ps), clocks, the bench with the new case `half_reuse`, coverage, mutants, `equiv`, gate simulation and
-power pass. The first grid on M8 and M9 fails: where a rail's via stack meets an M8 strap of the other net it
-shorts VDD to VSS (`lvs`, `routing`) and breaks the M8 and V8 rules (`drc`), and the drop reaches 3.52% on VDD
-and 3.32% on VSS at SRAM clock buffers (`ir`). 59 scan-enable pins read up to 497 ps of slew (`electrical`), and
-34 corner spacing markers remain on nets that the route fix stage rerouted (`routing`). These are the next work.
-They stand in [signoff/pending](signoff/pending) with their figures, and the record gives their causes. `rtl` stays open on its pending row as a fault of the check. The routed layout of
-run r33 is drawn in [runs/r33_layout.png](runs/r33_layout.png), and `runs/signoff.csv` holds its figures.
+**Status: not signed off (SIGNOFF FAIL).** The last sign-off is run r33
+([runs/r33_writer_and_grid.rst](runs/r33_writer_and_grid.rst)), the first layout with the stub writer that drops
+the entries of a half whose `stub_sof` is captured (commit `6d06532`) and with every supply strap on M8 and M9
+(commit `de66064`). It is `make signoff` from an empty `build/` with the route fix stage of commit `88a8267`, and
+it gave **SIGNOFF FAIL** with 22 checks passed. Setup (+15.1 ps), hold (+4.9 ps), clocks, the bench with the case
+`half_reuse`, coverage, mutants, `equiv`, gate simulation and power pass. Its grid fails: where a rail's via
+stack met an M8 strap of the other net it shorted VDD to VSS (`lvs`, `routing`) and broke the M8 and V8 rules
+(`drc`), and the drop reached 3.52% on VDD and 3.32% on VSS (`ir`). 59 scan-enable pins read up to 497 ps of
+slew (`electrical`), and 34 corner spacing markers remain on nets that the route fix stage rerouted
+(`routing`). These misses stand in [signoff/pending](signoff/pending) with their figures. `rtl` stays open on
+its pending row as a fault of the check. Run r33's routed layout is drawn in
+[runs/r33_layout.png](runs/r33_layout.png), and `runs/signoff.csv` holds its figures.
+
+Commit `4ec1403` is the second grid on M8 and M9: one M8 strap 0.2 um wide over every rail, of the rail's own
+net, so that no stack meets a strap of the other net, and M8 covers 37% of the height per net instead of 17%.
+Commit `f8101d1` changes the routed ECO and the route fix for the scan-enable slew. Their run, r34
+([runs/r34_grid_two.rst](runs/r34_grid_two.rst)), routed without overflow and ended its detailed route with 17
+markers, none at a supply stack, but stopped in the route fix stage with 8 markers left after three rounds. So the
+new grid has no sign-off yet. Its figures below are a scratch geometry check and a drop estimate, named as such.
 
 The last SIGNOFF OPEN is run r31 ([runs/r31_signoff.rst](runs/r31_signoff.rst)), `make signoff` at commit
 `c8ff67d`, with the former stub writer and supply straps on M5 as well, which the requirements' layers do not
@@ -65,12 +73,12 @@ stage.
 | Stage balance | every stage within 20% of the period of the slowest | run r33: every judged stage passes, slowest refit1_s2 at 879.4 ps, floor 701.2 ps; run r31: every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | met | `88a8267`, run r33; `c8ff67d`, run r31, `make stage-report` on the final database |
 | Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | 85,810 logic cells on the final database (run r24: 87,529; run r21: 88,873; run r18: 101,484); sign-off `size` counts 69,550 cells, buffers and ties aside | open | `c8ff67d`, run r31 |
-| Static IR drop | 3% per rail | run r33 (supply straps on M8 and M9 only): VDD 3.52%, VSS 3.32% at SRAM clock buffers, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`) |
+| Static IR drop | 3% per rail | run r33 (first grid on M8 and M9): VDD 3.52%, VSS 3.32%, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`); second grid (`4ec1403`), estimate only: on run r33's clock-stage placement at default activity the worst drop falls from 50.4 to 38.8 mV on VDD and from 57.5 to 42.8 mV on VSS, and west of the stub-bank wall to a third or less ([runs/r34_grid_two.rst](runs/r34_grid_two.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`); `4ec1403`, scratch estimate |
 | Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | 60.68 mW at TT (sign-off `power`); run r24: 60.0 mW; run r27: 58.77 mW | no bound | `c8ff67d`, run r31 (sign-off `power`) |
 | Global route overflow | none | 0 on M2 to M7 | met | `ccb5ea5`, run r30 (used by run r31) |
-| Routing, antennas, DRC, LVS | clean | run r33: `routing`, `drc` and `lvs` fail (one VDD to VSS short on M8 at a rail stack, 412 M8 and 3,018 V8 markers at the grid's stacks, 34 corner spacing markers on route fix nets); run r31: `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
-| Layers | M1 to M7 for signals, M8 and M9 for power | run r33: signals on M1 to M7 and supply straps on M8 and M9 only, rails and SRAM pins reaching M9 by via stacks (the floorplan check's `routing layers` passes on run r33's final database and fails on the former grid's M5 straps); that grid fails `drc`, `lvs` and `ir` (rows above); run r31 had supply straps on M5 as well | open | `88a8267`, run r33 |
-| Slew | 320 ps on data pins, 60 ps on clock pins | run r33: 59 scan-enable pins over, up to 497.2 ps at SS; run r31: no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
+| Routing, antennas, DRC, LVS | clean | run r34 (second grid): detailed route ended with 17 markers, none at a supply stack, and the route fix stage failed with 8 left, so no sign-off; the scratch geometry check of its grid finds no VDD to VSS overlap or spacing below the LEF rules on M3 to M9 and no V8 cuts closer than 0.057 um; run r33: `routing`, `drc` and `lvs` fail (one VDD to VSS short on M8 at a rail stack, 412 M8 and 3,018 V8 markers at the grid's stacks, 34 corner spacing markers on route fix nets); run r31: `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `f8101d1`, run r34 (flow only); `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
+| Layers | M1 to M7 for signals, M8 and M9 for power | run r34: the second grid on M8 and M9 only, with an M8 strap over every rail (the floorplan check's `routing layers` passes on its placed database: 48,916 via-stack pads), routed without sign-off; run r33: the first grid on M8 and M9 only, which fails `drc`, `lvs` and `ir` (rows above); run r31 had supply straps on M5 as well | open | `f8101d1`, run r34 (flow only); `88a8267`, run r33 |
+| Slew | 320 ps on data pins, 60 ps on clock pins | run r34: the routed ECO moved 19 of the scan-enable net's 95 loads (run r33: 93), not yet signed off; run r33: 59 scan-enable pins over, up to 497.2 ps at SS; run r31: no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
 | Scan chains | 16, shifted through | run r33: 16 chains (15 of 855 and 1 of 854 flops) shift, no SRAM enable in shift; run r31: 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `88a8267`, run r33; `c8ff67d`, run r31, `make scan-shift` |
 | Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `c8ff67d`, run r31 (sign-off `gatesim`) |
 | Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r31's netlist | open (tool) | `c8ff67d`, run r31 (sign-off `equiv, rtl`, and `make rtl-lockstep`) |
