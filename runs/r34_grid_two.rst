@@ -123,7 +123,9 @@ gate nets of that bank meet: 13 metal spacing markers and 7 shorts in round 1, a
 three of the eight sat where the detailed route had left its own markers. Run r33's first scratch round routed 10 nets with no
 marker. This run changed two things at once there: twice as many nets, most of them in bank 1, and the scratch
 route's layer adjustments (0.5 on M2, 0.4 on M3 in place of 0.25), which leave the scratch route fewer M2 and M3
-tracks where the held nets already take them. Which of the two made the rounds diverge was not tried.
+tracks where the held nets already take them. The stage was started again in the run clone with the former
+adjustment of 0.25 on every layer (not committed), and its first round again ended with 21 markers (783 s of
+scratch route), so the adjustments are not the cause. That trial was stopped after its first round.
 
 What was not run
 ----------------
