@@ -29,10 +29,9 @@ Fix
 Every rail now has an M8 strap of its own net above it, 0.2 um wide and centred on it, so the straps alternate
 every 0.27 um with 0.07 um between them, and each covers 37% of the height per net. A rail's stack meets only a
 strap of its own net. The mesh's M8 to M9 vias are two cuts in one row, which equal a stack's cuts where a rail
-lies below, and the grid script leaves out the second via at such a place (8,096 for VDD and 7,955 for VSS in
-run r34), and the vias
-along the top rail whose cuts were 0.03 um off the stack's. The SRAMs' M4 pins rise to M8 instead of M9, where a
-strap of their own net lies above them. On the floorplan database the same check gives::
+lies below. The grid script leaves out the second via at such a place, and the vias along the top rail whose cuts
+were 0.03 um off the stack's (8,096 for VDD and 7,955 for VSS in run r34). The SRAMs' M4 pins rise to M8
+instead of M9, where a strap of their own net lies above them. On the floorplan database the same check gives::
 
    new grid  M8 shapes 53568 shorts 0 spacing 0
              V8 cuts 41090 overlap 0 close 0
@@ -120,8 +119,8 @@ nets on them::
 
 Most of the scratch route's markers lie in bank 1 (x = 59 to 67 um, y = 9 to 17 um), where the freed clock
 gate nets of that bank meet: 13 metal spacing markers and 7 shorts in round 1, and 5 and 3 in round 3, when
-three of the eight sat where the detailed route had left its own markers. Run r33's first scratch round routed 10 nets with no
-marker. This run changed two things at once there: twice as many nets, most of them in bank 1, and the scratch
+three of the eight sat where the detailed route had left its own markers. Run r33's first scratch round routed
+10 nets with no marker. This run changed two things at once there: twice as many nets, most of them in bank 1, and the scratch
 route's layer adjustments (0.5 on M2, 0.4 on M3 in place of 0.25), which leave the scratch route fewer M2 and M3
 tracks where the held nets already take them. The stage was started again in the run clone with the former
 adjustment of 0.25 on every layer (not committed), and its first round again ended with 21 markers (783 s of
@@ -132,5 +131,5 @@ What was not run
 
 The run stopped at the route fix stage, so there is no final database, no sign-off of the new grid and no layout
 picture. The drop figures above are estimates on run r33's placement, and the geometry check is the scratch check
-on the floorplan database, not the deck. The routed ECO change is seen working in its log (19 of 95 loads moved
-on ``net12603``, against 93 in run r33), but its slew at sign-off was not measured.
+on the floorplan database, not the deck. The routed ECO's log shows the new rule taken (19 of 95 loads moved on
+``net12603``, against 93 in run r33), but the slew at sign-off was not measured.

@@ -72,6 +72,6 @@ r33_route_global,6d06532,global route,0.5,0.0,12.0,0,,,143727,839 s; M2 53.2% M3
 r33_route_detail,6d06532,detailed route,,,,,7,,,34459 5315 4169 368 94 42 38 7 violations in eight passes on 14 threads; 15119 s; peak 42.4 GB; all 7 left are M6 spacing at VSS stack pads (runs/r33_writer_and_grid.rst),3936
 r33_final,88a8267,final and sign-off,15.1,,4.9,,,12826,,make signoff SIGNOFF_ARGS=--record (route fix again at 88a8267): SIGNOFF FAIL (22 passed; failed: routing 34 corner spacing and 1 VDD-VSS short; ir VDD 3.52% VSS 3.32%; drc M8 and V8 rules at the grid's stacks; lvs the same short; electrical 59 scan-enable pins up to 497 ps; rtl open); power 61.29 mW (runs/r33_writer_and_grid.rst),
 r34_clock_tree,4ec1403,clock tree,2.0,0.0,11.1,,,12793,86207,make signoff SIGNOFF_ARGS=--record in the run clone with synthesis reused; second M8 and M9 grid (0.2 um M8 strap over every rail); placement and tree as run r33; 685 s,
-r34_route_global,4ec1403,global route,0.1,0.0,12.0,0,,22082,143735,731 s; M2 53.4% M3 47.1% M4 30.3% M5 24.0% M6 21.4% M7 10.2%; cells include fillers,
+r34_route_global,4ec1403,global route,0.1,0.0,12.0,0,,,143735,731 s; M2 53.4% M3 47.1% M4 30.3% M5 24.0% M6 21.4% M7 10.2%; cells include fillers,
 r34_route_detail,4ec1403,detailed route,,,,,17,,,33852 5213 4023 104 31 19 17 violations on 14 threads; 11147 s; peak 35.8 GB; none at a supply stack (runs/r34_grid_two.rst),
 r34_route_fix,f8101d1,route fix,,,,,,,,routed repair 402 s (longest path 879.9 ps; 71 slew pins to the ECO); routed ECO 86 s (2 nets split; 19 of 95 scan-enable loads moved); route fix FAILED after three rounds with 8 scratch-route markers in stub writer bank 1 and at detailed-route markers; no sign-off (runs/r34_grid_two.rst),
