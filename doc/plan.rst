@@ -459,9 +459,9 @@ and for bin ``bin + 1`` when ``o > 255 - e`` and bin is below 31. The edge windo
 most one copy.
 
 Each bank has one queue per input lane, eight in all, each 2 entries deep. An entry holds the 32-bit stub, its
-bin and its half. In cycle u+2 a lane's requests enter the queue of their layer's bank, the stub first and then
-its copy, as long as the queue has room. The room is 2 less the entries held at the start of the cycle. A request
-that does not fit is dropped.
+bin, its half and a stale bit (see Drain). In cycle u+2 a lane's requests enter the queue of their layer's bank,
+the stub first and then its copy, as long as the queue has room. The room is 2 less the entries held at the start
+of the cycle. A request that does not fit is dropped.
 
 Drain
 ~~~~~

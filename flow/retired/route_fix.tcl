@@ -1,4 +1,5 @@
 # mrf_engine route of the nets left on markers and of the routed ECO's nets
+# Retired: outside the build. It runs at commit 4b245db, where it is flow/mrf_engine/route_fix.tcl.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/stage.tcl
