@@ -133,9 +133,9 @@ $(FLOW_OUT)/5_4_route_eco.stamp: $(FLOW_OUT)/5_3_route_repair.odb FORCE
 $(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_OUT)/5_4_route_eco.stamp
 	$(call flow_run,5_4_route_eco,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_eco.tcl)
 
-# Route again the nets left on the router's markers and the routed ECO's nets
+# Route again the nets left on the router's markers, every other wire held
 $(FLOW_OUT)/5_5_route_fix.stamp: $(FLOW_OUT)/5_4_route_eco.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_fix.tcl $(FLOW_DIR)/route_fix_route.tcl \
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_fix.tcl $(FLOW_DIR)/route_fix_scratch.tcl \
 	  scripts/route_fix_checks.tcl $(FLOW_OUT)/5_2_route_drc.rpt $(FLOW_OUT)/5_4_route_eco.odb \
 	  $(FLOW_OUT)/5_4_eco_nets.txt
 $(FLOW_OUT)/5_5_route_fix.odb: $(FLOW_OUT)/5_5_route_fix.stamp

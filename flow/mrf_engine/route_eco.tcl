@@ -440,8 +440,9 @@ if {[llength $eco_cells] > 0} {
   # Leave the changed nets without wires for the route fix stage
   # A detailed route of the whole block took more than 17 minutes for three
   # clones in run r20, and stopped once on a pin the ECO had not touched
-  # (DRT-1231). The route fix stage routes these nets together with the
-  # nets on the router's markers.
+  # (DRT-1231). The route fix stage routes these nets in a scratch session
+  # with every other net held as it is, as it does for the nets on the
+  # router's markers.
   foreach net [dict values $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/stage.tcl
 source $root/scripts/route_fix_checks.tcl
 
-# Route on 14 threads
-# The router sweeps the whole block in each pass, however few nets it routes,
-# so the stage runs alone.
+# Route the scratch copy on 14 threads
+# Its router still sweeps the whole block in its first pass: on run r32 that
+# pass took 35 minutes of processor time for 23 nets. The stage runs alone.
 set thread_count 14
 stage_begin 5_5_route_fix
 set work_dir $build_dir/route_fix
@@ -100,119 +100,347 @@ foreach marker $markers {
 }
 puts "route_fix: [llength $routed_names] nets to route: [join [lrange $routed_names 0 49] {, }]"
 
-# Sign each wire by its data words
-# Returns a dict from net name to the number of words and a checksum of
-# words and opcodes, to count the nets whose wires the route changed.
-proc wire_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set words [$wire length]
-    set sum 0
-    for {set index 0} {$index < $words} {incr index} {
-      set sum [expr {($sum * 31 + [$wire getData $index] + 7 * [$wire getOpcode $index]) % 2147483647}]
-    }
-    dict set signatures [$net getName] [list $words $sum]
+# Read the rule that follows a path's opcode, if any
+proc path_rule {decoder} {
+  if {[$decoder peek] != $odb::dbWireDecoder_RULE} {
+    return ""
   }
-  return $signatures
+  $decoder next
+  return [[[$decoder getRule] getNonDefaultRule] getName]
 }
 
-# Route the picked nets on the routed block, in a child session
-# The child opens an incremental global route, takes the picked nets' wires
-# off, routes them globally and then in detail, on the routed block with every
-# other wire in place. The router checks every net against every other, but
-# it may also move wires of nets that were not picked. On run r34's routed
-# ECO its first pass stopped on a pin of an untouched net without an access
-# point (DRT-1231), as sign-off's closing guide (section asap7, at 20,000
-# cells and more) describes; the guide's remedy is followed: that net's wires
-# are taken off too and the route starts again, six tries at most.
-set try_limit 6
+# Read a wire's opcodes as text, with its centerline length
+# Patches are read from the wire's data words, since the decoder gives
+# their offsets to C++ only.
+proc wire_text {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set text {}
+  set length 0
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend text [list path [[$decoder getLayer] getName] [$decoder getWireType] \
+          [path_rule $decoder]]
+        set previous {}
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        lappend text [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] \
+          [$decoder getWireType] [path_rule $decoder]]
+        set previous {}
+      } \
+      $odb::dbWireDecoder_POINT {
+        set point [$decoder getPoint]
+        lappend text [list point [$decoder getJunctionId] {*}$point]
+        if {$previous ne ""} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+            + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous $point
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        set point [$decoder getPoint_ext]
+        lappend text [list point_ext [$decoder getJunctionId] {*}$point]
+        if {$previous ne ""} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) \
+            + abs([lindex $point 1] - [lindex $previous 1])}]
+        }
+        set previous [lrange $point 0 1]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        lappend text [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        lappend text [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set word 0} {$word < 4} {incr word} {
+          lappend offsets [$wire getData [expr {$index + $word}]]
+        }
+        lappend text [list rect {*}$offsets]
+      } \
+      default {
+        error "opcode $opcode"
+      }
+  }
+  return [list $text $length]
+}
+
+# Copy a wire into a net of this block
+# Layers, rules and vias are found by name. A via that only the scratch block
+# holds is copied into this one. Junctions are mapped to the new wire's own.
+proc copy_wire {source_wire net} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions [dict create]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $source_wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION {
+        set layer [$tech findLayer [[$decoder getLayer] getName]]
+        set type [$decoder getWireType]
+        if {$opcode == $odb::dbWireDecoder_JUNCTION} {
+          set junction [dict get $junctions [$decoder getJunctionValue]]
+        }
+        set rule_name [path_rule $decoder]
+        set rule NULL
+        if {$rule_name ne ""} {
+          set ndr [$block findNonDefaultRule $rule_name]
+          if {$ndr eq "NULL"} {
+            error "no rule $rule_name"
+          }
+          set rule [$ndr getLayerRule $layer]
+        }
+        if {$opcode == $odb::dbWireDecoder_PATH} {
+          if {$rule eq "NULL"} {
+            $encoder newPath $layer $type
+          } else {
+            $encoder newPath $layer $type $rule
+          }
+        } else {
+          if {$rule eq "NULL"} {
+            $encoder newPath $junction $type
+          } else {
+            $encoder newPath $junction $type $rule
+          }
+        }
+      } \
+      $odb::dbWireDecoder_POINT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        set name [[$decoder getTechVia] getName]
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          error "no technology via $name"
+        }
+        dict set junctions [$decoder getJunctionId] [$encoder addTechVia $via]
+      } \
+      $odb::dbWireDecoder_VIA {
+        set source_via [$decoder getVia]
+        set via [$block findVia [$source_via getName]]
+        if {$via eq "NULL"} {
+          set via [odb::dbVia_copy $block $source_via]
+          puts "route_fix: via [$source_via getName] copied"
+        }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      } \
+      $odb::dbWireDecoder_RECT {
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set word 0} {$word < 4} {incr word} {
+          lappend offsets [$source_wire getData [expr {$index + $word}]]
+        }
+        $encoder addRect {*}$offsets
+      } \
+      default {
+        error "opcode $opcode, which the copy does not handle"
+      }
+  }
+  $encoder end
+  return $wire
+}
+
+# List the routed signal and clock nets on markers that are not routed yet
+proc marker_nets {markers routed_names} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach marker $markers {
+    puts "route_fix:   [dict get $marker type] on [dict get $marker layer] at [dict get $marker box]: [dict get $marker sources]"
+    foreach source [dict get $marker sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {$name ni $routed_names && $name ni $added} {
+        lappend added $name
+      }
+    }
+  }
+  return $added
+}
+
+# Route, splice and check, in rounds
+# The scratch session holds the other nets as special wiring, and the router
+# does not judge corner spacing against special wiring: on run r32 five of
+# the 16 nets it routed ended in Corner_Spacing markers against held nets,
+# which sign-off's routing check found and the scratch route's own count
+# did not. After each splice, the router's checker reads the spliced block,
+# where every net is a routed net again, around each routed net. A marker
+# between a routed net and another routed signal or clock net frees that net
+# too, and the round repeats, three rounds at most; markers left then are
+# reported and left to sign-off.
+set round_limit 3
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-for {set try 1} {1} {incr try} {
+for {set round 1} {1} {incr round} {
+  # Write the scratch copy and its net list
+  write_def $work_dir/scratch.def
   set handle [open $work_dir/nets.txt w]
   puts $handle [join $routed_names \n]
   close $handle
-  set route_log $build_dir/logs/5_5_route_fix_route_$try.log
-  set route_start [clock seconds]
+
+  # Route them in a second session
+  # The scratch session holds every other net as special wiring, which the
+  # router leaves as it is, since a plain detailed route of the routed block
+  # reroutes every net. It reads the block from DEF because, in sign-off's
+  # closing guide (section ECOs), the router crashed on held nets made from
+  # the .odb.
+  set scratch_log $build_dir/logs/5_5_route_fix_scratch_$round.log
+  set scratch_start [clock seconds]
   set failed [catch {exec env ROUTE_FIX_THREADS=$thread_count $openroad -no_init -exit -threads $thread_count \
-    $root/flow/mrf_engine/route_fix_route.tcl > $route_log 2>@1} message]
-  set route_seconds [expr {[clock seconds] - $route_start}]
-  puts [exec tail -5 $route_log]
-  if {!$failed} {
-    puts "route_fix: try $try, route done in $route_seconds s"
+    $root/flow/mrf_engine/route_fix_scratch.tcl > $scratch_log 2>@1} message]
+  set scratch_seconds [expr {[clock seconds] - $scratch_start}]
+  puts [exec tail -5 $scratch_log]
+  if {$failed} {
+    stage_fail "the scratch route failed after $scratch_seconds s, see $scratch_log"
+  }
+  puts "route_fix: round $round, scratch route done in $scratch_seconds s"
+
+  # Check the scratch route's markers
+  if {![file exists $build_dir/5_5_route_fix.violations]} {
+    stage_fail "the scratch route wrote no marker count"
+  }
+  set handle [open $build_dir/5_5_route_fix.violations]
+  set violations [string trim [read $handle]]
+  close $handle
+  if {[catch {route_markers $build_dir/5_5_route_drc.rpt} left]} {
+    stage_fail $left
+  }
+  if {![string is integer -strict $violations] || $violations != [llength $left]} {
+    stage_fail "the scratch route counts '$violations' markers, its report holds [llength $left]"
+  }
+  # Free the other nets on the scratch route's own markers
+  # A marker there lies between a routed net and a held one, which the
+  # scratch route cannot move, so the held net is routed too in the next round.
+  # In the last round, or with no net left to free (a marker against a cell's
+  # own shapes), the route is spliced with its markers, which the router's
+  # checker then counts and sign-off's routing check judges, as it judges the
+  # detailed route's.
+  set last_round [expr {$round >= $round_limit}]
+  if {$violations > 0} {
+    set added [marker_nets $left $routed_names]
+    if {[llength $added] > 0 && !$last_round} {
+      lappend routed_names {*}$added
+      puts "route_fix: round $round, $violations markers in the scratch route free [llength $added] more nets: [join $added {, }]"
+      continue
+    }
+    puts "flow: WARNING: $violations markers left after the scratch route of round $round, spliced with them"
+    set last_round 1
+  }
+
+  # Note every wire before the splice
+  write_def $work_dir/before_$round.def
+
+  # Splice the new wires in place of the old
+  set scratch_db [odb::dbDatabase_create]
+  odb::read_db $scratch_db $work_dir/routed.odb
+  set scratch_block [[$scratch_db getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $routed_names {
+    set net [$block findNet $name]
+    set scratch_wire [[$scratch_block findNet $name] getWire]
+    set old_length 0
+    if {[$net getWire] ne "NULL"} {
+      lassign [wire_text [$net getWire]] old_text old_length
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[catch {copy_wire $scratch_wire $net} message]} {
+      stage_fail "copying the wire of $name: $message"
+    }
+    lassign [wire_text $scratch_wire] scratch_text new_length
+    lassign [wire_text [$net getWire]] copy_text
+    if {$copy_text ne $scratch_text} {
+      stage_fail "the copied wire of $name differs from the scratch route's"
+    }
+    puts [format "route_fix: %s %.3f um before, %.3f um after, %d opcodes" $name [expr {double($old_length) / $dbu}] \
+      [expr {double($new_length) / $dbu}] [llength $copy_text]]
+  }
+  stage_mark "spliced, round $round"
+
+  # Check that only the routed nets changed
+  write_def $work_dir/after_$round.def
+  if {[catch {changed_def_nets $work_dir/before_$round.def $work_dir/after_$round.def} changed]} {
+    stage_fail $changed
+  }
+  set others {}
+  foreach name $changed {
+    if {$name ni $routed_names} {
+      lappend others $name
+    }
+  }
+  if {[llength $others] > 0} {
+    stage_fail "[llength $others] other nets changed: [join [lrange $others 0 9] {, }]"
+  }
+  puts "route_fix: [llength $changed] nets changed, all of them routed again; every other net is as it was"
+
+  # Read the router's checker around each routed net
+  # Each box is the net's wire, from its points, 1 um wider on every side.
+  set found {}
+  set index 0
+  foreach name $routed_names {
+    set points {}
+    foreach item [lindex [wire_text [[$block findNet $name] getWire]] 0] {
+      if {[lindex $item 0] in {point point_ext}} {
+        lappend points [lrange $item 2 3]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set margin $dbu
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    incr index
+    set report $work_dir/check_${round}_$index.rpt
+    drt::check_drc -box $box -output_file $report -marker_name route_fix_${round}_$index
+    if {[catch {route_markers $report} checked]} {
+      stage_fail $checked
+    }
+    foreach marker $checked {
+      if {"net:$name" in [dict get $marker sources] && $marker ni $found} {
+        lappend found $marker
+      }
+    }
+  }
+  puts "route_fix: round $round, [llength $found] markers on the routed nets by the router's checker"
+  set added [marker_nets $found $routed_names]
+  if {[llength $found] == 0} {
     break
   }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-    stage_fail "the route failed after $route_seconds s, see $route_log"
+  if {[llength $added] == 0 || $last_round} {
+    puts "flow: WARNING: [llength $found] markers left on the routed nets after round $round"
+    break
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    stage_fail "the router names pin $inst_name/$pin_name, which 5_4_route_eco.odb does not hold"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  if {$net eq "NULL" || [$net getName] in $routed_names} {
-    stage_fail "pin $inst_name/$pin_name has no access point, and its net has no wires to take off"
-  }
-  if {$try >= $try_limit} {
-    stage_fail "pin $inst_name/$pin_name has no access point after $try tries"
-  }
-  lappend routed_names [$net getName]
-  puts "route_fix: try $try stopped after $route_seconds s on pin $inst_name/$pin_name without an access\
-    point; its net [$net getName] is routed too"
+  lappend routed_names {*}$added
+  puts "route_fix: round $round frees [llength $added] more nets: [join $added {, }]"
 }
 
-# Check the routed block
-# Every picked net must have wires again. The router's markers are counted as
-# the detailed route's are, and left to sign-off's routing check.
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $work_dir/routed.odb
-set routed_block [[$routed_db getChip] getBlock]
-foreach name $routed_names {
-  set net [$routed_block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    stage_fail "net $name has no wires after the route"
-  }
-}
-if {![file exists $build_dir/5_5_route_fix.violations]} {
-  stage_fail "the route wrote no marker count"
-}
-set handle [open $build_dir/5_5_route_fix.violations]
-set violations [string trim [read $handle]]
+# Count the markers that the router's checker found in the last round
+set handle [open $build_dir/5_5_route_fix.violations w]
+puts $handle [llength $found]
 close $handle
-if {[catch {route_markers $build_dir/5_5_route_drc.rpt} left]} {
-  stage_fail $left
-}
-if {![string is integer -strict $violations] || $violations != [llength $left]} {
-  stage_fail "the route counts '$violations' markers, its report holds [llength $left]"
-}
-foreach marker $left {
-  puts "route_fix:   [dict get $marker type] on [dict get $marker layer] at [dict get $marker box]: [dict get $marker sources]"
-}
-
-# Count the nets whose wires changed
-set before [wire_signatures $block]
-set after [wire_signatures $routed_block]
-set changed {}
-dict for {name signature} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
-    lappend changed $name
-  }
-}
-set others {}
-foreach name $changed {
-  if {$name ni $routed_names} {
-    lappend others $name
-  }
-}
-puts "route_fix: [llength $routed_names] nets routed, [llength $changed] nets with changed wires,\
-  [llength $others] of them not picked: [join [lrange $others 0 19] {, }]"
-if {$violations > 0} {
-  puts "flow: WARNING: $violations routing violations remain after the route fix, see 5_5_route_drc.rpt"
-}
-file copy -force $work_dir/routed.odb $build_dir/5_5_route_fix.odb
+write_db $build_dir/5_5_route_fix.odb

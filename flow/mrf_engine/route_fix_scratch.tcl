@@ -1,5 +1,4 @@
 # mrf_engine scratch route of marker nets
-# Retired: outside the build. It runs at commit 4b245db, where it is flow/mrf_engine/route_fix_scratch.tcl.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/stage.tcl

@@ -126,26 +126,27 @@ the extracted layout, read with the SDC after the parasitics (`make route-repair
 database (`make route-eco`: clones of any datapath register left above 32 sinks, hold buffers before the
 endpoints that the swaps left under 2 ps at FF, and a buffer for the far loads of any net left over the slew
 limit, placed in filler space and left unrouted), a route of the ECO's nets and of the nets left on the router's
-markers on the routed block (`make route-fix`, see below), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
+markers with every other wire held (`make route-fix`, see below), and the final database, DEF, netlist, SDC and SPEF (`make final`) with the GDS. `make views` writes the hand-off timing models at SS, TT and FF, each in an OpenROAD session of its own,
 and the abstract LEF into `build/mrf_engine/views/`. `make handoff` collects them with the GDS, the netlist, the SPEF,
 the SDC of both modes and a timing summary into `build/mrf_engine/handoff/`, as described in
 [doc/integration.rst](doc/integration.rst). A stage is rebuilt when the content of its inputs changes.
 Link `build/` to a folder of its own first if the checkout should stay small.
 
-The detailed route can end with a few markers that its own passes do not clear. `make route-fix` takes the wires
-off the nets named on the markers of `5_2_route_drc.rpt`, opens an incremental global route with the ECO's nets
-(which the routed ECO left without wires), and routes them again globally and in detail on the routed block, in
-an OpenROAD session of its own (`flow/mrf_engine/route_fix_route.tcl`). A net without wires, such as one that
-holds only an SRAM output pin, is left as it is. The router checks the new wires against every other net, and
-may move wires of nets that were not picked; the stage counts those. When the router stops on a pin without an
-access point (DRT-1231), that pin's net loses its wires too and the route starts again, six tries at most. With
-no marker and no ECO net, the database is written unchanged. The stage fails when the route fails otherwise,
-leaves a picked net without wires, or writes a marker report that cannot be read; markers left after the route
-are counted beside `5_5_route_fix.odb`, and sign-off's routing check judges them. Its work files stay in
-`build/mrf_engine/route_fix/`. The former form of the stage, which routed the nets in a scratch session from a
-DEF copy with every other net held as special wiring and copied the new wires back, is kept in `flow/retired/`
-outside the build; it runs at commit `4b245db`, where it is `flow/mrf_engine/route_fix.tcl` with
-`route_fix_scratch.tcl`.
+The detailed route can end with a few markers that its own passes do not clear, and a plain detailed route of the
+routed block reroutes every net. `make route-fix` therefore routes only the nets that the routed ECO left
+without wires and the nets named on the markers of `5_2_route_drc.rpt`. A
+net without wires, such as one that holds only an SRAM output pin, is held with the rest. The nets are routed in
+a second OpenROAD session on a DEF copy of the block, in which every other net is turned into special wiring of
+the same shapes, so the router keeps it as it keeps the power grid. Their new wires are then copied into
+`5_5_route_fix.odb`, which the final stage reads. The router does not judge corner spacing against special
+wiring, so the router's checker (`drt::check_drc`) then reads the spliced block around each routed net, and a
+marker's other net is freed and routed too, in up to three rounds. The scratch route's own markers free their held
+nets for the next round in the same way. Markers left after the third round, or against a cell's own shapes,
+which no round can free, stay in the spliced block: the router's checker counts them beside `5_5_route_fix.odb`,
+and sign-off's routing check judges them, as it judges the detailed route's. With no marker and no ECO net, the
+database is written unchanged. The stage fails when the scratch session crashes or leaves a net unrouted, when a
+report line cannot be read, and when any other net's DEF record differs after the copy. Its work files stay in
+`build/mrf_engine/route_fix/`.
 
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
 checks: on the routed block the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
