@@ -293,6 +293,9 @@ proc marker_nets {markers routed_names} {
 # too, and the round repeats, three rounds at most; markers left then are
 # reported and left to sign-off.
 set round_limit 3
+set eco_only 0
+set spliced 0
+set kept_markers {}
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 for {set round 1} {1} {incr round} {
   # Write the scratch copy and its net list
@@ -332,18 +335,35 @@ for {set round 1} {1} {incr round} {
     stage_fail "the scratch route counts '$violations' markers, its report holds [llength $left]"
   }
   # Free the other nets on the scratch route's own markers
-  # A marker there lies between a routed net and a held one, which the
-  # scratch route cannot move, so the held net is routed too in the next round.
-  # In the last round, or with no net left to free (a marker against a cell's
-  # own shapes), the route is spliced with its markers, which the router's
-  # checker then counts and sign-off's routing check judges, as it judges the
-  # detailed route's.
+  # A marker there lies between a routed net and a held one, which the scratch
+  # route cannot move, so the held net is routed too in the next round. In the
+  # last round, or with no net left to free (a marker against a cell's own
+  # shapes), the marker nets keep the detailed route's wires and markers, and
+  # a last round routes only the routed ECO's nets, unless an earlier round
+  # was spliced already. Run r34's third round left 8 markers, two of them
+  # shorts (one to VDD), where the detailed route had left 17 spacing markers
+  # and no short. Markers of that last round are spliced with it; the router's
+  # checker then counts them, and sign-off's routing check judges them with
+  # the detailed route's.
   set last_round [expr {$round >= $round_limit}]
   if {$violations > 0} {
     set added [marker_nets $left $routed_names]
     if {[llength $added] > 0 && !$last_round} {
       lappend routed_names {*}$added
       puts "route_fix: round $round, $violations markers in the scratch route free [llength $added] more nets: [join $added {, }]"
+      continue
+    }
+    if {!$eco_only && !$spliced} {
+      set eco_only 1
+      set kept_markers $markers
+      set routed_names $eco_names
+      puts "flow: WARNING: round $round leaves $violations markers in the scratch route; the marker nets keep the\
+        detailed route's wires and its [llength $markers] markers, and the last round routes the\
+        [llength $eco_names] nets of the routed ECO only"
+      if {[llength $routed_names] == 0} {
+        set found {}
+        break
+      }
       continue
     }
     puts "flow: WARNING: $violations markers left after the scratch route of round $round, spliced with them"
@@ -378,6 +398,7 @@ for {set round 1} {1} {incr round} {
       [expr {double($new_length) / $dbu}] [llength $copy_text]]
   }
   stage_mark "spliced, round $round"
+  set spliced 1
 
   # Check that only the routed nets changed
   write_def $work_dir/after_$round.def
@@ -439,8 +460,14 @@ for {set round 1} {1} {incr round} {
   puts "route_fix: round $round frees [llength $added] more nets: [join $added {, }]"
 }
 
-# Count the markers that the router's checker found in the last round
+# Count the markers that the router's checker found in the last round, and
+# the detailed route's markers that were kept
+set violations [expr {[llength $found] + [llength $kept_markers]}]
 set handle [open $build_dir/5_5_route_fix.violations w]
-puts $handle [llength $found]
+puts $handle $violations
 close $handle
+if {$violations > 0} {
+  puts "flow: WARNING: $violations routing violations remain after the route fix ([llength $found] found by the\
+    checker, [llength $kept_markers] kept from the detailed route)"
+}
 write_db $build_dir/5_5_route_fix.odb

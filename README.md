@@ -141,9 +141,10 @@ the same shapes, so the router keeps it as it keeps the power grid. Their new wi
 `5_5_route_fix.odb`, which the final stage reads. The router does not judge corner spacing against special
 wiring, so the router's checker (`drt::check_drc`) then reads the spliced block around each routed net, and a
 marker's other net is freed and routed too, in up to three rounds. The scratch route's own markers free their held
-nets for the next round in the same way. Markers left after the third round, or against a cell's own shapes,
-which no round can free, stay in the spliced block: the router's checker counts them beside `5_5_route_fix.odb`,
-and sign-off's routing check judges them, as it judges the detailed route's. With no marker and no ECO net, the
+nets for the next round in the same way. When the scratch route still leaves markers in the third round, or
+only markers against a cell's own shapes, which no round can free, the marker nets keep the detailed route's
+wires and markers, and a last round routes only the routed ECO's nets. Markers left then stay: the count beside
+`5_5_route_fix.odb` holds them with the kept ones, and sign-off's routing check judges them. With no marker and no ECO net, the
 database is written unchanged. The stage fails when the scratch session crashes or leaves a net unrouted, when a
 report line cannot be read, and when any other net's DEF record differs after the copy. Its work files stay in
 `build/mrf_engine/route_fix/`.
