@@ -75,3 +75,6 @@ r34_clock_tree,4ec1403,clock tree,2.0,0.0,11.1,,,12793,86207,make signoff SIGNOF
 r34_route_global,4ec1403,global route,0.1,0.0,12.0,0,,,143735,731 s; M2 53.4% M3 47.1% M4 30.3% M5 24.0% M6 21.4% M7 10.2%; cells include fillers,
 r34_route_detail,4ec1403,detailed route,,,,,17,,,33852 5213 4023 104 31 19 17 violations on 14 threads; 11147 s; peak 35.8 GB; none at a supply stack (runs/r34_grid_two.rst),
 r34_route_fix,f8101d1,route fix,,,,,,,,routed repair 402 s (longest path 879.9 ps; 71 slew pins to the ECO); routed ECO 86 s (2 nets split; 19 of 95 scan-enable loads moved); route fix FAILED after three rounds with 8 scratch-route markers in stub writer bank 1 and at detailed-route markers; no sign-off (runs/r34_grid_two.rst),
+r35_route_fix_trial,3a71de0,route fix,,,,,,,,detailed route on the routed block in a child session on run r34's routed ECO: try 1 stopped on DRT-1231 (net12743's SE pin) after 828 s; try 2 reached 23912 markers at 90% of its first pass after 28 min and was stopped; not adopted (runs/r35_route_fix.rst),
+r35_route_fix,813c706,route fix,,,,,31,,,make signoff SIGNOFF_ARGS=--record in the run clone reusing run r34 up to the detailed route; scratch rounds 21 26 8 markers; marker nets keep the detailed route's wires; ECO-only round 4 with 14 checker markers; 3544 s (runs/r35_route_fix.rst),
+r35_final,813c706,final and sign-off,19.1,,2.8,,,12825,,SIGNOFF FAIL (22 passed; failed: ir lvs electrical only on their stale pending rows; open: routing 11 markers; drc 20 M8.L.1 and 1 M8.S.5 at the top edge and 3 at routing markers; rtl); ir VDD 1.88% VSS 1.18%; power 61.42 mW; stage report misses 3.4 ps (runs/r35_route_fix.rst),
