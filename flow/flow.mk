@@ -143,7 +143,8 @@ $(FLOW_OUT)/5_5_route_fix.odb: $(FLOW_OUT)/5_5_route_fix.stamp
 
 # Final database, DEF, netlist, SDC and SPEF
 $(FLOW_OUT)/6_final.stamp: $(FLOW_OUT)/5_5_route_fix.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl scripts/routed_timing.tcl $(FLOW_OUT)/5_5_route_fix.odb
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/power_edge.tcl scripts/routed_timing.tcl \
+	  $(FLOW_OUT)/5_5_route_fix.odb
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/6_final.stamp
 	$(call flow_run,6_final,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/final.tcl)
 

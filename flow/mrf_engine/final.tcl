@@ -10,6 +10,10 @@ set ::clock_tree_built 1
 load_routed_db 5_5_route_fix.odb
 global_connect
 
+# Lay the M8 strap over the top rail, clipped by pdngen, at the mesh's width
+source [file join [file dirname [info script]] power_edge.tcl]
+widen_edge_straps 0.2
+
 # Check the cloning rule on the routed netlist
 source $root/scripts/clone_registers.tcl
 set above [clone_datapath_above $build_dir/6_final_fanout.tsv $clone_fanout_limit $reset_port]
