@@ -54,7 +54,7 @@ test or run that covers the fix. A run that has not been made yet is marked as o
      - Each bump is modelled by the points under its 16 um pad on the M9 straps, with a bump of each rail over
        the stub-bank wall and over the coefficient column.
      - the bump map of the sign-off configuration, written from the floorplan by ``make power-sources`` and
-       described in the plan's section on the power grid, and sign-off IR drop on the routed block of run r35
+       described in the plan's section on the power grid, and sign-off IR drop on the routed block of run r36
        (check ``ir``), with the supply grid on M8 and M9: VDD 1.88% and VSS 1.18% against 3%, fed at the 150
        bump points of each rail (run r33, the first grid on M8 and M9: VDD 3.52% and VSS 3.32%)
    * - R6

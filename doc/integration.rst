@@ -404,9 +404,9 @@ Power
 -----
 
 The supply is one VDD and VSS pair. M1 and M2 followpin rails rise by via stacks to vertical M9 straps of 1.6 um,
-one of each net every 5.4 um. Every rail has an M8 strap of its own net above it (0.2 um wide), and the M8 straps
-join the M9 straps across the block and over the SRAMs, whose M4 supply pins rise to them. No supply strap lies
-below M8.
+one of each net every 5.4 um. Every rail but the bottom one has an M8 strap of its own net above it (0.2 um
+wide; the top one reaches 0.1 um beyond the core, inside the outline), and the M8 straps join the M9 straps
+across the block and over the SRAMs, whose M4 supply pins rise to them. No supply strap lies below M8.
 
 The drop analysis assumes bumps directly over the block, each rail on a 50 um pitch in both
 directions, with a 16 um pad. Each bump feeds the mesh at points 3 um apart on every M9 strap of its rail under
@@ -427,11 +427,11 @@ with it, because the drop figures hold only for these positions.
      - 33.78, 83.78, 133.78
 
 The column at x = 48.35 um lies over the stub banks and the one at 98.35 um over the coefficient tables. The
-specification gives the block 3% of the supply on each rail, from the bumps to the cells, and run r35 uses 1.88%
+specification gives the block 3% of the supply on each rail, from the bumps to the cells, and run r36 uses 1.88%
 of it on VDD and 1.18% on VSS. The drops of the levels add. The drop ahead of the bumps, in the package and in
 the chip's own distribution, is not part of the block's share and must fit in the chip's budget together with it.
 
-.. list-table:: Static drop and power at TT (0.7 V), sign-off ``ir`` and ``power`` of run r35; the power by part is run r22's
+.. list-table:: Static drop and power at TT (0.7 V), sign-off ``ir`` and ``power`` of run r36
    :header-rows: 1
 
    * - Figure
@@ -442,15 +442,15 @@ the chip's own distribution, is not part of the block's share and must fit in th
      - 1.18% (8.3 mV), worst at the field table's SRAM (x = 72.4 um, y = 130.3 um)
    * - total power at sustained traffic
      - 61.4 mW (run r22: 60.0 mW)
-   * - clock tree (run r22)
-     - 12.0 mW
-   * - registers (run r22)
-     - 14.2 mW
-   * - SRAM macros (run r22)
+   * - clock tree
+     - 13.2 mW (run r22: 12.0 mW)
+   * - registers
+     - 14.4 mW (run r22: 14.2 mW)
+   * - SRAM macros
      - 15.3 mW, of which 13.5 mW is the assumed 1.5 mW for each of the nine
-   * - other logic (run r22)
+   * - other logic
      - 18.4 mW
-   * - leakage, included above (run r22)
+   * - leakage, included above
      - 1.4 mW
 
 Power is measured over the testbench's workload run, one candidate every two cycles, from the first candidate

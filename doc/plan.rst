@@ -702,9 +702,12 @@ ends at a macro is fed from one side only. Run r15 had stacked each rail to M9 t
 and those stacks blocked 30% of the M3 tracks, gave 6,127 shorts on M3 after detailed routing and broke the
 deck's M7 width and V8 rules.
 
-Every rail has an M8 strap of its own net above it, 0.2 um wide and centred on it, so the M8 straps alternate
-VDD and VSS every 0.27 um with 0.07 um between them. A rail's stack therefore meets only a strap of its own net
-on M8, and no strap reaches the 0.5 um width from which the deck asks 0.5 um of spacing. The straps run over the
+Every rail but the bottom one has an M8 strap of its own net above it, 0.2 um wide and centred on it, so the M8
+straps alternate VDD and VSS every 0.27 um with 0.07 um between them. A rail's stack therefore meets only a strap
+of its own net on M8, and no strap reaches the 0.5 um width from which the deck asks 0.5 um of spacing. The strap
+over the top rail reaches 0.1 um beyond the core, inside the outline, because a strap cut at the core's edge
+(0.109 um) would leave the stacks' pads standing out of it and ask 0.08 um of spacing; the bottom rail's stacks
+rise to the M9 straps with pads of their own. The straps run over the
 SRAMs too, and carry the current sideways between the M9 straps, because the bumps feed only the M9 straps under
 their pads. Where an M8 strap crosses an M9 strap of its net, two V8 cuts in one row join them. At a rail's stack
 these are the stack's own cuts, and the grid script leaves out any second via whose cuts overlap or crowd them.
