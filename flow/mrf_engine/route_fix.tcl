@@ -3,11 +3,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/stage.tcl
 source $root/scripts/route_fix_checks.tcl
+source $root/flow/mrf_engine/route_fix_patch.tcl
 
 # Route the scratch copy on 14 threads
 # Its router still sweeps the whole block in its first pass: on run r32 that
 # pass took 35 minutes of processor time for 23 nets. The stage runs alone.
 set thread_count 14
+# A corner patch overlaps the other net's shape by this much along the track
+set patch_overlap 0.01
 stage_begin 5_5_route_fix
 set work_dir $build_dir/route_fix
 file delete -force $work_dir $build_dir/5_5_route_fix.violations $build_dir/5_5_route_drc.rpt
@@ -65,11 +68,76 @@ if {[llength $markers] == 0 && [llength $eco_names] == 0} {
   exit
 }
 
+# Tell a marker of a net's own wider spacing only
+# A clock net's rule asks twice the layer's spacing. The router marks each
+# place where it is not kept, though the LEF's spacing is: against the shapes
+# of a cell whose pin the net reaches, which no route can leave (run r34's
+# detailed route left 13 such markers at flop pins, and each scratch round
+# left them again), and against a wire whose distance, the marker's smaller
+# side, is at least the layer's spacing. Sign-off's routing check holds such
+# nets to the LEF's spacing and found none of run r34's. These markers free no
+# net and are kept.
+proc rule_only_marker {marker} {
+  if {[dict get $marker type] ne "Metal Spacing"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set insts 0
+  set ruled 0
+  foreach source [dict get $marker sources] {
+    if {[string match inst:* $source]} {
+      incr insts
+    } elseif {[string match net:* $source]} {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        incr ruled
+      }
+    } else {
+      return 0
+    }
+  }
+  if {$ruled == 0} {
+    return 0
+  }
+  if {$insts == 1 && [llength [dict get $marker sources]] == 2} {
+    return 1
+  }
+  if {$insts > 0} {
+    return 0
+  }
+  set layer [[$block getDataBase] getTech]
+  set layer [$layer findLayer [dict get $marker layer]]
+  if {$layer eq "NULL"} {
+    return 0
+  }
+  lassign [dict get $marker box] x1 y1 x2 y2
+  set distance [expr {round(min(abs($x2 - $x1), abs($y2 - $y1)) * [$block getDbUnitsPerMicron])}]
+  return [expr {$distance >= [$layer getSpacing]}]
+}
+
+# Split markers into those of a net's wider spacing only and the others
+proc split_markers {markers} {
+  set rule {}
+  set other {}
+  foreach marker $markers {
+    if {[rule_only_marker $marker]} {
+      lappend rule $marker
+    } else {
+      lappend other $marker
+    }
+  }
+  return [list $rule $other]
+}
+
 # Pick the nets to route again
 # A net without wires, such as one that holds only a macro pin, is held as
-# it is. Every marker needs at least one routed net of its own.
+# it is. Every marker needs at least one routed net of its own, but for a
+# marker of a net's wider spacing only, which is kept.
+lassign [split_markers $markers] rule_markers free_markers
+puts "route_fix: [llength $rule_markers] markers of a net's wider spacing only are kept,\
+  [llength $free_markers] free their nets"
 set routed_names $eco_names
-foreach marker $markers {
+foreach marker $free_markers {
   set picked 0
   foreach source [dict get $marker sources] {
     if {![string match net:* $source]} {
@@ -282,20 +350,87 @@ proc marker_nets {markers routed_names} {
   return $added
 }
 
+# Read the router's checker around nets
+# Each box is the net's wire, from its points, 1 um wider on every side. The
+# checker runs in a session of its own on a copy of the block: in this
+# session it keeps the block as it first read it, so that it reported the
+# markers of a patch's net again after the patch had mended them.
+# Returns the markers that name one of the nets.
+proc check_nets {names tag} {
+  global work_dir root thread_count
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  set index 0
+  set jobs {}
+  foreach name $names {
+    set points {}
+    foreach item [lindex [wire_text [[$block findNet $name] getWire]] 0] {
+      if {[lindex $item 0] in {point point_ext}} {
+        lappend points [lrange $item 2 3]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set margin $dbu
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    incr index
+    lappend jobs [list $name $work_dir/check_${tag}_$index.rpt $box]
+  }
+  if {[llength $jobs] == 0} {
+    return {}
+  }
+  set handle [open $work_dir/check_$tag.txt w]
+  foreach job $jobs {
+    lassign $job name report box
+    file delete $report
+    puts $handle [list $report {*}$box]
+  }
+  close $handle
+  write_db $work_dir/check.odb
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set log $work_dir/check_$tag.log
+  if {[catch {exec env ROUTE_FIX_CHECKS=$work_dir/check_$tag.txt $openroad -no_init -exit -threads $thread_count \
+      $root/flow/mrf_engine/route_fix_check.tcl > $log 2>@1} message]} {
+    stage_fail "the checker session failed, see $log"
+  }
+  foreach job $jobs {
+    lassign $job name report
+    if {![file exists $report]} {
+      stage_fail "the checker session wrote no $report, see $log"
+    }
+    if {[catch {route_markers $report} checked]} {
+      stage_fail $checked
+    }
+    foreach marker $checked {
+      if {"net:$name" in [dict get $marker sources] && $marker ni $found} {
+        lappend found $marker
+      }
+    }
+  }
+  return $found
+}
+
 # Route, splice and check, in rounds
 # The scratch session holds the other nets as special wiring, and the router
 # does not judge corner spacing against special wiring: on run r32 five of
 # the 16 nets it routed ended in Corner_Spacing markers against held nets,
 # which sign-off's routing check found and the scratch route's own count
 # did not. After each splice, the router's checker reads the spliced block,
-# where every net is a routed net again, around each routed net. A marker
-# between a routed net and another routed signal or clock net frees that net
-# too, and the round repeats, three rounds at most; markers left then are
-# reported and left to sign-off.
+# where every net is a routed net again, around each routed net, in a
+# session of its own. A corner spacing marker between a routed net and
+# another net is mended by a patch (route_fix_patch.tcl), and the checker
+# reads the block again. A marker left between a routed net and another
+# routed signal or clock net frees that net too, and the round repeats,
+# three rounds at most; markers left then are reported and left to sign-off.
 set round_limit 3
 set eco_only 0
 set spliced 0
-set kept_markers {}
+set kept_markers $rule_markers
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 for {set round 1} {1} {incr round} {
   # Write the scratch copy and its net list
@@ -346,8 +481,14 @@ for {set round 1} {1} {incr round} {
   # checker then counts them, and sign-off's routing check judges them with
   # the detailed route's.
   set last_round [expr {$round >= $round_limit}]
-  if {$violations > 0} {
-    set added [marker_nets $left $routed_names]
+  lassign [split_markers $left] left_rule left_other
+  if {[llength $left_rule] > 0} {
+    puts "route_fix: round $round, [llength $left_rule] of the scratch route's markers are of a net's wider spacing\
+      only and are kept"
+  }
+  if {[llength $left_other] > 0} {
+    set violations [llength $left_other]
+    set added [marker_nets $left_other $routed_names]
     if {[llength $added] > 0 && !$last_round} {
       lappend routed_names {*}$added
       puts "route_fix: round $round, $violations markers in the scratch route free [llength $added] more nets: [join $added {, }]"
@@ -416,44 +557,24 @@ for {set round 1} {1} {incr round} {
   }
   puts "route_fix: [llength $changed] nets changed, all of them routed again; every other net is as it was"
 
-  # Read the router's checker around each routed net
-  # Each box is the net's wire, from its points, 1 um wider on every side.
-  set found {}
-  set index 0
-  foreach name $routed_names {
-    set points {}
-    foreach item [lindex [wire_text [[$block findNet $name] getWire]] 0] {
-      if {[lindex $item 0] in {point point_ext}} {
-        lappend points [lrange $item 2 3]
-      }
-    }
-    if {[llength $points] == 0} {
-      continue
-    }
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set margin $dbu
-    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-    incr index
-    set report $work_dir/check_${round}_$index.rpt
-    drt::check_drc -box $box -output_file $report -marker_name route_fix_${round}_$index
-    if {[catch {route_markers $report} checked]} {
-      stage_fail $checked
-    }
-    foreach marker $checked {
-      if {"net:$name" in [dict get $marker sources] && $marker ni $found} {
-        lappend found $marker
-      }
-    }
+  # Read the router's checker around each net of the round, and patch the
+  # corner spacing markers
+  set found [check_nets $routed_names $round]
+  set patched [patch_corners $found $routed_names $patch_overlap]
+  if {[llength $patched] > 0} {
+    stage_mark "[llength $patched] corner patches, round $round"
+    set found [check_nets $routed_names ${round}_patched]
+    puts "route_fix: round $round, [llength $patched] corner spacing markers patched"
   }
-  puts "route_fix: round $round, [llength $found] markers on the routed nets by the router's checker"
-  set added [marker_nets $found $routed_names]
-  if {[llength $found] == 0} {
+  lassign [split_markers $found] found_rule found_other
+  puts "route_fix: round $round, [llength $found] markers on the routed nets by the router's checker,\
+    [llength $found_rule] of them of a net's wider spacing only"
+  set added [marker_nets $found_other $routed_names]
+  if {[llength $found_other] == 0} {
     break
   }
   if {[llength $added] == 0 || $last_round} {
-    puts "flow: WARNING: [llength $found] markers left on the routed nets after round $round"
+    puts "flow: WARNING: [llength $found_other] markers left on the routed nets after round $round"
     break
   }
   lappend routed_names {*}$added
@@ -461,7 +582,21 @@ for {set round 1} {1} {incr round} {
 }
 
 # Count the markers that the router's checker found in the last round, and
-# the detailed route's markers that were kept
+# the detailed route's markers that were kept, but for those of nets routed
+# again
+set kept {}
+foreach marker $kept_markers {
+  set rerouted 0
+  foreach source [dict get $marker sources] {
+    if {[string match net:* $source] && [string range $source 4 end] in $routed_names} {
+      set rerouted 1
+    }
+  }
+  if {!$rerouted} {
+    lappend kept $marker
+  }
+}
+set kept_markers $kept
 set violations [expr {[llength $found] + [llength $kept_markers]}]
 set handle [open $build_dir/5_5_route_fix.violations w]
 puts $handle $violations
