@@ -136,20 +136,27 @@ Link `build/` to a folder of its own first if the checkout should stay small.
 
 The detailed route can end with a few markers that its own passes do not clear, and a plain detailed route of the
 routed block reroutes every net. `make route-fix` therefore routes only the nets that the routed ECO left
-without wires and the nets named on the markers of `5_2_route_drc.rpt`. A
-net without wires, such as one that holds only an SRAM output pin, is held with the rest. The nets are routed in
-a second OpenROAD session on a DEF copy of the block, in which every other net is turned into special wiring of
-the same shapes, so the router keeps it as it keeps the power grid. Their new wires are then copied into
-`5_5_route_fix.odb`, which the final stage reads. The router does not judge corner spacing against special
-wiring, so the router's checker (`drt::check_drc`) then reads the spliced block around each routed net, and a
-marker's other net is freed and routed too, in up to three rounds. The scratch route's own markers free their held
-nets for the next round in the same way. When the scratch route still leaves markers in the third round, or
-only markers against a cell's own shapes, which no round can free, the marker nets keep the detailed route's
-wires and markers, and a last round routes only the routed ECO's nets. Markers left then stay: the count beside
-`5_5_route_fix.odb` holds them with the kept ones, and sign-off's routing check judges them. With no marker and no ECO net, the
-database is written unchanged. The stage fails when the scratch session crashes or leaves a net unrouted, when a
-report line cannot be read, and when any other net's DEF record differs after the copy. Its work files stay in
-`build/mrf_engine/route_fix/`.
+without wires and the nets named on the markers of `5_2_route_drc.rpt`, but for the markers of a net's wider
+spacing only: a clock net's rule asks twice the layer's spacing, which its wire cannot keep from the shapes of a
+flop whose pin it reaches, and a marker between wires whose gap is at least the LEF's spacing breaks that rule
+only. Those markers are kept, and sign-off's routing check, which holds such nets to the LEF's spacing, judges
+them. A net without wires, such as one that holds only an SRAM output pin, is held with the rest. The nets are
+routed in a second OpenROAD session on a DEF copy of the block, in which every other net is turned into special
+wiring of the same shapes, so the router keeps it as it keeps the power grid. Their new wires are then copied
+into `5_5_route_fix.odb`, which the final stage reads. The router does not judge corner spacing against special
+wiring, so the router's checker (`drt::check_drc`) then reads the spliced block around each routed net, in a
+session of its own, since in the stage's own session it keeps the block as it first read it. Where a routed
+net's shape ends on one track next to the end of another net's shape on the next track, with no parallel run,
+a patch lengthens the routed net's shape 10 nm past the other one (`flow/mrf_engine/route_fix_patch.tcl`), so
+that the layer's spacing, which the gap meets, applies instead of the corner spacing, and the checker reads the
+block again. A marker left frees its other net, which is routed too, in up to three rounds. The scratch route's
+own markers free their held nets for the next round in the same way. When the scratch route still leaves
+markers in the third round, or only markers against a cell's own shapes, which no round can free, the marker
+nets keep the detailed route's wires and markers, and a last round routes only the routed ECO's nets. Markers
+left then stay: the count beside `5_5_route_fix.odb` holds them with the kept ones, and sign-off's routing check
+judges them. With no marker and no ECO net, the database is written unchanged. The stage fails when the scratch
+session crashes or leaves a net unrouted, when the checker's session fails or writes no report, when a report
+line cannot be read, and when any other net's DEF record differs after the copy. Its work files stay in `build/mrf_engine/route_fix/`.
 
 `make signoff` builds the GDS and the views, runs `signoff run` in full into `build/signoff/full`, and then the project's own
 checks: on the routed block the stage-balance report from routed timing, the clock tree report at SS, TT and FF,
