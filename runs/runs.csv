@@ -79,3 +79,5 @@ r35_route_fix_trial,3a71de0,route fix,,,,,,,,detailed route on the routed block 
 r35_route_fix,813c706,route fix,,,,,31,,,make signoff SIGNOFF_ARGS=--record in the run clone reusing run r34 up to the detailed route; scratch rounds 21 26 8 markers; marker nets keep the detailed route's wires; ECO-only round 4 with 14 checker markers; 3544 s (runs/r35_route_fix.rst),
 r35_final,813c706,final and sign-off,19.1,,2.8,,,12825,,SIGNOFF FAIL (22 passed; failed: ir lvs electrical only on their stale pending rows; open: routing 11 markers; drc 20 M8.L.1 and 1 M8.S.5 at the top edge and 3 at routing markers; rtl); ir VDD 1.88% VSS 1.18%; power 61.42 mW; stage report misses 3.4 ps (runs/r35_route_fix.rst),
 r36_final,2d40e9b,final and sign-off,19.1,,2.8,,3,12825,86452,"SIGNOFF OPEN (25 passed; open: rtl, routing 11 markers, drc 3 at routing markers); final stage lays the M8 strap over the top rail at 0.2 um (metal ECO on run r35 route fix database), clearing 20 M8.L.1 and 1 M8.S.5; ir VDD 1.88% VSS 1.18%; power 61.42 mW; stage report misses 3.4 ps (runs/r36_power_edge.rst)",3933
+r37_route_fix,33e4dee,route fix,,,,,14,,,route fix on run r35 inputs: 15 of 17 detailed-route markers break only the clock rule and are kept; 6 nets routed in one round with 0 scratch markers; checker in its own session; 8 corner patches; 0 checker markers; 14 kept; 428 s (runs/r37_route_fix.rst),
+r37_final,e620cf3,final and sign-off,19.1,,2.8,,0,12825,86452,"SIGNOFF OPEN (27 passed; open: rtl, the tool row); routing and drc pass (first pass at 33e4dee failed them only on their pending rows, removed in e620cf3); worst slew 316.5 ps; ir VDD 1.88% VSS 1.18%; power 61.42 mW; stage report misses 3.3 ps (runs/r37_route_fix.rst)",3933

@@ -14,21 +14,22 @@ run r23 kept every cell in place. The routed and filled layout of run r24, drawn
 of the plan is in [doc/design_review.rst](doc/design_review.rst), and what a chip integrator receives is in
 [doc/integration.rst](doc/integration.rst). The records of the runs are in [runs/](runs/).
 
-**Status: not signed off (SIGNOFF OPEN).** The last sign-off is run r36
-([runs/r36_power_edge.rst](runs/r36_power_edge.rst)), the layout of the second supply grid on M8 and M9 (commit
-`4ec1403`: one M8 strap 0.2 um wide over every rail, of the rail's own net) with the stub writer that drops the
-entries of a half whose `stub_sof` is captured (commit `6d06532`). It is `make signoff` at commit `2d40e9b`, which
-reused run r35's stages up to the route fix and rebuilt the final stage, whose metal ECO lays the M8 strap over
-the top rail, clipped by the grid script at the core's edge, at the mesh's full width. It gave **SIGNOFF OPEN**
-with 25 checks passed: setup (+19.1 ps), hold (+2.8 ps), clocks, slew (`electrical`), `lvs`, the drop (`ir`:
-VDD 1.88%, VSS 1.18%), power, the bench with the case `half_reuse`, coverage, mutants, `equiv` and gate
-simulation pass. Open and listed in [signoff/pending](signoff/pending) with their figures: `routing` (11
-markers: 9 corner spacing markers on the routed ECO's scan-enable nets and two left by the detailed route),
-`drc` (3 markers, at the routing markers) and `rtl` as a fault of the check. The project's own stage report
-misses by 3.4 ps (`link_decode`), and the clock report misses the plan's skew (50.5 ps). Run r36's layout is
-drawn in [runs/r36_layout.png](runs/r36_layout.png), and `runs/signoff.csv` holds its figures. Run r35
-([runs/r35_route_fix.rst](runs/r35_route_fix.rst)) was the same routed block with the clipped strap (20 M8.L.1
-and one M8.S.5 markers along the top edge), and run r33
+**Status: not signed off (SIGNOFF OPEN), with `rtl` the one check open.** The last sign-off is run r37
+([runs/r37_route_fix.rst](runs/r37_route_fix.rst)), the layout of the second supply grid on M8 and M9 (commit
+`4ec1403`: one M8 strap 0.2 um wide over every rail but the bottom one, of the rail's own net) with the stub
+writer that drops the entries of a half whose `stub_sof` is captured (commit `6d06532`). It is `make signoff` on
+run r34's stages up to the routed ECO, with the route fix stage of commit `33e4dee` and the final stage of commit
+`2d40e9b`, whose metal ECO lays the M8 strap over the top rail, clipped by the grid script at the core's edge,
+at the mesh's full width; the verdict is that of `signoff run` at commit `e620cf3` on the same build. It gave
+**SIGNOFF OPEN** with 27 checks passed: setup (+19.1 ps), hold (+2.8 ps), clocks, slew (`electrical`),
+`routing`, `drc`, `lvs`, the drop (`ir`: VDD 1.88%, VSS 1.18%), power, the bench with the case `half_reuse`,
+coverage, mutants, `equiv` and gate simulation pass. Open and listed in [signoff/pending](signoff/pending):
+`rtl`, as a fault of the check, with `make rtl-lockstep` in its place. The project's own stage report misses by
+3.3 ps (`link_decode`), and the clock report misses the plan's skew (50.5 ps); both are listed there too. Run
+r37's layout is drawn in [runs/r37_layout.png](runs/r37_layout.png), and `runs/signoff.csv` holds its figures.
+Runs r36 ([runs/r36_power_edge.rst](runs/r36_power_edge.rst)) and r35
+([runs/r35_route_fix.rst](runs/r35_route_fix.rst)) were the same layout with the route fix of `813c706` (11
+routing markers; run r35 also with the clipped strap), and run r33
 ([runs/r33_writer_and_grid.rst](runs/r33_writer_and_grid.rst)) the first grid on M8 and M9, whose straps
 crossed rail stacks of the other net (a VDD to VSS short, and 3.52% of drop).
 
@@ -60,26 +61,26 @@ stage.
 | Refit passes | 2 to 4, nearest 50,000 placed cells | 2 | met | `156c708`, runs/r03_pass_count.rst |
 | Coverage, lines and branches | 90% | 99.8%, 98.5% | met | `c8ff67d`, run r31 (sign-off `coverage`); also in CI |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `c8ff67d`, run r31 (sign-off `mutants`); also in CI |
-| Setup at SS, 891 ps | WNS 0 | run r36: +19.1 ps (sign-off `slack`); run r33: +15.1 ps (sign-off `slack`); run r31: +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
-| Hold at FF | WNS 0 | run r36: +2.8 ps (sign-off `slack`); run r33: +4.9 ps (sign-off `slack`); run r31: +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r36: 269.5 ps mean, 298.0 ps latest, 50.5 ps skew, extracted; run r33: 273.2 ps mean, 300.3 ps latest, 45.8 ps skew, extracted; run r31: 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | open (run r36: skew) | `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make clock-report` on the final database |
-| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | run r36: 18.3, 12.5 and 9.9 ps at SS, TT and FF (own report), sign-off `clocks` 15.9, 12.4 and 11.4 ps; run r31: 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `2d40e9b`, run r36; `c8ff67d`, run r31 |
-| Hold buffers (own aim) | at most 3,000 | run r36: 3,933 (3,875 from the clock stage, 58 from global routing, none after; the layout of run r34); run r33: 3,936 (3,875 from the clock stage, 61 from global routing, none after); run r31: 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `2d40e9b`, run r36; `6d06532`, run r33; `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
-| SLVT share | at most 28% | run r36: 15.2% of 86,452 logic cells; run r33: 15.2% of 86,458 logic cells; run r31: 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 |
+| Setup at SS, 891 ps | WNS 0 | runs r36 and r37: +19.1 ps (sign-off `slack`); run r33: +15.1 ps (sign-off `slack`); run r31: +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
+| Hold at FF | WNS 0 | runs r36 and r37: +2.8 ps (sign-off `slack`); run r33: +4.9 ps (sign-off `slack`); run r31: +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`) |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | runs r36 and r37: 269.5 ps mean, 298.0 ps latest, 50.5 ps skew, extracted; run r33: 273.2 ps mean, 300.3 ps latest, 45.8 ps skew, extracted; run r31: 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | open (run r37: skew) | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make clock-report` on the final database |
+| Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | runs r36 and r37: 18.3, 12.5 and 9.9 ps at SS, TT and FF (own report), sign-off `clocks` 15.9, 12.4 and 11.4 ps; run r31: 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `e620cf3`, run r37; `2d40e9b`, run r36; `c8ff67d`, run r31 |
+| Hold buffers (own aim) | at most 3,000 | runs r36 and r37: 3,933 (3,875 from the clock stage, 58 from global routing, none after; the layout of run r34); run r33: 3,936 (3,875 from the clock stage, 61 from global routing, none after); run r31: 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `e620cf3`, run r37; `2d40e9b`, run r36; `6d06532`, run r33; `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
+| SLVT share | at most 28% | runs r36 and r37: 15.2% of 86,452 logic cells; run r33: 15.2% of 86,458 logic cells; run r31: 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 |
 | Utilization at the floorplan | 54% | 54.2% (floorplan report, port buffers and tie cells counted) | met | `fe01ab0`, floorplan rebuilt at that commit |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | run r36: `link_decode` at 698.2 ps is 3.4 ps under the floor of 701.6 ps (slowest `stub_count` at 879.8 ps), a miss, extracted; run r33: every judged stage passes, slowest refit1_s2 at 879.4 ps, floor 701.2 ps; run r31: every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | open (run r36) | `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make stage-report` on the final database |
+| Stage balance | every stage within 20% of the period of the slowest | run r37: `link_decode` at 698.2 ps is 3.3 ps under the floor of 701.5 ps (slowest `stub_count` at 879.7 ps), a miss, extracted; run r36: 3.4 ps under 701.6 ps; run r33: every judged stage passes, slowest refit1_s2 at 879.4 ps, floor 701.2 ps; run r31: every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | open (run r37) | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make stage-report` on the final database |
 | Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
-| Placed cells | about 50,000 (the plan corrects it to about 90,000) | run r36: 86,452 logic cells on the final database, sign-off `size` 70,102 cells, buffers and ties aside; run r31: 85,810 logic cells (run r24: 87,529; run r21: 88,873; run r18: 101,484); run r31's sign-off `size` counted 69,550 | open | `2d40e9b`, run r36; `c8ff67d`, run r31 |
-| Static IR drop | 3% per rail | run r36 (second grid on M8 and M9): VDD 1.88% (13.2 mV), VSS 1.18% (8.25 mV) (sign-off `ir`); run r35 (the same, with the clipped top strap): VSS 8.27 mV; run r33 (first grid on M8 and M9): VDD 3.52%, VSS 3.32%, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`); second grid (`4ec1403`), estimate only: on run r33's clock-stage placement at default activity the worst drop falls from 50.4 to 38.8 mV on VDD and from 57.5 to 42.8 mV on VSS, and west of the stub-bank wall to a third or less ([runs/r34_grid_two.rst](runs/r34_grid_two.rst)) | met | `2d40e9b`, run r36 (sign-off `ir`); `813c706`, run r35; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`) |
-| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | run r36: 61.42 mW at TT (sign-off `power`); run r31: 60.68 mW; run r24: 60.0 mW; run r27: 58.77 mW | no bound | `2d40e9b`, run r36; `c8ff67d`, run r31 (sign-off `power`) |
+| Placed cells | about 50,000 (the plan corrects it to about 90,000) | runs r36 and r37: 86,452 logic cells on the final database, sign-off `size` 70,102 cells, buffers and ties aside; run r31: 85,810 logic cells (run r24: 87,529; run r21: 88,873; run r18: 101,484); run r31's sign-off `size` counted 69,550 | open | `e620cf3`, run r37; `2d40e9b`, run r36; `c8ff67d`, run r31 |
+| Static IR drop | 3% per rail | runs r36 and r37 (second grid on M8 and M9): VDD 1.88% (13.2 mV), VSS 1.18% (8.25 mV) (sign-off `ir`); run r35 (the same, with the clipped top strap): VSS 8.27 mV; run r33 (first grid on M8 and M9): VDD 3.52%, VSS 3.32%, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`); second grid (`4ec1403`), estimate only: on run r33's clock-stage placement at default activity the worst drop falls from 50.4 to 38.8 mV on VDD and from 57.5 to 42.8 mV on VSS, and west of the stub-bank wall to a third or less ([runs/r34_grid_two.rst](runs/r34_grid_two.rst)) | met | `e620cf3`, run r37 (sign-off `ir`); `2d40e9b`, run r36; `813c706`, run r35; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`) |
+| Power, sustained traffic | no bound in the requirements (1.5 mW per SRAM macro assumed) | runs r36 and r37: 61.42 mW at TT (sign-off `power`); run r31: 60.68 mW; run r24: 60.0 mW; run r27: 58.77 mW | no bound | `e620cf3`, run r37; `2d40e9b`, run r36; `c8ff67d`, run r31 (sign-off `power`) |
 | Global route overflow | none | 0 on M2 to M7 | met | `ccb5ea5`, run r30 (used by run r31) |
-| Routing, antennas, DRC, LVS | clean | run r36 (second grid): `lvs` passes (no short, no open); `routing` has 11 markers (9 M3 corner spacing on the routed ECO's scan-enable nets, one V6 cut spacing and one M4 end-of-line keep-out left by the detailed route), and `drc` 3 in its 66 sampled windows (2 M3.S.6 and one V6, at the routing markers) ([runs/r36_power_edge.rst](runs/r36_power_edge.rst)); run r35 (same routed block): `drc` 24, of them 20 M8.L.1 and one M8.S.5 along the top edge, where the M8 strap over the top rail was clipped to 0.109 um ([runs/r35_route_fix.rst](runs/r35_route_fix.rst)); run r34 (same layout): the detailed route ended with 17 markers, none at a supply stack; run r33: `routing`, `drc` and `lvs` fail (one VDD to VSS short on M8 at a rail stack, 412 M8 and 3,018 V8 markers at the grid's stacks, 34 corner spacing markers on route fix nets); run r31: `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | open | `2d40e9b`, run r36 (sign-off `routing, drc, lvs`); `813c706`, run r35; `f8101d1`, run r34; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
-| Layers | M1 to M7 for signals, M8 and M9 for power | run r36: the second grid on M8 and M9 only, with an M8 strap over every rail but the bottom one; the floorplan check's `routing layers` passes on the final database (signals on M1 to M7, supply straps on M8 and M9, 48,916 via-stack pads) and sign-off's `routing` finds no net above M7; its drop passes (row above); run r35, the same routed block, had the strap over the top rail clipped to 0.109 um, which broke two M8 rules; run r33: the first grid on M8 and M9 only, which fails `drc`, `lvs` and `ir` (rows above); run r31 had supply straps on M5 as well | met | `2d40e9b`, run r36 (`make check-floorplan` on the final database, sign-off `routing`); `813c706`, run r35; `88a8267`, run r33 |
-| Slew | 320 ps on data pins, 60 ps on clock pins | run r36: no data pin over the limit, worst 315.2 ps at SS on a clock gate's SE pin (sign-off `electrical`), after the routed ECO moved 19 of the scan-enable net's 95 loads (run r33: 93); the final stage counts 0 pins over; run r33: 59 scan-enable pins over, up to 497.2 ps at SS; run r31: no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `2d40e9b`, run r36 (sign-off `electrical`); `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
-| Scan chains | 16, shifted through | run r36: 16 chains (15 of 855 and 1 of 854 flops) shift, no SRAM enable in shift; run r33: 16 chains (15 of 855 and 1 of 854 flops) shift, no SRAM enable in shift; run r31: 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make scan-shift` |
-| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `2d40e9b`, run r36; `c8ff67d`, run r31 (sign-off `gatesim`) |
-| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `rtl` reports 64 of 14,016 on runs r35's and r36's; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r36's netlist, as on runs r35's and r31's | open (tool) | `2d40e9b`, run r36; `813c706`, run r35; `c8ff67d`, run r31 (sign-off `equiv, rtl`, and `make rtl-lockstep`) |
+| Routing, antennas, DRC, LVS | clean | run r37 (second grid, route fix of `33e4dee`): `routing` passes (no violation, no short, no open), `drc` passes in its 66 sampled windows and `lvs` passes (no short, no open); the route fix keeps 14 of the detailed route's markers, which break only the clock nets' wider spacing ([runs/r37_route_fix.rst](runs/r37_route_fix.rst)); run r36 (same routed block as run r35): `routing` had 11 markers (9 M3 corner spacing on the routed ECO's scan-enable nets, one V6 cut spacing and one M4 end-of-line keep-out left by the detailed route), and `drc` 3 in its 66 sampled windows (2 M3.S.6 and one V6, at the routing markers) ([runs/r36_power_edge.rst](runs/r36_power_edge.rst)); run r35 (same routed block): `drc` 24, of them 20 M8.L.1 and one M8.S.5 along the top edge, where the M8 strap over the top rail was clipped to 0.109 um ([runs/r35_route_fix.rst](runs/r35_route_fix.rst)); run r34 (same layout): the detailed route ended with 17 markers, none at a supply stack; run r33: `routing`, `drc` and `lvs` fail (one VDD to VSS short on M8 at a rail stack, 412 M8 and 3,018 V8 markers at the grid's stacks, 34 corner spacing markers on route fix nets); run r31: `routing`, `drc` and `lvs` pass; the detailed route ended with no marker; ASAP7 has no antenna rules; run r27's corner spacing marker came from the route fix stage's scratch route, which now checks its routes with the router's checker ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `e620cf3`, run r37 (sign-off `routing, drc, lvs`); `2d40e9b`, run r36; `813c706`, run r35; `f8101d1`, run r34; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `routing, drc, lvs`) |
+| Layers | M1 to M7 for signals, M8 and M9 for power | runs r36 and r37: the second grid on M8 and M9 only, with an M8 strap over every rail but the bottom one; the floorplan check's `routing layers` passes on the final database (signals on M1 to M7, supply straps on M8 and M9, 48,916 via-stack pads) and sign-off's `routing` finds no net above M7; its drop, `drc` and `lvs` pass (rows above); run r35, the same routed block, had the strap over the top rail clipped to 0.109 um, which broke two M8 rules; run r33: the first grid on M8 and M9 only, which fails `drc`, `lvs` and `ir` (rows above); run r31 had supply straps on M5 as well | met | `e620cf3`, run r37 (`make check-floorplan` on the final database, sign-off `routing`); `813c706`, run r35; `88a8267`, run r33 |
+| Slew | 320 ps on data pins, 60 ps on clock pins | run r37: no data pin over the limit, worst 316.5 ps at SS on a clock gate's SE pin (sign-off `electrical`), run r36: 315.2 ps, after the routed ECO moved 19 of the scan-enable net's 95 loads (run r33: 93); the final stage counts 0 pins over; run r33: 59 scan-enable pins over, up to 497.2 ps at SS; run r31: no data pin over the limit, worst 311.1 ps at SS (sign-off `electrical`); clock pins at most 47.1 ps at TT (sign-off `clocks`); run r27: 4 scan-enable pins at 325 ps, mended at their cause by the routed ECO ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `e620cf3`, run r37 (sign-off `electrical`); `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `electrical, clocks`) |
+| Scan chains | 16, shifted through | runs r36 and r37: 16 chains (15 of 855 and 1 of 854 flops) shift, no SRAM enable in shift; run r33: 16 chains (15 of 855 and 1 of 854 flops) shift, no SRAM enable in shift; run r31: 16 chains (11 of 849 and 5 of 848 flops, run r31's chain list) shift with their listed lengths and inversions, no SRAM enable active in any shift cycle | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make scan-shift` |
+| Gate simulation | the bench on the synthesized and the final netlist | 24 of 24 runs pass (sign-off `gatesim`) | met | `e620cf3`, run r37; `2d40e9b`, run r36; `c8ff67d`, run r31 (sign-off `gatesim`) |
+| Netlist against the RTL | sign-off `equiv` and `rtl` pass | `equiv` passes; `rtl` still reports 64 folded refit registers (64 of 13,916 on run r31's netlist, as on runs r21 to r27), listed as a fault of the check; `rtl` reports 64 of 14,016 on runs r35's to r37's; `make rtl-lockstep` passes 3,123 cycles with 727 refined candidates on run r37's netlist, as on runs r35's and r31's | open (tool) | `e620cf3`, run r37; `2d40e9b`, run r36; `813c706`, run r35; `c8ff67d`, run r31 (sign-off `equiv, rtl`, and `make rtl-lockstep`) |
 
 ## Release 1.0
 
@@ -112,7 +113,7 @@ machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a si
 in 14 minutes while detailed routing shared the machine, at commit `673f308` in 15 minutes while a detailed
 route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, at commit
 `e89e6a2` in 23 minutes while a sign-off run shared it, at commit `6bbccb7` in 20 minutes while the global
-route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at commit `e436143` in 10 minutes while a global route shared the machine, at commit `b2cef44` in 13 minutes while a detailed route shared it, at commit `8b9ef06` in 10 minutes, at commit `24b3fc1` in 14 minutes while run r31's own checks shared the machine, at commit `6642f5a` in 11 minutes while run r33's clock stage shared it, and at commit `6ed7682` in 12 minutes while run r33's own checks shared it.
+route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at commit `e436143` in 10 minutes while a global route shared the machine, at commit `b2cef44` in 13 minutes while a detailed route shared it, at commit `8b9ef06` in 10 minutes, at commit `24b3fc1` in 14 minutes while run r31's own checks shared the machine, at commit `6642f5a` in 11 minutes while run r33's clock stage shared it, at commit `6ed7682` in 12 minutes while run r33's own checks shared it, and at commit `1310989` in 11 minutes.
 
 ## Building
 
