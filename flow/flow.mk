@@ -136,8 +136,8 @@ $(FLOW_OUT)/5_4_route_eco.odb: $(FLOW_OUT)/5_4_route_eco.stamp
 # Route again the nets left on the router's markers, every other wire held
 $(FLOW_OUT)/5_5_route_fix.stamp: $(FLOW_OUT)/5_4_route_eco.odb FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_fix.tcl $(FLOW_DIR)/route_fix_scratch.tcl \
-	  $(FLOW_DIR)/route_fix_patch.tcl $(FLOW_DIR)/route_fix_check.tcl scripts/route_fix_checks.tcl $(FLOW_OUT)/5_2_route_drc.rpt $(FLOW_OUT)/5_4_route_eco.odb \
-	  $(FLOW_OUT)/5_4_eco_nets.txt
+	  $(FLOW_DIR)/route_fix_patch.tcl $(FLOW_DIR)/route_fix_check.tcl scripts/route_fix_checks.tcl \
+	  $(FLOW_OUT)/5_2_route_drc.rpt $(FLOW_OUT)/5_4_route_eco.odb $(FLOW_OUT)/5_4_eco_nets.txt
 $(FLOW_OUT)/5_5_route_fix.odb: $(FLOW_OUT)/5_5_route_fix.stamp
 	$(call flow_run,5_5_route_fix,$(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) $(FLOW_DIR)/route_fix.tcl)
 
