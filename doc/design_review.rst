@@ -23,8 +23,8 @@ test or run that covers the fix. A run that has not been made yet is marked as o
        slots before its last beat.
      - testbench run ``shared_guard``. With the two passes that the block is built with, no table is read by
        two passes and no packet is dropped; the run then checks link order at the same distances. The guard
-       itself is covered by the three- and four-pass vector sets, which are generated and checked against the
-       model but not run on the RTL in CI.
+       itself is covered at three and four passes by ``make test-passes`` in CI, which runs every testbench
+       run on the RTL built with that pass count, against vectors that the generator writes for it.
    * - R2
      - A lone reset while the sender is at event 5 leaves the block's event count at 0; a reset released at
        cycle 200 of a window bins 304 cycles of stubs as a whole event; a candidate of event k just before

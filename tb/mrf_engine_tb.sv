@@ -25,7 +25,13 @@ module mrf_engine_tb;
     logic [95:0]  rc_data;
     logic [15:0]  scan_out;
 
+    // The engine at its default pass count, or at MRF_N_PASSES where the pass-count bench defines it
+    // (scripts/pass_bench.py), since the netlists of sign-off's runs have no parameter
+`ifdef MRF_N_PASSES
+    mrf_engine #(.N_PASSES(`MRF_N_PASSES)) dut (
+`else
     mrf_engine dut (
+`endif
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
@@ -67,6 +73,7 @@ module mrf_engine_tb;
     int           sources[$];
 
     string        test_list;
+    string        cases_dir;
     string        test_names[$];
     string        test_name;
     int           case_clock = 0;
@@ -345,6 +352,8 @@ module mrf_engine_tb;
         if (!$value$plusargs("test=%s", test_list))
             fail("no +test=NAME given");
         split_names(test_list);
+        if (!$value$plusargs("cases=%s", cases_dir))
+            cases_dir = "tests/cases";
 
         // Tie off scan and idle the inputs
         scan_en    = 1'b0;
@@ -365,7 +374,7 @@ module mrf_engine_tb;
         // output depends on, because the generator rejects a result that reads a word the case did not write.
         foreach (test_names[index]) begin
             test_name = test_names[index];
-            load({"tests/cases/", test_name, ".vec"});
+            load({cases_dir, "/", test_name, ".vec"});
             case_clock = 0;
             case_first_output = outputs;
             first_output = -1;

@@ -104,7 +104,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make ci
 
 `.ci/run` installs pytest and runs it. It runs the model's tests, checks that the committed vectors equal the
-generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
+generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`, the testbench's runs on the
+RTL built with three and with four passes, against vectors that `tests/gen_cases.py` writes for that pass count
+(`make test-passes`, `scripts/pass_bench.py`; sign-off's bench builds the engine at its default of two passes
+and overrides no parameter, so it never simulates the code that only three or four passes elaborate), also
+shown failing on a copy with the reset condition of the four-pass valid chain inverted, the flow through global
 placement, `signoff run --early` on the placed database, the floorplan and scan check (also shown failing on a
 database with a macro turned the wrong way), and checks that the committed bump map matches the floorplan. It
 passed from a fresh clone with an empty HOME at commit `abc33ff` in 14 minutes, while a layout run shared the
