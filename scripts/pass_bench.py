@@ -24,11 +24,11 @@ import subprocess
 import sys
 import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+import sim_cells
+
+ROOT = sim_cells.ROOT
 TESTBENCH = os.path.join(ROOT, "tb", "mrf_engine_tb.sv")
 GENERATOR = os.path.join(ROOT, "tests", "gen_cases.py")
-CLOCK_GATE_MODEL = os.path.join(ROOT, "tb", "cells", "ICGx1_ASAP7_75t_L.sv")
-SRAM_DIR = os.path.join(ROOT, "rtl", "sram")
 RUN_SECONDS = 120
 
 # Fault of the broken variant: the four-pass valid chain of the context delay
@@ -124,16 +124,16 @@ def main():
         if source not in files:
             fail("%s is not in design.json's files" % BROKEN_FILE)
         files = [copy if path == source else path for path in files]
-    srams = sorted(os.path.join(SRAM_DIR, name) for name in os.listdir(SRAM_DIR) if name.endswith(".sv"))
-    if not srams:
-        fail("no SRAM model in %s" % SRAM_DIR)
+    if not sim_cells.SRAM_MODELS:
+        fail("no SRAM model in rtl/sram")
 
     # Build as sign-off's bench does, with the pass count defined for the testbench
     objects = os.path.join(out, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", str(args.jobs), "--top-module", bench["top"], "-DMRF_N_PASSES=%d" % args.passes,
-               "--Mdir", objects, "-o", "bench", TESTBENCH] + files + srams + [CLOCK_GATE_MODEL]
+               "--Mdir", objects, "-o", "bench", TESTBENCH] + files
+    command += sim_cells.SRAM_MODELS + list(sim_cells.PROJECT_CELLS.values())
     status, lines, seconds = run_step(command, os.path.join(out, "compile.log"))
     if status != 0:
         fail("verilator stopped with status %s (%s)" % (status, os.path.join(out, "compile.log")))
