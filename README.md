@@ -117,7 +117,7 @@ machine, again at commit `97838dc`, at commit `249e442` in 15 minutes while a si
 in 14 minutes while detailed routing shared the machine, at commit `673f308` in 15 minutes while a detailed
 route shared the machine, at commit `bbb3126` in 21 minutes while the clock stage shared it, at commit
 `e89e6a2` in 23 minutes while a sign-off run shared it, at commit `6bbccb7` in 20 minutes while the global
-route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at commit `e436143` in 10 minutes while a global route shared the machine, at commit `b2cef44` in 13 minutes while a detailed route shared it, at commit `8b9ef06` in 10 minutes, at commit `24b3fc1` in 14 minutes while run r31's own checks shared the machine, at commit `6642f5a` in 11 minutes while run r33's clock stage shared it, at commit `6ed7682` in 12 minutes while run r33's own checks shared it, at commit `1310989` in 11 minutes, at commit `5ba7498` in 12 minutes, and at commit `b1705c5`, the first with the three- and four-pass benches, in 26 minutes.
+route of run r22 shared it, at the tag `v1.0` (`7d682b9`) in 19 minutes, and at commit `e436143` in 10 minutes while a global route shared the machine, at commit `b2cef44` in 13 minutes while a detailed route shared it, at commit `8b9ef06` in 10 minutes, at commit `24b3fc1` in 14 minutes while run r31's own checks shared the machine, at commit `6642f5a` in 11 minutes while run r33's clock stage shared it, at commit `6ed7682` in 12 minutes while run r33's own checks shared it, at commit `1310989` in 11 minutes, at commit `5ba7498` in 12 minutes, at commit `b1705c5`, the first with the three- and four-pass benches, in 26 minutes, and at commit `b623acc` in 24 minutes.
 
 ## Building
 
