@@ -698,26 +698,18 @@ The rows take M1 and M2 followpin rails, and only M8 and M9 carry supply straps.
 one of each net every 5.4 um, cross the rails, and each crossing has a via stack from M2 to M9 two cuts wide
 (0.114 um cut pitch). A stack leaves a pad 0.14 to 0.19 um wide on each layer from M3 to M8, so it blocks a few
 tracks under the strap and no more. A rail meets a strap of its net every 5.4 um because a rail (28 ohm/um) that
-ends at a macro is fed from one side only. Run r15 had stacked each rail to M9 through the strap's whole width,
-and those stacks blocked 30% of the M3 tracks, gave 6,127 shorts on M3 after detailed routing and broke the
-deck's M7 width and V8 rules.
+ends at a macro is fed from one side only.
 
-Every rail but the bottom one has an M8 strap of its own net above it, 0.2 um wide and centred on it, so the M8
-straps alternate VDD and VSS every 0.27 um with 0.07 um between them. A rail's stack therefore meets only a strap
-of its own net on M8, and no strap reaches the 0.5 um width from which the deck asks 0.5 um of spacing. The strap
-over the top rail reaches 0.1 um beyond the core, inside the outline, because a strap cut at the core's edge
-(0.109 um) would leave the stacks' pads standing out of it and ask 0.08 um of spacing; the bottom rail's stacks
-rise to the M9 straps with pads of their own. The straps run over the
-SRAMs too, and carry the current sideways between the M9 straps, because the bumps feed only the M9 straps under
-their pads. Where an M8 strap crosses an M9 strap of its net, two V8 cuts in one row join them. At a rail's stack
-these are the stack's own cuts, and the grid script leaves out any second via whose cuts overlap or crowd them.
-Each SRAM's M4 supply pins rise to the M8 strap above them where it is of their own net, by a stack as narrow as
-the rails', and pdngen leaves out the stacks that would meet a strap of the other net.
-
-Run r33's grid had M8 straps of 0.6 um, a pair every 3.6 um, in a grid of their own. Each lay over rails of both
-nets, so a rail's stack met a strap of the other net (one VDD to VSS short, 412 M8 spacing markers next to the
-wide straps) and the two grids' V8 cuts overlapped (3,018 V8 markers). Its drop reached 3.52% on VDD, mostly in
-the block's west part, which lies 40 um from the nearest bump column.
+Every rail but the one on the core's bottom edge has an M8 strap of its own net above it, 0.2 um wide and centred
+on it, so the M8 straps alternate VDD and VSS every 0.27 um with 0.07 um between them. A rail's stack therefore
+meets only a strap of its own net on M8, and no strap reaches the 0.5 um width from which the deck asks 0.5 um of
+spacing. The bottom rail's stacks rise to the M9 straps with pads of their own. The strap over the top rail is
+0.2 um wide like the others and reaches 0.1 um beyond the core, inside the outline, so that the stacks' pads lie
+inside it. The straps run over the SRAMs too, and carry the current sideways between the M9 straps, because the
+bumps feed only the M9 straps under their pads. Where an M8 strap crosses an M9 strap of its net, two V8 cuts in
+one row join them. At a rail's stack these are the stack's own cuts, and any second via whose cuts overlap or
+crowd them is left out. Each SRAM's M4 supply pins rise to the M8 strap above them where it is of their own net,
+by a stack as narrow as the rails', and no stack is placed where it would meet a strap of the other net.
 
 The supply enters through bumps over the block, each rail on a 50 um pitch, and each bump is modelled by the points of the M9 straps under
 its 16 um pad. A bump of each rail sits over the stub-bank wall and over the coefficient column. The drop limit is
@@ -754,8 +746,8 @@ committed map, made from a floorplan with a die of 213.84 x 142.56 um.
      - y = 33.78, 83.78 um
 
 Sign-off measures power over the testbench's workload run, from its ``traffic_start_ns`` figure, when the first
-candidate enters, to the end of the run. Before that cycle the run only fills the stub banks. The drop analysis
-needs the routed block and has not been run.
+candidate enters, to the end of the run. Before that cycle the run only fills the stub banks. Sign-off's drop
+analysis runs on the routed block with these bumps as its sources.
 
 Clocking
 --------

@@ -20,16 +20,21 @@ add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # Mesh
-# One M8 strap over every rail, of the rail's net and centred on it: VDD rails
-# lie at 0.27 um above the core's bottom edge plus multiples of 0.54 um, VSS
-# rails 0.27 um above them. A strap 0.2 um wide leaves 0.07 um to the next
-# one, so each rail's stack meets only a strap of its own net on M8, and the
-# straps stay under the 0.5 um width from which the deck asks 0.5 um of
-# spacing. M8 spreads the current sideways between the M9 straps, which the
-# bumps feed only every 50 um, also across the SRAMs. The M8 to M9 vias keep
-# to the stacks' two cuts in one row, the same cuts as a rail's stack where
-# that stands. M8 sits in a grid of its own: in the rail grid pdngen takes
-# the rows between M8 straps for unrepaired channels (PDN-0179).
+# An M8 strap of the rail's net, 0.2 um wide and centred on it, over every
+# rail but the one on the core's bottom edge: VDD rails lie at 0.27 um above
+# the core's bottom edge plus multiples of 0.54 um, VSS rails at multiples of
+# 0.54 um, and the straps start over the first VDD rail. pdngen clips the
+# strap over the top rail at the core's edge to 0.109 um; the final stage lays
+# it again at 0.2 um by a metal ECO (power_edge.tcl). The bottom rail's
+# stacks rise to the M9 straps with pads of their own. A strap 0.2 um wide
+# leaves 0.07 um to the next one, so each rail's stack meets only a strap of
+# its own net on M8, and the straps stay under the 0.5 um width from which the
+# deck asks 0.5 um of spacing. M8 spreads the current sideways between the M9
+# straps, which the bumps feed only every 50 um, also across the SRAMs. The
+# M8 to M9 vias keep to the stacks' two cuts in one row, the same cuts as a
+# rail's stack where that stands. M8 sits in a grid of its own: in the rail
+# grid pdngen takes the rows between M8 straps for unrepaired channels
+# (PDN-0179).
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.2 -spacing 0.07 -pitch 0.54 -offset 0.27 -starts_with POWER
 add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
