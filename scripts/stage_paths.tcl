@@ -1,9 +1,10 @@
 # Register paths for the stage report
 
 source [file join [file dirname [info script]] ../flow/mrf_engine/setup.tcl]
-foreach script {stage checks query} {
+foreach script {stage checks query clock} {
   source $root/flow/lib/$script.tcl
 }
+source $root/scripts/path_delay.tcl
 set ::stage_name stage_paths
 
 foreach name {STAGE_DB STAGE_OUT} {
@@ -202,11 +203,7 @@ proc write_paths {out kind path_ends} {
     set startpoint [get_full_name [get_property $path_end startpoint]]
     set endpoint [get_full_name [get_property $path_end endpoint]]
     set arrival [expr {[$path_end data_arrival_time] * 1e12}]
-    # Subtract the launch clock's arrival
-    # With a built tree the source latency is 0, so the launch arrival is
-    # taken as the capture clock's arrival less the skew between the two.
-    set launch [expr {([$path_end target_clk_delay] - [$path_end clk_skew]) * 1e12}]
-    set delay [expr {$arrival - $launch}]
+    set delay [data_delay_ps $path_end]
     set slack [expr {[$path_end slack] * 1e12}]
     puts $out [join [list $kind $endpoint $startpoint [format %.1f $slack] [format %.1f $delay] [format %.1f $arrival]] \t]
     incr count
