@@ -120,9 +120,10 @@ $(FLOW_OUT)/5_2_route_detail.stamp: $(FLOW_OUT)/5_1_route_global.odb FORCE
 $(FLOW_OUT)/5_2_route_detail.odb: $(FLOW_OUT)/5_2_route_detail.stamp
 	$(call flow_run,5_2_route_detail,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_detail.tcl)
 
-# Timing repair on the routed database
+# Timing repair on the routed database, to a path target that the stage report sets
 $(FLOW_OUT)/5_3_route_repair.stamp: $(FLOW_OUT)/5_2_route_detail.odb FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_repair.tcl scripts/routed_timing.tcl $(FLOW_OUT)/5_2_route_detail.odb
+	@$(FLOW_STAMP) $@ $(FLOW_COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_clock.tcl scripts/routed_timing.tcl \
+	  scripts/path_delay.tcl scripts/stage_balance.py scripts/stage_paths.tcl $(FLOW_OUT)/5_2_route_detail.odb
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/5_3_route_repair.stamp
 	$(call flow_run,5_3_route_repair,$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/route_repair.tcl)
 
@@ -232,7 +233,7 @@ $(HANDOFF_DIR)/$(FLOW_DESIGN).%.sdc: constraints/$(FLOW_DESIGN).%.sdc scripts/ha
 # Stage report on routed timing
 # The report is handed over whatever its verdict, which it states in its
 # last lines; a run that writes no report stops the hand-off.
-$(HANDOFF_DIR)/$(FLOW_DESIGN).stage.txt: scripts/stage_balance.py scripts/stage_paths.tcl \
+$(HANDOFF_DIR)/$(FLOW_DESIGN).stage.txt: scripts/stage_balance.py scripts/stage_paths.tcl scripts/path_delay.tcl \
   $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(FLOW_OUT)/handoff_stage/stage_report.txt

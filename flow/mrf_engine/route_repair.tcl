@@ -1,10 +1,12 @@
 # mrf_engine threshold swaps on the routed database
 
 source [file join [file dirname [info script]] setup.tcl]
-foreach script {stage checks} {
+foreach script {stage checks query clock} {
   source $root/flow/lib/$script.tcl
 }
 source $root/scripts/routed_timing.tcl
+source $root/scripts/path_delay.tcl
+source [file join [file dirname [info script]] route_clock.tcl]
 stage_begin 5_3_route_repair
 set ::clock_tree_built 1
 
@@ -35,6 +37,21 @@ foreach inst [$block getInsts] {
 # the nets dirty and it crashes when it holds no routes (run r16).
 set route_repair_setup_margin_ps 5
 global_route -start_incremental
+
+# Slow the early branches of the clock tree
+# The routed tree spreads the flops' clock arrivals wider than the clock
+# stage's estimate did. Tree cells whose flops all arrive early move to a
+# slower threshold flavour, about a fifth of their delay a step, towards the
+# plan's 30 ps of skew. The scan enable is left free, so that the hold margin
+# kept at the flops covers the shift paths into their scan inputs too.
+set route_repair_skew_goal_ps 30
+unset_case_analysis [get_ports $scan_enable_port]
+set route_repair_clock_swaps [slow_early_clock_cells $route_repair_skew_goal_ps 2 10 5 {SL 0.18 L 0.25} 6]
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts "route_repair: $route_repair_clock_swaps clock tree cells moved to a slower flavour"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 repair_timing -setup -setup_margin $route_repair_setup_margin_ps -sequence vt_swap
 report_worst_slack -max -digits 1
 
@@ -133,15 +150,53 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Shorten the longest flop-to-flop paths
-# The stage rule holds every judged stage within a fifth of the period of the
-# slowest, and the lane-queue stages reached 944 ps of data delay on clock
-# skew (run r22) against 723 ps for link_decode. Each round takes the paths
-# from a flop whose data delay, the arrival less the launch clock's, exceeds
-# the target, and swaps their slowest LVT and RVT cells, the launching flop
+# No judged stage may be slower than the shortest judged stage plus a fifth
+# of the period. The stage report runs on the routed database and its
+# extracted parasitics, as on the final database, and the path target is that
+# bound less a margin for the later stages. Each round takes the paths from a
+# flop whose data delay, the arrival less the launch clock's, exceeds the
+# target, and swaps their slowest LVT and RVT cells, the launching flop
 # included, to SLVT twins until the expected gain covers the excess. A cell
 # moves only when the hold slack through it keeps a margin. The points of
 # every path are read first, since a slack query frees the paths found.
-set route_repair_path_target_ps 880
+set route_repair_stage_margin_ps 2
+set stage_out $build_dir/5_3_stage
+file delete -force $stage_out
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+if {[catch {exec $python $root/scripts/stage_balance.py --db $build_dir/5_2_route_detail.odb \
+    --spef $build_dir/5_3_route_repair_in.spef --out $stage_out --threads 4 >& $build_dir/5_3_stage.log}]} {
+  puts "route_repair: the stage report on the routed database fails the rule or did not run, log $build_dir/5_3_stage.log"
+}
+if {![file exists $stage_out/stage_report.tsv]} {
+  stage_fail "the stage report wrote no table, log $build_dir/5_3_stage.log"
+}
+set handle [open $stage_out/stage_report.tsv]
+set columns [split [gets $handle] "\t"]
+set shortest ""
+while {[gets $handle line] >= 0} {
+  set row [dict create]
+  foreach column $columns value [split $line "\t"] {
+    dict set row $column $value
+  }
+  if {[dict get $row exempt] ne "-"} {
+    continue
+  }
+  set delay [dict get $row judged_delay_ps]
+  if {![string is double -strict $delay]} {
+    stage_fail "judged stage [dict get $row stage] has no judged delay in $stage_out/stage_report.tsv"
+  }
+  if {$shortest eq "" || $delay < [lindex $shortest 1]} {
+    set shortest [list [dict get $row stage] $delay]
+  }
+}
+close $handle
+if {$shortest eq ""} {
+  stage_fail "no judged stage in $stage_out/stage_report.tsv"
+}
+set stage_bound [expr {[lindex $shortest 1] + 0.2 * $clock_period_ps}]
+set route_repair_path_target_ps [expr {$stage_bound - $route_repair_stage_margin_ps}]
+puts [format "route_repair: shortest judged stage %s at %.1f ps, so no judged stage over %.1f ps; path target %.1f ps" \
+  [lindex $shortest 0] [lindex $shortest 1] $stage_bound $route_repair_path_target_ps]
 
 # Expect a small share of a cell's delay back from its SLVT twin
 # Set low, a round swaps more cells than it may need, so fewer rounds of path
@@ -158,8 +213,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set worst 0
   foreach path_end [find_timing_paths -from $flops -path_delay max -scenes $setup_corner \
       -group_path_count [expr {2 * [llength $flops]}] -endpoint_path_count 1 -slack_max 150] {
-    set launch [expr {([$path_end target_clk_delay] - [$path_end clk_skew]) * 1e12}]
-    set delay [expr {[$path_end data_arrival_time] * 1e12 - $launch}]
+    set delay [data_delay_ps $path_end]
     set worst [expr {max($worst, $delay)}]
     if {$delay <= $route_repair_path_target_ps} {
       continue
@@ -207,7 +261,7 @@ for {set round 1} {$round <= 10} {incr round} {
   dict for {name move} $moves {
     replace_cell {*}$move
   }
-  puts [format "route_repair: path round %d, %d paths over %d ps (longest %.1f ps), %d cells moved to SLVT" \
+  puts [format "route_repair: path round %d, %d paths over %.1f ps (longest %.1f ps), %d cells moved to SLVT" \
     $round [llength $long_paths] $route_repair_path_target_ps $worst [dict size $moves]]
   if {[dict size $moves] == 0} {
     break
