@@ -43,10 +43,14 @@ global_route -start_incremental
 # stage's estimate did. Tree cells whose flops all arrive early move to a
 # slower threshold flavour, about a fifth of their delay a step, towards the
 # plan's 30 ps of skew. The scan enable is left free, so that the hold margin
-# kept at the flops covers the shift paths into their scan inputs too.
+# kept at the flops covers the shift paths into their scan inputs too. The
+# parasitics are read again after each round's swaps, because a swap drops
+# the estimated parasitics of its cell's nets (seen on the clock stage's
+# database) and the next round times the tree again.
 set route_repair_skew_goal_ps 30
+set spef_again {foreach corner $::corners {read_spef -corner $corner $::build_dir/5_3_route_repair_in.spef}}
 unset_case_analysis [get_ports $scan_enable_port]
-set route_repair_clock_swaps [slow_early_clock_cells $route_repair_skew_goal_ps 2 10 5 {SL 0.18 L 0.25} 6]
+set route_repair_clock_swaps [slow_early_clock_cells $route_repair_skew_goal_ps 2 10 5 {SL 0.18 L 0.25} 6 $spef_again]
 set_case_analysis 0 [get_ports $scan_enable_port]
 puts "route_repair: $route_repair_clock_swaps clock tree cells moved to a slower flavour"
 report_worst_slack -max -digits 1
