@@ -799,19 +799,15 @@ The clock stage (``flow/mrf_engine/clock.tcl``) builds the tree in these steps:
 #. The SDC is sourced again, so that the port budgets count from the mean arrival of the built tree, and setup
    and hold are repaired.
 
-In run r20 the tree reads, on the routed database with its extracted parasitics (``make clock-report``), a mean
-insertion of 339.9 ps at SS with the registers between 308.1 and 401.8 ps (93.7 ps of skew), and the port
-registers within 25.7 ps of the mean at SS, 29.8 ps at TT and 31.9 ps at FF. On the placement estimate of the
-clock stage the same tree read 355.8 ps and 60.1 ps, so routing the tree added about 34 ps of skew. The plan's
-300 ps and 30 ps are not reached. The top of the tree still takes about 260 ps to the gates, of which about 60 ps
-is the wire from the west-edge port to the root and a leaf level that drives up to four gates. With the gates
-driving their flops (run r27, commit ``e436143``), the clock stage's estimate read 309.4 ps mean, 352.6 ps latest
-and 66.3 ps of skew at SS, and the routed and extracted block 292.2, 338.6 and 78.2 ps, with the port registers
-within 28.1, 31.4 and 34.2 ps of the mean at SS, TT and FF (``runs/r27_final.clock.txt``): routing added 12 ps of
-skew, and the latest quarter of the branches, which that balance left as built, set the latest arrival. The
-clock stage described above (run r28, commit ``fad9497``) reads 280.8 ps mean, 293.7 ps latest and 26.6 ps of skew
-on its estimate at SS, with the port registers within 12.4 ps; it has been taken to global routing and not yet
-routed in detail, so its routed figures, and whether routing again adds skew, are not known.
+On the routed and extracted database, the routed repair slows the early branches. Each round moves the tree
+cells nearest the port whose flops all arrive more than 30 ps before the latest flop to the next slower threshold
+flavour (SLVT to LVT to RVT), where their flops stay 2 ps under the latest and keep 10 ps of setup and 5 ps of
+hold beyond the expected gain. The twin keeps the footprint, so no wire moves, and no cell with an SRAM below it
+is moved.
+
+The clock stage's tree reads 280.8 ps mean, 294.4 ps latest and 29.2 ps of skew at SS on the placement estimate
+(run r38). Routed and extracted, the same tree read 269.5 ps mean, 298.0 ps latest and 50.5 ps of skew in runs
+r35 to r37, before the routed repair slowed any branch, so the plan's 30 ps of skew was not reached.
 
 ``make clock-report`` measures a database with a built tree (``CLOCK_DB``, by default ``4_cts.odb``) at SS, TT
 and FF, one corner per OpenROAD session, because with several corners loaded the arrivals mix. It judges insertion

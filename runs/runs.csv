@@ -81,3 +81,5 @@ r35_final,813c706,final and sign-off,19.1,,2.8,,,12825,,SIGNOFF FAIL (22 passed;
 r36_final,2d40e9b,final and sign-off,19.1,,2.8,,3,12825,86452,"SIGNOFF OPEN (25 passed; open: rtl, routing 11 markers, drc 3 at routing markers); final stage lays the M8 strap over the top rail at 0.2 um (metal ECO on run r35 route fix database), clearing 20 M8.L.1 and 1 M8.S.5; ir VDD 1.88% VSS 1.18%; power 61.42 mW; stage report misses 3.4 ps (runs/r36_power_edge.rst)",3933
 r37_route_fix,33e4dee,route fix,,,,,14,,,route fix on run r35 inputs: 15 of 17 detailed-route markers break only the clock rule and are kept; 6 nets routed in one round with 0 scratch markers; checker in its own session; 8 corner patches; 0 checker markers; 14 kept; 428 s (runs/r37_route_fix.rst),
 r37_final,e620cf3,final and sign-off,19.1,,2.8,,0,12825,86452,"SIGNOFF OPEN (27 passed; open: rtl, the tool row); routing and drc pass (first pass at 33e4dee failed them only on their pending rows, removed in e620cf3); worst slew 316.5 ps; ir VDD 1.88% VSS 1.18%; power 61.42 mW; stage report misses 3.3 ps (runs/r37_route_fix.rst)",3933
+r38_clock_tree,3b009f7,clock tree,2.0,0.0,11.1,,,12793,86207,make route-detail from an empty build/ in a clone of 3dcb750 with the grid comment of 3b009f7; same figures as run r34; 1487 s beside a clock stage of run r31's flow; clock report on the placement estimate 280.8 ps mean 294.4 ps latest 29.2 ps skew at SS (run r31's flow: 280.3 292.5 30.3); stage report with the data delay (57ac62a): link_decode 607.7 ps 41.3 ps under the floor of 649.0 ps (runs/r38_stage_and_clock.rst),3875
+r38_route_global,3b009f7,global route,0.1,0.0,12.0,0,,,143735,1631 s; same figures as run r34; M2 53.4% M3 47.1% M4 30.3% M5 24.0% M6 21.4% M7 10.2%; cells include fillers,3933

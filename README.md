@@ -33,6 +33,13 @@ routing markers; run r35 also with the clipped strap), and run r33
 ([runs/r33_writer_and_grid.rst](runs/r33_writer_and_grid.rst)) the first grid on M8 and M9, whose straps
 crossed rail stacks of the other net (a VDD to VSS short, and 3.52% of drop).
 
+Since run r37, the stage report's measure has been corrected (commit `57ac62a`). It had added twice the clock skew
+between a path's launch and capture, plus the setup uncertainty less the CRPR, to each path's data delay, so run
+r37's stage figures, and the passes of runs r31 and r33, are not the rule's. The routed repair now takes its path
+target from the stage report and slows the early branches of the clock tree by threshold swaps (commits `d98f2fe`
+and `3b93d39`), and has not yet run on a routed database. Run r38 rebuilds the layout with these stages
+([runs/r38_stage_and_clock.rst](runs/r38_stage_and_clock.rst)); its figures below are of its clock stage.
+
 The SIGNOFF OPEN before it is run r31 ([runs/r31_signoff.rst](runs/r31_signoff.rst)), `make signoff` at commit
 `c8ff67d`, with the former stub writer and supply straps on M5 as well, which the requirements' layers do not
 allow. It passed every check but `rtl`. What stays open from it is listed in [signoff/pending](signoff/pending).
@@ -63,13 +70,13 @@ stage.
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | met | `c8ff67d`, run r31 (sign-off `mutants`); also in CI |
 | Setup at SS, 891 ps | WNS 0 | runs r36 and r37: +19.1 ps (sign-off `slack`); run r33: +15.1 ps (sign-off `slack`); run r31: +11.2 ps (sign-off `slack`, both modes, every corner); run r24: +22.1 ps; run r27: +1.2 ps | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`); `d9b169d`, run r24 |
 | Hold at FF | WNS 0 | runs r36 and r37: +2.8 ps (sign-off `slack`); run r33: +4.9 ps (sign-off `slack`); run r31: +3.3 ps (sign-off `slack`, both modes); run r24: +2.2 ps; run r27: -4.7 ps, mended at its cause by the routed stages of `e8aab38` ([runs/r32_routed_eco.rst](runs/r32_routed_eco.rst)) | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `slack`) |
-| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | runs r36 and r37: 269.5 ps mean, 298.0 ps latest, 50.5 ps skew, extracted; run r33: 273.2 ps mean, 300.3 ps latest, 45.8 ps skew, extracted; run r31: 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | open (run r37: skew) | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make clock-report` on the final database |
+| Clock tree (plan) | 300 ps insertion, 30 ps skew at SS | run r38's clock stage (placement estimate): 280.8 ps mean, 294.4 ps latest, 29.2 ps skew, and a rebuild of run r31's flow to its clock stage 280.3, 292.5 and 30.3 ps, so the skew that runs r33 to r37 lost is lost in routing and extraction; runs r36 and r37: 269.5 ps mean, 298.0 ps latest, 50.5 ps skew, extracted; run r33: 273.2 ps mean, 300.3 ps latest, 45.8 ps skew, extracted; run r31: 268.1 ps mean, 290.0 ps latest, 41.6 ps skew, extracted ([runs/r31_final.clock.txt](runs/r31_final.clock.txt)); the clock stage's placement estimate read 280.8, 293.7 and 26.6 ps (run r28, [runs/r28_clock_trials.rst](runs/r28_clock_trials.rst)); run r27: 292.2, 338.6, 78.2 ps; run r24: 338.5, 376.6, 59.7 ps; run r18: 508.9, 592.5, 145.3 ps | open (run r37: skew) | `3dcb750`, run r38, `make clock-report` on the clock stage's database; `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make clock-report` on the final database |
 | Port registers from the mean clock arrival | within 30 ps (plan), 5% of the period at sign-off (44.6 ps) | runs r36 and r37: 18.3, 12.5 and 9.9 ps at SS, TT and FF (own report), sign-off `clocks` 15.9, 12.4 and 11.4 ps; run r31: 15.6 ps at SS, 13.1 ps at TT, 12.1 ps at FF, chain ends included, extracted (own report); sign-off `clocks` 20.3, 17.3 and 15.8 ps; run r27: 28.1, 31.4, 34.2 ps and sign-off 44.66 ps at SS, a miss | met | `e620cf3`, run r37; `2d40e9b`, run r36; `c8ff67d`, run r31 |
 | Hold buffers (own aim) | at most 3,000 | runs r36 and r37: 3,933 (3,875 from the clock stage, 58 from global routing, none after; the layout of run r34); run r33: 3,936 (3,875 from the clock stage, 61 from global routing, none after); run r31: 4,189 (4,012 from the clock stage, 177 from global routing, none after): 3,401 on functional D pins, 463 on scan inputs, 287 on SRAM pins, 37 mixed, 1 on scan enable; 2,615 protect paths from input ports and 1,573 paths whose clocks part above the clock gates (at FF on the final database); run r27: 5,725; run r24: 5,859; run r18: 19,996 | open | `e620cf3`, run r37; `2d40e9b`, run r36; `6d06532`, run r33; `c8ff67d`, run r31 (instances named hold*, `scripts/clock_tree_diagnosis.tcl`) |
 | SLVT share | at most 28% | runs r36 and r37: 15.2% of 86,452 logic cells; run r33: 15.2% of 86,458 logic cells; run r31: 14.8% of 85,810 logic cells (`make vt-share` on the final database); run r24: 14.3%; run r27: 13.7% | met | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31 |
 | Utilization at the floorplan | 54% | 54.2% (floorplan report, port buffers and tie cells counted) | met | `fe01ab0`, floorplan rebuilt at that commit |
 | Outline aspect ratio and area | 1.5, 30,485 um2 | 1.500, 213.84 x 142.56 um | met | `fe01ab0` |
-| Stage balance | every stage within 20% of the period of the slowest | run r37: `link_decode` at 698.2 ps is 3.3 ps under the floor of 701.5 ps (slowest `stub_count` at 879.7 ps), a miss, extracted; run r36: 3.4 ps under 701.6 ps; run r33: every judged stage passes, slowest refit1_s2 at 879.4 ps, floor 701.2 ps; run r31: every judged stage passes: slowest stub_count at 878.6 ps, floor 700.4 ps, extracted ([runs/r31_final.stage.txt](runs/r31_final.stage.txt)); run r24: 879.8 ps, floor 701.6 ps | open (run r37) | `e620cf3`, run r37; `2d40e9b`, run r36; `88a8267`, run r33; `c8ff67d`, run r31, `make stage-report` on the final database |
+| Stage balance | every stage within 20% of the period of the slowest | run r38, clock stage's database with the placement estimate, data delay: `link_decode` at 607.7 ps is 41.3 ps under the floor of 649.0 ps (slowest `stub_write` at 827.2 ps), a miss; run r37, former measure, which added 2 x (launch - capture) + 27 ps - CRPR to each path: `link_decode` at 698.2 ps against a floor of 701.5 ps; runs r31 and r33 passed on the former measure | open | `57ac62a`, run r38, `make stage-report` on the clock stage's database; `e620cf3`, run r37 |
 | Datapath registers above 32 sinks | none, clones listed | none on run r31's routed netlist (final stage's check); the registers that drive split clock gates are cloned in the clock stage (clones in the hand-off clone list) | met | `c8ff67d`, run r31 |
 | Placed cells | about 50,000 (the plan corrects it to about 90,000) | runs r36 and r37: 86,452 logic cells on the final database, sign-off `size` 70,102 cells, buffers and ties aside; run r31: 85,810 logic cells (run r24: 87,529; run r21: 88,873; run r18: 101,484); run r31's sign-off `size` counted 69,550 | open | `e620cf3`, run r37; `2d40e9b`, run r36; `c8ff67d`, run r31 |
 | Static IR drop | 3% per rail | runs r36 and r37 (second grid on M8 and M9): VDD 1.88% (13.2 mV), VSS 1.18% (8.25 mV) (sign-off `ir`); run r35 (the same, with the clipped top strap): VSS 8.27 mV; run r33 (first grid on M8 and M9): VDD 3.52%, VSS 3.32%, a miss; run r31 (M5 straps as well): VDD 1.87% (13.1 mV), VSS 1.32% (sign-off `ir`); second grid (`4ec1403`), estimate only: on run r33's clock-stage placement at default activity the worst drop falls from 50.4 to 38.8 mV on VDD and from 57.5 to 42.8 mV on VSS, and west of the stub-bank wall to a third or less ([runs/r34_grid_two.rst](runs/r34_grid_two.rst)) | met | `e620cf3`, run r37 (sign-off `ir`); `2d40e9b`, run r36; `813c706`, run r35; `88a8267`, run r33; `c8ff67d`, run r31 (sign-off `ir`) |
