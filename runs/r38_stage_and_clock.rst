@@ -128,10 +128,10 @@ arrival read 93.3 ps instead of 112.8 ps.
 What was not run
 ----------------
 
-The detailed route of run r38 had not finished when this record was written, so the routed repair's two changes
-have not run on a routed database, and there is no routed stage report, clock report or sign-off of run r38.
-Whether a swap also drops parasitics read from a SPEF was not tried; the stage reads them again after each clock
-round in any case. The skew lost between the clock stage's estimate and the routed tree (runs r35 to r37: 50.5 ps)
-was not split further between the routes and the extraction. The detailed route's first two iterations ended
-with 33,528 and 5,452 violations, where run r34's ended with 33,852 and 5,213, so run r38's routes differ from
-run r34's although every earlier stage gave the same figures.
+The detailed route of run r38 was stopped with the session, in its fourth iteration after 5 h 30 min, so the
+routed repair's two changes have not run on a routed database, and there is no routed stage report, clock report
+or sign-off of run r38. Whether a swap also drops parasitics read from a SPEF was not tried; the stage reads them
+again after each clock round in any case. The skew lost between the clock stage's estimate and the routed tree
+(runs r35 to r37: 50.5 ps) was not split further between the routes and the extraction. The detailed route's
+first three iterations ended with 33,528, 5,452 and 4,119 violations, where run r34's ended with 33,852, 5,213 and
+4,023, so run r38's routes differ from run r34's although every earlier stage gave the same figures.

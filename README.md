@@ -38,7 +38,7 @@ between a path's launch and capture, plus the setup uncertainty less the CRPR, t
 r37's stage figures, and the passes of runs r31 and r33, are not the rule's. The routed repair now takes its path
 target from the stage report and slows the early branches of the clock tree by threshold swaps (commits `d98f2fe`
 and `3b93d39`), and has not yet run on a routed database. Run r38 rebuilds the layout with these stages
-([runs/r38_stage_and_clock.rst](runs/r38_stage_and_clock.rst)); its figures below are of its clock stage.
+([runs/r38_stage_and_clock.rst](runs/r38_stage_and_clock.rst)); its figures below are of its clock stage, since its detailed route was stopped unfinished.
 
 The SIGNOFF OPEN before it is run r31 ([runs/r31_signoff.rst](runs/r31_signoff.rst)), `make signoff` at commit
 `c8ff67d`, with the former stub writer and supply straps on M5 as well, which the requirements' layers do not
