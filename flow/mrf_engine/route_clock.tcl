@@ -1,18 +1,5 @@
 # Clock tree swaps on the routed database
 
-# The master of the next slower threshold flavour (SL, L, R), or NULL
-proc slower_flavour {master} {
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name all base flavour]} {
-    return NULL
-  }
-  set next [dict get {SL L L R R {}} $flavour]
-  if {$next eq ""} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $base$next]
-}
-
 # Cells of the clock tree below the clock port, parents before children
 # Returns a list of the tree's buffers, inverters and gates, each as a list
 # of its name, its parent's name ("" below the port), and the flops and
@@ -131,13 +118,16 @@ proc slow_early_clock_cells {skew_goal_ps guard_ps setup_keep_ps hold_keep_ps sh
         continue
       }
       lassign [dict get $facts $name] low high setup hold macro
-      if {$low >= $target || $macro || $high < -1e8} {
+      if {$low >= $target || $macro} {
         continue
       }
       set db_inst [$block findInst $name]
       set master [$db_inst getMaster]
-      set slower [slower_flavour $master]
-      if {$slower eq "NULL" || ![regexp {_(R|L|SL)$} [$master getName] -> flavour]} {
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour]} {
+        continue
+      }
+      set slower [[ord::get_db] findMaster $base[dict get {SL L L R} $flavour]]
+      if {$slower eq "NULL"} {
         continue
       }
       set input [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]
